@@ -1,0 +1,319 @@
+// Alignment buffer: every beat waits G periods after the sample it represents
+//
+// Each represented index r owns slot r mod 256 of u_align. At tick(t) the slot
+// of t is opened when t - o < 256 (o is the oldest unreleased index), and index
+// t - G falls due. A walker moves o over due indices in order, skipping an
+// empty slot in one cycle and reading a full one into the framer, which
+// presents the beats with valid and ready. Beats for closed slots are dropped
+// and counted.
+module align_buffer #(
+  parameter int LANES = 4
+) (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        scan_en,
+
+  input  logic        tick,
+  input  logic [28:0] tick_n,
+  input  logic        strobe_valid,
+  input  logic [28:0] strobe_n,
+
+  input  logic        beat_valid,
+  input  logic [28:0] beat_r,
+  input  logic [1:0]  beat_entry,
+  input  logic [63:0] beat_data,
+  output logic        beat_ready,
+
+  input  logic        clear_drops,
+
+  output logic [63:0] out_data,
+  output logic        out_valid,
+  output logic        out_symbol,
+  output logic [1:0]  out_entry,
+  input  logic        out_ready,
+
+  output logic        overflow,
+  output logic [15:0] drop_count,
+  output logic        evt_overflow
+);
+
+  localparam int G = 78 + 8 * LANES;
+  localparam int SLOTS = 256;
+  localparam logic [28:0] DELAY = 29'(G);
+  localparam logic [28:0] OPEN_LIMIT = 29'(SLOTS - G);
+
+  // input stage, on the free-running clock
+  logic        tick_q;
+  logic [28:0] tick_n_q;
+  logic        strobe_q;
+  logic [28:0] strobe_n_q;
+  logic        clear_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tick_q <= 1'b0;
+      strobe_q <= 1'b0;
+      clear_q <= 1'b0;
+    end else begin
+      tick_q <= tick;
+      strobe_q <= strobe_valid;
+      clear_q <= clear_drops;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (tick) begin
+      tick_n_q <= tick_n;
+    end
+    if (strobe_valid) begin
+      strobe_n_q <= strobe_n;
+    end
+  end
+
+  // beat queue, two entries
+  logic [1:0]  fifo_count;
+  logic [28:0] fifo_r [2];
+  logic [1:0]  fifo_entry [2];
+  logic [63:0] fifo_data [2];
+  logic        fifo_push;
+  logic        fifo_pop;
+  logic        fifo_valid;
+
+  assign beat_ready = fifo_count != 2'd2;
+  assign fifo_push = beat_valid & beat_ready;
+  assign fifo_valid = fifo_count != 2'd0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fifo_count <= '0;
+    end else begin
+      fifo_count <= fifo_count + {1'b0, fifo_push} - {1'b0, fifo_pop};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fifo_pop) begin
+      if (fifo_count == 2'd2) begin
+        fifo_r[0] <= fifo_r[1];
+        fifo_entry[0] <= fifo_entry[1];
+        fifo_data[0] <= fifo_data[1];
+      end else if (fifo_push) begin
+        fifo_r[0] <= beat_r;
+        fifo_entry[0] <= beat_entry;
+        fifo_data[0] <= beat_data;
+      end
+    end else if (fifo_push) begin
+      if (fifo_count == 2'd0) begin
+        fifo_r[0] <= beat_r;
+        fifo_entry[0] <= beat_entry;
+        fifo_data[0] <= beat_data;
+      end else begin
+        fifo_r[1] <= beat_r;
+        fifo_entry[1] <= beat_entry;
+        fifo_data[1] <= beat_data;
+      end
+    end
+  end
+
+  // unit clock gate
+  // The gate enable is registered, so it is raised from the raw inputs one
+  // cycle ahead of the registered copies that the gated logic acts on.
+  logic core_busy;
+  logic core_enable;
+  logic core_clk;
+
+  always_ff @(posedge clk) begin
+    core_enable <= rst | tick | strobe_valid | clear_drops | beat_valid | fifo_valid | tick_q
+                 | strobe_q | clear_q | core_busy;
+  end
+
+  clock_gate u_core_gate (
+    .clk         (clk),
+    .enable      (core_enable),
+    .test_enable (scan_en),
+    .gated_clk   (core_clk)
+  );
+
+  // walker state
+  logic [28:0] oldest;
+  logic [28:0] due_count;
+  logic [28:0] next_tick;
+  logic        due;
+  logic        resync;
+  logic        open_ok;
+
+  // A tick that does not follow the previous one (a written sample count)
+  // restarts the window at the new index and closes every slot.
+  assign resync = tick_q & (tick_n_q != next_tick);
+  assign due = (due_count != 29'd0) | tick_q;
+  assign open_ok = due_count < OPEN_LIMIT;
+
+  // slot flags
+  logic [SLOTS-1:0] slot_open;
+  logic [SLOTS-1:0] slot_full;
+  logic [1:0]       slot_entry [SLOTS];
+
+  // beat classification
+  logic [28:0] head_r;
+  logic [7:0]  head_slot;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [28:0] beat_offset;
+  logic [28:0] beat_age;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic        beat_ticked;
+  logic        beat_conflict;
+  logic        beat_accept;
+  logic        port_write;
+  logic        beat_write;
+  logic        beat_drop;
+
+  assign head_r = fifo_r[0];
+  assign head_slot = head_r[7:0];
+  assign beat_offset = head_r - oldest;
+  assign beat_age = head_r - next_tick;
+  assign beat_ticked = beat_age[28];
+  assign beat_conflict = (head_slot == oldest[7:0]) & (due_count != 29'd0);
+  assign beat_accept = (beat_offset[28:8] == 21'd0) & slot_open[head_slot] & ~slot_full[head_slot];
+
+  // Beats take the port except in the cycle after a tick, which is kept for
+  // the release read so that its timing is exact when nothing is backed up.
+  assign port_write = fifo_valid & core_enable & ~tick_q & beat_ticked & ~beat_conflict;
+  assign beat_write = port_write & beat_accept;
+  assign beat_drop = port_write & ~beat_accept;
+  assign fifo_pop = port_write;
+
+  // walker step
+  logic [7:0] walk_slot;
+  logic       walk_full;
+  logic       walk_allowed;
+  logic       read_credit;
+  logic       read_issue;
+  logic       skip;
+  logic       step;
+
+  assign walk_slot = oldest[7:0];
+  assign walk_full = slot_full[walk_slot];
+  assign walk_allowed = due & ~resync;
+  assign read_issue = walk_allowed & walk_full & read_credit & ~port_write;
+  assign skip = walk_allowed & ~walk_full;
+  assign step = read_issue | skip;
+
+  always_ff @(posedge core_clk) begin
+    if (rst) begin
+      oldest <= 29'd0 - DELAY;
+      due_count <= '0;
+      next_tick <= '0;
+    end else if (resync) begin
+      oldest <= tick_n_q - DELAY;
+      due_count <= 29'd1;
+      next_tick <= tick_n_q + 29'd1;
+    end else begin
+      if (step) begin
+        oldest <= oldest + 29'd1;
+      end
+      due_count <= due_count + {28'd0, tick_q} - {28'd0, step};
+      if (tick_q) begin
+        next_tick <= tick_n_q + 29'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    for (int s = 0; s < SLOTS; s++) begin
+      if (rst) begin
+        slot_open[s] <= 1'b0;
+        slot_full[s] <= 1'b0;
+      end else if (resync) begin
+        slot_open[s] <= tick_n_q[7:0] == 8'(s);
+        slot_full[s] <= 1'b0;
+      end else if (tick_q && open_ok && tick_n_q[7:0] == 8'(s)) begin
+        slot_open[s] <= 1'b1;
+        slot_full[s] <= 1'b0;
+      end else if (step && walk_slot == 8'(s)) begin
+        slot_open[s] <= 1'b0;
+        slot_full[s] <= 1'b0;
+      end else if (beat_write && head_slot == 8'(s)) begin
+        slot_full[s] <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    for (int s = 0; s < SLOTS; s++) begin
+      if (beat_write && head_slot == 8'(s)) begin
+        slot_entry[s] <= fifo_entry[0];
+      end
+    end
+  end
+
+  // drop count
+  logic [15:0] drop_count_reg;
+  logic        overflow_reg;
+  logic        evt_reg;
+
+  always_ff @(posedge core_clk) begin
+    if (rst) begin
+      drop_count_reg <= '0;
+      overflow_reg <= 1'b0;
+      evt_reg <= 1'b0;
+    end else if (clear_q) begin
+      drop_count_reg <= {15'd0, beat_drop};
+      overflow_reg <= beat_drop;
+      evt_reg <= beat_drop;
+    end else begin
+      if (beat_drop && drop_count_reg != 16'hFFFF) begin
+        drop_count_reg <= drop_count_reg + 16'd1;
+      end
+      if (beat_drop) begin
+        overflow_reg <= 1'b1;
+      end
+      evt_reg <= beat_drop & ~overflow_reg;
+    end
+  end
+
+  assign overflow = overflow_reg;
+  assign drop_count = drop_count_reg;
+  assign evt_overflow = evt_reg;
+
+  // alignment memory
+  logic        ram_enable;
+  logic [7:0]  ram_addr;
+  logic [63:0] ram_rdata;
+
+  assign ram_enable = beat_write | read_issue;
+  assign ram_addr = port_write ? head_slot : walk_slot;
+
+  sram_256x64 u_align (
+    .clk   (core_clk),
+    .enable(ram_enable),
+    .write (beat_write),
+    .addr  (ram_addr),
+    .wdata (fifo_data[0]),
+    .rdata (ram_rdata)
+  );
+
+  // framer
+  logic framer_busy;
+
+  out_framer u_framer (
+    .clk          (core_clk),
+    .rst          (rst),
+    .read_issue   (read_issue),
+    .read_r       (oldest),
+    .read_entry   (slot_entry[walk_slot]),
+    .read_data    (ram_rdata),
+    .read_credit  (read_credit),
+    .strobe_valid (strobe_q),
+    .strobe_n     (strobe_n_q),
+    .strobe_flush (resync),
+    .busy         (framer_busy),
+    .out_data     (out_data),
+    .out_valid    (out_valid),
+    .out_symbol   (out_symbol),
+    .out_entry    (out_entry),
+    .out_ready    (out_ready)
+  );
+
+  assign core_busy = (due_count != 29'd0) | framer_busy | evt_reg;
+
+endmodule

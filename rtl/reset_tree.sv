@@ -1,0 +1,46 @@
+// Registered, pipelined fan-out of one synchronous active-low reset
+module reset_tree #(
+  parameter int COPIES = 4,
+  parameter int LEVELS = 2
+) (
+  input  logic              clk,
+  input  logic              rst_n,
+  output logic [COPIES-1:0] rst
+);
+
+  // port register
+  logic source;
+
+  if (LEVELS == 1) begin : g_direct
+
+    assign source = ~rst_n;
+
+  end else begin : g_pipelined
+
+    logic port_reg;
+
+    always_ff @(posedge clk) begin
+      port_reg <= ~rst_n;
+    end
+
+    assign source = port_reg;
+
+  end
+
+  // unit copies
+  // Each copy drives one unit and must stay a flop of its own. The keep
+  // attribute on the process stops synthesis from merging the equal flops.
+  for (genvar i = 0; i < COPIES; i++) begin : g_copy
+
+    logic copy_reg;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      copy_reg <= source;
+    end
+
+    assign rst[i] = copy_reg;
+
+  end
+
+endmodule

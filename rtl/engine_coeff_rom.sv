@@ -1,0 +1,117 @@
+// Per-lane coefficient of each read step, for the HB1, HB2/HB3 and Farrow tasks
+module engine_coeff_rom
+  import dfe_coeff_pkg::*;
+#(
+  parameter int LANES = 4
+) (
+  input  logic [1:0]        task_kind,
+  input  logic [4:0]        read_step,
+  output logic [17:0]       coeff [LANES],
+  output logic [LANES-1:0]  active,
+  output logic [LANES-1:0]  first
+);
+
+  localparam int KINDS = 3;
+  localparam int STEPS = 13 + 2 * LANES;
+  localparam logic signed [17:0] UNIT = 18'sd65536;
+
+  localparam int ENTRIES = KINDS * STEPS * LANES;
+
+  typedef logic [ENTRIES*18-1:0] table_t;
+  typedef logic [ENTRIES-1:0]    flag_t;
+
+  function automatic int entry(int kind, int step, int lane);
+    return (kind * STEPS + step) * LANES + lane;
+  endfunction
+
+  // Tap of a halfband lane. Odd-offset reads come first, oldest to newest, then one centre
+  // read per lane, so lane b sees h[2K + 2b - 2k] at odd read k.
+  function automatic logic [17:0] halfband_tap(int kind, int step, int lane);
+    int half;
+    int tap;
+    half = (kind == 0) ? 13 : 7;
+    if (step < LANES + half) begin
+      tap = 2 * half + 2 * lane - 2 * step;
+      if (tap < 0 || tap > 2 * half) begin
+        return '0;
+      end
+      return (kind == 0) ? H1[tap] : H2[tap];
+    end
+    if (step - (LANES + half) == lane) begin
+      return UNIT;
+    end
+    return '0;
+  endfunction
+
+  // Farrow reads u[4j-1] twice, then u[4j] to u[4j+3]. Lane 0 gives the mu = 0 output as two
+  // half taps on the repeated sample, lanes 1 and 2 the mu = 1/3 and 2/3 outputs.
+  function automatic logic [17:0] farrow_tap(int step, int lane);
+    case (lane)
+      0: return (step < 2) ? UNIT : '0;
+      1: begin
+        if (step == 0) begin
+          return W13[0];
+        end
+        if (step >= 2 && step <= 4) begin
+          return W13[step - 1];
+        end
+        return '0;
+      end
+      2: return (step >= 2 && step <= 5) ? W23[step - 2] : '0;
+      default: return '0;
+    endcase
+  endfunction
+
+  function automatic table_t build_table();
+    table_t value;
+    for (int kind = 0; kind < KINDS; kind++) begin
+      for (int step = 0; step < STEPS; step++) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          if (kind == 2) begin
+            value[entry(kind, step, lane)*18 +: 18] = farrow_tap(step, lane);
+          end else begin
+            value[entry(kind, step, lane)*18 +: 18] = halfband_tap(kind, step, lane);
+          end
+        end
+      end
+    end
+    return value;
+  endfunction
+
+  localparam table_t TAPS = build_table();
+
+  // First nonzero step of each lane, where the accumulator loads instead of adding
+  function automatic flag_t build_first();
+    flag_t value;
+    logic  seen;
+    logic  nonzero;
+    value = '0;
+    for (int kind = 0; kind < KINDS; kind++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        seen = 1'b0;
+        for (int step = 0; step < STEPS; step++) begin
+          nonzero = (TAPS[entry(kind, step, lane)*18 +: 18] != '0);
+          value[entry(kind, step, lane)] = !seen && nonzero;
+          seen = seen || nonzero;
+        end
+      end
+    end
+    return value;
+  endfunction
+
+  localparam flag_t FIRSTS = build_first();
+
+  logic [1:0] kind_index;
+
+  assign kind_index = (task_kind == 2'd3) ? 2'd2 : task_kind;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    int index;
+
+    assign index = (int'(kind_index) * STEPS + int'(read_step)) * LANES + lane;
+    assign coeff[lane] = TAPS[index*18 +: 18];
+    assign active[lane] = (TAPS[index*18 +: 18] != '0);
+    assign first[lane] = FIRSTS[index];
+  end
+
+endmodule

@@ -99,10 +99,12 @@ module dfe_engine #(
 
   // MAC engine
   logic [1:0]       ctx_start;
-  logic [1:0][28:0] ctx_start_index;
+  logic [28:0]      ctx_start_index [2];
   logic [1:0]       ctx_run;
   logic [1:0]       ctx_active;
-  logic [1:0][28:0] ctx_room;
+  logic [28:0]      ctx_room [2];
+  logic [1:0]       engine_hb [2];
+  logic [1:0]       engine_mask [2];
   logic             smp_valid;
   logic             smp_ctx;
   logic [28:0]      smp_n;
@@ -221,6 +223,8 @@ module dfe_engine #(
 
     assign ctx_start[c]       = ctx_start_pulse[c] && !ctx_bypass[c];
     assign ctx_start_index[c] = start_index;
+    assign engine_hb[c]       = ctx_hb[c];
+    assign engine_mask[c]     = ctx_mask[c];
     assign ctx_run[c]         = ctx_feeding[c] && !ctx_bypass[c];
     assign ctx_active[c]      = active_valid && (active_ctx == 1'(c));
   end
@@ -263,9 +267,9 @@ module dfe_engine #(
     .clk             (clk),
     .rst             (rst),
     .scan_en         (scan_en),
-    .ctx_cfg_hb      (ctx_hb),
+    .ctx_cfg_hb      (engine_hb),
     .ctx_cfg_ratio34 (ctx_ratio34),
-    .ctx_cfg_mask    (ctx_mask),
+    .ctx_cfg_mask    (engine_mask),
     .ctx_start       (ctx_start),
     .ctx_start_index (ctx_start_index),
     .ctx_run         (ctx_run),

@@ -171,7 +171,9 @@ module sample_feeder (
   logic [23:0] mix_in_phase;
   logic [31:0] mix_in_sample;
   logic        mix_in_enable;
+  logic        mix_in_antenna;
   logic        mix_out_valid;
+  logic        mix_out_antenna;
   logic [31:0] mix_out_sample;
 
   always_ff @(posedge feed_clk) begin
@@ -187,17 +189,24 @@ module sample_feeder (
       mix_in_phase  <= step_phase;
       mix_in_sample <= step_sample;
       mix_in_enable <= step_enable;
+      mix_in_antenna <= step_antenna;
     end
   end
 
-  nco_mixer u_mixer (
-    .clk       (feed_clk),
+  // The mixer gates its own clock, so it takes the free clock. Its tag is the antenna.
+  nco_mixer #(
+    .TAG_WIDTH(1)
+  ) u_mixer (
+    .clk       (clk),
     .rst       (rst),
+    .scan_en   (scan_en),
     .in_valid  (mix_in_valid),
-    .in_phase  (mix_in_phase),
-    .in_sample (mix_in_sample),
+    .in_tag    (mix_in_antenna),
     .in_enable (mix_in_enable),
+    .in_sample (mix_in_sample),
+    .in_phase  (mix_in_phase),
     .out_valid (mix_out_valid),
+    .out_tag   (mix_out_antenna),
     .out_sample(mix_out_sample)
   );
 
@@ -207,28 +216,23 @@ module sample_feeder (
   logic [3:0][30:0] tag_store;
   logic             tag_push;
   logic             tag_pop;
-  logic             out_antenna;
   logic [31:0]      out_low;
   logic [30:0]      tag_head;
 
   assign tag_push = pair_busy && step_antenna;
-  assign tag_pop  = mix_out_valid && out_antenna;
+  assign tag_pop  = mix_out_valid && mix_out_antenna;
   assign tag_head = tag_store[tag_read];
 
   always_ff @(posedge feed_clk) begin
     if (rst) begin
-      tag_write   <= '0;
-      tag_read    <= '0;
-      out_antenna <= 1'b0;
+      tag_write <= '0;
+      tag_read  <= '0;
     end else begin
       if (tag_push) begin
         tag_write <= tag_write + 2'd1;
       end
       if (tag_pop) begin
         tag_read <= tag_read + 2'd1;
-      end
-      if (mix_out_valid) begin
-        out_antenna <= !out_antenna;
       end
     end
   end
@@ -240,7 +244,7 @@ module sample_feeder (
   end
 
   always_ff @(posedge feed_clk) begin
-    if (mix_out_valid && !out_antenna) begin
+    if (mix_out_valid && !mix_out_antenna) begin
       out_low <= mix_out_sample;
     end
   end

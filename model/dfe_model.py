@@ -1,0 +1,827 @@
+"""Bit-exact reference model of the Cahow-DFE receive path and its registers."""
+import os
+import sys
+from dataclasses import dataclass, field
+
+import numpy as np
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import coeffs  # noqa: E402
+
+# Sizes and wraps
+LANES = 4
+G = 78 + 8 * LANES
+SLOTS = 256
+COUNT_WRAP = 5 << 29
+INDEX_WRAP = 1 << 29
+PHASE_WRAP = 1 << 24
+NOTICE_MIN = 6000
+DROP_MAX = 0xFFFF
+STROBE_SPACING = 1280
+
+# Bench and pipeline timing in clk cycles
+ADC_START = 16
+SAMPLE_PERIOD = 2
+DEC_LATENCY = 20
+RELEASE_LATENCY = 4
+
+# From the SAMPLE_COUNT write to the first sample counted from the new value.
+# This is an estimate of the crossing, and the data after a count write depends on it,
+# so it must be set to the figure measured on the RTL.
+SET_COUNT_LATENCY = 20
+
+# Crossing timing that the specification leaves open. Every expectation must hold for any
+# arrival inside these windows, otherwise the scenario is refused.
+LOCAL_WINDOW = 32
+CROSS_WINDOW = 160
+EVENT_WINDOW = 100
+COMPLETE_MARGIN = 20
+
+# Register map
+ID_VALUE = 0xCA4DF001
+REGISTERS = {
+    "ID": 0x000,
+    "STATUS": 0x004,
+    "IRQ_STATUS": 0x008,
+    "IRQ_ENABLE": 0x00C,
+    "SCHED_COUNT": 0x010,
+    "SCHED_CTRL": 0x014,
+    "SAMPLE_COUNT": 0x018,
+    "CLK_STATUS": 0x01C,
+    "DROP_COUNT": 0x020,
+    "PHASE_OFFSET0": 0x024,
+    "PHASE_OFFSET1": 0x028,
+}
+for _entry in range(4):
+    REGISTERS[f"ENTRY_FCW{_entry}"] = 0x040 + 8 * _entry
+    REGISTERS[f"ENTRY_CFG{_entry}"] = 0x044 + 8 * _entry
+ADDRESS_NAMES = {address: name for name, address in REGISTERS.items()}
+WRITE_MASKS = {
+    "IRQ_ENABLE": 0xF,
+    "SCHED_COUNT": 0xFFFFFFFF,
+    "PHASE_OFFSET0": 0xFFFFFF,
+    "PHASE_OFFSET1": 0xFFFFFF,
+}
+for _entry in range(4):
+    WRITE_MASKS[f"ENTRY_FCW{_entry}"] = 0xFFFFFF
+    WRITE_MASKS[f"ENTRY_CFG{_entry}"] = 0x313
+CROSSING_REGISTERS = {"SCHED_CTRL", "SAMPLE_COUNT", "CLK_STATUS", "DROP_COUNT"}
+
+RESULT_ACCEPTED = 0
+RESULT_PENDING = 1
+RESULT_NOTICE = 2
+RESULT_INVALID = 3
+
+IRQ_ACCEPTED = 0
+IRQ_REJECTED = 1
+IRQ_SWITCH = 2
+IRQ_OVERFLOW = 3
+
+
+class ScenarioError(Exception):
+    """A scenario whose outcome would depend on timing that the specification leaves open."""
+
+
+# Arithmetic
+
+# Clipped samples per stage, for the case summaries
+CLIPPED = {"decimator": 0, "mixer": 0, "halfband": 0, "farrow": 0}
+
+
+def sat16(value):
+    return np.clip(value, -32768, 32767)
+
+
+def round_sat(acc, shift, stage=None):
+    rounded = (acc + (1 << (shift - 1))) >> shift
+    if stage is not None:
+        CLIPPED[stage] += int(np.count_nonzero((rounded > 32767) | (rounded < -32768)))
+    return sat16(rounded)
+
+
+# Bench input generator
+
+def adc_samples(seed, amp_shift, count):
+    """Rows (I0, Q0, I1, Q1) of input samples 0 .. count-1 in presentation order."""
+    columns = []
+    for antenna in (0, 1):
+        for component in (0, 1):
+            state = (0x1234567 + 0x1000 * antenna + 0x100 * component + seed) & 0xFFFFFFFF
+            values = []
+            for _ in range(count):
+                state ^= (state << 13) & 0xFFFFFFFF
+                state ^= state >> 17
+                state ^= (state << 5) & 0xFFFFFFFF
+                high = state >> 16
+                if high & 0x8000:
+                    high -= 0x10000
+                values.append(high >> amp_shift)
+            columns.append(values)
+    return np.array(columns, dtype=np.int64).T.reshape(count, 4)
+
+
+# Decimator
+
+def decimate(samples, newest):
+    """Decimator output for each entry of newest, the position of its newest input sample.
+
+    Samples before position 0 are zero, as if the decimator had run since reset.
+    """
+    hd = coeffs.HD
+    padded = np.vstack([np.zeros((59, 4), dtype=np.int64), samples])
+    base = np.asarray(newest, dtype=np.int64) + 59
+    acc = np.zeros((len(base), 4), dtype=np.int64)
+    for tap in range(30):
+        pair = padded[base - tap] + padded[base - (59 - tap)]
+        acc += hd[tap] * pair
+    return round_sat(acc, 17, "decimator")
+
+
+# NCO, sine table and mixer
+
+SINQ = np.array(coeffs.SINQ, dtype=np.int64)
+
+
+def sine(index):
+    quadrant = index >> 8
+    address = np.where(quadrant & 1, 255 - (index & 255), index & 255)
+    value = SINQ[address]
+    return np.where(quadrant >= 2, -value, value)
+
+
+def cosine(index):
+    return sine((index + 256) & 1023)
+
+
+def nco_phase(fcw, offset, n):
+    return (fcw * np.asarray(n, dtype=np.int64) + offset) % PHASE_WRAP
+
+
+def mix(i, q, phase):
+    index = phase >> 14
+    c = cosine(index)
+    s = sine(index)
+    zi = round_sat(i * c + q * s, 15, "mixer")
+    zq = round_sat(q * c - i * s, 15, "mixer")
+    return zi, zq
+
+
+# Streams and entries
+
+@dataclass
+class Stream:
+    """Samples of one stage with global indices first, first+1, ... and represented indices r."""
+    first: int
+    data: np.ndarray
+    r: np.ndarray
+
+    def index(self):
+        return self.first + np.arange(len(self.data))
+
+
+@dataclass(frozen=True)
+class Entry:
+    index: int
+    fcw: int
+    hb: int
+    ratio34: int
+    mask: int
+
+    @staticmethod
+    def from_registers(index, fcw, cfg):
+        return Entry(index, fcw & 0xFFFFFF, cfg & 3, (cfg >> 4) & 1, (cfg >> 8) & 3)
+
+    def refused(self):
+        return (self.hb == 3 and self.ratio34 == 1) or self.mask == 0
+
+
+def mixer_stream(decimated, entry, offsets):
+    n = decimated.index()
+    out = np.zeros_like(decimated.data)
+    for antenna in (0, 1):
+        if entry.mask >> antenna & 1:
+            phase = nco_phase(entry.fcw, offsets[antenna], n)
+            i = decimated.data[:, 2 * antenna]
+            q = decimated.data[:, 2 * antenna + 1]
+            out[:, 2 * antenna], out[:, 2 * antenna + 1] = mix(i, q, phase)
+    return Stream(decimated.first, out, n.copy())
+
+
+def halfband(stream, taps):
+    """y[m] = sum h[t] u[2m+1-t] for every m whose inputs lie in the stream."""
+    length = len(taps)
+    centre = (length - 1) // 2
+    last = stream.first + len(stream.data) - 1
+    m_first = -(-(stream.first + length - 2) // 2)
+    m_last = (last - 1) // 2
+    m = np.arange(m_first, m_last + 1, dtype=np.int64)
+    newest = 2 * m + 1 - stream.first
+    acc = np.zeros((len(m), 4), dtype=np.int64)
+    for tap, h in enumerate(taps):
+        if h:
+            acc += h * stream.data[newest - tap]
+    return Stream(m_first, round_sat(acc, 17, "halfband"), stream.r[newest - centre])
+
+
+def farrow(stream, hb):
+    """Ratio 3/4 resampler, output k = 3j + phase at mu = phase / 3."""
+    last = stream.first + len(stream.data) - 1
+    j_first = -(-(stream.first + 1) // 4)
+    j_last = (last - 3) // 4
+    j = np.arange(j_first, j_last + 1, dtype=np.int64)
+    base = 4 * j - stream.first
+    u = stream.data
+    w13, w23 = coeffs.W13, coeffs.W23
+
+    out = np.zeros((3 * len(j), 4), dtype=np.int64)
+    r = np.zeros(3 * len(j), dtype=np.int64)
+
+    out[0::3] = u[base - 1]
+    r[0::3] = stream.r[base - 1]
+
+    acc = sum(w13[d + 1] * u[base + d] for d in range(-1, 3))
+    out[1::3] = round_sat(acc, 17, "farrow")
+    r[1::3] = stream.r[base] + (1 << hb) // 3
+
+    acc = sum(w23[d + 1] * u[base + 1 + d] for d in range(-1, 3))
+    out[2::3] = round_sat(acc, 17, "farrow")
+    r[2::3] = stream.r[base + 1] + (2 << hb) // 3
+    return Stream(3 * j_first, out, r)
+
+
+def entry_stream(decimated, entry, offsets):
+    """Run-throughout output stream of an entry over a decimated stream."""
+    stream = mixer_stream(decimated, entry, offsets)
+    for stage in range(entry.hb):
+        stream = halfband(stream, coeffs.H1 if stage == 0 else coeffs.H2)
+    if entry.ratio34:
+        stream = farrow(stream, entry.hb)
+    return stream
+
+
+def pack(row):
+    word = 0
+    for lane, value in enumerate(row):
+        word |= (int(value) & 0xFFFF) << (16 * lane)
+    return word
+
+
+# Time base
+
+class TimeBase:
+    """Input sample count of every presented sample, with at most one count write."""
+
+    def __init__(self):
+        self.jump_sample = None
+        self.jump_count = None
+
+    def sample_at(self, cycle):
+        return max(0, -(-(cycle - ADC_START) // SAMPLE_PERIOD))
+
+    def sample_cycle(self, sample):
+        return ADC_START + SAMPLE_PERIOD * sample
+
+    def count_of(self, sample):
+        if self.jump_sample is not None and sample >= self.jump_sample:
+            return self.jump_count + sample - self.jump_sample
+        return sample
+
+    def count_at(self, cycle):
+        return self.count_of(self.sample_at(cycle))
+
+    def sample_of(self, count):
+        if self.jump_sample is not None and count >= self.jump_count:
+            return self.jump_sample + count - self.jump_count
+        return count
+
+    def set_count(self, cycle, value):
+        if self.jump_sample is not None:
+            raise ScenarioError("the model takes one SAMPLE_COUNT write per run")
+        sample = self.sample_at(cycle)
+        old = self.count_of(sample)
+        self.jump_sample = sample
+        self.jump_count = value if value > old else value + COUNT_WRAP
+
+    def tick_cycle(self, n):
+        return self.sample_cycle(self.sample_of(5 * n + 4)) + DEC_LATENCY
+
+    def release_cycle(self, r):
+        return self.tick_cycle(r + G) + RELEASE_LATENCY
+
+    def ticks(self, end_cycle):
+        """(cycle, n) of every tick before end_cycle."""
+        result = []
+        last_sample = self.sample_at(end_cycle - DEC_LATENCY)
+        for sample in range(last_sample):
+            count = self.count_of(sample)
+            if count % 5 == 4:
+                cycle = self.sample_cycle(sample) + DEC_LATENCY
+                if cycle < end_cycle:
+                    result.append((cycle, count // 5))
+        return result
+
+    def decimated(self, samples):
+        """Decimator stream of the last epoch over the presented samples."""
+        first_count = 0 if self.jump_sample is None else self.jump_count
+        first_sample = self.sample_of(first_count)
+        newest = np.arange(first_sample + 4, len(samples), 5)
+        return Stream(first_count // 5, decimate(samples, newest),
+                      first_count // 5 + np.arange(len(newest)))
+
+
+# Retune controller
+
+@dataclass
+class Schedule:
+    cycle: int
+    arrive_lo: int
+    arrive_hi: int
+    count: int
+    target: object
+    offsets: tuple
+    result: int = RESULT_ACCEPTED
+    seam: int = 0
+    source: object = None
+    done_lo: int = 0
+    done_hi: int = 0
+
+
+class RetuneController:
+    """Acceptance, seams and completion of schedules, in the order they arrive."""
+
+    def __init__(self, time):
+        self.time = time
+        self.accepted = []
+
+    def pending_over(self, lo, hi):
+        state = set()
+        for schedule in self.accepted:
+            if schedule.arrive_lo > hi:
+                continue
+            if lo < schedule.arrive_hi:
+                raise ScenarioError(f"command at {lo} overlaps an earlier command")
+            for cycle in (lo, hi):
+                if cycle < schedule.done_lo:
+                    state.add("pending")
+                elif cycle > schedule.done_hi:
+                    state.add("done")
+                else:
+                    raise ScenarioError(f"command at {lo} meets the completion window "
+                                        f"{schedule.done_lo}..{schedule.done_hi}")
+        return "pending" in state
+
+    def active_over(self, lo, hi):
+        done = [s for s in self.accepted if s.done_hi < lo]
+        return done[-1].target if done else None
+
+    def schedule(self, cycle, count, target, offsets):
+        lo, hi = cycle, cycle + CROSS_WINDOW
+        schedule = Schedule(cycle, lo, hi, count, target, offsets)
+        if self.pending_over(lo, hi):
+            schedule.result = RESULT_PENDING
+            return schedule
+        if count >= COUNT_WRAP or (target is not None and target.refused()):
+            schedule.result = RESULT_INVALID
+            return schedule
+        verdicts = set()
+        for edge in (lo, hi):
+            notice = (count - self.time.count_at(edge)) % COUNT_WRAP
+            verdicts.add(NOTICE_MIN <= notice < COUNT_WRAP // 2)
+        if len(verdicts) != 1:
+            raise ScenarioError(f"schedule at {cycle}: the notice check depends on the arrival")
+        if not verdicts.pop():
+            schedule.result = RESULT_NOTICE
+            return schedule
+
+        now = self.time.count_at(lo)
+        absolute = now + (count - now) % COUNT_WRAP
+        schedule.seam = -(-absolute // 5)
+        schedule.source = self.active_over(lo, hi)
+        seam_tick = self.time.tick_cycle(schedule.seam)
+        schedule.done_lo = seam_tick
+        if schedule.source is None:
+            schedule.done_hi = seam_tick + COMPLETE_MARGIN
+        else:
+            schedule.done_hi = self.time.tick_cycle(schedule.seam + G) + COMPLETE_MARGIN
+        self.accepted.append(schedule)
+        return schedule
+
+    def set_count_allowed(self, cycle, value):
+        lo, hi = cycle, cycle + CROSS_WINDOW
+        if self.pending_over(lo, hi) or self.active_over(lo, hi) is not None:
+            return False
+        return value % 5 == 0 and value < COUNT_WRAP
+
+    def status(self, lo, hi):
+        """CLK_STATUS bits [7:0] and the mask of the bits that are certain over lo..hi."""
+        pending = self.pending_over(lo, hi)
+        value = 0
+        active = self.active_over(lo, hi)
+        if active is not None:
+            value |= 1 | (active.index << 1)
+        mask = 0xFF
+        if pending:
+            upcoming = [s for s in self.accepted if s.arrive_hi <= lo and s.done_lo > hi][-1]
+            value |= 1 << 3
+            if upcoming.target is None:
+                value |= 1 << 6
+            else:
+                value |= upcoming.target.index << 4
+            mask &= ~0x80
+        return value, mask
+
+    def segments(self):
+        """(seam, entry or None, offsets) in seam order."""
+        return [(s.seam, s.target, s.offsets) for s in self.accepted]
+
+
+def merge_segments(segments, decimated):
+    """Beats (r, entry index, data row) of the seamed output stream."""
+    beats = []
+    for position, (seam, target, offsets) in enumerate(segments):
+        if target is None:
+            continue
+        stop = segments[position + 1][0] if position + 1 < len(segments) else None
+        stream = entry_stream(decimated, target, offsets)
+        keep = stream.r >= seam
+        if stop is not None:
+            keep &= stream.r < stop
+        for r, row in zip(stream.r[keep], stream.data[keep]):
+            beats.append((int(r), target.index, row))
+    for before, after in zip(beats, beats[1:]):
+        if after[0] <= before[0]:
+            raise AssertionError("represented indices out of order")
+    return beats
+
+
+# Alignment buffer and framer
+
+@dataclass(frozen=True)
+class FramerVariant:
+    """Pipeline details of the framer that the specification leaves open.
+
+    walk_delay: cycles from the tick that makes an index due to its examination.
+    depth: beats read from the buffer and not yet transferred.
+    transfer_first: a transfer in a tick cycle counts before that tick's slot test.
+    """
+    walk_delay: int = 1
+    depth: int = 4
+    transfer_first: bool = False
+
+
+FRAMER_NOMINAL = FramerVariant()
+FRAMER_VARIANTS = (
+    FRAMER_NOMINAL,
+    FramerVariant(walk_delay=1, depth=8),
+    FramerVariant(walk_delay=2, depth=3),
+    FramerVariant(walk_delay=1, depth=4, transfer_first=True),
+    FramerVariant(walk_delay=3, depth=2, transfer_first=True),
+)
+
+
+@dataclass
+class FramerResult:
+    presented: dict = field(default_factory=dict)
+    sent: dict = field(default_factory=dict)
+    drops: list = field(default_factory=list)
+
+
+def run_framer(beat_indices, ticks, ready_changes, end_cycle, variant):
+    """Cycle model of slot opening, the walk over due indices and the output handshake."""
+    result = FramerResult()
+    ready_steps = sorted(ready_changes)
+    beats = set(beat_indices)
+    refused = set()
+    examinable = {}
+    queue = []
+    walk = None
+    last_tick = None
+    tick_position = 0
+    level = 1
+    step = 0
+    cycle = ticks[0][0] if ticks else end_cycle
+
+    while cycle < end_cycle:
+        while step < len(ready_steps) and ready_steps[step][0] <= cycle:
+            level = ready_steps[step][1]
+            step += 1
+
+        def transfer():
+            if queue and queue[0][1] <= cycle:
+                index = queue[0][0]
+                result.presented.setdefault(index, cycle)
+                if level:
+                    result.sent[index] = cycle
+                    queue.pop(0)
+
+        # slot test at the tick
+        if variant.transfer_first:
+            transfer()
+        oldest = queue[0][0] if queue else walk
+        due = None
+        if tick_position < len(ticks) and ticks[tick_position][0] == cycle:
+            t = ticks[tick_position][1]
+            tick_position += 1
+            if last_tick is None or t != last_tick + 1:
+                if queue or (last_tick is not None and any(walk <= b <= last_tick for b in beats)):
+                    raise ScenarioError(f"count jump at cycle {cycle} with beats in the buffer")
+                walk = t - G
+                oldest = walk
+                examinable.clear()
+            if t - oldest >= SLOTS:
+                refused.add(t)
+                if t in beats:
+                    result.drops.append((cycle, t))
+            due = t - G
+            last_tick = t
+        if not variant.transfer_first:
+            transfer()
+
+        # walk
+        if walk is not None and walk in examinable and cycle >= examinable[walk]:
+            if walk in beats and walk not in refused:
+                if len(queue) < variant.depth:
+                    queue.append((walk, cycle + RELEASE_LATENCY - variant.walk_delay))
+                    del examinable[walk]
+                    walk += 1
+            else:
+                del examinable[walk]
+                walk += 1
+        if due is not None:
+            examinable[due] = cycle + variant.walk_delay
+
+        # Jump to the next cycle in which anything can change, to keep long runs fast.
+        candidates = []
+        if tick_position < len(ticks):
+            candidates.append(ticks[tick_position][0])
+        if step < len(ready_steps):
+            candidates.append(ready_steps[step][0])
+        if queue and (level or queue[0][0] not in result.presented):
+            candidates.append(queue[0][1])
+        if walk in examinable and len(queue) < variant.depth:
+            candidates.append(examinable[walk])
+        cycle = max(cycle + 1, min(candidates)) if candidates else end_cycle
+    return result
+
+
+# Registers and the whole run
+
+@dataclass
+class Access:
+    cycle: int
+    kind: str
+    address: int
+    data: int = 0
+    mask: int = 0xFFFFFFFF
+    note: str = ""
+
+
+@dataclass
+class Beat:
+    r: int
+    entry: int
+    symbol: int
+    data: int
+    cycle: int
+
+
+class Run:
+    """One bench run: APB traffic, out_ready and strobes in, expected beats and reads out."""
+
+    def __init__(self, name, seed, amp_shift):
+        self.name = name
+        self.seed = seed
+        self.amp_shift = amp_shift
+        self.accesses = []
+        self.ready_changes = []
+        self.strobes = []
+        self.end_cycle = None
+        self.time = TimeBase()
+        self.control = RetuneController(self.time)
+        self.schedules = []
+
+    # scenario input
+
+    def write(self, cycle, name, data):
+        self.accesses.append(Access(cycle, "W", REGISTERS[name], data))
+
+    def read(self, cycle, name, note=""):
+        self.accesses.append(Access(cycle, "R", REGISTERS[name], note=note))
+
+    def error(self, cycle, address):
+        self.accesses.append(Access(cycle, "E", address))
+
+    def ready(self, cycle, level):
+        self.ready_changes.append((cycle, level))
+
+    def strobe(self, sample):
+        self.strobes.append(sample)
+
+    def end(self, cycle):
+        self.end_cycle = cycle
+
+    # evaluation
+
+    def check_spacing(self):
+        self.accesses.sort(key=lambda access: access.cycle)
+        free = 0
+        for access in self.accesses:
+            if access.cycle < free:
+                raise ScenarioError(f"{self.name}: APB access at {access.cycle} starts before "
+                                    f"the previous one is surely done ({free})")
+            name = ADDRESS_NAMES.get(access.address)
+            free = access.cycle + (CROSS_WINDOW if name in CROSSING_REGISTERS else LOCAL_WINDOW)
+        strobes = sorted(self.strobes)
+        for before, after in zip(strobes, strobes[1:]):
+            if after - before < STROBE_SPACING:
+                raise ScenarioError(f"{self.name}: strobes {before} and {after} too close")
+
+    def evaluate(self):
+        self.check_spacing()
+        self.time = TimeBase()
+        self.control = RetuneController(self.time)
+        self.schedules = []
+        registers = {name: 0 for name in WRITE_MASKS}
+        clears = []
+        events = []
+
+        # commands in APB order
+        for access in self.accesses:
+            name = ADDRESS_NAMES.get(access.address)
+            if access.kind != "W":
+                continue
+            if name in WRITE_MASKS:
+                registers[name] = access.data & WRITE_MASKS[name]
+            elif name == "SCHED_CTRL":
+                idle = access.data >> 8 & 1
+                index = access.data & 3
+                target = None if idle else Entry.from_registers(
+                    index, registers[f"ENTRY_FCW{index}"], registers[f"ENTRY_CFG{index}"])
+                offsets = (registers["PHASE_OFFSET0"], registers["PHASE_OFFSET1"])
+                schedule = self.control.schedule(access.cycle, registers["SCHED_COUNT"],
+                                                 target, offsets)
+                self.schedules.append(schedule)
+                access.note = f"result {schedule.result}"
+                bit = IRQ_ACCEPTED if schedule.result == RESULT_ACCEPTED else IRQ_REJECTED
+                events.append((access.cycle, access.cycle + CROSS_WINDOW, bit))
+                if schedule.result == RESULT_ACCEPTED:
+                    events.append((schedule.done_lo, schedule.done_hi + EVENT_WINDOW, IRQ_SWITCH))
+            elif name == "SAMPLE_COUNT":
+                if not self.control.set_count_allowed(access.cycle, access.data):
+                    raise ScenarioError(f"{self.name}: count write at {access.cycle} is refused")
+                self.time.set_count(access.cycle + SET_COUNT_LATENCY, access.data)
+            elif name == "DROP_COUNT":
+                clears.append(access.cycle)
+
+        # data path
+        samples_needed = self.time.sample_at(self.end_cycle + 64) + 1
+        self.samples = adc_samples(self.seed, self.amp_shift, samples_needed)
+        decimated = self.time.decimated(self.samples)
+        if self.time.jump_sample is not None:
+            jump_cycle = self.time.sample_cycle(self.time.jump_sample)
+            if any(s.arrive_lo <= jump_cycle for s in self.control.accepted):
+                raise ScenarioError(f"{self.name}: schedules must follow the count write")
+        self.stream_beats = merge_segments(self.control.segments(), decimated)
+        horizon = self.end_cycle + 64
+        ticks = self.time.ticks(horizon)
+        if self.stream_beats and self.control.accepted[-1].target is not None:
+            last_due = ticks[-1][1] - G
+            if self.stream_beats[-1][0] < last_due:
+                raise AssertionError(f"{self.name}: output stream ends before the run")
+        indices = [b[0] for b in self.stream_beats]
+        runs = [run_framer(indices, ticks, self.ready_changes, horizon, variant)
+                for variant in FRAMER_VARIANTS]
+        nominal = runs[0]
+        for other in runs[1:]:
+            if [d[1] for d in other.drops] != [d[1] for d in nominal.drops]:
+                raise ScenarioError(f"{self.name}: dropped beats depend on framer pipeline details")
+        dropped = {d[1] for d in nominal.drops}
+        self.drops = nominal.drops
+
+        # end of the run, clear of any beat
+        presented = sorted({c for run in runs for c in run.presented.values()})
+        end = self.end_cycle
+        while any(end - 5 <= c < end + 5 for c in presented):
+            end += 1
+        self.end_cycle = end
+
+        # beats up to the end
+        marks = sorted(-(-self.time.count_of(sample) // 5) for sample in self.strobes)
+        self.beats = []
+        for r, entry, row in self.stream_beats:
+            if r in dropped:
+                continue
+            cycles = {run.presented.get(r) for run in runs}
+            if None in cycles or max(cycles) >= end:
+                if any(c is not None and c < end for c in cycles):
+                    raise ScenarioError(f"{self.name}: beat {r} near the end differs by variant")
+                continue
+            symbol = 0
+            while marks and marks[0] <= r:
+                if r - marks.pop(0) > 64:
+                    raise ScenarioError(f"{self.name}: strobe with no beat soon after it")
+                symbol = 1
+            nominal_cycle = self.time.release_cycle(r)
+            timed = nominal_cycle if cycles == {nominal_cycle} else -1
+            self.beats.append(Beat(r % INDEX_WRAP, entry, symbol, pack(row), timed))
+        timed_cycles = [b.cycle for b in self.beats if b.cycle >= 0]
+        if timed_cycles != sorted(timed_cycles):
+            raise AssertionError("release times out of order")
+
+        # overflow events and drop counts
+        drop_cycles = [cycle for cycle, _ in self.drops]
+        for clear in clears:
+            if any(clear <= c <= clear + CROSS_WINDOW for c in drop_cycles):
+                raise ScenarioError(f"{self.name}: drop count cleared while beats drop")
+        epochs = [0] + clears
+        for position, start in enumerate(epochs):
+            stop = epochs[position + 1] if position + 1 < len(epochs) else None
+            inside = [c for c in drop_cycles if c >= start and (stop is None or c < stop)]
+            if inside:
+                events.append((inside[0], inside[0] + EVENT_WINDOW, IRQ_OVERFLOW))
+        self.final_drops = min(DROP_MAX, len([c for c in drop_cycles
+                                              if not clears or c > clears[-1]]))
+
+        # reads in APB order
+        self.last_result = 0
+        irq_clears = []
+        for access in self.accesses:
+            name = ADDRESS_NAMES.get(access.address)
+            if access.kind == "W":
+                if name == "IRQ_STATUS":
+                    irq_clears.append((access.cycle, access.data & 0xF))
+                elif name == "SCHED_CTRL":
+                    self.last_result = next(s.result for s in self.schedules
+                                            if s.cycle == access.cycle)
+                continue
+            if access.kind == "E":
+                continue
+            lo = access.cycle
+            hi = lo + (CROSS_WINDOW if name in CROSSING_REGISTERS else LOCAL_WINDOW)
+            irq_status = self.irq_bits(events, irq_clears, lo, hi) if name == "IRQ_STATUS" else 0
+            access.data, access.mask = self.read_value(name, registers_at(self.accesses, access),
+                                                       irq_status, clears, drop_cycles, lo, hi)
+
+    def irq_bits(self, events, irq_clears, lo, hi):
+        value = 0
+        for bit in range(4):
+            actions = [(set_lo, set_hi, "set") for set_lo, set_hi, b in events if b == bit]
+            actions += [(cycle, cycle, "clear") for cycle, bits in irq_clears if bits >> bit & 1]
+            for set_lo, set_hi, kind in actions:
+                if kind == "set" and set_lo <= hi and set_hi >= lo:
+                    raise ScenarioError(f"{self.name}: IRQ_STATUS[{bit}] changes during the "
+                                        f"read at {lo}")
+                if kind == "clear":
+                    for other_lo, other_hi, other in actions:
+                        if other == "set" and other_lo <= set_lo <= other_hi:
+                            raise ScenarioError(f"{self.name}: IRQ_STATUS[{bit}] cleared at "
+                                                f"{set_lo} while it may be set")
+            state = 0
+            for when, _, kind in sorted((a[1], a[0], a[2]) for a in actions):
+                if when < lo:
+                    state = 1 if kind == "set" else 0
+            value |= state << bit
+        return value
+
+    def read_value(self, name, registers, irq_status, clears, drop_cycles, lo, hi):
+        if name == "ID":
+            return ID_VALUE, 0xFFFFFFFF
+        if name == "STATUS":
+            return 1 | (self.last_result << 1), 0xF
+        if name == "IRQ_STATUS":
+            return irq_status, 0xF
+        if name in WRITE_MASKS:
+            return registers[name], WRITE_MASKS[name]
+        if name == "SCHED_CTRL":
+            return 0, 0xFFFFFFFF
+        if name == "SAMPLE_COUNT":
+            first = self.time.count_at(lo) % COUNT_WRAP
+            last = self.time.count_at(hi) % COUNT_WRAP
+            if last < first:
+                raise ScenarioError(f"{self.name}: count read at {lo} meets the wrap")
+            shift = 0
+            while first >> shift != last >> shift:
+                shift += 1
+            return first >> shift << shift, (0xFFFFFFFF >> shift) << shift
+        since = max([c for c in clears if c < lo], default=0)
+        if any(lo <= c <= hi for c in drop_cycles):
+            raise ScenarioError(f"{self.name}: drop count read at {lo} while beats drop")
+        count = min(DROP_MAX, len([c for c in drop_cycles if since <= c < lo]))
+        if name == "DROP_COUNT":
+            return count, 0xFFFF
+        if name == "CLK_STATUS":
+            value, mask = self.control.status(lo, hi)
+            return value | (int(count > 0) << 8), mask | 0x100
+        raise ScenarioError(f"{self.name}: no model for a read of {name}")
+
+
+def registers_at(accesses, read):
+    """pclk register contents seen by a read, from the writes before it."""
+    registers = {name: 0 for name in WRITE_MASKS}
+    for access in accesses:
+        if access is read:
+            break
+        name = ADDRESS_NAMES.get(access.address)
+        if access.kind == "W" and name in WRITE_MASKS:
+            registers[name] = access.data & WRITE_MASKS[name]
+    return registers

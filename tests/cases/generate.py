@@ -1,0 +1,463 @@
+#!/usr/bin/env python3
+"""Writes the bench scenarios NAME.scn and their expected beats NAME.exp."""
+import sys
+from pathlib import Path
+
+HERE = Path(__file__).resolve().parent
+sys.path.insert(0, str(HERE.parent.parent / "model"))
+import dfe_model as model  # noqa: E402
+
+# Scenario constants
+
+# Frequency words at 122.88 Msps (fcw = f / 122.88 MHz * 2^24, above 2^23 is negative)
+FCW_WIDE = 1_234_567            # +9.04 MHz
+FCW_NARROW = 14_058_934         # -19.90 MHz
+FCW_UP = 3_141_593              # +23.01 MHz
+FCW_DOWN = 15_000_001           # -13.02 MHz
+FCW_SLOW = 524_309              # +3.84 MHz
+FCW_FAST = 2_000_003            # +14.65 MHz
+FCW_FAR = 12_345_679            # -32.46 MHz
+
+OFFSETS_A = (0x2A5C31, 0xD10F4E)
+OFFSETS_B = (0x7F0001, 0x000ABC)
+OFFSETS_C = (0x135791, 0xFDB975)
+
+# Amplitude shifts: 0 is full scale, where the decimator and mixer clip now and then
+AMP_FULL = 0
+AMP_HALF = 1
+AMP_QUARTER = 2
+
+# Notice in input samples, measured from the SCHED_CTRL write
+NOTICE_WORKLOAD = 10_000        # 20,000 cycles
+NOTICE_RETUNE = 6_300
+NOTICE_CHAIN = 6_100
+NOTICE_EXACT = 10_000           # exactly 20,000 cycles
+NOTICE_SHORT = model.NOTICE_MIN - 1
+NOTICE_OVER = model.NOTICE_MIN + model.CROSS_WINDOW // model.SAMPLE_PERIOD
+
+# Stalls of out_ready, in cycles
+STALL_KEPT = 1_400
+STALL_DROPPING = 1_700
+STALL_SEAM = 1_000
+
+# Count written before the wrap run, 1,600 decimated samples short of the index wrap
+WRAP_COUNT = model.COUNT_WRAP - 5 * 1_600
+
+APB_START = 200
+SETTLE = 50
+OUTPUT_TAIL = 3_000
+UNMAPPED = (0x030, 0x03C, 0x060, 0xFFC)
+IDLE_TARGET = "idle"
+
+
+def cfg(hb, ratio34, mask):
+    return hb | ratio34 << 4 | mask << 8
+
+
+class Case(model.Run):
+    """A run written as a sequence of APB accesses at a moving cursor."""
+
+    def __init__(self, name, seed, amp_shift, title):
+        super().__init__(name, seed, amp_shift)
+        self.title = title
+        self.cursor = APB_START
+        self.plan = model.TimeBase()
+        self.labels = []
+
+    def at(self, cycle):
+        if cycle < self.cursor:
+            raise model.ScenarioError(f"{self.name}: cursor moves back to {cycle}")
+        self.cursor = cycle
+        return self
+
+    def label(self, text):
+        self.labels.append((self.cursor, text))
+
+    def advance(self, name):
+        crossing = name in model.CROSSING_REGISTERS
+        self.cursor += model.CROSS_WINDOW if crossing else model.LOCAL_WINDOW
+
+    def put(self, name, data):
+        self.write(self.cursor, name, data)
+        if name == "SAMPLE_COUNT":
+            self.plan.set_count(self.cursor + model.SET_COUNT_LATENCY, data)
+        self.advance(name)
+
+    def get(self, name):
+        self.read(self.cursor, name)
+        self.advance(name)
+
+    def bad(self, address):
+        self.error(self.cursor, address)
+        self.cursor += model.LOCAL_WINDOW
+
+    def entry(self, index, fcw, hb, ratio34, mask):
+        self.put(f"ENTRY_FCW{index}", fcw)
+        self.put(f"ENTRY_CFG{index}", cfg(hb, ratio34, mask))
+
+    def offsets(self, pair):
+        self.put("PHASE_OFFSET0", pair[0])
+        self.put("PHASE_OFFSET1", pair[1])
+
+    def count_at(self, cycle):
+        return self.plan.count_at(cycle)
+
+    def schedule(self, target, notice=None, count=None):
+        """Writes SCHED_COUNT and SCHED_CTRL and returns the seam if the schedule is accepted."""
+        control = self.cursor + model.LOCAL_WINDOW
+        now = self.count_at(control)
+        if count is None:
+            count = (now + notice) % model.COUNT_WRAP
+        self.put("SCHED_COUNT", count)
+        self.put("SCHED_CTRL", 0x100 if target == IDLE_TARGET else target)
+        absolute = now + (count - now) % model.COUNT_WRAP
+        return -(-absolute // 5)
+
+    def after_start(self, seam):
+        """Cursor past the completion of a start from idle."""
+        return self.at(max(self.cursor, self.plan.tick_cycle(seam) + model.COMPLETE_MARGIN
+                           + model.EVENT_WINDOW + SETTLE))
+
+    def after_switch(self, seam):
+        """Cursor past the completion of a switch, whatever the old entry."""
+        return self.at(max(self.cursor, self.plan.tick_cycle(seam + model.G)
+                           + model.COMPLETE_MARGIN + model.EVENT_WINDOW + SETTLE))
+
+    def release(self, r):
+        return self.plan.release_cycle(r)
+
+    def sample_of_index(self, n):
+        return 5 * n
+
+
+# Cases
+
+def workload():
+    case = Case("workload", 15, AMP_FULL,
+                "Full load: both antennas on a 100 MHz part, bypass, from idle with 20,000 "
+                "cycles of notice, then sustained output.")
+    case.label("entry 0, 0 HB ratio 1, both antennas")
+    case.entry(0, FCW_WIDE, 0, 0, 3)
+    case.offsets(OFFSETS_A)
+    seam = case.schedule(0, notice=NOTICE_WORKLOAD)
+    case.label("status after the start")
+    case.after_start(seam)
+    case.get("CLK_STATUS")
+    case.get("IRQ_STATUS")
+    case.strobe(case.sample_of_index(seam + 200))
+    case.strobe(case.sample_of_index(seam + 500) + 3)
+    case.strobe(case.sample_of_index(seam + 900) + 1)
+    case.end(case.release(seam + 1500))
+    return case
+
+
+def idle():
+    case = Case("idle", 12, AMP_FULL, "Clock running with no part active: no beat expected.")
+    case.label("status reads")
+    for name in ("ID", "STATUS", "CLK_STATUS", "DROP_COUNT", "IRQ_STATUS", "SAMPLE_COUNT"):
+        case.get(name)
+    case.at(8_000)
+    case.get("SAMPLE_COUNT")
+    case.get("CLK_STATUS")
+    case.end(10_000)
+    return case
+
+
+def narrow():
+    case = Case("narrow", 13, AMP_HALF,
+                "One antenna on a 20 MHz part: 2 HB ratio 1, antenna 0 only.")
+    case.label("entry 1, 2 HB ratio 1, antenna 0")
+    case.entry(1, FCW_NARROW, 2, 0, 1)
+    case.offsets(OFFSETS_B)
+    seam = case.schedule(1, notice=NOTICE_RETUNE)
+    case.after_start(seam)
+    case.get("CLK_STATUS")
+    case.strobe(case.sample_of_index(seam + 400) + 2)
+    case.end(case.release(seam + 1500))
+    return case
+
+
+def seam_case(name, seed, title, old, new, amp_shift=AMP_FULL, notice=NOTICE_RETUNE):
+    case = Case(name, seed, amp_shift, title)
+    case.label("old and new entries")
+    case.entry(0, *old)
+    case.entry(1, *new)
+    case.offsets(OFFSETS_C)
+    first = case.schedule(0, notice=NOTICE_RETUNE)
+    case.after_start(first)
+    case.label("retune to entry 1")
+    seam = case.schedule(1, notice=notice)
+    case.strobe(case.sample_of_index(seam) + 1)
+    case.after_switch(seam)
+    case.get("CLK_STATUS")
+    case.get("IRQ_STATUS")
+    case.end(max(case.cursor, case.release(seam) + OUTPUT_TAIL))
+    return case
+
+
+def seam_up():
+    return seam_case("seam_up", 37, "Retune from bypass to 3 HB.",
+                     (FCW_UP, 0, 0, 3), (FCW_DOWN, 3, 0, 3))
+
+
+def seam_down():
+    return seam_case("seam_down", 22, "Retune from 3 HB to bypass.",
+                     (FCW_DOWN, 3, 0, 3), (FCW_UP, 0, 0, 3))
+
+
+def seam_farrow():
+    return seam_case("seam_farrow", 23,
+                     "Retune from 2 HB ratio 3/4 to 1 HB ratio 3/4 with exactly 20,000 cycles "
+                     "of notice.",
+                     (FCW_SLOW, 2, 1, 3), (FCW_FAR, 1, 1, 3), AMP_HALF, NOTICE_EXACT)
+
+
+# Every kind of entry once, rotating through the four table entries
+CHAIN = (
+    (FCW_FAST, 1, 0, 3),
+    (FCW_FAR, 0, 1, 2),
+    (FCW_UP, 3, 0, 3),
+    (FCW_SLOW, 2, 1, 1),
+    (FCW_DOWN, 0, 0, 3),
+    (FCW_NARROW, 1, 1, 3),
+    (FCW_WIDE, 2, 0, 2),
+)
+
+
+def kinds():
+    case = Case("kinds", 31, AMP_FULL, "Every entry kind once, in a chain of retunes.")
+    seam = None
+    for position, kind in enumerate(CHAIN):
+        index = position % 4
+        case.label(f"entry {index}: {kind[1]} HB ratio {'3/4' if kind[2] else '1'} "
+                   f"mask {kind[3]}")
+        case.entry(index, *kind)
+        if position == 0:
+            case.offsets(OFFSETS_A)
+        seam = case.schedule(index, notice=NOTICE_RETUNE if position == 0 else NOTICE_CHAIN)
+        case.strobe(case.sample_of_index(seam + 40) + position)
+        if position == 0:
+            case.after_start(seam)
+        else:
+            case.after_switch(seam)
+    case.get("CLK_STATUS")
+    case.end(max(case.cursor, case.release(seam) + OUTPUT_TAIL))
+    return case
+
+
+def backpressure():
+    case = Case("backpressure", 41, AMP_FULL,
+                "out_ready low at 122.88 Msps: once without loss, once with drops, then "
+                "across a seam.")
+    case.label("bypass entry and a 1 HB entry for the seam")
+    case.entry(0, FCW_UP, 0, 0, 3)
+    case.entry(1, FCW_WIDE, 1, 0, 3)
+    case.offsets(OFFSETS_B)
+    first = case.schedule(0, notice=NOTICE_RETUNE)
+    case.after_start(first)
+    case.label("retune under backpressure later")
+    seam = case.schedule(1, notice=NOTICE_RETUNE)
+
+    # Stalls start five cycles before a beat and end five cycles before a tick, so the
+    # drop count does not move with a cycle more or less of framer latency.
+    kept = case.release(first + 100) - 5
+    case.ready(kept, 0)
+    case.ready(kept + STALL_KEPT, 1)
+    dropping = case.release(first + 400) - 5
+    case.ready(dropping, 0)
+    case.ready(dropping + STALL_DROPPING, 1)
+    case.strobe(case.sample_of_index(first + 400 + 265))
+
+    case.at(dropping + STALL_DROPPING + 400)
+    case.label("drop count and overflow flag, then clear")
+    case.get("DROP_COUNT")
+    case.get("CLK_STATUS")
+    case.get("IRQ_STATUS")
+    case.put("IRQ_STATUS", 0xF)
+    case.put("DROP_COUNT", 0)
+    case.get("DROP_COUNT")
+    case.get("CLK_STATUS")
+    case.get("IRQ_STATUS")
+
+    across = case.release(seam) - 505
+    case.ready(across, 0)
+    case.ready(across + STALL_SEAM, 1)
+    case.after_switch(seam)
+    case.get("DROP_COUNT")
+    case.end(max(case.cursor, case.release(seam) + OUTPUT_TAIL))
+    return case
+
+
+def apb():
+    case = Case("apb", 51, AMP_QUARTER,
+                "Register reset values, rejections, the acceptance bound, table writes "
+                "while pending, interrupts and a switch to idle.")
+    case.label("reset values")
+    for name in ("ID", "STATUS", "IRQ_STATUS", "IRQ_ENABLE", "SCHED_COUNT", "SCHED_CTRL",
+                 "CLK_STATUS", "DROP_COUNT", "PHASE_OFFSET0", "PHASE_OFFSET1"):
+        case.get(name)
+    for index in range(4):
+        case.get(f"ENTRY_FCW{index}")
+        case.get(f"ENTRY_CFG{index}")
+    case.get("SAMPLE_COUNT")
+    case.label("unmapped addresses")
+    for address in UNMAPPED:
+        case.bad(address)
+
+    case.label("table, offsets and interrupt enables")
+    case.entry(0, FCW_SLOW, 0, 0, 3)
+    case.entry(1, FCW_FAR, 2, 1, 2)
+    case.entry(2, FCW_UP, 3, 1, 3)
+    case.entry(3, FCW_DOWN, 1, 0, 0)
+    case.offsets(OFFSETS_A)
+    case.put("IRQ_ENABLE", 0x5)
+    case.get("IRQ_ENABLE")
+    for index in range(4):
+        case.get(f"ENTRY_FCW{index}")
+        case.get(f"ENTRY_CFG{index}")
+
+    case.label("refused entries and counts")
+    case.schedule(2, notice=NOTICE_RETUNE)
+    case.get("STATUS")
+    case.get("IRQ_STATUS")
+    case.put("IRQ_STATUS", 0x2)
+    case.get("IRQ_STATUS")
+    case.schedule(3, notice=NOTICE_RETUNE)
+    case.get("STATUS")
+    case.schedule(0, count=model.COUNT_WRAP)
+    case.get("STATUS")
+    case.schedule(0, count=0xFFFFFFFF)
+    case.get("STATUS")
+    case.get("SCHED_COUNT")
+
+    case.label("notice one sample short of the bound")
+    case.schedule(0, notice=NOTICE_SHORT)
+    case.get("STATUS")
+    case.put("IRQ_STATUS", 0x2)
+
+    case.label("notice just over the bound")
+    first = case.schedule(0, notice=NOTICE_OVER)
+    case.get("STATUS")
+    case.get("IRQ_STATUS")
+    case.get("CLK_STATUS")
+
+    case.label("second schedule while pending")
+    case.schedule(1, notice=NOTICE_RETUNE)
+    case.get("STATUS")
+
+    case.label("table writes while pending")
+    case.entry(0, FCW_NARROW, 1, 0, 3)
+    case.offsets(OFFSETS_C)
+    case.get("ENTRY_CFG0")
+    case.get("CLK_STATUS")
+
+    case.after_start(first)
+    case.label("after the start")
+    case.get("IRQ_STATUS")
+    case.get("CLK_STATUS")
+    case.put("IRQ_STATUS", 0x7)
+    case.get("IRQ_STATUS")
+
+    case.label("entry 0 again with the values written while pending")
+    second = case.schedule(0, notice=NOTICE_CHAIN)
+    case.after_switch(second)
+    case.get("CLK_STATUS")
+    case.get("IRQ_STATUS")
+    case.put("IRQ_STATUS", 0xF)
+
+    case.label("switch to idle")
+    third = case.schedule(IDLE_TARGET, notice=NOTICE_CHAIN)
+    case.get("CLK_STATUS")
+    case.after_switch(third)
+    case.get("CLK_STATUS")
+    case.get("IRQ_STATUS")
+    case.get("STATUS")
+    case.put("DROP_COUNT", 0)
+    case.get("DROP_COUNT")
+    case.end(case.cursor + 200)
+    return case
+
+
+def wrap():
+    case = Case("wrap", 61, AMP_HALF,
+                "Count written near the wrap, a start before it and a retune after it.")
+    case.label("count near the wrap")
+    case.put("SAMPLE_COUNT", WRAP_COUNT)
+    case.get("SAMPLE_COUNT")
+    case.entry(0, FCW_FAR, 2, 1, 3)
+    case.entry(1, FCW_FAST, 3, 0, 3)
+    case.offsets(OFFSETS_B)
+    case.label("start before the wrap")
+    first = case.schedule(0, notice=NOTICE_RETUNE)
+    case.after_start(first)
+    case.get("CLK_STATUS")
+    case.label("retune after the wrap")
+    seam = case.schedule(1, notice=NOTICE_RETUNE)
+    case.get("SAMPLE_COUNT")
+    case.after_switch(seam)
+    case.get("CLK_STATUS")
+    case.end(max(case.cursor, case.release(seam) + OUTPUT_TAIL))
+    return case
+
+
+CASES = (workload, idle, narrow, seam_up, seam_down, seam_farrow, kinds, backpressure, apb, wrap)
+
+
+# Files
+
+HEADER = "# generated by tests/cases/generate.py\n"
+
+
+def scenario_lines(case):
+    lines = [HEADER, f"# {case.title}\n", f"SEED {case.seed} {case.amp_shift}\n"]
+    timed = []
+    for access in case.accesses:
+        if access.kind == "W":
+            text = f"W {access.cycle} 0x{access.address:03X} 0x{access.data:08X}"
+        elif access.kind == "R":
+            text = (f"R {access.cycle} 0x{access.address:03X} 0x{access.data:08X} "
+                    f"0x{access.mask:08X}")
+        else:
+            text = f"E {access.cycle} 0x{access.address:03X}"
+        timed.append((access.cycle, 1, text))
+    for cycle, level in case.ready_changes:
+        timed.append((cycle, 1, f"READY {cycle} {level}"))
+    for sample in case.strobes:
+        timed.append((case.time.sample_cycle(sample), 1, f"STROBE {sample}"))
+    for cycle, text in case.labels:
+        timed.append((cycle, 0, f"# {text}"))
+    for _, _, text in sorted(timed):
+        lines.append(text + "\n")
+    lines.append(f"END {case.end_cycle}\n")
+    return lines
+
+
+def expectation_lines(case):
+    lines = [HEADER]
+    for cycle, r in case.drops:
+        lines.append(f"# dropped r {r % model.INDEX_WRAP} at tick cycle {cycle}\n")
+    for beat in case.beats:
+        lines.append(f"B {beat.r} {beat.entry} {beat.symbol} {beat.data:016x} {beat.cycle}\n")
+    lines.append(f"D {case.final_drops}\n")
+    return lines
+
+
+def main():
+    print(f"{'case':<14}{'cycles':>8}{'beats':>7}{'timed':>7}{'drops':>7}{'symbols':>9}"
+          f"  clipped (decimator, mixer, halfband, farrow)")
+    for build in CASES:
+        for stage in model.CLIPPED:
+            model.CLIPPED[stage] = 0
+        case = build()
+        case.evaluate()
+        (HERE / f"{case.name}.scn").write_text("".join(scenario_lines(case)))
+        (HERE / f"{case.name}.exp").write_text("".join(expectation_lines(case)))
+        timed = sum(1 for beat in case.beats if beat.cycle >= 0)
+        symbols = sum(beat.symbol for beat in case.beats)
+        clipped = ", ".join(str(value) for value in model.CLIPPED.values())
+        print(f"{case.name:<14}{case.end_cycle:>8}{len(case.beats):>7}{timed:>7}"
+              f"{len(case.drops):>7}{symbols:>9}  {clipped}")
+
+
+if __name__ == "__main__":
+    main()

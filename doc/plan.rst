@@ -1,0 +1,848 @@
+=======================
+Cahow-DFE specification
+=======================
+
+Cahow-DFE is the receive digital front end for one antenna pair of a handset modem.
+It takes two antennas of 614.4 Msps complex samples from the ADC interface, decimates
+each by five to 122.88 Msps, mixes the active bandwidth part to zero frequency, runs up
+to three halfband decimators and a cubic Farrow resampler on a shared MAC engine,
+equalises the group delay and streams the result to the OFDM front end. A retune to
+another bandwidth part happens at a scheduled input sample count without a glitch:
+the standby chain is warmed over stored history before the banks flip, so the first
+output after the seam is exactly what the new entry would have produced had it run
+throughout. The block also carries the transmit path's 256-bit bus from its north edge
+to its south edge through two pipeline registers.
+
+The block is one level, top module ``cahow_dfe``, hardened flat. The ports, protocols
+and registers are specified in the companion document *Cahow-DFE interface*. Every
+figure in this document is a planning estimate unless it names the run that measured
+it. At the time of writing no synthesis, placement or power run has been made, so
+nothing here is measured yet.
+
+Data path and rates
+===================
+
+The main clock ``clk`` runs at 1228.8 MHz (813.8 ps). One decimated period is ten
+cycles. Rates are per antenna.
+
+=======================  ==========================  ===================================  ===============
+Stage                    Input rate                  Work                                 Output rate
+=======================  ==========================  ===================================  ===============
+ADC input register       one word every 2 cycles     64 bits, both antennas               614.4 Msps
+Decimator                614.4 Msps                  60-tap symmetric FIR, by 5           122.88 Msps
+History                  122.88 Msps                 512 samples per antenna              read by feeders
+Feeder, NCO and mixer    122.88 Msps                 24-bit phase, complex multiply       122.88 Msps
+MAC engine               122.88 Msps                 HB1, HB2, HB3, Farrow 3/4            15.36 to 122.88
+Alignment buffer         output rate                 release G periods after ``r``        output rate
+Output framer            output rate                 valid/ready, symbol and entry tags   one beat
+=======================  ==========================  ===================================  ===============
+
+An entry with no halfband and ratio 1 is the bypass: the mixer output goes straight to
+the alignment buffer and the engine stays idle. A beat carries one output sample of
+each antenna, and the half of a disabled antenna is zero.
+
+Number formats and rounding
+===========================
+
+Samples are 16-bit two's complement I and Q. Coefficients are 18-bit two's complement
+with value ``c / 2^17``, so they cover [-1, 1). Every filter stage forms the exact sum
+of products in a 40-bit accumulator, with no rounding inside, and then rounds half-up
+and saturates once:
+
+.. code-block:: text
+
+   y = sat16((acc + 2^16) >>> 17)
+
+Here ``>>>`` is an arithmetic shift (floor) and ``sat16`` clamps to [-32768, 32767].
+For example an accumulator of ``3 * 2^16`` (1.5 in output units) gives 2, and
+``-3 * 2^16`` gives -1. The decimator's pre-adder forms ``x[a] + x[b]`` as a 17-bit
+signed value before the 17 x 18 multiply.
+
+The mixer multiplies by ``e^(-j theta)``, which moves a part centred at ``+f`` down to
+0 Hz. With table values ``c = cos`` and ``s = sin`` (16 bits, magnitude at most
+32767, value ``v / 2^15``):
+
+.. code-block:: text
+
+   zI = sat16((xI * c + xQ * s + 2^14) >>> 15)
+   zQ = sat16((xQ * c - xI * s + 2^14) >>> 15)
+
+Time base
+=========
+
+Sample count
+------------
+
+The input sample count ``K`` numbers the cycles with ``adc_valid`` asserted, from 0
+for the first sample counted after reset. A sample presented in cycle ``c`` is counted
+only if ``rst_n`` was high in cycles ``c - 3`` to ``c``. While the ``clk`` side is in
+reset the counter is held at 0 and input samples are ignored.
+
+``K`` wraps at ``M = 5 x 2^29 = 2,684,354,560``, which fits 32 bits. The decimated
+index is ``n = K div 5`` and wraps at 2^29. Every index comparison in this document
+is taken modulo these counts. We chose the wrap so that every phase in the chain is
+kept across it. 5 divides ``M``, which keeps the decimation phase, and 2^24 divides
+2^29, which keeps the NCO phase. The halfband, Farrow and slot phases repeat every 2,
+4, 8, 16 or 256 decimated samples, and all of these divide 2^29. A plain 32-bit count
+would wrap after about 7 s at 614.4 Msps, and because 2^32 mod 5 = 1 the decimation
+grid would shift by one sample at the wrap, so a schedule after the wrap would never
+match.
+
+Tick
+----
+
+``tick(n)`` is a one-cycle strobe exactly ``DEC_LATENCY = 20`` cycles after the cycle
+in which input sample ``5n + 4`` is presented. It runs whenever the ``clk`` side is
+out of reset, whether or not a part is active, and every time-based action of the
+block (warm-up start, slot opening, release) is keyed to it. The decimator output for
+``n`` is valid no later than ``tick(n)``.
+
+Writable count
+--------------
+
+Software may set ``K`` through ``SAMPLE_COUNT`` to align it with its frame timing.
+The write is accepted only when no part is active and no schedule is pending, and
+only for a value that is a multiple of 5 and below ``M``. Otherwise it is refused and
+``K`` keeps counting. The multiple of 5 keeps the decimation phase. The testbench uses
+the write to reach the wrap within a short run.
+
+Units
+=====
+
+Decimator
+---------
+
+Each antenna has its own decimator, a 60-tap symmetric FIR ``hd[0..59]`` with
+``hd[t] = hd[59 - t]`` and ``sum(hd) = 2^17`` (unity gain at DC). Decimated sample
+``n`` uses input samples ``5n + 4`` down to ``5n - 55``:
+
+.. code-block:: text
+
+   y_dec[n] = sat16((sum_{t=0..29} hd[t] * (x[5n+4-t] + x[5n+4-(59-t)]) + 2^16) >>> 17)
+
+The delay line holds 60 samples in flops. Thirty products per output and component
+in ten cycles take three time-shared 17 x 18 multipliers per component, twelve in
+all. A decimator is clocked only while its antenna is used by the active or the
+pending entry. When it is stopped its delay line holds, so the first 12 outputs after
+a restart can contain stale samples. They never reach the outputs, because every
+accepted schedule gives at least 1,200 decimated samples of notice and the replay
+starts 1,152 samples before the seam. The reference model assumes the decimator ran
+on every sample since reset, with ``x[k] = 0`` for ``k < 0``.
+
+History
+-------
+
+Each antenna writes its decimator output into its own 256 x 64 macro (``u_hist0``,
+``u_hist1``). Word ``w`` at address ``w mod 256`` holds sample ``2w`` in bits
+[31:0] and ``2w + 1`` in bits [63:32], each as ``{Q, I}``. A word is written after
+its odd sample, once every 20 cycles, while the antenna is enabled. The readable
+window is ``hist_limit - 510 <= n < hist_limit``, where ``hist_limit`` is the next
+unwritten pair start. One word of the 512 is kept as margin against the write in
+flight. The port is single, a write takes priority, and a read can be requested in
+every cycle, so 19 of 20 cycles are free for reads.
+
+Chain contexts and feeder
+-------------------------
+
+The block has two chain contexts, X and Y. X always works on bank ``u_bank_a`` and
+Y on ``u_bank_b``. One context is active and the other standby, and a flip exchanges
+the roles with their banks. A context holds:
+
+* the entry snapshot (``fcw``, ``hb``, ``ratio34``, ``mask``, entry index),
+* the phase offsets ``off0`` and ``off1``, copied when the schedule is accepted,
+* the feeder pointer ``p``, a 29-bit decimated index that is always even,
+* one 24-bit phase accumulator per antenna,
+* the input and output counters of every engine stage,
+* its role (``old`` keeps outputs with ``r < N``, ``new`` keeps ``r >= N``,
+  ``steady`` keeps all) and the seam ``N``.
+
+Both contexts take their input from the history memory. A context's feeder reads the
+word pair at its pointer (one word of each antenna) once the pair is readable and its
+stage-0 bank region has room, sends the four samples through the mixer on four
+consecutive cycles and advances ``p`` by two. Live tracking is a feeder whose pointer
+sits at the head of the history, replay is the same feeder started 128 samples back,
+and catch-up is the time in between in which it reads faster than the history fills.
+The active context has priority on the history read port.
+
+NCO and mixer
+-------------
+
+The phase of antenna ``a`` at decimated sample ``n`` is defined as
+
+.. code-block:: text
+
+   phi_a(n) = (fcw * n + off_a) mod 2^24
+
+so the phase the new entry would have had at any sample can be computed. Each
+context keeps one 24-bit accumulator per antenna, which adds ``fcw`` once per fed
+sample in a one-cycle loop. When a feeder starts at ``p``, its accumulators are
+loaded with ``fcw * p + off_a mod 2^24``. A serial multiplier in the retune
+controller forms the product in 24 cycles. As an example, a part centred at +30 MHz
+in the 122.88 Msps stream has ``fcw = 30 / 122.88 x 2^24 = 4,096,000``.
+
+The sine and cosine come from a quarter table of 256 words,
+
+.. code-block:: text
+
+   q[a] = round(32767 * sin(2 pi (a + 0.5) / 1024)),  a = 0..255
+
+rounded half away from zero, so every entry is positive (``q[0] = 101``,
+``q[255] = 32767``). The phase index is ``i = phi[23:14]`` and the quadrant
+``i[9:8]`` selects ``q[i[7:0]]``, ``q[255 - i[7:0]]``, ``-q[i[7:0]]`` or
+``-q[255 - i[7:0]]`` for the sine. The cosine is ``sin((i + 256) mod 1024)``. The
+half-step offset keeps the table free of zero and of the value 32768, so no entry
+needs a 17th bit.
+
+One complex multiplier (four 16 x 16 two-stage multipliers) serves both antennas and
+both contexts at one complex sample per cycle. A disabled antenna gives
+``zI = zQ = 0`` without a multiply.
+
+MAC engine
+----------
+
+The engine has ``LANES`` lanes (default 4, range 4 to 6). A lane multiplies one 18-bit
+coefficient into the complex samples of both antennas and accumulates, so it holds
+four 16 x 18 multipliers and four 40-bit accumulators. A bank word holds one index of
+one stage for both antennas (``{ant1 Q, ant1 I, ant0 Q, ant0 I}``), so one read per
+cycle feeds every lane. Every multiplier in the design is split into two stages:
+Booth radix-4 recoding with a carry-save tree to two vectors, then the final add with
+the accumulation, after the carry-save multiplier in "Arithmetic Control of Very
+Large Computers" (section on multiplication).
+
+**Halfbands.** Stage inputs are ``u0`` (the mixer output, index ``n``), then ``y1``,
+``y2`` and ``y3``. A halfband with ``N_s`` taps (27 for HB1, 15 for HB2 and HB3, which
+share HB2's coefficients) computes
+
+.. code-block:: text
+
+   y[m] = sat16((sum_{t=0..N_s-1} h[t] * x[2m+1-t] + 2^16) >>> 17)
+
+where ``h[t] = 0`` for odd ``t`` except the centre ``t = (N_s - 1) / 2``, whose value
+is exactly 2^16.
+
+**Farrow.** The ratio 3/4 resampler runs on the last halfband's stream ``u`` (``u0``
+when there is none). Output ``k`` sits at ``p_k = 4k/3 - 1`` in ``u`` samples, with
+``i0 = floor(p_k)`` and ``mu = p_k - i0``, so ``mu`` takes only the values 0, 1/3
+and 2/3:
+
+========  ========  ========  ===================================================
+``k``     ``mu``    ``i0``    output
+========  ========  ========  ===================================================
+3j        0         4j - 1    ``v = u[4j-1]`` exactly
+3j + 1    1/3       4j        ``v = sat16((sum_{d=-1..2} w13[d] u[i0+d] + 2^16) >>> 17)``
+3j + 2    2/3       4j + 1    ``v = sat16((sum_{d=-1..2} w23[d] u[i0+d] + 2^16) >>> 17)``
+========  ========  ========  ===================================================
+
+The weights are the cubic Lagrange weights at the two values of ``mu``, quantised to
+18 bits with a sum of exactly 2^17. The ``mu = 0`` output needs a weight of 2^17,
+which an 18-bit signed coefficient cannot hold, so the engine reads that sample twice
+and applies 2^16 each time. The sum is then exactly ``2^17 u`` and rounds back to
+``u``.
+
+**Block processing.** Lanes ``b = 0..LANES-1`` compute outputs ``m0 + b`` of one
+halfband, where ``m0`` is a global multiple of ``LANES``. A block reads the odd-offset
+samples ``2m0 + 1 - (N_s - 1)`` to ``2m0 + 2 LANES - 1`` in steps of 2 and the
+``LANES`` centre samples. Lane ``b`` applies ``h[2(m0 + b) + 1 - i]`` to read sample
+``i`` (0 outside the filter), and a zero coefficient holds the lane's operand
+registers, so it adds nothing and toggles nothing. A block costs ``13 + 2 LANES``
+read cycles for HB1 and ``7 + 2 LANES`` for HB2 and HB3. A Farrow block ``j`` uses
+lanes 0 to 2 for ``k = 3j, 3j+1, 3j+2`` and reads ``u[4j-1]`` twice and then
+``u[4j]`` to ``u[4j+3]``, six reads in all. Lane 1 applies ``w13[-1]`` to only one of
+the two reads of ``u[4j-1]``.
+
+A block is ready when its newest input has been written. Its outputs go into the next
+stage's region of the same bank, or to the alignment buffer from the last stage. Every
+index is global from reset, so a context started at any time gives exactly the
+run-throughout values once its delay lines have filled.
+
+**Bank regions.** Each 128-word bank is split by stage input:
+
+=======  ===================================  ==========  ==================
+Region   Contents                             Words       Address
+=======  ===================================  ==========  ==================
+0        ``u0`` (HB1, or Farrow at hb = 0)    0 to 63     ``i mod 64``
+1        ``y1`` (HB2, or Farrow at hb = 1)    64 to 95    ``64 + i mod 32``
+2        ``y2`` (HB3, or Farrow at hb = 2)    96 to 127   ``96 + i mod 32``
+=======  ===================================  ==========  ==================
+
+A block may run only if its outputs will not overwrite samples that the next stage's
+pending block still needs. The spans fit with room: an HB1 block reads
+``2 LANES + 25`` consecutive indices (33 at ``LANES`` = 4, 37 at 6) of the 64 in
+region 0, and an HB2 or HB3 block ``2 LANES + 13`` (21 to 25) of 32.
+
+**Sequencer.** The sequencer runs one task (one block of one stage of one context) at
+a time, back to back. The active context goes before the standby one, and within a
+context a later stage goes before an earlier one, which drains the pipeline first.
+
+Coefficients
+============
+
+The values below are those written by the coefficient generator
+(``scripts/gen_coeffs.py``) into the RTL package and the reference model. They are
+part of this specification. All are integers in units of 2^-17.
+
+Decimator, ``hd[t]`` for ``t = 0..29`` (``hd[59 - t] = hd[t]``):
+
+====  =======  ====  =======  ====  =======
+t     hd[t]    t     hd[t]    t     hd[t]
+====  =======  ====  =======  ====  =======
+0     -128     10    -507     20    -1451
+1     -224     11    -1068    21    -3677
+2     -263     12    -1328    22    -5031
+3     -194     13    -1081    23    -4619
+4     1        14    -291     24    -1897
+5     282      15    851      25    3093
+6     545      16    1947     26    9643
+7     659      17    2507     27    16505
+8     515      18    2134     28    22205
+9     93       19    716      29    25599
+====  =======  ====  =======  ====  =======
+
+Halfbands, taps ``t`` up to the centre (``h[N_s - 1 - t] = h[t]``, odd taps other
+than the centre are 0):
+
+====  ================  ================
+t     HB1 (27)          HB2, HB3 (15)
+====  ================  ================
+0     48                -527
+2     -324              3068
+4     1038              -9996
+6     -2539             40223
+7                       65536 (centre)
+8     5486
+10    -11999
+12    41058
+13    65536 (centre)
+====  ================  ================
+
+Farrow weights, ``d = -1, 0, 1, 2``:
+
+==========  =======  =======  =======  =======
+Weight      d = -1   d = 0    d = 1    d = 2
+==========  =======  =======  =======  =======
+w13         -8091    97091    48545    -6473
+w23         -6473    48545    97091    -8091
+==========  =======  =======  =======  =======
+
+Every filter sums to exactly 2^17 (131,072). The responses of these fixed values are:
+
+.. include:: gen/filter_responses.rst
+
+Entry table
+===========
+
+The retune controller holds four entries in ``pclk`` registers. An entry holds a
+24-bit frequency word, the halfband count ``hb`` (0 to 3), the Farrow flag
+``ratio34`` and the antenna mask. A schedule copies the entry and both phase offsets
+when it is accepted, so later writes to the table or the offsets affect only later
+schedules, and the table can be rewritten at any time. Two kinds are refused when
+scheduled: ``hb = 3`` with ``ratio34 = 1`` (11.52 Msps, below the range) and a mask
+of 0.
+
+Every accepted kind is listed below with its represented index ``r`` (in decimated
+samples) and its filter delay ``D_E``, the newest decimated input of an output less its
+``r``:
+
+==========  ===========  =========================================  ===========  ==========
+hb, ratio   Output Msps  Represented index ``r``                    ``D_E``      Wait, L = 4
+==========  ===========  =========================================  ===========  ==========
+0, 1        122.88       ``n`` (bypass)                             0            0
+0, 3/4      92.16        ``4j - 1``, ``4j``, ``4j + 1``             0, 2, 2      4
+1, 1        61.44        ``2m - 12``                                13           19
+1, 3/4      46.08        ``8j - 14``, ``8j - 12``, ``8j - 9``       13, 17, 16   21
+2, 1        30.72        ``4p - 24``                                27           39
+2, 3/4      23.04        ``16j - 28``, ``16j - 23``, ``16j - 18``   27, 34, 33   43
+3, 1        15.36        ``8q - 48``                                55           79
+==========  ===========  =========================================  ===========  ==========
+
+For a Farrow kind the three values are for ``k = 3j, 3j + 1, 3j + 2``. The general
+rule is ``r = r_u(i0) + floor(mu 2^hb)``, where ``r_u(i)`` is ``i``, ``2i - 12`` or
+``4i - 24`` for ``hb`` = 0, 1 or 2. The last column is the worst wait of any output of
+the kind, from ``r`` to the newest decimated input its whole block needs, at
+``LANES`` = 4. It is derived under *Release delay* below.
+
+Retune
+======
+
+Schedule acceptance
+-------------------
+
+A schedule names a target (one entry, or idle) and an input sample count ``S``. It
+crosses to ``clk`` with ``S``, a snapshot of the entry and the two offsets. In its
+arrival cycle, with that cycle's count ``K_now``, it is decided in this order:
+
+======  ========  ==============================================================
+Result  Name      Condition
+======  ========  ==============================================================
+1       PENDING   another schedule is accepted and not yet complete
+3       INVALID   ``S >= M``, or the entry is refused (not checked for idle)
+2       NOTICE    ``(S - K_now) mod M`` is below 6,000 or at least ``M / 2``
+0       ACCEPTED  otherwise
+======  ========  ==============================================================
+
+The lower bound of 6,000 input samples is 1,200 decimated samples or 12,000 cycles.
+The customer's notice of 20,000 cycles is 10,000 samples when written, and the APB
+write and the crossing take well under a hundred cycles, so every schedule written
+with the required notice is accepted. The upper bound makes "ahead" unambiguous on
+the wrapping count. A schedule about 2.2 s or more ahead counts as in the past.
+
+Seam and sequence
+-----------------
+
+The seam is ``N = ceil(S / 5) mod 2^29``, a decimated index. Outputs with ``r < N``
+come from the old entry and outputs with ``r >= N`` from the new one, so the seam
+sits on the sample each output represents, never on the time it is produced. A
+bypass-to-3HB switch at one instant would repeat about 55 samples, and the reverse
+would lose them.
+
+1. On acceptance the decimators and history of every antenna of the new entry are
+   enabled. The standby context is loaded with the entry, the offsets, role ``new``
+   and ``N``. The serial multiplier forms its starting phases for
+   ``p0 = N - 1152``, rounded down to even.
+2. At ``tick(N - 1024)`` the standby feeder starts at ``p0``. It replays the 128
+   stored samples before ``N - 1024``, catches up, then tracks. Its outputs with
+   ``r < N`` are discarded. The active context takes role ``old`` and its outputs
+   with ``r >= N`` are discarded.
+3. When the old context's last stage produces an output with ``r >= N``, the old
+   context stops and the roles flip: the new context becomes active with role
+   ``steady``. The schedule is complete and the event SWITCH is raised. Antennas
+   that the new entry does not use have their decimators and history stopped.
+
+A switch to idle has no new context, and its flip happens at step 3 as usual. A start
+from idle has no old context, and the flip happens at ``tick(N)``.
+
+Release delay
+-------------
+
+Every beat is released at a common delay ``G`` after the sample it represents, so the
+group delay is the same for every entry to within one output sample (the Farrow's
+fraction of a sample lies inside the output spacing):
+
+.. code-block:: text
+
+   G = 78 + 8 x LANES decimated periods    (110 at LANES = 4)
+
+The worst wait comes from 3 HB. HB3 output ``q`` represents ``8q - 48`` and its newest
+input is ``u0[8q + 7]``, a filter delay of 55. The block of ``LANES`` outputs starting
+at ``q0`` runs only when ``y2[2q0 + 2 LANES - 1]`` exists. Because every stage's
+blocks start at multiples of ``LANES``, that ``y2`` is the last output of its own HB2
+block, and likewise its ``y1`` is the last of an HB1 block, so the earlier stages add
+no block wait of their own. Lane 0 therefore waits for ``u0[8q0 + 8 LANES - 1]``,
+which is ``8 LANES + 47`` periods after its ``r`` (79 at ``LANES`` = 4). The
+remaining ``G - (8 LANES + 47) = 31`` periods cover, at ``LANES`` = 4:
+
+=====================================================  ===============
+Item                                                   Periods
+=====================================================  ===============
+Filter delay of 3 HB                                   55
+Block wait of the HB3 block, ``8 (LANES - 1)``         24
+History pairing and feeder (decision b)                at most 2
+Mixer pipeline and stage-0 write                       under 1
+Three chained tasks, 21 + 15 + 15 reads and pipeline   about 7
+One task of the other context in flight per stage      about 8
+Beat path to the alignment buffer                      under 1
+Margin                                                 about 12
+Total                                                  110
+=====================================================  ===============
+
+The task and margin rows are estimates until the kinds run checks every beat against
+its release time. The 3 HB row dominates every ``LANES`` in range, so one ``G`` serves
+every kind.
+
+Engine cycle budget
+-------------------
+
+Read cycles per decimated period for one context at ``LANES`` = 4, from the block
+costs above (HB1 21 reads per 8 periods, HB2 15 per 16, HB3 15 per 32, Farrow 6 per 4
+``u`` samples):
+
+==========  =====  =====  =====  ======  ======  ===========
+hb, ratio   HB1    HB2    HB3    Farrow  Reads   Tasks
+==========  =====  =====  =====  ======  ======  ===========
+0, 3/4                           1.50    1.50    0.250
+1, 1        2.63                         2.63    0.125
+1, 3/4      2.63                 0.75    3.38    0.250
+2, 1        2.63   0.94                  3.56    0.188
+2, 3/4      2.63   0.94          0.38    3.94    0.250
+3, 1        2.63   0.94   0.47           4.03    0.219
+==========  =====  =====  =====  ======  ======  ===========
+
+Each task adds a pipeline turnaround of ``T`` cycles. Both contexts must fit in the
+ten cycles of a period while they overlap. The worst pair is two 3 HB entries with
+``8.06 + 0.44 T`` cycles, then two 2 HB 3/4 entries with ``7.88 + 0.50 T``, so the
+period budget holds for ``T`` up to 4. The sequencer is planned for ``T = 2``, which
+gives 8.9 cycles for either pair. The catch-up below sets the tighter limit. With three lanes a 3 HB context alone needs 4.79 read cycles and
+the pair exceeds the period once turnaround is added, which is why ``LANES`` starts at
+4. The testbench asserts in every run that the demand never exceeds the period.
+
+Warm-up, notice and catch-up
+----------------------------
+
+======================================  ================================================
+Figure                                  Value
+======================================  ================================================
+Notice on arrival                       at least 6,000 input samples (12,000 cycles)
+Seam ahead of the acceptance            at least 1,200 decimated samples
+Feeder start                            ``tick(N - 1024)``, 10,240 cycles before the seam
+Replay                                  128 samples, from ``p0 = N - 1152``
+Caught up by                            ``tick(N - 64)`` (asserted by the testbench)
+======================================  ================================================
+
+The acceptance comes at least 1,200 samples before ``N``, so the decimators have
+restarted by ``N - 1200`` and their stale outputs end by ``N - 1188``. The replay
+starts at ``N - 1152`` or ``N - 1153``, at least 35 samples later.
+
+During catch-up the new context gets whatever the active one leaves. With demands
+``d_old`` and ``d_new`` (reads plus turnaround, cycles per period), the new context
+gains ``(10 - d_old) / d_new - 1`` samples per period on the history head. At ``T = 2``
+the worst pair is two 3 HB entries (``d = 4.47`` each), which gains 0.24 samples per
+period and closes the lag of 128 samples in about 540 periods, well inside the 960
+periods between ``tick(N - 1024)`` and ``tick(N - 64)``. Two 2 HB 3/4 entries gain
+0.25 and take about 510. At ``T = 3`` both pairs gain 0.13 and need the whole 960
+periods, so the catch-up, not the period budget, limits the turnaround to under 3
+cycles per task. These are estimates until the seam runs record them.
+Neither the history port (one read per two samples, 19 of 20 cycles free) nor the
+mixer (one complex sample per cycle) limits the catch-up.
+
+Alignment buffer and framer
+===========================
+
+Every beat is written into ``u_align`` at slot ``r mod 256`` and released ``G``
+periods after ``tick(r)``, whatever order the contexts produce their beats in. Each
+slot has three flags beside the macro: open, full and the entry index.
+
+* At ``tick(t)`` the slot of index ``t`` is opened if ``t - o < 256``, where ``o``
+  is the oldest unreleased index. Otherwise index ``t`` is refused.
+* A beat for an open slot is written and the slot marked full. A beat for a refused
+  index is dropped, the 16-bit saturating drop count increments and the sticky
+  overflow flag sets. The first drop after a clear raises the event OVERFLOW.
+* At ``tick(t)`` index ``t - G`` becomes due. The framer walks ``o`` over the due
+  indices in order. An index without a beat is skipped in one cycle, and a full one
+  is read and offered on ``out_*``.
+
+With no backlog, beat ``r`` is presented (``out_valid`` rises) exactly
+``RELEASE_LATENCY = 4`` cycles after ``tick(r + G)``, which is ``10 G + 24`` cycles
+after input sample ``5r + 4`` when ``adc_valid`` comes every second cycle. Held beats
+leave at up to one per cycle once ``out_ready`` returns, and the stream then falls
+back to its release times.
+
+The refusal test is on the index, not on an empty slot. When a stall spans a rate
+change, an old 15.36 Msps entry leaves empty slots that a new 122.88 Msps entry could
+fill, and those beats would leave before older ones. Refusing every index 256 or more
+ahead of ``o`` keeps the output in index order. The reserve is the same in time for
+every rate: at the stall ``o`` is about ``G`` behind the newest tick, so the first
+refusal comes ``256 - G = 146`` periods (1,460 cycles) after ``out_ready`` falls.
+
+``out_symbol`` marks the first released beat at or after a symbol boundary. A strobe
+on input sample ``k`` marks ``n_s = ceil(k / 5)``. The framer keeps one pending mark,
+and the first beat released with ``r >= n_s`` carries ``out_symbol = 1`` and clears
+the mark. Strobes must be at least 1,280 input samples (256 decimated samples) apart,
+which keeps every mark distinct from the next. The outcome for closer strobes is given
+in *Cahow-DFE interface*.
+
+Resets
+======
+
+Both resets are synchronous and active low. Inside, each is registered and fanned out
+by a pipelined tree. Every clock gate is enabled while its reset is asserted, so that
+gated flops see the reset.
+
+======================  ===========================================================
+Reset                   Effect
+======================  ===========================================================
+``rst_n`` alone         Clears the whole ``clk`` side: no part active, no schedule
+                        pending, counters at 0, buffer empty, drop count 0. The
+                        ``pclk`` registers keep their values.
+``presetn`` alone       Clears the ``pclk`` registers (table, offsets,
+                        ``SCHED_COUNT``, ``IRQ_*``). The ``clk`` side keeps running its
+                        active entry and any accepted schedule.
+Either                  Disables both ends of every crossing until both sides are out
+                        of reset and ready.
+Neither                 The transmit pipeline has no reset and ignores both.
+======================  ===========================================================
+
+Each side keeps a crossing enable ``xen = not (local reset or far reset)``, held low
+for 4 local cycles after both clear, and sends the far side a synchronized copy. A
+side sends only when its own and the far ``xen`` are high and receives only when its
+own is high. While a receiver is disabled, its last-seen copy of the far toggle
+follows the synchronized far toggle. A side clears its own toggles only while it is
+disabled and it sees the far ``xen`` low. Clearing can therefore never look like a
+transfer, even though the acknowledge and the reset copy cross through separate
+synchronizers.
+
+The minimum lengths follow from the longest of these waits:
+
+=============  ===================  ===========================================================
+Reset          Minimum              Longest wait inside it
+=============  ===================  ===========================================================
+``rst_n``      64 ``clk`` cycles    reset tree (3), into ``pclk`` (up to 3 ``pclk``, 18.4),
+                                    ``pclk`` ``xen`` (1 ``pclk``, 6.1), back into ``clk`` (3),
+                                    clear (1): about 32 cycles
+``presetn``    8 ``pclk`` cycles    reset tree (2), into ``clk`` and back (under 4), clear (1):
+                                    about 7 cycles
+=============  ===================  ===========================================================
+
+``rst_n`` at 64 cycles (52 ns) also spans more than ten ``pclk`` cycles, so the
+``pclk`` side always sees it. The reset tree depths in the table are the limits the
+RTL must stay within.
+
+Clocks, modes, scan and clock gating
+====================================
+
+=====  ========  =====================  ===========
+Clock  Port      Functional             Scan shift
+=====  ========  =====================  ===========
+Main   ``clk``   813.8 ps               10 ns
+APB    ``pclk``  5.0 ns, asynchronous   10 ns
+=====  ========  =====================  ===========
+
+The modes are ``func`` and ``shift``. Uncertainty is 25 ps for setup and 10 ps for
+hold in both, with 5% OCV. Setup is signed off at SS (0.63 V, 100 C) and hold at SS
+and FF. Every crossing is a request and acknowledge toggle pair through two-flop
+synchronizers (``sync_2ff``), with its data held stable in the sender until it is
+acknowledged. The crossing paths carry a maximum delay of one ``clk`` period, because
+the data must settle before the toggle is seen.
+
+Scan is full, with 32 chains (``scan_in[31:0]``, ``scan_out[31:0]``, ``scan_en``) of
+at most 500 flops, about 300 on average. The ``pclk`` flops (a few hundred) form chain 31
+of their own, so no chain mixes clock domains and no lockup latch is needed. ASAP7
+scan flops have only QN, so the chains invert. Flops are swapped to scan flops after
+the floorplan and stitched by location after global placement. Every clock gate takes
+``scan_en`` on its test enable.
+
+Clock gating has two levels. A unit gate (``clock_gate``, an ICG cell) covers each of:
+decimator antenna 0, decimator antenna 1, history control, the mixer, the lanes'
+antenna 0 half, the lanes' antenna 1 half, sequencer and bank control, alignment and
+framer, the R1 data and the R2 data (gated by valid). Under them, synthesis gates
+every register group of four bits or more with its own enable. At least 85% of flops
+must sit behind a gate. Operands are isolated by holding gated registers, never by
+gates in the multiplier path.
+
+Floorplan
+=========
+
+Outline
+-------
+
+The outline is a rectangle of 1.6 to 1, long side east to west, sized for 54%
+utilization at the start (cells after synthesis plus macros, over the core). The
+plan's estimate is 50,100 cells at about 0.16 um2 each (8,020 um2) and five macros of
+2,670 um2:
+
+=========================  ============  ==========  =========
+Macro                      Size (um)     Area (um2)  Instances
+=========================  ============  ==========  =========
+``fakeram_256x64``         16.72 x 42.0  702.2       3
+``fakeregfile_128x64``     8.36 x 33.6   280.9       2
+=========================  ============  ==========  =========
+
+The core is then ``(8,020 + 2,670) / 0.54 = 19,800 um2``, about 178 x 111 um. The
+first synthesis at the chosen ``LANES`` sets the outline, which is fixed at RTL
+freeze and recorded in runs/.
+
+Regions
+-------
+
+The regions are sized by area at 54% each, not by thirds, because data flows west to
+east and the west end holds most of the cells. Each width is the region's area over
+0.54, divided by the core height of 111 um:
+
+========  =========================================  =======  ==========  ========
+Region    Contents                                   Cells    Area (um2)  Width
+========  =========================================  =======  ==========  ========
+West      both decimators, ``u_hist0``, ``u_hist1``  20,000   4,600       77 um
+Middle    mixer, feeder, engine, sequencer, retune,  26,600   4,820       80 um
+          history control, transmit registers,
+          ``u_bank_a``, ``u_bank_b``
+East      alignment buffer, framer, APB, crossings,  3,500    1,260       21 um
+          ``u_align``
+========  =========================================  =======  ==========  ========
+
+Macros
+------
+
+Every macro has its pins on its west edge in M4, so the macros are never rotated,
+only mirrored. The history macros sit at the north and south edges of the west region,
+clear of the transmit strips, mirrored (MY) so that their pins face east to the
+mixer. The banks sit in the middle region, ``u_bank_a`` under the R1 strip and
+``u_bank_b`` above the R2 strip, unmirrored (R0) with their pins facing west to the
+engine lanes. ``u_align`` sits at the south edge of the east region, mirrored (MY)
+so its pins face the framer. Each macro keeps a halo of 1.08 um and a 4.32 um
+keep-out on its pin side for hold buffers.
+
+.. code-block:: text
+
+    north:  tx_in pins (middle third, x 59-119)        APB pins (east third)
+    +------------------------+---------------------------------+---------+
+    | hist0 (MY)       ..... R1 strip, 3.24 um deep ......     |  APB    |
+    | decim ant0             |  bank_a (R0)                    |  regs   |
+    |                        |                                 |         |
+    | ADC in            ->   |  mixer, feeder, lanes, seq.  -> |  align  | -> out_*
+    |                        |                                 |  framer |
+    | decim ant1             |  bank_b (R0)                    | u_align |
+    | hist1 (MY)       ..... R2 strip, 3.24 um deep ......     |  (MY)   |
+    +------------------------+---------------------------------+---------+
+    south:  scan (west third)   tx_out pins (middle third)   scan (east third)
+    x:      0                 77                              157       178
+
+Transmit strips
+---------------
+
+The transmit pins stay in the middle third of the north and south edges (x 59 to
+119 um). R1 is fenced into a strip 3.24 um deep along the north edge and R2 into one
+along the south edge, over the east end of the decimators and the west part of the
+engine. A strip holds 257 flops and their gates, about 100 um2, in about 195 um2. The
+257 wires from R1 to R2 run on the vertical layers M5 and M7 over the logic and the
+banks, which block only M1 to M4, while the engine's own wiring runs west to east on
+the horizontal layers, so the two cross without sharing tracks.
+
+Pins
+----
+
+=======  ================================================  =======================
+Edge     Ports                                             Place
+=======  ================================================  =======================
+West     ``adc_data``, ``adc_valid``, ``adc_strobe``,      whole edge, clock and
+         ``clk``, ``rst_n``                                reset in the middle
+East     ``out_*``, ``out_ready``                          whole edge
+North    ``tx_in_data``, ``tx_in_valid``                   middle third
+North    APB, ``pclk``, ``presetn``, ``irq``               east third
+South    ``tx_out_data``, ``tx_out_valid``                 middle third
+South    ``scan_en``, ``scan_in``                          west third
+South    ``scan_out``                                      east third
+=======  ================================================  =======================
+
+East and west pins use the horizontal layers M4 and M6, north and south pins the
+vertical layers M5 and M7. The 257 transmit pins in 60 um come to one pin per
+0.23 um. Alternating between the layers, that is one pin in about ten M5 tracks
+(48 nm pitch) and one in seven M7 tracks (64 nm).
+
+Power grid
+----------
+
+Signals route on M1 to M7. The grid has M1 and M2 followpins, M5 and M6 straps over
+cells and macros, M7 straps at a pitch of 10.8 um and M8 and M9 straps at 21.6 um,
+the top's pitch. M8 and M9 carry the supply pins. Macros connect from their M4 pins to
+the M5 straps. Static IR drop is at most 2% per rail, computed with 3.0 mW per
+256 x 64 macro and 2.5 mW per 128 x 64 macro on top of the cell power.
+
+Timing budgets
+==============
+
+A stage has about 630 ps for logic and wire:
+
+==============================================  ========
+Item                                            ps
+==============================================  ========
+Period                                          813.8
+Setup uncertainty                               -25
+Scan flop clock to QN at SS, typical load       -80
+Scan flop setup at SS                           -25
+5% OCV on the data path                         -33
+Clock skew and OCV on the clock paths           -20
+Logic and wire                                  about 630
+==============================================  ========
+
+The scan flop figures are read from the SS Liberty tables of the kit's LVT scan flop
+at moderate slew and load. The two-stage multipliers fit this budget, and SRAM outputs
+and clock gate enables are registered. The NCO accumulator is the one loop that cannot
+be pipelined: a 24-bit add of ``fcw`` and a load multiplexer in one cycle, which we
+expect to take well under half the budget. At the ports the register must sit at the
+pin:
+
+==============  ==============  ========================================
+Interface       External delay  Left for the internal path
+==============  ==============  ========================================
+ADC and strobe  365 ps in       424 ps to the first register
+Output stream   325 ps          464 ps from the register, 464 ps for
+                                ``out_ready`` to its register
+Transmit        405 ps each     384 ps into R1 and out of R2, one full
+                                cycle from R1 to R2 across the block
+APB             2.0 ns          about 2.9 ns of the 5.0 ns period
+==============  ==============  ========================================
+
+Port registers land within 30 ps of the mean clock arrival. Flops and clock buffers
+are LVT, most logic RVT or LVT, and SLVT stays at or under 25% of cells.
+
+Power budget
+============
+
+Power is measured at TT from the testbench's own activity. Full load is both antennas
+on a 100 MHz part (0 HB, ratio 1, the bypass), idle is no part active with the clock
+running, and narrow is one antenna on a 20 MHz part (2 HB, ratio 1). Idle must stay
+at or under 15% and narrow at or under 55% of full-load standard-cell power. The TX
+bus is quiet in all three.
+
+Narrow is the hard case, because full load bypasses the engine while narrow runs it.
+Counting real products per period, full load has 128 (120 in the decimators, 8 in the
+mixer) and narrow has 60 in one decimator, 4 in the mixer and 19.5 in the engine
+(HB1 with 15 non-zero taps on two components every 2 periods, HB2 with 9 every 4).
+With full load as 100 units:
+
+========================================  ====  ======================  ====
+Part                                      Full  Narrow                  Idle
+========================================  ====  ======================  ====
+Decimators, delay lines and pre-adders    80    40                      0
+Mixers and history writes                 9     4.5                     0
+Alignment and framer                      5     0.5                     0
+MAC engine                                0     6.5 to 13 (estimate)    0
+Clock root, control, crossings, leakage   6     6                       6
+Total                                     100   57.5 to 64 (estimate)   6
+========================================  ====  ======================  ====
+
+The engine's 19.5 products cost 13 units at the decimators' rate of two thirds of a
+unit per product, or 6.5 if half the decimator power is its delay line. Either way the
+engine misses the 55% limit unless its share comes down to about 4 units. Idle at 6%
+leaves ample room. Folding the halfband symmetry would halve the engine's products
+(about 3 to 6.5 units) but changes the lanes, so the decision waits for the first
+measured figure. Narrow power is measured at the first placement from the narrow run's
+activity, recorded in runs/, and decides whether the engine is folded. Until then it
+is an open item.
+
+The levers that hold in any case are: holding every idle operand (zero coefficients,
+the gated antenna, block edges), unit clock gates at the clock root so that an idle
+unit's branch stops, and RVT wherever timing allows, because leakage counts in every
+workload.
+
+Size
+====
+
+========================================================  ===============
+Unit                                                      Cells (estimate)
+========================================================  ===============
+Two decimators                                            20,000
+NCO, mixer and feeder                                     4,000
+MAC engine, 4 lanes (about 4,500 each)                    18,000
+Sequencer, coefficient tables, bank control               2,500
+Retune controller, contexts, history control              1,500
+Alignment buffer and framer                               1,500
+APB registers and crossings                               2,000
+Transmit pipeline                                         600
+Total                                                     50,100
+========================================================  ===============
+
+We expect about 9,500 flops. The decimator delay lines alone hold 3,840 (60 samples
+of 32 bits per antenna), the slot flags 1,024, the transmit registers 514, and the
+lanes' accumulators and carry-save stages about 2,000. ``LANES`` is set at the first
+synthesis, within 4 to 6, to come nearest 50,000 cells, before the outline is fixed.
+The choice and the cell count are recorded in runs/. Every latency in this document
+is derived from ``LANES``, so the choice changes no hand-written figure.
+
+Decisions that differ from the reviewed architecture
+====================================================
+
+Two implementation decisions differ from the architecture as it was first reviewed.
+Both went through the same review and are listed in *Cahow-DFE design review*.
+
+(a) The Farrow is evaluated at its three fixed ``mu`` values. The cubic Lagrange
+weights are folded into the coefficient table, so there is no Horner evaluation and
+no free lane is set aside for it. The ``mu = 0`` output is the sample itself, applied
+as two half taps. A block of three outputs costs 6 reads instead of about 7 cycles for
+each output with ``mu`` other than 0, which takes 0.9 to 2 cycles per period off every
+Farrow kind.
+
+(b) Both contexts take their input from the history memory through a feeder. Live
+tracking is a feeder whose pointer sits at the head, so replay, catch-up and tracking
+are one mechanism and there is no second path from the decimators to the mixer. This
+adds at most two periods of latency (pairing in the history word and the read), which
+``G`` covers.

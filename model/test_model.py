@@ -110,7 +110,6 @@ def test_halfband_direct():
 
 
 def test_represented_index():
-    base = model.Entry(0, 0, 0, 0, 3)
     length = 2000
     expect = {1: lambda m: 2 * m - 12, 2: lambda p: 4 * p - 24, 3: lambda q: 8 * q - 48}
     for hb in (1, 2, 3):
@@ -131,7 +130,6 @@ def test_represented_index():
             step = 1 << hb
             check(f"{hb} HB impulse at {position} peaks at r {peak}",
                   abs(peak - position) < step)
-    del base
 
 
 def test_farrow():
@@ -198,7 +196,7 @@ def test_tone_to_dc():
     z = other[:, 0] + 1j * other[:, 1]
     check("tone off the NCO frequency does not reach 0 Hz", abs(z.mean()) < 0.05 * 16000)
 
-    spectrum = np.abs(np.fft.fft(z0 - 0))
+    spectrum = np.abs(np.fft.fft(z0))
     check("mixed tone peaks in bin 0", int(np.argmax(spectrum)) == 0)
 
 
@@ -261,6 +259,51 @@ def test_seam():
         halves = [(b.data >> 32) == 0 or (b.data & 0xFFFFFFFF) == 0 for b in beats
                   if (b.entry == 1 and new[3] != 3) or (b.entry == 0 and old[3] != 3)]
         check(f"seam {label}: disabled antenna half is 0", all(halves))
+
+
+def scalar_sine(index):
+    quarter = index % 256 if index // 256 % 2 == 0 else 255 - index % 256
+    value = math.floor(32767 * math.sin(2 * math.pi * (quarter + 0.5) / 1024) + 0.5)
+    return value if index < 512 else -value
+
+
+def test_first_beat_scalar():
+    fcw, offsets, seed = 4_000_037, (0x123456, 0xABCDEF), 8
+    run = model.Run("self-test scalar", seed, 0)
+    run.write(200, "ENTRY_FCW0", fcw)
+    run.write(232, "ENTRY_CFG0", 3 << 8)
+    run.write(264, "PHASE_OFFSET0", offsets[0])
+    run.write(296, "PHASE_OFFSET1", offsets[1])
+    run.write(328, "SCHED_COUNT", 7003)
+    run.write(360, "SCHED_CTRL", 0)
+    run.end(10 * 1401 + SPEC_RELEASE_OFFSET + 40)
+    run.evaluate()
+    beat = run.beats[0]
+    n = beat.r
+
+    def sample(antenna, component, k):
+        state = (0x1234567 + 0x1000 * antenna + 0x100 * component + seed) % (1 << 32)
+        for _ in range(k + 1):
+            state = (state ^ (state << 13)) % (1 << 32)
+            state = state ^ (state >> 17)
+            state = (state ^ (state << 5)) % (1 << 32)
+        return ((state >> 16) ^ 0x8000) - 0x8000
+
+    word = 0
+    for antenna in (0, 1):
+        decimated = []
+        for component in (0, 1):
+            acc = sum(coeffs.HD[t] * sample(antenna, component, 5 * n + 4 - t) for t in range(60))
+            decimated.append(max(-32768, min(32767, (acc + (1 << 16)) >> 17)))
+        index = ((fcw * n + offsets[antenna]) % (1 << 24)) >> 14
+        c, s = scalar_sine((index + 256) % 1024), scalar_sine(index)
+        i, q = decimated
+        zi = max(-32768, min(32767, (i * c + q * s + (1 << 14)) >> 15))
+        zq = max(-32768, min(32767, (q * c - i * s + (1 << 14)) >> 15))
+        word |= (zi % 65536) << (32 * antenna) | (zq % 65536) << (32 * antenna + 16)
+    check("first beat of a bypass run by scalar arithmetic",
+          n == 1401 and beat.data == word and beat.cycle == 10 * n + SPEC_RELEASE_OFFSET,
+          f"r {n} data {beat.data:016x} against {word:016x}")
 
 
 def test_acceptance():
@@ -390,8 +433,8 @@ def main():
 
     for test in (test_rounding, test_input, test_dc_gain, test_decimator_direct,
                  test_halfband_direct, test_represented_index, test_farrow, test_sine_table,
-                 test_tone_to_dc, test_seam, test_acceptance, test_backpressure, test_symbol,
-                 test_wrap_indices):
+                 test_tone_to_dc, test_seam, test_first_beat_scalar, test_acceptance,
+                 test_backpressure, test_symbol, test_wrap_indices):
         test()
     if FAILURES:
         print(f"FAILED {len(FAILURES)} checks")

@@ -22,6 +22,13 @@ OFFSETS_A = (0x2A5C31, 0xD10F4E)
 OFFSETS_B = (0x7F0001, 0x000ABC)
 OFFSETS_C = (0x135791, 0xFDB975)
 
+# Input seeds. Full-scale noise clips about once in 6,000 output samples, and these seeds
+# put a clipped sample into the beats of workload, seam_up and backpressure.
+SEEDS = {
+    "workload": 15, "idle": 12, "narrow": 13, "seam_up": 37, "seam_down": 22,
+    "seam_farrow": 23, "kinds": 31, "backpressure": 41, "apb": 51, "wrap": 61,
+}
+
 # Amplitude shifts: 0 is full scale, where the decimator and mixer clip now and then
 AMP_FULL = 0
 AMP_HALF = 1
@@ -133,7 +140,7 @@ class Case(model.Run):
 # Cases
 
 def workload():
-    case = Case("workload", 15, AMP_FULL,
+    case = Case("workload", SEEDS["workload"], AMP_FULL,
                 "Full load: both antennas on a 100 MHz part, bypass, from idle with 20,000 "
                 "cycles of notice, then sustained output.")
     case.label("entry 0, 0 HB ratio 1, both antennas")
@@ -152,7 +159,8 @@ def workload():
 
 
 def idle():
-    case = Case("idle", 12, AMP_FULL, "Clock running with no part active: no beat expected.")
+    case = Case("idle", SEEDS["idle"], AMP_FULL,
+                "Clock running with no part active: no beat expected.")
     case.label("status reads")
     for name in ("ID", "STATUS", "CLK_STATUS", "DROP_COUNT", "IRQ_STATUS", "SAMPLE_COUNT"):
         case.get(name)
@@ -164,7 +172,7 @@ def idle():
 
 
 def narrow():
-    case = Case("narrow", 13, AMP_HALF,
+    case = Case("narrow", SEEDS["narrow"], AMP_HALF,
                 "One antenna on a 20 MHz part: 2 HB ratio 1, antenna 0 only.")
     case.label("entry 1, 2 HB ratio 1, antenna 0")
     case.entry(1, FCW_NARROW, 2, 0, 1)
@@ -196,17 +204,17 @@ def seam_case(name, seed, title, old, new, amp_shift=AMP_FULL, notice=NOTICE_RET
 
 
 def seam_up():
-    return seam_case("seam_up", 37, "Retune from bypass to 3 HB.",
+    return seam_case("seam_up", SEEDS["seam_up"], "Retune from bypass to 3 HB.",
                      (FCW_UP, 0, 0, 3), (FCW_DOWN, 3, 0, 3))
 
 
 def seam_down():
-    return seam_case("seam_down", 22, "Retune from 3 HB to bypass.",
+    return seam_case("seam_down", SEEDS["seam_down"], "Retune from 3 HB to bypass.",
                      (FCW_DOWN, 3, 0, 3), (FCW_UP, 0, 0, 3))
 
 
 def seam_farrow():
-    return seam_case("seam_farrow", 23,
+    return seam_case("seam_farrow", SEEDS["seam_farrow"],
                      "Retune from 2 HB ratio 3/4 to 1 HB ratio 3/4 with exactly 20,000 cycles "
                      "of notice.",
                      (FCW_SLOW, 2, 1, 3), (FCW_FAR, 1, 1, 3), AMP_HALF, NOTICE_EXACT)
@@ -225,7 +233,8 @@ CHAIN = (
 
 
 def kinds():
-    case = Case("kinds", 31, AMP_FULL, "Every entry kind once, in a chain of retunes.")
+    case = Case("kinds", SEEDS["kinds"], AMP_FULL,
+                "Every entry kind once, in a chain of retunes.")
     seam = None
     for position, kind in enumerate(CHAIN):
         index = position % 4
@@ -246,7 +255,7 @@ def kinds():
 
 
 def backpressure():
-    case = Case("backpressure", 41, AMP_FULL,
+    case = Case("backpressure", SEEDS["backpressure"], AMP_FULL,
                 "out_ready low at 122.88 Msps: once without loss, once with drops, then "
                 "across a seam.")
     case.label("bypass entry and a 1 HB entry for the seam")
@@ -289,7 +298,7 @@ def backpressure():
 
 
 def apb():
-    case = Case("apb", 51, AMP_QUARTER,
+    case = Case("apb", SEEDS["apb"], AMP_QUARTER,
                 "Register reset values, rejections, the acceptance bound, table writes "
                 "while pending, interrupts and a switch to idle.")
     case.label("reset values")
@@ -379,7 +388,7 @@ def apb():
 
 
 def wrap():
-    case = Case("wrap", 61, AMP_HALF,
+    case = Case("wrap", SEEDS["wrap"], AMP_HALF,
                 "Count written near the wrap, a start before it and a retune after it.")
     case.label("count near the wrap")
     case.put("SAMPLE_COUNT", WRAP_COUNT)
@@ -396,6 +405,7 @@ def wrap():
     case.get("SAMPLE_COUNT")
     case.after_switch(seam)
     case.get("CLK_STATUS")
+    case.get("SAMPLE_COUNT")
     case.end(max(case.cursor, case.release(seam) + OUTPUT_TAIL))
     return case
 

@@ -1,7 +1,8 @@
 // Radix-4 Booth partial products of a signed product, reduced by a carry-save tree to two vectors.
-// The two outputs add (modulo 2^OW) to a * b, so OW may exceed AW + BW when the caller
-// accumulates in a wider register. Partial product signs use the inverted-MSB form with one
-// constant row, and each negation bit sits in a free position of the next row.
+// The two outputs add to a * b modulo 2^OW, so OW may be wider than the product (for a
+// wide accumulator) or narrower (for a product needed only modulo 2^OW). Partial product
+// signs use the inverted-MSB form with one constant row, and each negation bit sits in a
+// free position of the next row.
 module booth_csa_tree #(
   parameter int AW = 16,
   parameter int BW = 16,
@@ -13,10 +14,6 @@ module booth_csa_tree #(
   output logic [OW-1:0]        carry
 );
 
-  if (OW < AW + BW) begin : g_width_check
-    $error("booth_csa_tree needs OW >= AW + BW");
-  end
-
   localparam int DIGITS = (BW + 1) / 2;
   localparam int PPW = AW + 1;
   localparam bit LAST_NEG_IN_CONSTANT = (2 * (DIGITS - 1)) < AW;
@@ -27,21 +24,21 @@ module booth_csa_tree #(
   endfunction
 
   function automatic int rows_at_level(int rows, int level);
-    int count;
-    count = rows;
+    int remaining;
+    remaining = rows;
     for (int step = 0; step < level; step++) begin
-      count = reduce_rows(count);
+      remaining = reduce_rows(remaining);
     end
-    return count;
+    return remaining;
   endfunction
 
   function automatic int level_count(int rows);
-    int count;
+    int remaining;
     int levels;
-    count = rows;
+    remaining = rows;
     levels = 0;
-    while (count > 2) begin
-      count = reduce_rows(count);
+    while (remaining > 2) begin
+      remaining = reduce_rows(remaining);
       levels++;
     end
     return levels;

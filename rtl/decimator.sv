@@ -12,7 +12,6 @@ module decimator (
   input  logic        in_valid,
   input  logic        in_last,
   input  logic [31:0] in_sample,
-  output logic        out_valid,
   output logic [31:0] out_sample
 );
 
@@ -69,12 +68,10 @@ module decimator (
       op_valid <= 1'b0;
       product_valid <= 1'b0;
       sum_valid <= 1'b0;
-      out_valid <= 1'b0;
     end else begin
       op_valid <= running;
       product_valid <= op_valid;
       sum_valid <= product_valid && product_last;
-      out_valid <= sum_valid;
     end
   end
 

@@ -1,0 +1,172 @@
+// Input sample count K, decimated index, tick and strobe index.
+// K counts every accepted input sample and wraps at 5 * 2^29, and its phase (K mod 5)
+// marks the newest sample of each decimation group. The decimated index of a group is
+// not counted but computed from K, by an exact division by five (a multiply by the inverse
+// of five modulo 2^29), so a loaded count needs no separate index update. The index then
+// waits in a two-entry queue for the tick, which a token delay line places exactly.
+module time_base #(
+  parameter int TICK_DELAY = 19
+) (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        sample_valid,
+  input  logic        sample_strobe,
+  input  logic        set_count,
+  input  logic [31:0] set_count_value,
+  output logic [31:0] count,
+  output logic        group_last,
+  output logic        tick,
+  output logic [28:0] tick_n,
+  output logic        strobe_valid,
+  output logic [28:0] strobe_n
+);
+
+  localparam logic [31:0] COUNT_WRAP = 32'd5 << 29;
+  localparam logic signed [29:0] INVERSE_OF_FIVE = 30'sh0ccccccd;
+
+  // Sample count and phase
+  logic [31:0] count_reg;
+  logic [2:0]  phase;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      count_reg <= '0;
+      phase <= '0;
+    end else if (set_count) begin
+      count_reg <= set_count_value;
+      phase <= '0;
+    end else if (sample_valid) begin
+      count_reg <= (count_reg == COUNT_WRAP - 32'd1) ? 32'd0 : count_reg + 32'd1;
+      phase <= (phase == 3'd4) ? 3'd0 : phase + 3'd1;
+    end
+  end
+
+  assign count = count_reg;
+  assign group_last = (phase == 3'd4);
+
+  // Group start and division by five
+  logic        entry_valid;
+  logic        base_valid;
+  logic [28:0] base;
+  logic        base_tick;
+  logic        base_strobe;
+  logic        base_round;
+  logic        product_valid;
+  logic        product_tick;
+  logic        product_strobe;
+  logic        product_round;
+  logic [28:0] product;
+  logic        index_valid;
+  logic [28:0] index;
+  logic        index_tick;
+  logic        index_strobe;
+  logic        index_round;
+
+  assign entry_valid = sample_valid & (group_last | sample_strobe);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      base_valid <= 1'b0;
+      product_valid <= 1'b0;
+      index_valid <= 1'b0;
+    end else begin
+      base_valid <= entry_valid;
+      product_valid <= base_valid;
+      index_valid <= product_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (entry_valid) begin
+      base <= count_reg[28:0] - 29'(phase);
+      base_tick <= group_last;
+      base_strobe <= sample_strobe;
+      base_round <= (phase != 3'd0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (base_valid) begin
+      product_tick <= base_tick;
+      product_strobe <= base_strobe;
+      product_round <= base_round;
+    end
+  end
+
+  mul_csa #(
+    .AW(30),
+    .BW(30),
+    .OW(29)
+  ) u_divide (
+    .clk   (clk),
+    .enable(base_valid),
+    .a     ({1'b0, base}),
+    .b     (INVERSE_OF_FIVE),
+    .addend(29'd0),
+    .result(product)
+  );
+
+  always_ff @(posedge clk) begin
+    if (product_valid) begin
+      index <= product;
+      index_tick <= product_tick;
+      index_strobe <= product_strobe;
+      index_round <= product_round;
+    end
+  end
+
+  // Strobe index, rounded up to the next group start
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      strobe_valid <= 1'b0;
+    end else begin
+      strobe_valid <= index_valid & index_strobe;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (index_valid && index_strobe) begin
+      strobe_n <= index + 29'(index_round);
+    end
+  end
+
+  // Index queue
+  logic [28:0] queue [2];
+  logic        write_slot;
+  logic        read_slot;
+  logic [TICK_DELAY:1] token;
+
+  always_ff @(posedge clk) begin
+    if (index_valid && index_tick) begin
+      queue[write_slot] <= index;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_slot <= 1'b0;
+      read_slot <= 1'b0;
+      tick_n <= '0;
+    end else begin
+      if (index_valid && index_tick) begin
+        write_slot <= ~write_slot;
+      end
+      if (token[TICK_DELAY-1]) begin
+        read_slot <= ~read_slot;
+        tick_n <= queue[read_slot];
+      end
+    end
+  end
+
+  // Tick delay line
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      token <= '0;
+    end else begin
+      token <= {token[TICK_DELAY-1:1], sample_valid & group_last};
+    end
+  end
+
+  assign tick = token[TICK_DELAY];
+
+endmodule

@@ -558,7 +558,8 @@ def run_framer(beat_indices, ticks, ready_changes, end_cycle, variant):
             candidates.append(ready_steps[step][0])
         if queue and (level or queue[0][0] not in result.presented):
             candidates.append(queue[0][1])
-        if walk in examinable and len(queue) < variant.depth:
+        if walk in examinable and (len(queue) < variant.depth or walk not in beats
+                                   or walk in refused):
             candidates.append(examinable[walk])
         cycle = max(cycle + 1, min(candidates)) if candidates else end_cycle
     return result
@@ -661,7 +662,10 @@ class Run:
                 schedule = self.control.schedule(access.cycle, registers["SCHED_COUNT"],
                                                  target, offsets)
                 self.schedules.append(schedule)
-                access.note = f"result {schedule.result}"
+                access.note = ["accepted", "rejected, pending", "rejected, notice",
+                               "rejected, invalid"][schedule.result]
+                if schedule.result == RESULT_ACCEPTED:
+                    access.note += f", seam at r {schedule.seam % INDEX_WRAP}"
                 bit = IRQ_ACCEPTED if schedule.result == RESULT_ACCEPTED else IRQ_REJECTED
                 events.append((access.cycle, access.cycle + CROSS_WINDOW, bit))
                 if schedule.result == RESULT_ACCEPTED:

@@ -430,6 +430,8 @@ def scenario_lines(case):
         else:
             text = f"E {access.cycle} 0x{access.address:03X}"
         timed.append((access.cycle, 1, text))
+        if access.note:
+            timed.append((access.cycle, 2, f"# {access.note}"))
     for cycle, level in case.ready_changes:
         timed.append((cycle, 1, f"READY {cycle} {level}"))
     for sample in case.strobes:

@@ -6,8 +6,8 @@ The architecture was reviewed before any design work against the customer's
 requirements alone, by working concrete cases through it. Each fault below is given
 with its failing case, its severity, the fix now in *Cahow-DFE specification* and the
 test or run that covers it. The bench runs are ``workload``, ``idle``, ``narrow``,
-``seam_up``, ``seam_down``, ``seam_farrow``, ``kinds``, ``backpressure``, ``apb`` and
-``resets``. Placement and synthesis records are kept in runs/. None of the covering
+``seam_up``, ``seam_down``, ``seam_farrow``, ``kinds``, ``backpressure``, ``apb``,
+``wrap`` and ``resets``. Placement and synthesis records are kept in runs/. None of the covering
 runs has been made yet.
 
 First review
@@ -86,8 +86,9 @@ First review
      - moderate
      - Warm-up starts 1,024 samples before the seam with a replay of 128. The notice
        bound is 6,000 input samples on arrival.
-     - ``seam_farrow`` (2 HB 3/4 pair at exactly 20,000 cycles of notice, demand and
-       catch-up assertions), ``apb`` (schedules just inside and outside the bound)
+     - ``seam_farrow`` (2 HB 3/4 to 1 HB 3/4 at exactly 20,000 cycles of notice,
+       demand and catch-up assertions), ``apb`` (notice one sample short of the bound
+       and just over it)
    * - DR-8
      - ``LANES`` chosen after the tables: 45,000 cells at 4 lanes leads to 5, which
        moves the block wait, ``G`` and every alignment figure, and raises the start
@@ -152,7 +153,8 @@ Second review
      - Fixed. ``K`` wraps at ``5 x 2^29`` and ``n`` at 2^29, which keeps the
        decimation, NCO (2^29 is a multiple of 2^24), halfband, Farrow and slot phases.
        ``S`` and "ahead" are taken modulo that count.
-     - ``apb`` (writes ``SAMPLE_COUNT`` near the wrap and retunes across it)
+     - ``wrap`` (writes ``SAMPLE_COUNT`` near the wrap, starts before it and retunes
+       after it)
    * - R2-2
      - The planned engine cannot meet the 55% narrow limit. It needs 19.5 products per
        period in narrow, about 13 of the 100 units, which gives about 64% (57.5% if

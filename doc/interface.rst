@@ -287,7 +287,7 @@ on the ``clk`` side and reset by ``rst_n``.
      - [2:1]
      - RESULT
      - RO
-     - Result of the last ``SCHED_CTRL`` or ``SAMPLE_COUNT`` write. 0 at reset
+     - Result of the last schedule, codes below. 0 at reset
    * -
      -
      - [3]
@@ -464,12 +464,12 @@ Code   Name      Schedule rejected or accepted when
 =====  ========  ==============================================================
 
 The checks are made in the order of the table. A ``SAMPLE_COUNT`` write crosses the
-same way and returns 0 when ``K`` was set or 1 when the write was refused, into
-``STATUS.RESULT``. It sets no interrupt bit. It is refused while a part is active or a
-schedule is pending, and for a value that is not a multiple of 5 or not below ``M``.
-The sample counted first after the write takes effect has ``K`` equal to the value
-written. A ``DROP_COUNT`` write clears the count and flag and returns nothing to
-``STATUS``.
+same way. It is refused while a part is active or a schedule is pending, and for a
+value that is not a multiple of 5 or not below ``M``. A refused write completes with
+``pslverr`` and has no effect. An accepted one completes without error, and the first
+sample counted after it takes effect has ``K`` equal to the value written. Neither
+changes ``STATUS.RESULT`` or sets an interrupt bit. A ``DROP_COUNT`` write clears the
+count and the flag.
 
 A schedule is complete when the roles flip, which raises ``IRQ_STATUS.SWITCH``. A
 schedule of the entry that is already active is accepted like any other and runs the
@@ -519,8 +519,7 @@ Count read during a schedule
    its own arrival cycle, and the schedule's notice check used ``K`` of its own.
 
 ``SAMPLE_COUNT`` write while a part is active or pending
-   Refused with code 1. ``K`` keeps counting. The access completes without
-   ``pslverr``.
+   Refused. The access completes with ``pslverr`` and ``K`` keeps counting.
 
 ``out_ready`` low across a seam
    Beats keep index order: every old-entry beat (``r < N``) leaves before the first
@@ -531,18 +530,19 @@ Count read during a schedule
 Overflow
    At ``tick(t)`` index ``t`` is refused when ``t - o >= 256``, where ``o`` is the
    oldest unreleased index, whether or not its slot is empty. A beat for a refused
-   index is dropped. It increments ``DROP_COUNT`` (saturating), sets
+   index is dropped, and so is a late beat whose index has already been passed by
+   the framer. A dropped beat increments ``DROP_COUNT`` (saturating), sets
    ``CLK_STATUS.OVERFLOW`` and, for the first drop after a clear, raises
    ``IRQ_STATUS.OVERFLOW``. Indices that carry no beat at the entry's rate are refused
    without a count. A ``DROP_COUNT`` write in the same cycle as a drop
    leaves a count of 0 or 1 (order free).
 
 Two strobes closer than 1,280 input samples
-   Outside the rule, so the order is free. The beat that the later strobe marks
-   (first with ``r >= n_s``) always carries ``out_symbol``. The earlier strobe's beat
-   carries it too if it was released before the later strobe was seen, and is
-   otherwise unmarked. Every marked beat is the first at or after one of the strobes,
-   and two strobes that fall on the same beat mark it once.
+   Outside the rule, so the order is free. The framer holds up to two waiting marks,
+   and each marks the first beat released with ``r >= n_s``. Two strobes that fall on
+   the same beat mark it once. A strobe that arrives while two marks wait replaces the
+   newer of them. So the latest strobe's beat is always marked, and every marked beat
+   is the first at or after one of the strobes.
 
 Event and clear together
    An ``IRQ_STATUS`` write of 1 in the same ``pclk`` cycle as an event sets the bit

@@ -428,8 +428,11 @@ at ``q0`` runs only when ``y2[2q0 + 2 LANES - 1]`` exists. Because every stage's
 blocks start at multiples of ``LANES``, that ``y2`` is the last output of its own HB2
 block, and likewise its ``y1`` is the last of an HB1 block, so the earlier stages add
 no block wait of their own. Lane 0 therefore waits for ``u0[8q0 + 8 LANES - 1]``,
-which is ``8 LANES + 47`` periods after its ``r`` (79 at ``LANES`` = 4). The
-remaining ``G - (8 LANES + 47) = 31`` periods cover, at ``LANES`` = 4:
+which is ``8 LANES + 47`` periods after its ``r`` (79 at ``LANES`` = 4). This
+depends on the blocks being aligned to global multiples of ``LANES``. Blocks aligned
+to a context's start instead would add up to ``6 (LANES - 1)`` periods from the
+earlier stages (97 at ``LANES`` = 4), and the formula for ``G`` would no longer hold
+at 6 lanes. The remaining ``G - (8 LANES + 47) = 31`` periods cover, at ``LANES`` = 4:
 
 =====================================================  ===============
 Item                                                   Periods
@@ -534,10 +537,11 @@ every rate: at the stall ``o`` is about ``G`` behind the newest tick, so the fir
 refusal comes ``256 - G = 146`` periods (1,460 cycles) after ``out_ready`` falls.
 
 ``out_symbol`` marks the first released beat at or after a symbol boundary. A strobe
-on input sample ``k`` marks ``n_s = ceil(k / 5)``. The framer keeps one pending mark,
-and the first beat released with ``r >= n_s`` carries ``out_symbol = 1`` and clears
-the mark. Strobes must be at least 1,280 input samples (256 decimated samples) apart,
-which keeps every mark distinct from the next. The outcome for closer strobes is given
+on input sample ``k`` marks ``n_s = ceil(k / 5)``. The framer holds the mark until it
+releases the first beat with ``r >= n_s``, which carries ``out_symbol = 1``. Strobes
+must be at least 1,280 input samples (256 decimated samples) apart. Without a stall a
+mark waits about ``G`` periods plus one output spacing, so with that rule no two marks
+wait together. The framer has room for two, which covers a stall of ``out_ready``. The outcome for closer strobes is given
 in *Cahow-DFE interface*.
 
 Resets

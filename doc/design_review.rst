@@ -7,8 +7,8 @@ requirements alone, by working concrete cases through it. Each fault below is gi
 with its failing case, its severity, the fix now in *Cahow-DFE specification* and the
 test or run that covers it. The bench runs are ``workload``, ``idle``, ``narrow``,
 ``seam_up``, ``seam_down``, ``seam_farrow``, ``kinds``, ``backpressure``, ``apb``,
-``wrap`` and ``resets``. Placement and synthesis records are kept in runs/. None of the covering
-runs has been made yet.
+``wrap`` and ``resets``. Synthesis and placement records are kept in runs/, where
+each covering run's result is entered as it is made.
 
 First review
 ============
@@ -125,7 +125,7 @@ the same review.
        2^17 does not fit an 18-bit coefficient. A block costs 6 reads per 3 outputs
        instead of about 7 cycles per output.
      - Accepted. The ``mu = 0`` output rounds back exactly to the sample. Every Farrow
-       kind's engine demand falls by 0.9 to 2 cycles per period.
+       kind's engine demand falls by 0.5 to 2 cycles per period.
      - ``kinds`` (every Farrow kind bit-exact), ``seam_farrow``
    * - \(b)
      - Both contexts take their input from the history through a feeder. Live

@@ -11,10 +11,10 @@ and time the block.
 Status
 ======
 
-The block is not signed off yet. No synthesis, placement, routing or sign-off run has
-been recorded so far, so every size, timing and power figure in these documents is a
-planning estimate. Figures will be recorded in runs/ as the runs are made, and the
-open items stand in signoff/pending until they are closed. The SRAM macros have
+The block is not signed off yet. Its figures will be recorded in runs/ as the runs are
+made, and until a run records a figure, the size, timing and power figures in these
+documents are planning estimates. Open items stand in signoff/pending with their
+figures until they are closed. The SRAM macros have
 typical timing views only, so every timing and power figure that rests on them stays
 an estimate even after sign-off.
 

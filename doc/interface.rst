@@ -251,8 +251,10 @@ overlap.
   0.
 * A crossing access while ``STATUS[0]`` is 0 (the ``clk`` side is in reset or not yet
   ready) completes with no wait state and ``pslverr = 1``, and has no effect.
-* While ``presetn`` is low, the block accepts no access and drives ``pready``,
-  ``pslverr``, ``prdata`` and ``irq`` low.
+* While the ``pclk`` side is in reset, the block accepts no access and drives
+  ``pready``, ``pslverr``, ``prdata`` and ``irq`` low. Its reset tree is one register
+  deep, so this starts one cycle after ``presetn`` falls and ends one cycle after it
+  rises.
 
 Registers
 =========
@@ -503,7 +505,9 @@ Access while the ``clk`` side is in reset
    ready again, ``STATUS.CLK_READY`` reads 1 and crossing accesses work.
 
 Access in the first cycle after ``presetn``
-   Local registers answer normally at their reset values. A crossing access gets
+   The access sees one wait state, because the reset tree still holds the ``pclk``
+   side for that cycle. Local registers then answer at their reset values. A crossing
+   access gets
    ``pslverr`` until ``STATUS.CLK_READY`` returns to 1, which takes a few ``pclk``
    cycles after the release.
 

@@ -14,10 +14,10 @@ throughout. The block also carries the transmit path's 256-bit bus from its nort
 to its south edge through two pipeline registers.
 
 The block is one level, top module ``cahow_dfe``, hardened flat. The ports, protocols
-and registers are specified in the companion document *Cahow-DFE interface*. Every
-figure in this document is a planning estimate unless it names the run that measured
-it. At the time of writing no synthesis, placement or power run has been made, so
-nothing here is measured yet.
+and registers are specified in the companion document *Cahow-DFE interface*. The
+figures in this document are planning estimates derived from the design rules. Measured
+figures are recorded in runs/ under the name of the run that made them, and every
+figure that rests on the typical-only SRAM models stays an estimate.
 
 Data path and rates
 ===================
@@ -103,7 +103,8 @@ Writable count
 Software may set ``K`` through ``SAMPLE_COUNT`` to align it with its frame timing.
 The write is accepted only when no part is active and no schedule is pending, and
 only for a value that is a multiple of 5 and below ``M``. Otherwise it is refused and
-``K`` keeps counting. The multiple of 5 keeps the decimation phase. The testbench uses
+``K`` keeps counting. The value must be a multiple of 5 so that the new count starts a
+decimation group. The testbench uses
 the write to reach the wrap within a short run.
 
 Units
@@ -355,7 +356,10 @@ hb, ratio   Output Msps  Represented index ``r``                    ``D_E``     
 3, 1        15.36        ``8q - 48``                                55           79
 ==========  ===========  =========================================  ===========  ==========
 
-For a Farrow kind the three values are for ``k = 3j, 3j + 1, 3j + 2``. The general
+For a Farrow kind the three values are for ``k = 3j, 3j + 1, 3j + 2``. For the
+halfband kinds ``r`` is the centre of symmetry of the output's filter, so it is
+exactly the sample the output represents in time. For example HB1 output ``m`` has its
+centre tap on ``u0[2m + 1 - 13] = u0[2m - 12]``. The general
 rule is ``r = r_u(i0) + floor(mu 2^hb)``, where ``r_u(i)`` is ``i``, ``2i - 12`` or
 ``4i - 24`` for ``hb`` = 0, 1 or 2. The last column is the worst wait of any output of
 the kind, from ``r`` to the newest decimated input its whole block needs, at
@@ -432,7 +436,8 @@ which is ``8 LANES + 47`` periods after its ``r`` (79 at ``LANES`` = 4). This
 depends on the blocks being aligned to global multiples of ``LANES``. Blocks aligned
 to a context's start instead would add up to ``6 (LANES - 1)`` periods from the
 earlier stages (97 at ``LANES`` = 4), and the formula for ``G`` would no longer hold
-at 6 lanes. The remaining ``G - (8 LANES + 47) = 31`` periods cover, at ``LANES`` = 4:
+at 6 lanes. The remaining ``G - (8 LANES + 47) = 31`` periods cover the feeder, the
+engine and the margin. At ``LANES`` = 4 the 110 periods break down as:
 
 =====================================================  ===============
 Item                                                   Periods
@@ -451,6 +456,14 @@ Total                                                  110
 The task and margin rows are estimates until the kinds run checks every beat against
 its release time. The 3 HB row dominates every ``LANES`` in range, so one ``G`` serves
 every kind.
+
+Seen from the ports, the group delay is the same for every kind. Beat ``r`` leaves
+``10 G + 24`` cycles after input sample ``5r + 4``, and the decimator's centre lies
+29.5 input samples (59 cycles) before that sample, so the delay from the ADC to the
+output is ``10 G + 83`` cycles, 1,183 cycles or about 963 ns at ``LANES`` = 4. A
+Farrow output sits at ``r_u(i0) + mu 2^hb`` and ``r`` is the floor of that, so its
+true delay is up to one decimated sample shorter, which is inside one output
+sample.
 
 Engine cycle budget
 -------------------
@@ -474,9 +487,10 @@ Each task adds a pipeline turnaround of ``T`` cycles. Both contexts must fit in 
 ten cycles of a period while they overlap. The worst pair is two 3 HB entries with
 ``8.06 + 0.44 T`` cycles, then two 2 HB 3/4 entries with ``7.88 + 0.50 T``, so the
 period budget holds for ``T`` up to 4. The sequencer is planned for ``T = 2``, which
-gives 8.9 cycles for either pair. The catch-up below sets the tighter limit. With three lanes a 3 HB context alone needs 4.79 read cycles and
-the pair exceeds the period once turnaround is added, which is why ``LANES`` starts at
-4. The testbench asserts in every run that the demand never exceeds the period.
+gives 8.9 cycles for either pair. The catch-up below sets the tighter limit. With
+three lanes a 3 HB context alone needs 4.79 read cycles and the pair exceeds the
+period once turnaround is added, which is why ``LANES`` starts at 4. The testbench
+asserts in every run that the demand never exceeds the period.
 
 Warm-up, notice and catch-up
 ----------------------------
@@ -503,8 +517,8 @@ period and closes the lag of 128 samples in about 540 periods, well inside the 9
 periods between ``tick(N - 1024)`` and ``tick(N - 64)``. Two 2 HB 3/4 entries gain
 0.25 and take about 510. At ``T = 3`` both pairs gain 0.13 and need the whole 960
 periods, so the catch-up, not the period budget, limits the turnaround to under 3
-cycles per task. These are estimates until the seam runs record them.
-Neither the history port (one read per two samples, 19 of 20 cycles free) nor the
+cycles per task. These are estimates until the seam runs record them. Neither the
+history port (one read per two samples, 19 of 20 cycles free) nor the
 mixer (one complex sample per cycle) limits the catch-up.
 
 Alignment buffer and framer
@@ -541,8 +555,8 @@ on input sample ``k`` marks ``n_s = ceil(k / 5)``. The framer holds the mark unt
 releases the first beat with ``r >= n_s``, which carries ``out_symbol = 1``. Strobes
 must be at least 1,280 input samples (256 decimated samples) apart. Without a stall a
 mark waits about ``G`` periods plus one output spacing, so with that rule no two marks
-wait together. The framer has room for two, which covers a stall of ``out_ready``. The outcome for closer strobes is given
-in *Cahow-DFE interface*.
+wait together. The framer has room for two, which covers a stall of ``out_ready``.
+The outcome for closer strobes is given in *Cahow-DFE interface*.
 
 Resets
 ======
@@ -562,7 +576,7 @@ Reset                   Effect
                         active entry and any accepted schedule.
 Either                  Disables both ends of every crossing until both sides are out
                         of reset and ready.
-Neither                 The transmit pipeline has no reset and ignores both.
+Transmit pipeline       No reset. Neither reset touches R1 or R2.
 ======================  ===========================================================
 
 Each side keeps a crossing enable ``xen = not (local reset or far reset)``, held low
@@ -608,8 +622,8 @@ acknowledged. The crossing paths carry a maximum delay of one ``clk`` period, be
 the data must settle before the toggle is seen.
 
 Scan is full, with 32 chains (``scan_in[31:0]``, ``scan_out[31:0]``, ``scan_en``) of
-at most 500 flops, about 300 on average. The ``pclk`` flops (a few hundred) form chain 31
-of their own, so no chain mixes clock domains and no lockup latch is needed. ASAP7
+at most 500 flops, about 300 on average. The ``pclk`` flops (a few hundred) form
+chain 31 of their own, so no chain mixes clock domains and no lockup latch is needed. ASAP7
 scan flops have only QN, so the chains invert. Flops are swapped to scan flops after
 the floorplan and stitched by location after global placement. Every clock gate takes
 ``scan_en`` on its test enable.
@@ -630,8 +644,8 @@ Outline
 
 The outline is a rectangle of 1.6 to 1, long side east to west, sized for 54%
 utilization at the start (cells after synthesis plus macros, over the core). The
-plan's estimate is 50,100 cells at about 0.16 um2 each (8,020 um2) and five macros of
-2,670 um2:
+unit estimates under *Size* come to 50,100 cells at about 0.16 um2 each (8,020 um2), and
+the five macros to 2,670 um2:
 
 =========================  ============  ==========  =========
 Macro                      Size (um)     Area (um2)  Instances
@@ -842,7 +856,7 @@ Both went through the same review and are listed in *Cahow-DFE design review*.
 weights are folded into the coefficient table, so there is no Horner evaluation and
 no free lane is set aside for it. The ``mu = 0`` output is the sample itself, applied
 as two half taps. A block of three outputs costs 6 reads instead of about 7 cycles for
-each output with ``mu`` other than 0, which takes 0.9 to 2 cycles per period off every
+each output with ``mu`` other than 0, which takes 0.5 to 2 cycles per period off every
 Farrow kind.
 
 (b) Both contexts take their input from the history memory through a feeder. Live

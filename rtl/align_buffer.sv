@@ -141,12 +141,21 @@ module align_buffer #(
   logic        due;
   logic        resync;
   logic        open_ok;
+  logic        framer_held;
+  logic [8:0]  framer_oldest;
+  logic [8:0]  held_span;
+  logic [9:0]  open_distance;
 
   // A tick that does not follow the previous one (a written sample count)
   // restarts the window at the new index and closes every slot.
   assign resync = tick_q & (tick_n_q != next_tick);
   assign due = (due_count != 29'd0) | tick_q;
-  assign open_ok = due_count < OPEN_LIMIT;
+  // The slot test measures t - o from the oldest beat not yet transferred,
+  // which may sit in the framer up to a few indices behind the walker. Every
+  // held index is inside the 256-slot window, so nine low bits are enough.
+  assign held_span = framer_held ? oldest[8:0] - framer_oldest : 9'd0;
+  assign open_distance = {1'b0, due_count[8:0]} + {1'b0, held_span};
+  assign open_ok = (due_count[28:9] == 20'd0) & (open_distance < OPEN_LIMIT[9:0]);
 
   // slot flags
   logic [SLOTS-1:0] slot_open;
@@ -161,8 +170,9 @@ module align_buffer #(
   logic [28:0] beat_age;
   /* verilator lint_on UNUSEDSIGNAL */
   logic        beat_ticked;
-  logic        beat_conflict;
+  logic        beat_late;
   logic        beat_accept;
+  logic        beat_decide;
   logic        port_write;
   logic        beat_write;
   logic        beat_drop;
@@ -172,15 +182,20 @@ module align_buffer #(
   assign beat_offset = head_r - oldest;
   assign beat_age = head_r - next_tick;
   assign beat_ticked = beat_age[28];
-  assign beat_conflict = (head_slot == oldest[7:0]) & (due_count != 29'd0);
-  assign beat_accept = (beat_offset[28:8] == 21'd0) & slot_open[head_slot] & ~slot_full[head_slot];
+  // A beat for the oldest index while it is due is late, because the walker
+  // releases or skips that index in this very cycle.
+  assign beat_late = (beat_offset == 29'd0) & (due_count != 29'd0);
+  assign beat_accept = (beat_offset[28:8] == 21'd0) & slot_open[head_slot] & ~slot_full[head_slot]
+                     & ~beat_late;
 
-  // Beats take the port except in the cycle after a tick, which is kept for
-  // the release read so that its timing is exact when nothing is backed up.
-  assign port_write = fifo_valid & core_enable & ~tick_q & beat_ticked & ~beat_conflict;
-  assign beat_write = port_write & beat_accept;
-  assign beat_drop = port_write & ~beat_accept;
-  assign fifo_pop = port_write;
+  // Beats are decided in every cycle but the one after a tick, whose slot is
+  // opened only at its end. That cycle also keeps the port for the release
+  // read, so its timing is exact when nothing is backed up.
+  assign beat_decide = fifo_valid & core_enable & ~tick_q & beat_ticked;
+  assign port_write = beat_decide & beat_accept;
+  assign beat_write = port_write;
+  assign beat_drop = beat_decide & ~beat_accept;
+  assign fifo_pop = beat_decide;
 
   // walker step
   logic [7:0] walk_slot;
@@ -307,6 +322,8 @@ module align_buffer #(
     .strobe_n     (strobe_n_q),
     .strobe_flush (resync),
     .busy         (framer_busy),
+    .held         (framer_held),
+    .held_oldest  (framer_oldest),
     .out_data     (out_data),
     .out_valid    (out_valid),
     .out_symbol   (out_symbol),

@@ -3,7 +3,9 @@
 // A read issued by the walker returns from u_align two cycles later and lands
 // in out_* (the head register) or, while the head is held, in a three-entry
 // queue behind it. Credit for a read counts the head, the queue and both reads
-// in flight, so a read is issued only when its beat has a place.
+// in flight, so a read is issued only when its beat has a place. A beat stays
+// unreleased until it is transferred, so the framer reports the low bits of the
+// oldest index it holds for the slot test.
 module out_framer (
   input  logic        clk,
   input  logic        rst,
@@ -19,6 +21,8 @@ module out_framer (
   input  logic        strobe_flush,
 
   output logic        busy,
+  output logic        held,
+  output logic [8:0]  held_oldest,
 
   output logic [63:0] out_data,
   output logic        out_valid,
@@ -73,6 +77,7 @@ module out_framer (
   logic       flight_valid [2];
   logic [1:0] flight_entry [2];
   logic       flight_symbol [2];
+  logic [8:0] flight_index [2];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -88,15 +93,17 @@ module out_framer (
     if (read_issue) begin
       flight_entry[0] <= read_entry;
       flight_symbol[0] <= take_first;
+      flight_index[0] <= read_r[8:0];
     end
     if (flight_valid[0]) begin
       flight_entry[1] <= flight_entry[0];
       flight_symbol[1] <= flight_symbol[0];
+      flight_index[1] <= flight_index[0];
     end
   end
 
   // head register and queue
-  localparam int BEAT_WIDTH = 67;
+  localparam int BEAT_WIDTH = 76;
 
   logic [BEAT_WIDTH-1:0] incoming;
   logic                  incoming_valid;
@@ -110,7 +117,7 @@ module out_framer (
   logic                  head_from_queue;
   logic                  incoming_kept;
 
-  assign incoming = {flight_symbol[1], flight_entry[1], read_data};
+  assign incoming = {flight_index[1], flight_symbol[1], flight_entry[1], read_data};
   assign incoming_valid = flight_valid[1];
   assign head_load = ~head_valid | out_ready;
   assign head_from_queue = head_load & (queue_count != 2'd0);
@@ -161,7 +168,29 @@ module out_framer (
   assign read_credit = occupancy < 3'd4;
   assign busy = head_valid | (queue_count != 2'd0) | flight_valid[0] | flight_valid[1];
 
-  assign {out_symbol, out_entry, out_data} = head;
+  // oldest held index
+  logic [8:0] head_index;
+  logic [8:0] queue_index;
+
+  assign head_index = head[75:67];
+  assign queue_index = queue[queue_read][75:67];
+  assign held = busy;
+
+  always_comb begin
+    if (head_valid) begin
+      held_oldest = head_index;
+    end else if (queue_count != 2'd0) begin
+      held_oldest = queue_index;
+    end else if (flight_valid[1]) begin
+      held_oldest = flight_index[1];
+    end else begin
+      held_oldest = flight_index[0];
+    end
+  end
+
+  assign out_symbol = head[66];
+  assign out_entry = head[65:64];
+  assign out_data = head[63:0];
   assign out_valid = head_valid;
 
 endmodule

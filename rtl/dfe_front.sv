@@ -1,9 +1,12 @@
 // Receive front end: ADC input register, sample count and tick, both decimators and the history.
-// An input sample is accepted when the reset has been released for three cycles, and every
-// accepted sample advances the count K. Each antenna's decimator produces one output per
+// An input sample is accepted when rst_n was high in its own cycle and the three before it.
+// The incoming rst lags rst_n by RESET_DELAY registers, so the ADC bus is delayed by as many
+// stages before the decision, and the tick delay line is shortened to match. Each antenna's decimator produces one output per
 // group of five samples, which the history stores in pairs at the ticks of the decimated
 // index. The engine reads the history through a request and grant port.
-module dfe_front (
+module dfe_front #(
+  parameter int RESET_DELAY = 2
+) (
   input  logic        clk,
   input  logic        rst,
   input  logic        scan_en,
@@ -28,7 +31,7 @@ module dfe_front (
 );
 
   // Local reset and the hold after it. The count gate uses the incoming reset
-  // directly, so the first accepted sample follows three clear cycles of rst_n.
+  // directly, because a further register would move the first accepted sample.
   logic rst_local;
   logic rst_delayed;
   logic hold_reg;
@@ -39,36 +42,58 @@ module dfe_front (
     hold_reg <= rst | rst_local | rst_delayed;
   end
 
-  // ADC input register
-  logic        adc_valid_reg;
-  logic        adc_strobe_reg;
-  logic [63:0] adc_data_reg;
+  // ADC input register and reset alignment stages
+  logic        adc_valid_reg [RESET_DELAY];
+  logic        adc_strobe_reg [RESET_DELAY];
+  logic [63:0] adc_data_reg [RESET_DELAY];
   logic        sample_valid;
   logic        sample_strobe;
+  logic [63:0] sample_data;
 
   always_ff @(posedge clk) begin
     if (rst_local) begin
-      adc_valid_reg <= 1'b0;
-      adc_strobe_reg <= 1'b0;
+      adc_valid_reg[0] <= 1'b0;
+      adc_strobe_reg[0] <= 1'b0;
     end else begin
-      adc_valid_reg <= adc_valid;
-      adc_strobe_reg <= adc_valid & adc_strobe;
+      adc_valid_reg[0] <= adc_valid;
+      adc_strobe_reg[0] <= adc_valid & adc_strobe;
     end
   end
 
   always_ff @(posedge clk) begin
     if (adc_valid) begin
-      adc_data_reg <= adc_data;
+      adc_data_reg[0] <= adc_data;
     end
   end
 
-  assign sample_valid = adc_valid_reg & ~rst & ~hold_reg;
-  assign sample_strobe = adc_strobe_reg;
+  for (genvar stage = 1; stage < RESET_DELAY; stage++) begin : g_align
+    always_ff @(posedge clk) begin
+      if (rst_local) begin
+        adc_valid_reg[stage] <= 1'b0;
+        adc_strobe_reg[stage] <= 1'b0;
+      end else begin
+        adc_valid_reg[stage] <= adc_valid_reg[stage-1];
+        adc_strobe_reg[stage] <= adc_strobe_reg[stage-1];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (adc_valid_reg[stage-1]) begin
+        adc_data_reg[stage] <= adc_data_reg[stage-1];
+      end
+    end
+  end
+
+  assign sample_valid = adc_valid_reg[RESET_DELAY-1] & ~rst & ~hold_reg;
+  assign sample_strobe = adc_strobe_reg[RESET_DELAY-1];
+  assign sample_data = adc_data_reg[RESET_DELAY-1];
 
   // Count, tick and strobe index
   logic group_last;
 
-  time_base u_time (
+  time_base #(
+    .TICK_DELAY(20 - RESET_DELAY)
+  ) u_time (
     .clk            (clk),
     .rst            (rst_local),
     .sample_valid   (sample_valid),
@@ -105,7 +130,7 @@ module dfe_front (
     .enable    (enable_reg[0]),
     .in_valid  (sample_valid),
     .in_last   (group_last),
-    .in_sample (adc_data_reg[31:0]),
+    .in_sample (sample_data[31:0]),
     .out_sample(dec_sample0)
   );
 
@@ -116,7 +141,7 @@ module dfe_front (
     .enable    (enable_reg[1]),
     .in_valid  (sample_valid),
     .in_last   (group_last),
-    .in_sample (adc_data_reg[63:32]),
+    .in_sample (sample_data[63:32]),
     .out_sample(dec_sample1)
   );
 

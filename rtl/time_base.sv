@@ -5,7 +5,7 @@
 // of five modulo 2^29), so a loaded count needs no separate index update. The index then
 // waits in a two-entry queue for the tick, which a token delay line places exactly.
 module time_base #(
-  parameter int TICK_DELAY = 19
+  parameter int TICK_DELAY = 18
 ) (
   input  logic        clk,
   input  logic        rst,

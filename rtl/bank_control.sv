@@ -35,10 +35,11 @@ module bank_control #(
   output logic [6:0]  bank_waddr,
   output logic [63:0] bank_wdata,
 
-  output logic        write_valid,
-  output logic        write_ctx,
-  output logic [1:0]  write_region,
-  output logic [9:0]  write_index,
+  output logic        sample_written,
+  output logic [9:0]  sample_written_end,
+  output logic        stage_written,
+  output logic [1:0]  stage_written_region,
+  output logic [9:0]  stage_written_end,
 
   output logic        res_valid,
   output logic        res_ctx,
@@ -58,7 +59,7 @@ module bank_control #(
   logic [1:0]    set_stage;
   logic          set_farrow;
   logic [1:0]    set_hb;
-  logic [9:0]    set_index;
+  logic [4:0]    set_index;
   logic [28:0]   set_r_base;
   logic [PW-1:0] set_total;
   logic [PW-1:0] set_pointer;
@@ -99,7 +100,7 @@ module bank_control #(
       set_stage <= finish_stage;
       set_farrow <= finish_farrow;
       set_hb <= finish_hb;
-      set_index <= finish_index;
+      set_index <= finish_index[4:0];
       set_r_base <= finish_r_base;
     end
   end
@@ -131,9 +132,9 @@ module bank_control #(
   assign smp_ready = clock_on && !drain_bank;
   assign smp_fire = smp_valid && smp_ready;
 
-  logic [9:0] drain_index;
+  logic [4:0] drain_index;
 
-  assign drain_index = set_index + 10'(set_pointer);
+  assign drain_index = set_index + 5'(set_pointer);
 
   always_comb begin
     bank_write = 2'b00;
@@ -148,10 +149,15 @@ module bank_control #(
     end
   end
 
-  assign write_valid = drain_bank || smp_fire;
-  assign write_ctx = drain_bank ? set_ctx : smp_ctx;
-  assign write_region = drain_bank ? (set_stage + 2'd1) : 2'd0;
-  assign write_index = drain_bank ? drain_index : smp_n[9:0];
+  assign sample_written = smp_fire;
+  assign sample_written_end = smp_n[9:0] + 10'd1;
+
+  // Stage outputs count as written when the set loads, so the next block may start while the
+  // set is still draining. That block reads its oldest inputs first and cannot read a word of
+  // this set earlier than three cycles after the word is written.
+  assign stage_written = finalize && !finish_to_result;
+  assign stage_written_region = finish_stage + 2'd1;
+  assign stage_written_end = finish_index + (finish_farrow ? 10'd3 : 10'(LANES));
 
   // Represented index of each result word
   logic [28:0] r_offset;

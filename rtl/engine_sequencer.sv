@@ -24,10 +24,13 @@ module engine_sequencer #(
   output logic [1:0]  ctx_ready,
   output logic [28:0] room_limit [2],
 
-  input  logic        write_valid,
-  input  logic        write_ctx,
-  input  logic [1:0]  write_region,
-  input  logic [CW-1:0] write_index,
+  input  logic        sample_written,
+  input  logic        sample_written_ctx,
+  input  logic [CW-1:0] sample_written_end,
+  input  logic        stage_written,
+  input  logic        stage_written_ctx,
+  input  logic [1:0]  stage_written_region,
+  input  logic [CW-1:0] stage_written_end,
 
   input  logic        result_free,
 
@@ -78,7 +81,6 @@ module engine_sequencer #(
   logic [CW-1:0] written [2][3];
   logic [28:0]   hold_zero [2];
   logic [CW-1:0] hold [2][3];
-  logic [2:0]    init_phase [2];
   logic [1:0]    started;
   logic [1:0]    init_busy;
   logic [1:0]    go;
@@ -106,33 +108,86 @@ module engine_sequencer #(
   logic          select_any;
 
   for (genvar c = 0; c < 2; c++) begin : g_go
-    assign init_busy[c] = (init_phase[c] != 3'd0);
+    assign init_busy[c] = (init_step[c] != '0);
     assign go[c] = started[c] && ctx_run[c] && !init_busy[c] && !start_request[c];
     assign ctx_ready[c] = started[c] && !init_busy[c] && !start_request[c];
   end
 
-  // Start of a context
+  // Start of a context. Halfband blocks start at global multiples of LANES, so that a block's
+  // newest input is the last output of a block of the stage before and no block waits on a
+  // partly useful one. We first take the HB1 bound a = n0/2 + 13 modulo 8*LANES, one bit per
+  // cycle, and then place one stage per cycle. Each later halfband bound is floor(m/2) + 7 of
+  // the stage before, so its residue follows from the previous one with one bit less.
+  localparam int MODULUS = 8 * LANES;
+  localparam int INIT_LAST = 35;
+  localparam int INIT_STAGE = 30;
+
+  logic [5:0] init_step [2];
+  logic [5:0] residue [2];
+  logic [2:0] offset [2];
+  logic [28:0] bound [2];
+
+  function automatic logic [2:0] round_up(input logic [5:0] value);
+    logic [5:0] remainder;
+    remainder = value % 6'(LANES);
+    return (remainder == '0) ? 3'd0 : 3'(6'(LANES) - remainder);
+  endfunction
+
   for (genvar c = 0; c < 2; c++) begin : g_init
-    logic task_here;
+    logic       task_here;
+    logic [6:0] doubled;
+    logic [5:0] rounded;
+    logic [5:0] halved;
 
     assign task_here = task_valid && (task_ctx == 1'(c));
     assign start_taken[c] = start_request[c] && ctx_quiet[c] && !task_here && !init_busy[c];
 
     always_ff @(posedge clk) begin
       if (rst) begin
-        init_phase[c] <= 3'd0;
+        init_step[c] <= '0;
         started[c] <= 1'b0;
       end else if (start_taken[c]) begin
-        init_phase[c] <= 3'd1;
+        init_step[c] <= 6'd1;
         started[c] <= 1'b1;
+      end else if (init_step[c] == 6'(INIT_LAST)) begin
+        init_step[c] <= '0;
       end else if (init_busy[c]) begin
-        init_phase[c] <= init_phase[c] + 3'd1;
+        init_step[c] <= init_step[c] + 6'd1;
+      end
+    end
+
+    // Bound of the stage being placed and the residue that rounds it up
+    always_comb begin
+      if (init_step[c] == 6'(INIT_STAGE + 1)) begin
+        bound[c] = {1'b0, block[c][0][28:1]} + 29'd7;
+      end else if (init_step[c] == 6'(INIT_STAGE + 2)) begin
+        bound[c] = {1'b0, block[c][1][28:1]} + 29'd7;
+      end else begin
+        bound[c] = {1'b0, start_index[c][28:1]} + 29'd13;
+      end
+    end
+
+    logic [4:0] bit_index;
+
+    assign bit_index = (init_step[c] < 6'(INIT_STAGE)) ? 5'(6'd29 - init_step[c]) : 5'd0;
+    assign doubled = {residue[c], bound[c][bit_index]};
+    assign offset[c] = round_up(residue[c]);
+    assign rounded = residue[c] + 6'(offset[c]);
+    assign halved = (rounded >> 1) + 6'd7;
+
+    always_ff @(posedge clk) begin
+      if (start_taken[c]) begin
+        residue[c] <= '0;
+      end else if (init_step[c] < 6'(INIT_STAGE)) begin
+        residue[c] <= (doubled >= 7'(MODULUS)) ? 6'(doubled - 7'(MODULUS)) : doubled[5:0];
+      end else if (init_step[c] == 6'(INIT_STAGE)) begin
+        residue[c] <= halved % 6'(MODULUS / 2);
+      end else if (init_step[c] == 6'(INIT_STAGE + 1)) begin
+        residue[c] <= halved % 6'(MODULUS / 4);
       end
     end
   end
 
-  // First block of a stage from its first input index a: HB1 m0 = a/2 + 13, later halfbands
-  // p0 = ceil((a + 13) / 2), Farrow f = 4j - 1 with j = ceil((a + 1) / 4).
   // Block and written counters
   for (genvar c = 0; c < 2; c++) begin : g_counter
     for (genvar s = 0; s < 3; s++) begin : g_stage
@@ -141,18 +196,25 @@ module engine_sequencer #(
       logic [28:0] init_block;
       logic        advance;
       logic        written_here;
+      logic [CW-1:0] written_end;
 
-      assign init_here = (init_phase[c] == 3'(s + 1));
+      assign init_here = (init_step[c] == 6'(INIT_STAGE + s));
       if (s == 0) begin : g_first
         assign init_input = start_index[c][CW-1:0];
-        assign init_block = stage_halfband[c][0] ? ({1'b0, start_index[c][28:1]} + 29'd13) : {start_index[c][28:2], 2'b11};
+        assign init_block = stage_halfband[c][0] ? (bound[c] + 29'(offset[c])) : {start_index[c][28:2], 2'b11};
       end else begin : g_later
         assign init_input = block[c][s-1][CW-1:0];
-        assign init_block = stage_halfband[c][s] ? ({1'b0, block[c][s-1][28:1]} + 29'd7) : {block[c][s-1][28:2], 2'b11};
+        assign init_block = stage_halfband[c][s] ? (bound[c] + 29'(offset[c])) : {block[c][s-1][28:2], 2'b11};
       end
 
       assign advance = select && (select_ctx == 1'(c)) && (select_stage == 2'(s));
-      assign written_here = write_valid && (write_ctx == 1'(c)) && (write_region == 2'(s));
+      if (s == 0) begin : g_sample
+        assign written_here = sample_written && (sample_written_ctx == 1'(c));
+        assign written_end = sample_written_end;
+      end else begin : g_output
+        assign written_here = stage_written && (stage_written_ctx == 1'(c)) && (stage_written_region == 2'(s));
+        assign written_end = stage_written_end;
+      end
 
       always_ff @(posedge clk) begin
         if (init_here) begin
@@ -166,7 +228,7 @@ module engine_sequencer #(
         if (init_here) begin
           written[c][s] <= init_input[CW-1:0];
         end else if (written_here) begin
-          written[c][s] <= write_index + CW'(1);
+          written[c][s] <= written_end;
         end
       end
 

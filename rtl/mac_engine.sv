@@ -182,10 +182,11 @@ module mac_engine #(
   logic        result_free;
   logic [1:0]  set_ctx_busy;
   logic [1:0]  ctx_quiet;
-  logic        write_valid;
-  logic        write_ctx;
-  logic [1:0]  write_region;
-  logic [9:0]  write_index;
+  logic        sample_written;
+  logic [9:0]  sample_written_end;
+  logic        stage_written;
+  logic [1:0]  stage_written_region;
+  logic [9:0]  stage_written_end;
   logic        task_busy;
   logic        overrun_event;
 
@@ -206,10 +207,13 @@ module mac_engine #(
     .ctx_quiet       (ctx_quiet),
     .ctx_ready       (ctx_ready),
     .room_limit      (room_limit),
-    .write_valid     (write_valid),
-    .write_ctx       (write_ctx),
-    .write_region    (write_region),
-    .write_index     (write_index),
+    .sample_written      (sample_written),
+    .sample_written_ctx  (smp_ctx),
+    .sample_written_end  (sample_written_end),
+    .stage_written       (stage_written),
+    .stage_written_ctx   (finish_ctx),
+    .stage_written_region(stage_written_region),
+    .stage_written_end   (stage_written_end),
     .result_free     (result_free),
     .read_valid      (read_valid),
     .read_ctx        (read_ctx),
@@ -319,10 +323,11 @@ module mac_engine #(
     .bank_write      (bank_write),
     .bank_waddr      (bank_waddr),
     .bank_wdata      (bank_wdata),
-    .write_valid     (write_valid),
-    .write_ctx       (write_ctx),
-    .write_region    (write_region),
-    .write_index     (write_index),
+    .sample_written      (sample_written),
+    .sample_written_end  (sample_written_end),
+    .stage_written       (stage_written),
+    .stage_written_region(stage_written_region),
+    .stage_written_end   (stage_written_end),
     .res_valid       (res_valid),
     .res_ctx         (res_ctx),
     .res_r           (res_r),

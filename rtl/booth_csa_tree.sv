@@ -1,8 +1,8 @@
-// Radix-4 Booth partial products of a signed product, reduced by a carry-save tree to two vectors.
-// The two outputs add to a * b modulo 2^OW, so OW may be wider than the product (for a
-// wide accumulator) or narrower (for a product needed only modulo 2^OW). Partial product
-// signs use the inverted-MSB form with one constant row, and each negation bit sits in a
-// free position of the next row.
+// Radix-4 Booth partial products reduced by a carry-save tree to a sum and a carry vector.
+// The two vectors add to a * b modulo 2^OW, so OW may be wider than the product (for an
+// accumulator) or narrower (for a product needed only modulo 2^OW). Partial products carry
+// their sign as an inverted MSB with one constant row, and each negation bit sits in a free
+// position of the next row.
 module booth_csa_tree #(
   parameter int AW = 16,
   parameter int BW = 16,

@@ -1,9 +1,8 @@
-// Decimate-by-five FIR of one antenna (60 symmetric taps, both components).
-// Input samples collect in a four-sample buffer, and the 60-sample delay line shifts by
-// five at once when the last sample of a group (count K mod 5 = 4) arrives, so the line
-// stays still for the ten cycles that the output takes. Each component has three two-stage
-// multipliers, and each works through ten pre-added tap pairs into its own accumulator.
-// The three sums are then added, rounded half-up and saturated.
+// Decimate-by-five FIR of one antenna, 60 symmetric taps on both components.
+// New samples wait in a four-sample buffer, and the delay line shifts by five at once with
+// the last sample of a group (K mod 5 = 4), so it stays still for the ten cycles we need.
+// Three two-stage multipliers per component each take ten pre-added tap pairs into their own
+// accumulator, and the three sums are added, rounded half-up and saturated.
 module decimator (
   input  logic        clk,
   input  logic        rst,

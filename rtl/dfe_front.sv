@@ -1,9 +1,7 @@
-// Receive front end: ADC input register, sample count and tick, both decimators and the history.
-// An input sample is accepted when rst_n was high in its own cycle and the three before it.
-// The incoming rst lags rst_n by RESET_DELAY registers, so the ADC bus is delayed by as many
-// stages before the decision, and the tick delay line is shortened to match. Each antenna's decimator produces one output per
-// group of five samples, which the history stores in pairs at the ticks of the decimated
-// index. The engine reads the history through a request and grant port.
+// Receive front end: ADC input register, time base, both decimators and the history.
+// A sample is accepted when rst_n was high in its own cycle and the three before it. The
+// incoming rst lags rst_n by RESET_DELAY registers, so we delay the ADC bus by as many stages
+// before that decision and shorten the tick delay line to match.
 module dfe_front #(
   parameter int RESET_DELAY = 2
 ) (

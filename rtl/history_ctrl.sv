@@ -1,7 +1,7 @@
-// History write and read control for the two antenna memories.
-// Each pair of decimated samples goes into one word at the tick of the odd sample, and that
-// tick cycle is the only one outside reset in which a read request is refused. Access registers drive
-// both memories in the next cycle, and the read data leaves the wrappers two cycles later.
+// Write and read control of the two history memories.
+// Each pair of decimated samples is written as one word at the tick of the odd sample, and
+// that is the only cycle outside reset in which a read request is refused. The access
+// registers drive both memories one cycle after the grant.
 module history_ctrl (
   input  logic        clk,
   input  logic        rst,

@@ -1,8 +1,8 @@
 // Two-stage signed multiplier with an accumulate input.
-// Stage 1 forms the Booth partial products and reduces them to a sum and a carry vector,
-// which are registered when enable is high. Stage 2 adds the addend to both vectors with one
-// 3:2 row and a single carry-propagate adder, so an accumulator costs no extra adder.
-// The result is combinational from the stage register, and the caller registers it.
+// Stage 1 reduces the Booth partial products to carry-save form and registers both vectors,
+// following the carry-save multiplier of "Arithmetic Control of Very Large Computers"
+// (section on multiplication). Stage 2 folds the addend in with one 3:2 row ahead of the
+// single carry-propagate adder, so an accumulator costs no extra adder.
 module mul_csa #(
   parameter int AW = 16,
   parameter int BW = 16,
@@ -39,7 +39,7 @@ module mul_csa #(
     end
   end
 
-  // Accumulate fold
+  // Accumulate fold. The result is combinational and must be registered by the caller.
   logic [OW-1:0] fold_sum;
   logic [OW-2:0] fold_majority;
   logic [OW-1:0] fold_carry;

@@ -1,9 +1,7 @@
-// Shared complex mixer, z = x * e^(-j phi), one sample per cycle.
-// The phase index phi[23:14] selects sine and cosine from the quarter-wave table, with
-// the quadrant giving the table address direction and the sign. Four two-stage multipliers
-// form the products, the rounding constant rides on the addend of one product in each
-// pair, and the last stage adds the pair, shifts and saturates. A disabled item loads
-// no operands and leaves as zero. The latency is five cycles from input to output.
+// Shared complex mixer, z = x * e^(-j phi), one sample per cycle and five cycles of latency.
+// phi[23:14] indexes the quarter-wave table, and the quadrant picks the address direction and
+// the sign of sine and cosine. Four two-stage multipliers form the products, the rounding
+// constant rides on one addend of each pair, and the last stage adds, shifts and saturates.
 module nco_mixer #(
   parameter int TAG_WIDTH = 2
 ) (

@@ -8,8 +8,8 @@ module sync_2ff #(
   output logic [WIDTH-1:0] q
 );
 
-  // The flow finds these two stages by name to place them together and to
-  // exclude the first stage from clock-domain timing.
+  // The stage registers keep these names so that the flow and the crossing
+  // checks can find them.
   logic [WIDTH-1:0] stage1_reg;
   logic [WIDTH-1:0] stage2_reg;
 

@@ -1,9 +1,7 @@
-// Input sample count K, decimated index, tick and strobe index.
-// K counts every accepted input sample and wraps at 5 * 2^29, and its phase (K mod 5)
-// marks the newest sample of each decimation group. The decimated index of a group is
-// not counted but computed from K, by an exact division by five (a multiply by the inverse
-// of five modulo 2^29), so a loaded count needs no separate index update. The index then
-// waits in a two-entry queue for the tick, which a token delay line places exactly.
+// Input sample count K with its phase K mod 5, the tick and the strobe index.
+// We do not count the decimated index but divide the group start by five (a multiply by the
+// inverse of five modulo 2^29), so a loaded count needs no second counter to stay in step.
+// The index waits in a two-entry queue, and a token delay line places the tick exactly.
 module time_base #(
   parameter int TICK_DELAY = 18
 ) (

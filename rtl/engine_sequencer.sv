@@ -81,6 +81,10 @@ module engine_sequencer #(
   logic [CW-1:0] written [2][3];
   logic [28:0]   hold_zero [2];
   logic [CW-1:0] hold [2][3];
+  logic [5:0]    init_step [2];
+  logic [5:0]    residue [2];
+  logic [2:0]    offset [2];
+  logic [28:0]   bound [2];
   logic [1:0]    started;
   logic [1:0]    init_busy;
   logic [1:0]    go;
@@ -121,11 +125,6 @@ module engine_sequencer #(
   localparam int MODULUS = 8 * LANES;
   localparam int INIT_LAST = 35;
   localparam int INIT_STAGE = 30;
-
-  logic [5:0] init_step [2];
-  logic [5:0] residue [2];
-  logic [2:0] offset [2];
-  logic [28:0] bound [2];
 
   function automatic logic [2:0] round_up(input logic [5:0] value);
     logic [5:0] remainder;

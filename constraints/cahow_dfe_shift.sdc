@@ -1,0 +1,22 @@
+# Scan shift mode: both clocks at 100 MHz, scan_en held high (ps, fF)
+set clk_period 10000
+set pclk_period 10000
+set crossing_bound 813.8
+set scan_enable 1
+source [file join [file dirname [info script]] cahow_dfe_common.sdc]
+
+# clk ports
+set clk_inputs [concat [get_ports {adc_* rst_n out_ready tx_in_*}] $clk_scan_in]
+set clk_outputs [concat [get_ports {out_data* out_valid out_symbol out_entry* tx_out_*}] $clk_scan_out]
+set_input_delay {*}$clk_at -min 0 $clk_inputs
+set_input_delay {*}$clk_at -max 3000 $clk_inputs
+set_output_delay {*}$clk_at -min 0 $clk_outputs
+set_output_delay {*}$clk_at -max 3000 $clk_outputs
+
+# pclk ports
+set pclk_inputs [concat [get_ports {presetn psel penable pwrite paddr* pwdata*}] $pclk_scan_in]
+set pclk_outputs [concat [get_ports {prdata* pready pslverr irq}] $pclk_scan_out]
+set_input_delay {*}$pclk_at -min 0 $pclk_inputs
+set_input_delay {*}$pclk_at -max 3000 $pclk_inputs
+set_output_delay {*}$pclk_at -min 0 $pclk_outputs
+set_output_delay {*}$pclk_at -max 3000 $pclk_outputs

@@ -43,15 +43,15 @@ module cahow_dfe #(
   assign scan_out = '0;
 
   // reset trees
-  localparam int CLK_RESET_FRONT = 0;
-  localparam int CLK_RESET_ENGINE = 1;
-  localparam int CLK_RESET_ALIGN = 2;
-  localparam int CLK_RESET_CROSSING = 3;
-  localparam int PCLK_RESET_REGS = 0;
-  localparam int PCLK_RESET_CROSSING = 1;
+  localparam int CLK_RST_FRONT = 0;
+  localparam int CLK_RST_ENGINE = 1;
+  localparam int CLK_RST_ALIGN = 2;
+  localparam int CLK_RST_CROSSING = 3;
+  localparam int PCLK_RST_REGS = 0;
+  localparam int PCLK_RST_CROSSING = 1;
 
-  logic [3:0] clk_reset;
-  logic [1:0] pclk_reset;
+  logic [3:0] clk_rst;
+  logic [1:0] pclk_rst;
 
   reset_tree #(
     .COPIES(4),
@@ -59,7 +59,7 @@ module cahow_dfe #(
   ) u_clk_reset_tree (
     .clk   (clk),
     .rst_n (rst_n),
-    .rst   (clk_reset)
+    .rst   (clk_rst)
   );
 
   reset_tree #(
@@ -68,7 +68,7 @@ module cahow_dfe #(
   ) u_pclk_reset_tree (
     .clk   (pclk),
     .rst_n (presetn),
-    .rst   (pclk_reset)
+    .rst   (pclk_rst)
   );
 
   // reset handshake between the domains
@@ -81,8 +81,8 @@ module cahow_dfe #(
 
   cdc_reset_link u_clk_link (
     .clk      (clk),
-    .rst      (clk_reset[CLK_RESET_CROSSING]),
-    .far_rst  (pclk_reset[PCLK_RESET_CROSSING]),
+    .rst      (clk_rst[CLK_RST_CROSSING]),
+    .far_rst  (pclk_rst[PCLK_RST_CROSSING]),
     .far_xen  (pclk_xen),
     .xen      (clk_xen),
     .link     (clk_link),
@@ -91,8 +91,8 @@ module cahow_dfe #(
 
   cdc_reset_link u_pclk_link (
     .clk      (pclk),
-    .rst      (pclk_reset[PCLK_RESET_CROSSING]),
-    .far_rst  (clk_reset[CLK_RESET_CROSSING]),
+    .rst      (pclk_rst[PCLK_RST_CROSSING]),
+    .far_rst  (clk_rst[CLK_RST_CROSSING]),
     .far_xen  (clk_xen),
     .xen      (pclk_xen),
     .link     (pclk_link),
@@ -118,7 +118,7 @@ module cahow_dfe #(
 
   dfe_front u_front (
     .clk             (clk),
-    .rst             (clk_reset[CLK_RESET_FRONT]),
+    .rst             (clk_rst[CLK_RST_FRONT]),
     .scan_en         (scan_en),
     .adc_data        (adc_data),
     .adc_valid       (adc_valid),
@@ -213,7 +213,7 @@ module cahow_dfe #(
     .LANES(LANES)
   ) u_engine (
     .clk              (clk),
-    .rst              (clk_reset[CLK_RESET_ENGINE]),
+    .rst              (clk_rst[CLK_RST_ENGINE]),
     .scan_en          (scan_en),
     .tick             (tick),
     .tick_n           (tick_n),
@@ -267,7 +267,7 @@ module cahow_dfe #(
     .LANES(LANES)
   ) u_align_buffer (
     .clk          (clk),
-    .rst          (clk_reset[CLK_RESET_ALIGN]),
+    .rst          (clk_rst[CLK_RST_ALIGN]),
     .scan_en      (scan_en),
     .tick         (tick),
     .tick_n       (tick_n),
@@ -334,7 +334,7 @@ module cahow_dfe #(
 
   clk_bridge u_clk_bridge (
     .clk              (clk),
-    .rst              (clk_reset[CLK_RESET_CROSSING]),
+    .rst              (clk_rst[CLK_RST_CROSSING]),
     .link             (clk_link),
     .read_valid       (read_valid),
     .read_select      (read_select),
@@ -384,7 +384,7 @@ module cahow_dfe #(
   // APB registers
   apb_regs u_apb (
     .pclk         (pclk),
-    .rst          (pclk_reset[PCLK_RESET_REGS]),
+    .rst          (pclk_rst[PCLK_RST_REGS]),
     .psel         (psel),
     .penable      (penable),
     .pwrite       (pwrite),

@@ -37,6 +37,12 @@ module cdc_reset_link #(
   );
 
   // crossing enable
+  // The enable rises HOLD + 1 cycles after both resets are clear. Every toggle
+  // cleared by the far side must land here while this side is still disabled.
+  // With synchronizers of at most three receiving cycles, rst_n must last at
+  // least 31 clk cycles (5 pclk cycles for the pclk clear, plus the return
+  // path) and presetn at least 5 pclk cycles, which the specified 64 and 8
+  // cover with margin.
   logic       disable_link;
   logic [2:0] hold_count;
   logic       xen_reg;

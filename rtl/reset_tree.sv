@@ -17,13 +17,13 @@ module reset_tree #(
 
   end else begin : g_pipelined
 
-    logic port_reg;
+    logic rst_port_reg;
 
     always_ff @(posedge clk) begin
-      port_reg <= ~rst_n;
+      rst_port_reg <= ~rst_n;
     end
 
-    assign source = port_reg;
+    assign source = rst_port_reg;
 
   end
 
@@ -32,14 +32,14 @@ module reset_tree #(
   // attribute on the process stops synthesis from merging the equal flops.
   for (genvar i = 0; i < COPIES; i++) begin : g_copy
 
-    logic copy_reg;
+    logic rst_reg;
 
     (* keep *)
     always_ff @(posedge clk) begin
-      copy_reg <= source;
+      rst_reg <= source;
     end
 
-    assign rst[i] = copy_reg;
+    assign rst[i] = rst_reg;
 
   end
 

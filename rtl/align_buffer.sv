@@ -79,7 +79,7 @@ module align_buffer #(
   logic        fifo_pop;
   logic        fifo_valid;
 
-  assign beat_ready = fifo_count != 2'd2;
+  assign beat_ready = ~rst & (fifo_count != 2'd2);
   assign fifo_push = beat_valid & beat_ready;
   assign fifo_valid = fifo_count != 2'd0;
 
@@ -150,6 +150,7 @@ module align_buffer #(
   // restarts the window at the new index and closes every slot.
   assign resync = tick_q & (tick_n_q != next_tick);
   assign due = (due_count != 29'd0) | tick_q;
+
   // The slot test measures t - o from the oldest beat not yet transferred,
   // which may sit in the framer up to a few indices behind the walker. Every
   // held index is inside the 256-slot window, so nine low bits are enough.
@@ -165,15 +166,14 @@ module align_buffer #(
   // beat classification
   logic [28:0] head_r;
   logic [7:0]  head_slot;
-  /* verilator lint_off UNUSEDSIGNAL */
   logic [28:0] beat_offset;
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [28:0] beat_age;
   /* verilator lint_on UNUSEDSIGNAL */
   logic        beat_ticked;
   logic        beat_late;
   logic        beat_accept;
   logic        beat_decide;
-  logic        port_write;
   logic        beat_write;
   logic        beat_drop;
 
@@ -192,8 +192,7 @@ module align_buffer #(
   // opened only at its end. That cycle also keeps the port for the release
   // read, so its timing is exact when nothing is backed up.
   assign beat_decide = fifo_valid & core_enable & ~tick_q & beat_ticked;
-  assign port_write = beat_decide & beat_accept;
-  assign beat_write = port_write;
+  assign beat_write = beat_decide & beat_accept;
   assign beat_drop = beat_decide & ~beat_accept;
   assign fifo_pop = beat_decide;
 
@@ -209,7 +208,7 @@ module align_buffer #(
   assign walk_slot = oldest[7:0];
   assign walk_full = slot_full[walk_slot];
   assign walk_allowed = due & ~resync;
-  assign read_issue = walk_allowed & walk_full & read_credit & ~port_write;
+  assign read_issue = walk_allowed & walk_full & read_credit & ~beat_write;
   assign skip = walk_allowed & ~walk_full;
   assign step = read_issue | skip;
 
@@ -296,7 +295,7 @@ module align_buffer #(
   logic [63:0] ram_rdata;
 
   assign ram_enable = beat_write | read_issue;
-  assign ram_addr = port_write ? head_slot : walk_slot;
+  assign ram_addr = beat_write ? head_slot : walk_slot;
 
   sram_256x64 u_align (
     .clk   (core_clk),

@@ -90,7 +90,8 @@ module dfe_front #(
   logic group_last;
 
   time_base #(
-    .TICK_DELAY(20 - RESET_DELAY)
+    .TICK_DELAY(20 - RESET_DELAY),
+    .SET_DELAY (RESET_DELAY)
   ) u_time (
     .clk            (clk),
     .rst            (rst_local),

@@ -3,7 +3,8 @@
 // inverse of five modulo 2^29), so a loaded count needs no second counter to stay in step.
 // The index waits in a two-entry queue, and a token delay line places the tick exactly.
 module time_base #(
-  parameter int TICK_DELAY = 18
+  parameter int TICK_DELAY = 18,
+  parameter int SET_DELAY = 2
 ) (
   input  logic        clk,
   input  logic        rst,
@@ -22,6 +23,30 @@ module time_base #(
   localparam logic [31:0] COUNT_WRAP = 32'd5 << 29;
   localparam logic signed [29:0] INVERSE_OF_FIVE = 30'sh0ccccccd;
 
+  // Count load, delayed to the first sample presented after the set_count cycle
+  logic [SET_DELAY:0] set_pending;
+  logic [31:0]        set_value;
+
+  assign set_pending[0] = set_count;
+
+  if (SET_DELAY > 0) begin : g_set_delay
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        set_pending[SET_DELAY:1] <= '0;
+      end else begin
+        set_pending[SET_DELAY:1] <= set_pending[SET_DELAY-1:0];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (set_count) begin
+        set_value <= set_count_value;
+      end
+    end
+  end else begin : g_set_direct
+    assign set_value = set_count_value;
+  end
+
   // Sample count and phase
   logic [31:0] count_reg;
   logic [2:0]  phase;
@@ -30,8 +55,8 @@ module time_base #(
     if (rst) begin
       count_reg <= '0;
       phase <= '0;
-    end else if (set_count) begin
-      count_reg <= set_count_value;
+    end else if (set_pending[SET_DELAY]) begin
+      count_reg <= set_value;
       phase <= '0;
     end else if (sample_valid) begin
       count_reg <= (count_reg == COUNT_WRAP - 32'd1) ? 32'd0 : count_reg + 32'd1;

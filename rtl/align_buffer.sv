@@ -140,6 +140,7 @@ module align_buffer #(
   logic [28:0] next_tick;
   logic        due;
   logic        resync;
+  logic        open_test;
   logic        open_ok;
   logic        framer_held;
   logic [8:0]  framer_oldest;
@@ -151,12 +152,21 @@ module align_buffer #(
   assign resync = tick_q & (tick_n_q != next_tick);
   assign due = (due_count != 29'd0) | tick_q;
 
-  // The slot test measures t - o from the oldest beat not yet transferred,
-  // which may sit in the framer up to a few indices behind the walker. Every
-  // held index is inside the 256-slot window, so nine low bits are enough.
+  // slot test
+  // The test measures t - o from the oldest beat not yet transferred, which
+  // may sit in the framer a few indices behind the walker. Every held index is
+  // inside the 256-slot window, so nine low bits are enough. The test is made
+  // in the tick's own cycle and registered, because the slot decode after it
+  // does not fit in the same cycle.
   assign held_span = framer_held ? oldest[8:0] - framer_oldest : 9'd0;
   assign open_distance = {1'b0, due_count[8:0]} + {1'b0, held_span};
-  assign open_ok = (due_count[28:9] == 20'd0) & (open_distance < OPEN_LIMIT[9:0]);
+  assign open_test = (due_count[28:9] == 20'd0) & (open_distance < OPEN_LIMIT[9:0]);
+
+  always_ff @(posedge clk) begin
+    if (tick) begin
+      open_ok <= open_test;
+    end
+  end
 
   // slot flags
   logic [SLOTS-1:0] slot_open;

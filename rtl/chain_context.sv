@@ -1,8 +1,9 @@
 // One chain context: entry snapshot, role, seam, feeder pointer and NCO accumulators.
 // The retune controller loads the snapshot at acceptance and the starting phases once the
 // serial multiplier is done. While the context is feeding, the feeder advances the pointer
-// one history pair per grant and each antenna accumulator by fcw per sample sent to the
-// mixer. The accumulators already contain the phase offset, so their value is the mixer phase.
+// one history pair per grant, each antenna accumulator by fcw per sample sent to the mixer
+// and the emit index per mixed word that leaves. The accumulators already contain the phase
+// offset, so their value is the mixer phase.
 module chain_context (
   input  logic        clk,
   input  logic        rst,
@@ -30,6 +31,7 @@ module chain_context (
 
   input  logic        advance_pointer,
   input  logic [1:0]  advance_phase,
+  input  logic        advance_emit,
 
   input  logic [28:0] hist_limit,
   input  logic [28:0] room,
@@ -43,6 +45,7 @@ module chain_context (
   output logic [1:0]  role,
   output logic [28:0] seam,
   output logic [28:0] pointer,
+  output logic [28:0] emit_index,
   output logic [23:0] phase0,
   output logic [23:0] phase1,
   output logic        feeding,
@@ -121,12 +124,32 @@ module chain_context (
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (phase_load) begin
+      emit_index <= phase_pointer;
+    end else if (advance_emit) begin
+      emit_index <= emit_index + 29'd1;
+    end
+  end
+
   // NCO accumulators
+  // This loop cannot be pipelined. The add is written as carry select on 12-bit halves,
+  // because the mapper otherwise leaves a long carry chain in the upper bits.
+  function automatic logic [23:0] phase_step(input logic [23:0] phase, input logic [23:0] step);
+    logic [12:0] low;
+    logic [11:0] high_carry;
+    logic [11:0] high_plain;
+    low        = {1'b0, phase[11:0]} + {1'b0, step[11:0]};
+    high_plain = phase[23:12] + step[23:12];
+    high_carry = phase[23:12] + step[23:12] + 12'd1;
+    return {low[12] ? high_carry : high_plain, low[11:0]};
+  endfunction
+
   always_ff @(posedge clk) begin
     if (phase_load) begin
       phase0 <= phase_product + offset0;
     end else if (advance_phase[0]) begin
-      phase0 <= phase0 + fcw;
+      phase0 <= phase_step(phase0, fcw);
     end
   end
 
@@ -134,23 +157,38 @@ module chain_context (
     if (phase_load) begin
       phase1 <= phase_product + offset1;
     end else if (advance_phase[1]) begin
-      phase1 <= phase1 + fcw;
+      phase1 <= phase_step(phase1, fcw);
     end
   end
 
   // Read eligibility
-  // Both differences are taken modulo 2^29. A pair is readable while it lies between
-  // hist_limit - 510 and hist_limit, and the engine must have room for both indices.
+  // Both differences are taken modulo 2^29 and registered before the compare, so the
+  // eligibility seen by the feeder is two cycles old. The feeder waits three cycles after a
+  // grant before it uses it again, so that copy already reflects the advanced pointer.
+  // A pair is readable while it lies between hist_limit - 510 and hist_limit. We stop at a
+  // lag of 508 because hist_limit can move on by one pair before the grant. The engine must
+  // also have room for both indices.
   logic [28:0] history_lag;
   logic [28:0] room_ahead;
   logic        readable;
   logic        has_room;
 
-  assign history_lag = hist_limit - pointer;
-  assign room_ahead  = room - pointer;
-  assign readable    = (history_lag != 29'd0) && (history_lag <= 29'd510);
-  assign has_room    = bypass || ((room_ahead >= 29'd2) && !room_ahead[28]);
-  assign eligible    = feeding && (start_wait == 2'd0) && readable && has_room;
-  assign caught_up   = feeding && (history_lag == 29'd0);
+  always_ff @(posedge clk) begin
+    history_lag <= hist_limit - pointer;
+    room_ahead  <= room - pointer;
+  end
+
+  assign readable = (history_lag != 29'd0) && (history_lag <= 29'd508);
+  assign has_room = bypass || ((room_ahead >= 29'd2) && !room_ahead[28]);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      eligible  <= 1'b0;
+      caught_up <= 1'b0;
+    end else begin
+      eligible  <= feeding && !stop && (start_wait == 2'd0) && readable && has_room;
+      caught_up <= feeding && (history_lag == 29'd0);
+    end
+  end
 
 endmodule

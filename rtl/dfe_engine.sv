@@ -87,6 +87,7 @@ module dfe_engine #(
   logic [1:0][1:0]  ctx_role;
   logic [1:0][28:0] ctx_seam;
   logic [1:0][28:0] ctx_pointer;
+  logic [1:0][28:0] ctx_emit_index;
   logic [1:0][23:0] ctx_phase0;
   logic [1:0][23:0] ctx_phase1;
   logic [1:0]       ctx_feeding;
@@ -96,6 +97,7 @@ module dfe_engine #(
   logic [1:0]       ctx_old_done;
   logic [1:0]       advance_pointer;
   logic [1:0][1:0]  advance_phase;
+  logic [1:0]       advance_emit;
 
   // MAC engine
   logic [1:0]       ctx_start;
@@ -203,6 +205,7 @@ module dfe_engine #(
       .seam_passed    (ctx_seam_passed[c]),
       .advance_pointer(advance_pointer[c]),
       .advance_phase  (advance_phase[c]),
+      .advance_emit   (advance_emit[c]),
       .hist_limit     (hist_limit),
       .room           (ctx_room[c]),
       .fcw            (ctx_fcw[c]),
@@ -214,6 +217,7 @@ module dfe_engine #(
       .role           (ctx_role[c]),
       .seam           (ctx_seam[c]),
       .pointer        (ctx_pointer[c]),
+      .emit_index     (ctx_emit_index[c]),
       .phase0         (ctx_phase0[c]),
       .phase1         (ctx_phase1[c]),
       .feeding        (ctx_feeding[c]),
@@ -238,11 +242,13 @@ module dfe_engine #(
     .ctx_feeding    (ctx_feeding),
     .ctx_bypass     (ctx_bypass),
     .ctx_pointer    (ctx_pointer),
+    .ctx_emit_index (ctx_emit_index),
     .ctx_phase0     (ctx_phase0),
     .ctx_phase1     (ctx_phase1),
     .ctx_mask       (ctx_mask),
     .advance_pointer(advance_pointer),
     .advance_phase  (advance_phase),
+    .advance_emit   (advance_emit),
     .hist_rd_req    (hist_rd_req),
     .hist_rd_word   (hist_rd_word),
     .hist_rd_gnt    (hist_rd_gnt),

@@ -1,9 +1,9 @@
 // Retune controller: command decode, schedule acceptance and the switch sequence.
-// A command is captured in its arrival cycle together with the count K of that cycle and
-// decided in the next one, so cmd_done follows cmd_valid by two cycles. An accepted schedule
-// loads the standby context, divides S by five for the seam N and computes the starting
-// phases of the feeder. At tick(N - 1024) the standby feeder starts and the active context
-// becomes old. The roles flip when the old context shows its first output at or after N.
+// A command is captured in its arrival cycle together with the count K of that cycle,
+// decided in the next one and acknowledged three cycles after cmd_valid. An accepted
+// schedule loads the standby context, divides S by five for the seam N and computes the
+// starting phases of the feeder. At tick(N - 1024) the standby feeder starts and the active
+// context becomes old. The roles flip when the old context shows its first output at or after N.
 module retune_ctrl (
   input  logic        clk,
   input  logic        rst,
@@ -199,23 +199,35 @@ module retune_ctrl (
     endcase
   end
 
-  logic schedule_accept;
-
-  assign schedule_accept = capture_valid && accept;
+  // The decision is registered, and cmd_done and the acceptance act one cycle later,
+  // because the load enables fan out to the whole standby snapshot.
+  logic       decision_valid;
+  logic [1:0] decision_result;
+  logic       schedule_accept;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      cmd_done    <= 1'b0;
-      cmd_result  <= '0;
-      set_count   <= 1'b0;
-      clear_drops <= 1'b0;
+      decision_valid  <= 1'b0;
+      schedule_accept <= 1'b0;
+      cmd_done        <= 1'b0;
+      cmd_result      <= '0;
+      set_count       <= 1'b0;
+      clear_drops     <= 1'b0;
     end else begin
-      cmd_done    <= capture_valid;
-      set_count   <= capture_valid && (capture_type == CMD_SET_COUNT) && count_ok;
-      clear_drops <= capture_valid && (capture_type == CMD_CLEAR_DROPS);
-      if (capture_valid) begin
-        cmd_result <= result;
+      decision_valid  <= capture_valid;
+      schedule_accept <= capture_valid && accept;
+      cmd_done        <= decision_valid;
+      set_count       <= capture_valid && (capture_type == CMD_SET_COUNT) && count_ok;
+      clear_drops     <= capture_valid && (capture_type == CMD_CLEAR_DROPS);
+      if (decision_valid) begin
+        cmd_result <= decision_result;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (capture_valid) begin
+      decision_result <= result;
     end
   end
 

@@ -79,8 +79,9 @@ module role_filter (
     end
   end
 
+  // Dropped beats load the data register too, to keep the seam compare off its enable
   always_ff @(posedge clk) begin
-    if (take && keep) begin
+    if (take) begin
       beat_r     <= take_r;
       beat_entry <= ctx_entry[take_ctx];
       beat_data  <= take_data;

@@ -14,11 +14,13 @@ module sample_feeder (
   input  logic [1:0]       ctx_feeding,
   input  logic [1:0]       ctx_bypass,
   input  logic [1:0][28:0] ctx_pointer,
+  input  logic [1:0][28:0] ctx_emit_index,
   input  logic [1:0][23:0] ctx_phase0,
   input  logic [1:0][23:0] ctx_phase1,
   input  logic [1:0][1:0]  ctx_mask,
   output logic [1:0]       advance_pointer,
   output logic [1:0][1:0]  advance_phase,
+  output logic [1:0]       advance_emit,
 
   output logic             hist_rd_req,
   output logic [27:0]      hist_rd_word,
@@ -111,18 +113,15 @@ module sample_feeder (
 
   // Read tag and pair register
   logic        read_ctx;
-  logic [27:0] read_word;
   logic [63:0] pair_data0;
   logic [63:0] pair_data1;
   logic        pair_ctx;
-  logic [27:0] pair_word;
   logic        pair_busy;
   logic [1:0]  pair_step;
 
   always_ff @(posedge feed_clk) begin
     if (grant) begin
-      read_ctx  <= request_ctx;
-      read_word <= hist_rd_word;
+      read_ctx <= request_ctx;
     end
   end
 
@@ -144,7 +143,6 @@ module sample_feeder (
       pair_data0 <= hist_rd_data0;
       pair_data1 <= hist_rd_data1;
       pair_ctx   <= read_ctx;
-      pair_word  <= read_word;
     end
   end
 
@@ -171,9 +169,9 @@ module sample_feeder (
   logic [23:0] mix_in_phase;
   logic [31:0] mix_in_sample;
   logic        mix_in_enable;
-  logic        mix_in_antenna;
+  logic [1:0]  mix_in_tag;
   logic        mix_out_valid;
-  logic        mix_out_antenna;
+  logic [1:0]  mix_out_tag;
   logic [31:0] mix_out_sample;
 
   always_ff @(posedge feed_clk) begin
@@ -189,80 +187,52 @@ module sample_feeder (
       mix_in_phase  <= step_phase;
       mix_in_sample <= step_sample;
       mix_in_enable <= step_enable;
-      mix_in_antenna <= step_antenna;
+      mix_in_tag    <= {pair_ctx, step_antenna};
     end
   end
 
-  // The mixer gates its own clock, so it takes the free clock. Its tag is the antenna.
+  // The mixer gates its own clock, so it takes the free clock. Its tag is the context and
+  // the antenna.
   nco_mixer #(
-    .TAG_WIDTH(1)
+    .TAG_WIDTH(2)
   ) u_mixer (
     .clk       (clk),
     .rst       (rst),
     .scan_en   (scan_en),
     .in_valid  (mix_in_valid),
-    .in_tag    (mix_in_antenna),
+    .in_tag    (mix_in_tag),
     .in_enable (mix_in_enable),
     .in_sample (mix_in_sample),
     .in_phase  (mix_in_phase),
     .out_valid (mix_out_valid),
-    .out_tag   (mix_out_antenna),
+    .out_tag   (mix_out_tag),
     .out_sample(mix_out_sample)
   );
 
-  // Word tags, one per index, pushed with the antenna 1 sample
-  logic [1:0]       tag_write;
-  logic [1:0]       tag_read;
-  logic [3:0][30:0] tag_store;
-  logic             tag_push;
-  logic             tag_pop;
-  logic [31:0]      out_low;
-  logic [30:0]      tag_head;
-
-  assign tag_push = pair_busy && step_antenna;
-  assign tag_pop  = mix_out_valid && mix_out_antenna;
-  assign tag_head = tag_store[tag_read];
+  // Word assembly, antenna 0 first
+  logic [31:0] out_low;
 
   always_ff @(posedge feed_clk) begin
-    if (rst) begin
-      tag_write <= '0;
-      tag_read  <= '0;
-    end else begin
-      if (tag_push) begin
-        tag_write <= tag_write + 2'd1;
-      end
-      if (tag_pop) begin
-        tag_read <= tag_read + 2'd1;
-      end
-    end
-  end
-
-  always_ff @(posedge feed_clk) begin
-    if (tag_push) begin
-      tag_store[tag_write] <= {ctx_bypass[pair_ctx], pair_ctx, pair_word, step_index};
-    end
-  end
-
-  always_ff @(posedge feed_clk) begin
-    if (mix_out_valid && !mix_out_antenna) begin
+    if (mix_out_valid && !mix_out_tag[0]) begin
       out_low <= mix_out_sample;
     end
   end
 
   // Word FIFO
-  logic [1:0]        fifo_write;
-  logic [1:0]        fifo_read;
-  logic [2:0]        fifo_count;
-  logic [3:0][63:0]  fifo_data;
-  logic [3:0][30:0]  fifo_tag;
-  logic              fifo_push;
-  logic [30:0]       head_tag;
-  logic              head_bypass;
-  logic              head_ctx;
-  logic              head_stale;
-  logic              head_present;
+  // Entries carry only the context. Words of one context leave in index order, so the index
+  // is the context's emit counter, which advances with every word of that context.
+  logic [1:0]       fifo_write;
+  logic [1:0]       fifo_read;
+  logic [2:0]       fifo_count;
+  logic [3:0][63:0] fifo_data;
+  logic [3:0]       fifo_ctx;
+  logic             fifo_push;
+  logic             head_bypass;
+  logic             head_ctx;
+  logic             head_stale;
+  logic             head_present;
 
-  assign fifo_push = tag_pop;
+  assign fifo_push = mix_out_valid && mix_out_tag[0];
 
   always_ff @(posedge feed_clk) begin
     if (rst) begin
@@ -283,25 +253,27 @@ module sample_feeder (
   always_ff @(posedge feed_clk) begin
     if (fifo_push) begin
       fifo_data[fifo_write] <= {mix_out_sample, out_low};
-      fifo_tag[fifo_write]  <= tag_head;
+      fifo_ctx[fifo_write]  <= mix_out_tag[1];
     end
   end
 
   // Words of a context that has stopped feeding are dropped here
   assign head_present = (fifo_count != 3'd0);
-  assign head_tag     = fifo_tag[fifo_read];
-  assign head_bypass  = head_tag[30];
-  assign head_ctx     = head_tag[29];
+  assign head_ctx     = fifo_ctx[fifo_read];
+  assign head_bypass  = ctx_bypass[head_ctx];
   assign head_stale   = !ctx_feeding[head_ctx];
 
   assign smp_valid  = head_present && !head_stale && !head_bypass;
   assign smp_ctx    = head_ctx;
-  assign smp_n      = head_tag[28:0];
+  assign smp_n      = ctx_emit_index[head_ctx];
   assign smp_data   = fifo_data[fifo_read];
   assign word_valid = head_present && !head_stale && head_bypass;
   assign word_ctx   = head_ctx;
-  assign word_n     = head_tag[28:0];
+  assign word_n     = ctx_emit_index[head_ctx];
   assign word_data  = fifo_data[fifo_read];
   assign word_pop   = head_present && (head_stale || (head_bypass ? word_ready : smp_ready));
+
+  assign advance_emit[0] = word_pop && (head_ctx == 1'b0);
+  assign advance_emit[1] = word_pop && (head_ctx == 1'b1);
 
 endmodule

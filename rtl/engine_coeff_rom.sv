@@ -101,17 +101,23 @@ module engine_coeff_rom
 
   localparam flag_t FIRSTS = build_first();
 
-  logic [1:0] kind_index;
-
-  assign kind_index = (task_kind == 2'd3) ? 2'd2 : task_kind;
-
+  // Lookup as a decoded OR of the nonzero entries, which maps to a shallow tree on the seven
+  // address bits instead of a shifter across the whole table.
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-    int index;
-
-    assign index = (int'(kind_index) * STEPS + int'(read_step)) * LANES + lane;
-    assign coeff[lane] = TAPS[index*18 +: 18];
-    assign active[lane] = (TAPS[index*18 +: 18] != '0);
-    assign first[lane] = FIRSTS[index];
+    always_comb begin
+      coeff[lane] = '0;
+      active[lane] = 1'b0;
+      first[lane] = 1'b0;
+      for (int kind = 0; kind < KINDS; kind++) begin
+        for (int step = 0; step < STEPS; step++) begin
+          if (task_kind == 2'(kind) && read_step == 5'(step)) begin
+            coeff[lane] = coeff[lane] | TAPS[entry(kind, step, lane)*18 +: 18];
+            active[lane] = active[lane] | (TAPS[entry(kind, step, lane)*18 +: 18] != '0);
+            first[lane] = first[lane] | FIRSTS[entry(kind, step, lane)];
+          end
+        end
+      end
+    end
   end
 
 endmodule

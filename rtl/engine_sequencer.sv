@@ -101,6 +101,7 @@ module engine_sequencer #(
   logic [5:0]    task_index;
   logic [5:0]    task_centre_index;
   logic [28:0]   task_block;
+  logic [28:0]   task_r_base;
   logic          task_to_result;
   logic [1:0]    task_hb;
 
@@ -120,11 +121,12 @@ module engine_sequencer #(
   // Start of a context. Halfband blocks start at global multiples of LANES, so that a block's
   // newest input is the last output of a block of the stage before and no block waits on a
   // partly useful one. We first take the HB1 bound a = n0/2 + 13 modulo 8*LANES, one bit per
-  // cycle, and then place one stage per cycle. Each later halfband bound is floor(m/2) + 7 of
-  // the stage before, so its residue follows from the previous one with one bit less.
+  // cycle, and then place one stage every second cycle. Each later halfband bound is
+  // floor(m/2) + 7 of the stage before, so its residue follows from the previous one with one
+  // bit less.
   localparam int MODULUS = 8 * LANES;
-  localparam int INIT_LAST = 35;
-  localparam int INIT_STAGE = 30;
+  localparam int INIT_PLACE = 31;
+  localparam int INIT_LAST = 38;
 
   function automatic logic [2:0] round_up(input logic [5:0] value);
     logic [5:0] remainder;
@@ -134,6 +136,7 @@ module engine_sequencer #(
 
   for (genvar c = 0; c < 2; c++) begin : g_init
     logic       task_here;
+    logic [4:0] bit_index;
     logic [6:0] doubled;
     logic [5:0] rounded;
     logic [5:0] halved;
@@ -155,33 +158,30 @@ module engine_sequencer #(
       end
     end
 
-    // Bound of the stage being placed and the residue that rounds it up
-    always_comb begin
-      if (init_step[c] == 6'(INIT_STAGE + 1)) begin
-        bound[c] = {1'b0, block[c][0][28:1]} + 29'd7;
-      end else if (init_step[c] == 6'(INIT_STAGE + 2)) begin
-        bound[c] = {1'b0, block[c][1][28:1]} + 29'd7;
-      end else begin
-        bound[c] = {1'b0, start_index[c][28:1]} + 29'd13;
+    always_ff @(posedge clk) begin
+      if (init_step[c] == 6'd1) begin
+        bound[c] <= {1'b0, start_index[c][28:1]} + 29'd13;
+      end else if (init_step[c] == 6'(INIT_PLACE + 1)) begin
+        bound[c] <= {1'b0, block[c][0][28:1]} + 29'd7;
+      end else if (init_step[c] == 6'(INIT_PLACE + 3)) begin
+        bound[c] <= {1'b0, block[c][1][28:1]} + 29'd7;
       end
     end
 
-    logic [4:0] bit_index;
-
-    assign bit_index = (init_step[c] < 6'(INIT_STAGE)) ? 5'(6'd29 - init_step[c]) : 5'd0;
+    assign bit_index = (init_step[c] < 6'(INIT_PLACE)) ? 5'(6'd30 - init_step[c]) : 5'd0;
     assign doubled = {residue[c], bound[c][bit_index]};
     assign offset[c] = round_up(residue[c]);
     assign rounded = residue[c] + 6'(offset[c]);
     assign halved = (rounded >> 1) + 6'd7;
 
     always_ff @(posedge clk) begin
-      if (start_taken[c]) begin
+      if (init_step[c] == 6'd1) begin
         residue[c] <= '0;
-      end else if (init_step[c] < 6'(INIT_STAGE)) begin
+      end else if (init_busy[c] && (init_step[c] < 6'(INIT_PLACE))) begin
         residue[c] <= (doubled >= 7'(MODULUS)) ? 6'(doubled - 7'(MODULUS)) : doubled[5:0];
-      end else if (init_step[c] == 6'(INIT_STAGE)) begin
+      end else if (init_step[c] == 6'(INIT_PLACE)) begin
         residue[c] <= halved % 6'(MODULUS / 2);
-      end else if (init_step[c] == 6'(INIT_STAGE + 1)) begin
+      end else if (init_step[c] == 6'(INIT_PLACE + 2)) begin
         residue[c] <= halved % 6'(MODULUS / 4);
       end
     end
@@ -197,7 +197,7 @@ module engine_sequencer #(
       logic        written_here;
       logic [CW-1:0] written_end;
 
-      assign init_here = (init_step[c] == 6'(INIT_STAGE + s));
+      assign init_here = (init_step[c] == 6'(INIT_PLACE + 2 * s));
       if (s == 0) begin : g_first
         assign init_input = start_index[c][CW-1:0];
         assign init_block = stage_halfband[c][0] ? (bound[c] + 29'(offset[c])) : {start_index[c][28:2], 2'b11};
@@ -347,10 +347,20 @@ module engine_sequencer #(
   end
 
   // Issue
+  // The set state is taken a cycle late, which is safe: it only becomes busy through a last
+  // step, and this task's last step is the only one that can come next.
   logic at_final;
+  logic set_free;
 
-  assign at_final = (task_step == task_final_step);
-  assign issue = task_valid && (!at_final || result_free);
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      set_free <= 1'b0;
+    end else begin
+      set_free <= result_free;
+    end
+  end
+
+  assign issue = task_valid && (!at_final || set_free);
   assign issue_last = issue && at_final;
   assign select = select_any && (!task_valid || issue_last);
 
@@ -389,6 +399,7 @@ module engine_sequencer #(
       task_kind <= select_kind;
       task_region <= select_stage;
       task_step <= 5'd0;
+      at_final <= 1'b0;
       task_block <= select_block;
       task_to_result <= stage_last[select_ctx][select_stage];
       task_hb <= cfg_hb[select_ctx];
@@ -414,6 +425,7 @@ module engine_sequencer #(
       endcase
     end else if (issue) begin
       task_step <= task_step + 5'd1;
+      at_final <= (task_step + 5'd1 == task_final_step);
       if (task_kind == KIND_FARROW) begin
         if (task_step != 5'd0) begin
           task_index <= task_index + 6'd1;
@@ -450,7 +462,8 @@ module engine_sequencer #(
   end
 
   // Finish record of the task whose last step went out. The next last step comes at least
-  // six cycles later, after this record has been used at the finalize.
+  // six cycles later, after this record has been used at the finalize. The represented index
+  // of the first output is formed during the task, which lasts at least six cycles.
   logic [1:0]  r_shift;
   logic [28:0] r_delay;
   logic [28:0] r_scaled;
@@ -469,6 +482,12 @@ module engine_sequencer #(
   assign r_scaled = task_block << r_shift;
 
   always_ff @(posedge clk) begin
+    if (task_valid) begin
+      task_r_base <= r_scaled - r_delay;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (issue_last) begin
       finish_ctx <= task_ctx;
       finish_to_result <= task_to_result;
@@ -476,7 +495,7 @@ module engine_sequencer #(
       finish_farrow <= (task_kind == KIND_FARROW);
       finish_hb <= task_hb;
       finish_index <= task_block[CW-1:0];
-      finish_r_base <= r_scaled - r_delay;
+      finish_r_base <= task_r_base;
     end
   end
 

@@ -199,12 +199,12 @@ module align_buffer #(
                      & ~beat_late;
 
   // Beats are decided in every cycle but the one after a tick, whose slot is
-  // opened only at its end. That cycle also keeps the port for the release
-  // read, so its timing is exact when nothing is backed up.
+  // opened only at its end. A release read has the port before a write, so a
+  // backlog drains at one beat per cycle and the engine waits on beat_ready.
   assign beat_decide = fifo_valid & core_enable & ~tick_q & beat_ticked;
-  assign beat_write = beat_decide & beat_accept;
+  assign beat_write = beat_decide & beat_accept & ~read_issue;
   assign beat_drop = beat_decide & ~beat_accept;
-  assign fifo_pop = beat_decide;
+  assign fifo_pop = beat_write | beat_drop;
 
   // walker step
   logic [7:0] walk_slot;
@@ -218,7 +218,7 @@ module align_buffer #(
   assign walk_slot = oldest[7:0];
   assign walk_full = slot_full[walk_slot];
   assign walk_allowed = due & ~resync;
-  assign read_issue = walk_allowed & walk_full & read_credit & ~beat_write;
+  assign read_issue = walk_allowed & walk_full & read_credit;
   assign skip = walk_allowed & ~walk_full;
   assign step = read_issue | skip;
 

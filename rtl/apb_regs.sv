@@ -167,7 +167,7 @@ module apb_regs (
       end else if (cmd_answered) begin
         waiting <= 1'b0;
         answer_valid <= 1'b1;
-        answer_error <= 1'b0;
+        answer_error <= (wait_kind == CMD_SET_COUNT) && (cmd_result != 2'd0);
         answer_data <= '0;
       end else if (wait_kind == WAIT_READ && read_done) begin
         waiting <= 1'b0;
@@ -231,10 +231,8 @@ module apb_regs (
   logic [3:0] irq_set;
   logic [3:0] irq_clear;
   logic       schedule_answered;
-  logic       result_answered;
 
   assign schedule_answered = cmd_answered & xen & (wait_kind == CMD_SCHEDULE);
-  assign result_answered = cmd_answered & xen & (wait_kind != CMD_CLEAR_DROPS);
   assign irq_set = {event_bits[1] & event_valid, event_bits[0] & event_valid,
                     schedule_answered & (cmd_result != 2'd0),
                     schedule_answered & (cmd_result == 2'd0)};
@@ -247,7 +245,7 @@ module apb_regs (
       last_result <= '0;
     end else begin
       irq_status <= (irq_status & ~irq_clear) | irq_set;
-      if (result_answered) begin
+      if (schedule_answered) begin
         last_result <= cmd_result;
       end
     end

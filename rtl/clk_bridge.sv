@@ -36,8 +36,9 @@ module clk_bridge (
   // cycle the request arrives.
   logic [31:0] clk_status;
 
-  assign clk_status = {22'd0, demand_overrun, overflow, st_warmup, st_pending_idle, st_pending_entry, st_pending,
-                       st_active_entry, st_active};
+  // The pending fields read 0 while nothing is pending.
+  assign clk_status = {22'd0, demand_overrun, overflow, st_warmup, st_pending_idle & st_pending,
+                       st_pending_entry & {2{st_pending}}, st_pending, st_active_entry, st_active};
 
   always_comb begin
     case (read_select)

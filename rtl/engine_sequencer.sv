@@ -187,6 +187,21 @@ module engine_sequencer #(
     end
   end
 
+  // The selected stage moves on to its next block one cycle after the selection, through one
+  // shared adder. Its ready flag is not looked at again before the task ends.
+  logic        advance_pending;
+  logic [28:0] advanced_block;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      advance_pending <= 1'b0;
+    end else begin
+      advance_pending <= select;
+    end
+  end
+
+  assign advanced_block = task_block + ((task_kind == KIND_FARROW) ? 29'd4 : 29'(LANES));
+
   // Block and written counters
   for (genvar c = 0; c < 2; c++) begin : g_counter
     for (genvar s = 0; s < 3; s++) begin : g_stage
@@ -206,7 +221,7 @@ module engine_sequencer #(
         assign init_block = stage_halfband[c][s] ? (bound[c] + 29'(offset[c])) : {block[c][s-1][28:2], 2'b11};
       end
 
-      assign advance = select && (select_ctx == 1'(c)) && (select_stage == 2'(s));
+      assign advance = advance_pending && (task_ctx == 1'(c)) && (task_stage == 2'(s));
       if (s == 0) begin : g_sample
         assign written_here = sample_written && (sample_written_ctx == 1'(c));
         assign written_end = sample_written_end;
@@ -219,7 +234,7 @@ module engine_sequencer #(
         if (init_here) begin
           block[c][s] <= init_block;
         end else if (advance) begin
-          block[c][s] <= block[c][s] + (stage_halfband[c][s] ? 29'(LANES) : 29'd4);
+          block[c][s] <= advanced_block;
         end
       end
 

@@ -90,6 +90,9 @@ module retune_ctrl (
 
   sched_state_t state;
 
+  logic       schedule_idle;
+  logic [1:0] schedule_entry;
+
   // Command capture
   logic        capture_valid;
   logic [1:0]  capture_type;
@@ -275,14 +278,14 @@ module retune_ctrl (
   assign start_now    = (state == SCHED_WAIT_START) && tick && (tick_n == start_tick);
   assign flip_now     = (state == SCHED_WAIT_FLIP)
                       && (schedule_has_old ? ctx_old_done[old_ctx] : (tick && (tick_n == seam)));
-  assign seam_point   = (state == SCHED_POINT) && !st_pending_idle;
+  assign seam_point   = (state == SCHED_POINT) && !schedule_idle;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       state            <= SCHED_IDLE;
       st_pending       <= 1'b0;
-      st_pending_idle  <= 1'b0;
-      st_pending_entry <= '0;
+      schedule_idle  <= 1'b0;
+      schedule_entry <= '0;
       schedule_has_old <= 1'b0;
       old_ctx          <= 1'b0;
       divide_steps     <= '0;
@@ -292,8 +295,8 @@ module retune_ctrl (
           if (schedule_accept) begin
             state            <= SCHED_DIVIDE;
             st_pending       <= 1'b1;
-            st_pending_idle  <= capture_idle;
-            st_pending_entry <= capture_entry;
+            schedule_idle  <= capture_idle;
+            schedule_entry <= capture_entry;
             schedule_has_old <= active_valid;
             old_ctx          <= active_ctx;
             divide_steps     <= 6'd32;
@@ -309,7 +312,7 @@ module retune_ctrl (
           state <= SCHED_POINT;
         end
         SCHED_POINT: begin
-          state <= st_pending_idle ? SCHED_WAIT_START : SCHED_MULTIPLY_START;
+          state <= schedule_idle ? SCHED_WAIT_START : SCHED_MULTIPLY_START;
         end
         SCHED_MULTIPLY_START: begin
           state <= SCHED_MULTIPLY;
@@ -392,7 +395,7 @@ module retune_ctrl (
       old_pulse   <= 1'b0;
       stop_pulse  <= 1'b0;
     end else begin
-      start_pulse <= start_now && !st_pending_idle;
+      start_pulse <= start_now && !schedule_idle;
       old_pulse   <= start_now && schedule_has_old;
       stop_pulse  <= flip_now && schedule_has_old;
     end
@@ -417,8 +420,8 @@ module retune_ctrl (
     end else begin
       evt_switch <= flip_now;
       if (flip_now) begin
-        active_valid <= !st_pending_idle;
-        if (!st_pending_idle) begin
+        active_valid <= !schedule_idle;
+        if (!schedule_idle) begin
           active_ctx <= standby_ctx;
           ant_enable <= ctx_mask[standby_ctx];
         end else begin
@@ -443,7 +446,10 @@ module retune_ctrl (
     end
   end
 
-  assign st_active       = active_valid;
-  assign st_active_entry = ctx_entry[active_ctx];
+  // Pending entry and idle read as zero when nothing is pending
+  assign st_pending_idle  = st_pending && schedule_idle;
+  assign st_pending_entry = st_pending ? schedule_entry : 2'd0;
+  assign st_active        = active_valid;
+  assign st_active_entry  = active_valid ? ctx_entry[active_ctx] : 2'd0;
 
 endmodule

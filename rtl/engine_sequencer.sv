@@ -50,6 +50,7 @@ module engine_sequencer #(
   output logic [28:0] finish_r_base,
 
   output logic        task_busy,
+  output logic        pending_work,
   output logic        overrun_event
 );
 
@@ -515,5 +516,8 @@ module engine_sequencer #(
   end
 
   assign task_busy = task_valid;
+
+  // Work that needs the engine clock although no task is in flight
+  assign pending_work = (|init_busy) || ready[0][0] || ready[0][1] || ready[0][2] || ready[1][0] || ready[1][1] || ready[1][2];
 
 endmodule

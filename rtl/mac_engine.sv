@@ -188,6 +188,7 @@ module mac_engine #(
   logic [1:0]  stage_written_region;
   logic [9:0]  stage_written_end;
   logic        task_busy;
+  logic        pending_work;
   logic        overrun_event;
 
   assign ctx_quiet = ~(pipe_ctx_busy | set_ctx_busy);
@@ -229,6 +230,7 @@ module mac_engine #(
     .finish_index    (finish_index),
     .finish_r_base   (finish_r_base),
     .task_busy       (task_busy),
+    .pending_work    (pending_work),
     .overrun_event   (overrun_event)
   );
 
@@ -346,13 +348,24 @@ module mac_engine #(
     end
   end
 
-  // Clock gates. The engine clock runs while a context runs or anything is in flight, and
-  // during reset so that the synchronous reset reaches every register. An antenna half runs
-  // while a step that uses it is in the data, multiply or accumulate stage.
+  // Clock gates. The engine clock runs while anything is in flight or ready, during reset so
+  // that the synchronous reset reaches every register, and for one cycle after a sample
+  // request or a change of ctx_run, which is how long the ready flags take to follow. An
+  // antenna half runs while a step that uses it is in the data, multiply or accumulate stage.
   logic [1:0] ant_on;
+  logic       sample_recent;
+  logic [1:0] run_seen;
+  logic       run_change;
 
   always_ff @(posedge clk) begin
-    engine_on <= rst || (|ctx_run) || (|ctx_start) || (|start_pending) || smp_valid || busy;
+    sample_recent <= smp_valid;
+    run_seen <= ctx_run;
+  end
+
+  assign run_change = (run_seen != ctx_run);
+
+  always_ff @(posedge clk) begin
+    engine_on <= rst || (|ctx_start) || (|start_pending) || smp_valid || sample_recent || run_change || busy || pending_work;
   end
 
   for (genvar half = 0; half < 2; half++) begin : g_ant_on

@@ -173,6 +173,15 @@ module align_buffer #(
   logic [SLOTS-1:0] slot_full;
   logic [1:0]       slot_entry [SLOTS];
 
+  // walker step signals
+  logic [7:0] walk_slot;
+  logic       walk_full;
+  logic       walk_allowed;
+  logic       read_credit;
+  logic       read_issue;
+  logic       skip;
+  logic       step;
+
   // beat classification
   logic [28:0] head_r;
   logic [7:0]  head_slot;
@@ -207,13 +216,6 @@ module align_buffer #(
   assign fifo_pop = beat_write | beat_drop;
 
   // walker step
-  logic [7:0] walk_slot;
-  logic       walk_full;
-  logic       walk_allowed;
-  logic       read_credit;
-  logic       read_issue;
-  logic       skip;
-  logic       step;
 
   assign walk_slot = oldest[7:0];
   assign walk_full = slot_full[walk_slot];

@@ -3,10 +3,10 @@
 // still being read. A block is ready when its newest input is written and its outputs have room
 // in the next region. We run one block at a time, the active context first and the later stage
 // first, and issue one bank read per cycle with the step that selects the lane coefficients.
-// Block counters are compared modulo 2^CW. Every difference that matters stays well inside
-// +-64 because the room check bounds the writers, so ten bits leave a wide margin.
 module engine_sequencer #(
   parameter int LANES = 4,
+  // Written counts are compared modulo 2^CW. Every difference that matters stays well inside
+  // +-64 because the room check bounds the writers, so ten bits leave a wide margin.
   localparam int CW = 10
 ) (
   input  logic        clk,

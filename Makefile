@@ -1,0 +1,108 @@
+# Physical flow of cahow_dfe on asap7: make synth, make floorplan, make place
+
+THREADS ?= 4
+LANES ?= 4
+FLOW_HOME ?= /opt/orfs/flow
+BUILD := build/flow
+REPORTS := $(BUILD)/reports
+LOGS := $(BUILD)/logs
+STAMPS := $(BUILD)/stamps
+
+SDC_FUNC := constraints/cahow_dfe_func.sdc
+SDC_FILES := constraints/cahow_dfe_common.sdc constraints/cahow_dfe_func.sdc constraints/cahow_dfe_shift.sdc
+RTL := $(shell python3 flow/design_files.py . || echo missing-rtl)
+COMMON := flow/common.tcl flow/settings.tcl $(SDC_FILES)
+
+# The platform's own DONT_USE_CELLS overwrites a design's, so the list goes on
+# the command line. DFFHQx4 has no scan twin.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+ORFS_WORK := $(abspath $(BUILD)/orfs)
+ORFS_RESULTS := $(ORFS_WORK)/results/asap7/cahow_dfe/base
+ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) \
+  WORK_HOME=$(ORFS_WORK) NUM_CORES=$(THREADS) LANES=$(LANES) DONT_USE_CELLS='$(DONT_USE)'
+OPENROAD := THREADS=$(THREADS) BUILD_DIR=$(BUILD) SDC=$(SDC_FUNC) FLOW_HOME=$(FLOW_HOME) \
+  openroad -no_init -exit -threads $(THREADS)
+
+.PHONY: synth floorplan macros pins pdn scan place check picture early clean FORCE
+synth: $(BUILD)/synth.v $(REPORTS)/synth.txt
+floorplan: $(BUILD)/2_floorplan.odb
+macros: $(BUILD)/3_macros.odb
+pins: $(BUILD)/4_pins.odb
+pdn: $(BUILD)/5_pdn.odb
+scan: $(BUILD)/6_scan.odb
+place: $(BUILD)/7_place.odb
+
+# content stamps
+# A stamp is rewritten only when the hash of its stage's inputs and settings
+# changes, so a stage reruns on new content and never on a new date alone.
+define stamp
+	@mkdir -p $(STAMPS) $(REPORTS) $(LOGS)
+	@{ sha256sum $(1) && echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# $(1) stage script, $(2) log name
+define stage
+	$(OPENROAD) flow/$(1).tcl > $(LOGS)/$(2).log 2>&1 || { tail -20 $(LOGS)/$(2).log; exit 1; }
+endef
+
+# synthesis
+# KEEP_NETLIST=1 takes the netlist as it stands while the RTL moves on.
+ifeq ($(KEEP_NETLIST),1)
+$(STAMPS)/synth: ;
+else
+$(STAMPS)/synth: FORCE
+	$(call stamp,$(RTL) flow/config.mk flow/synth.tcl flow/design_files.py $(SDC_FUNC),LANES=$(LANES) $(DONT_USE))
+endif
+
+$(BUILD)/synth.v: $(STAMPS)/synth
+	$(ORFS) do-yosys-canonicalize do-yosys > $(LOGS)/1_synth.log 2>&1 || { tail -20 $(LOGS)/1_synth.log; exit 1; }
+	cp $(ORFS_RESULTS)/1_2_yosys.v $@.new
+	mv $@.new $@
+
+$(REPORTS)/synth.txt: $(BUILD)/synth.v flow/synth_report.tcl
+	$(call stage,synth_report,1_synth_report)
+	cat $@
+
+# floorplan to placement
+$(STAMPS)/floorplan: $(BUILD)/synth.v FORCE
+	$(call stamp,$< flow/floorplan.tcl $(COMMON),)
+$(BUILD)/2_floorplan.odb: $(STAMPS)/floorplan
+	$(call stage,floorplan,2_floorplan)
+
+$(STAMPS)/macros: $(BUILD)/2_floorplan.odb FORCE
+	$(call stamp,$< flow/macros.tcl $(COMMON),)
+$(BUILD)/3_macros.odb: $(STAMPS)/macros
+	$(call stage,macros,3_macros)
+
+$(STAMPS)/pins: $(BUILD)/3_macros.odb FORCE
+	$(call stamp,$< flow/pins.tcl $(COMMON),)
+$(BUILD)/4_pins.odb: $(STAMPS)/pins
+	$(call stage,pins,4_pins)
+
+$(STAMPS)/pdn: $(BUILD)/4_pins.odb FORCE
+	$(call stamp,$< flow/pdn.tcl $(COMMON),)
+$(BUILD)/5_pdn.odb: $(STAMPS)/pdn
+	$(call stage,pdn,5_pdn)
+
+$(STAMPS)/scan: $(BUILD)/5_pdn.odb FORCE
+	$(call stamp,$< flow/scan.tcl $(COMMON),)
+$(BUILD)/6_scan.odb: $(STAMPS)/scan
+	$(call stage,scan,6_scan)
+
+$(STAMPS)/place: $(BUILD)/6_scan.odb FORCE
+	$(call stamp,$< flow/place.tcl flow/scan_chains.tcl flow/density.tcl $(COMMON),)
+$(BUILD)/7_place.odb: $(STAMPS)/place
+	$(call stage,place,7_place)
+	FLOW_HOME=$(FLOW_HOME) klayout -b -r flow/picture.py -rd def_file=$(BUILD)/7_place.def -rd png=$(REPORTS)/7_place.png
+	cat $(REPORTS)/place_utilization.txt
+
+# checks
+check: $(BUILD)/7_place.odb
+	python3 scripts/check_floorplan.py $(BUILD)/7_place.odb
+
+early: $(BUILD)/7_place.odb
+	signoff run signoff/cahow_dfe.toml --early $(BUILD)/7_place.odb
+
+clean:
+	rm -rf $(BUILD)/stamps $(BUILD)/*.odb $(BUILD)/*.def $(BUILD)/synth.v

@@ -312,7 +312,11 @@ module retune_ctrl (
           state <= SCHED_POINT;
         end
         SCHED_POINT: begin
-          state <= schedule_idle ? SCHED_WAIT_START : SCHED_MULTIPLY_START;
+          if (schedule_idle) begin
+            state <= SCHED_WAIT_START;
+          end else begin
+            state <= SCHED_MULTIPLY_START;
+          end
         end
         SCHED_MULTIPLY_START: begin
           state <= SCHED_MULTIPLY;

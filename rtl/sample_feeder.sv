@@ -94,7 +94,7 @@ module sample_feeder (
   always_ff @(posedge feed_clk) begin
     if (request_next) begin
       request_ctx  <= pick_ctx;
-      hist_rd_word <= ctx_pointer[pick_ctx][28:1];
+      hist_rd_word <= pick_ctx ? ctx_pointer[1][28:1] : ctx_pointer[0][28:1];
     end
   end
 
@@ -152,17 +152,19 @@ module sample_feeder (
   logic [31:0] step_sample;
   logic [23:0] step_phase;
   logic        step_enable;
+  logic [1:0]  pair_mask;
 
   assign step_antenna = pair_step[0];
   assign step_index   = pair_step[1];
   assign step_sample  = step_antenna ? pair_data1[32*step_index +: 32] : pair_data0[32*step_index +: 32];
   assign step_phase   = step_antenna ? ctx_phase1[pair_ctx] : ctx_phase0[pair_ctx];
-  assign step_enable  = ctx_mask[pair_ctx][step_antenna];
+  assign pair_mask    = pair_ctx ? ctx_mask[1] : ctx_mask[0];
+  assign step_enable  = pair_mask[step_antenna];
 
-  always_comb begin
-    advance_phase = '0;
-    advance_phase[pair_ctx][step_antenna] = pair_busy;
-  end
+  assign advance_phase[0][0] = pair_busy && !pair_ctx && !step_antenna;
+  assign advance_phase[0][1] = pair_busy && !pair_ctx && step_antenna;
+  assign advance_phase[1][0] = pair_busy && pair_ctx && !step_antenna;
+  assign advance_phase[1][1] = pair_busy && pair_ctx && step_antenna;
 
   // Mixer
   logic        mix_in_valid;

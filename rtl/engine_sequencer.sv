@@ -340,7 +340,8 @@ module engine_sequencer #(
     end
   end
 
-  // Priority: active context first, later stage first
+  // Priority: active context first, later stage first. The ready flags lag go by a cycle, so
+  // go masks them here to keep a new start or a stop from overlapping a selection.
   logic first_ctx;
 
   assign first_ctx = ctx_active[1] && !ctx_active[0];
@@ -354,7 +355,7 @@ module engine_sequencer #(
       logic [1:0] stage;
       ctx = (order >= 3) ? first_ctx : !first_ctx;
       stage = 2'(order % 3);
-      if (ready[ctx][stage] && !select_any) begin
+      if (ready[ctx][stage] && go[ctx] && !select_any) begin
         select_any = 1'b1;
         select_ctx = ctx;
         select_stage = stage;

@@ -163,7 +163,8 @@ module chain_context (
 
   // Read eligibility
   // Both differences are taken modulo 2^29 and registered before the compare, so the
-  // eligibility seen by the feeder is two cycles old. The feeder waits three cycles after a
+  // eligibility seen by the feeder is two cycles old. The differences only update while the
+  // context feeds, so both flags also wait for the start delay to pass. The feeder waits three cycles after a
   // grant before it uses it again, so that copy already reflects the advanced pointer.
   // A pair is readable while it lies between hist_limit - 510 and hist_limit. We stop at a
   // lag of 508 because hist_limit can move on by one pair before the grant. The engine must
@@ -174,8 +175,10 @@ module chain_context (
   logic        has_room;
 
   always_ff @(posedge clk) begin
-    history_lag <= hist_limit - pointer;
-    room_ahead  <= room - pointer;
+    if (feeding) begin
+      history_lag <= hist_limit - pointer;
+      room_ahead  <= room - pointer;
+    end
   end
 
   assign readable = (history_lag != 29'd0) && (history_lag <= 29'd508);
@@ -187,7 +190,7 @@ module chain_context (
       caught_up <= 1'b0;
     end else begin
       eligible  <= feeding && !stop && (start_wait == 2'd0) && readable && has_room;
-      caught_up <= feeding && (history_lag == 29'd0);
+      caught_up <= feeding && (start_wait == 2'd0) && (history_lag == 29'd0);
     end
   end
 

@@ -341,10 +341,17 @@ module engine_sequencer #(
   end
 
   // Priority: active context first, later stage first. The ready flags lag go by a cycle, so
-  // go masks them here to keep a new start or a stop from overlapping a selection.
-  logic first_ctx;
+  // go masks them here to keep a new start or a stop from overlapping a selection. The active
+  // flags only order the candidates, so they are registered to keep the path from the retune
+  // controller short.
+  logic [1:0] active_seen;
+  logic       first_ctx;
 
-  assign first_ctx = ctx_active[1] && !ctx_active[0];
+  always_ff @(posedge clk) begin
+    active_seen <= ctx_active;
+  end
+
+  assign first_ctx = active_seen[1] && !active_seen[0];
 
   always_comb begin
     select_any = 1'b0;

@@ -763,6 +763,11 @@ module cahow_dfe_tb;
     end
     if (beat_next != expected.size())
       fail($sformatf("%0d of %0d expected beats seen by END", beat_next, expected.size()));
+
+    // OVERRUN is sticky, so one read at the end covers the whole run
+    pclk_edge();
+    apb_read(ADDR_CLK_STATUS, data);
+    if (data[9]) fail("CLK_STATUS.OVERRUN set: an engine stage fell a whole bank region behind");
     $display("scenario %s: %0d beats, %0d APB accesses, %0d cycles", test_name, beat_next, apb_ops.size(), end_cycle);
   endtask
 
@@ -808,31 +813,33 @@ module cahow_dfe_tb;
     table_irq_enable = 4'b0101;
   endfunction
 
+  // Reserved bits are written with random data, so read-back also checks that they read 0
   task automatic program_table();
     for (int e = 0; e < 4; e++) begin
-      apb_write(ADDR_ENTRY + 12'(8 * e), 32'(table_fcw[e]));
-      apb_write(ADDR_ENTRY + 12'(8 * e + 4), 32'(table_cfg[e]));
+      apb_write(ADDR_ENTRY + 12'(8 * e), {8'($urandom), table_fcw[e]});
+      apb_write(ADDR_ENTRY + 12'(8 * e + 4), ($urandom & 32'hFFFF_FCEC) | 32'(table_cfg[e]));
     end
-    apb_write(ADDR_PHASE_OFFSET0, 32'(table_offset[0]));
-    apb_write(ADDR_PHASE_OFFSET1, 32'(table_offset[1]));
-    apb_write(ADDR_IRQ_ENABLE, 32'(table_irq_enable));
+    apb_write(ADDR_PHASE_OFFSET0, {8'($urandom), table_offset[0]});
+    apb_write(ADDR_PHASE_OFFSET1, {8'($urandom), table_offset[1]});
+    apb_write(ADDR_IRQ_ENABLE, ($urandom & 32'hFFFF_FFF0) | 32'(table_irq_enable));
   endtask
 
   task automatic check_pclk_registers(string what);
     for (int e = 0; e < 4; e++) begin
-      apb_expect(ADDR_ENTRY + 12'(8 * e), 32'(shadow_fcw[e]), 32'h00FF_FFFF, {what, ": ENTRY_FCW"});
-      apb_expect(ADDR_ENTRY + 12'(8 * e + 4), 32'(shadow_cfg[e]), 32'h0000_0313, {what, ": ENTRY_CFG"});
+      apb_expect(ADDR_ENTRY + 12'(8 * e), 32'(shadow_fcw[e]), 32'hFFFF_FFFF, {what, ": ENTRY_FCW"});
+      apb_expect(ADDR_ENTRY + 12'(8 * e + 4), 32'(shadow_cfg[e]), 32'hFFFF_FFFF, {what, ": ENTRY_CFG"});
     end
-    apb_expect(ADDR_PHASE_OFFSET0, 32'(shadow_offset[0]), 32'h00FF_FFFF, {what, ": PHASE_OFFSET0"});
-    apb_expect(ADDR_PHASE_OFFSET1, 32'(shadow_offset[1]), 32'h00FF_FFFF, {what, ": PHASE_OFFSET1"});
+    apb_expect(ADDR_PHASE_OFFSET0, 32'(shadow_offset[0]), 32'hFFFF_FFFF, {what, ": PHASE_OFFSET0"});
+    apb_expect(ADDR_PHASE_OFFSET1, 32'(shadow_offset[1]), 32'hFFFF_FFFF, {what, ": PHASE_OFFSET1"});
     apb_expect(ADDR_SCHED_COUNT, shadow_sched_count, 32'hFFFF_FFFF, {what, ": SCHED_COUNT"});
-    apb_expect(ADDR_IRQ_ENABLE, 32'(shadow_irq_enable), 32'h0000_000F, {what, ": IRQ_ENABLE"});
+    apb_expect(ADDR_IRQ_ENABLE, 32'(shadow_irq_enable), 32'hFFFF_FFFF, {what, ": IRQ_ENABLE"});
   endtask
 
   task automatic wait_clk_ready(string what);
     bit [31:0] data;
     for (int i = 0; i < READY_POLLS; i++) begin
       apb_read(ADDR_STATUS, data);
+      if (data[31:4] != 0) fail($sformatf("%s: STATUS reads %08h", what, data));
       if (data[0]) return;
     end
     fail($sformatf("%s: STATUS[0] still low after %0d reads", what, READY_POLLS));
@@ -883,7 +890,7 @@ module cahow_dfe_tb;
   endtask
 
   task automatic expect_pending(int entry, string what);
-    apb_expect(ADDR_CLK_STATUS, 32'h0000_0008 | (32'(entry) << 4), 32'h0000_037F, what);
+    apb_expect(ADDR_CLK_STATUS, 32'h0000_0008 | (32'(entry) << 4), 32'hFFFF_FF7F, what);
   endtask
 
   // Clock side reset of the minimum length from the next clk edge
@@ -926,19 +933,19 @@ module cahow_dfe_tb;
     apb_access(1'b0, ADDR_SAMPLE_COUNT, 32'h0, -1, result);
     if (!result.err) check_count_read(result, {what, ": first access"});
     wait_clk_ready(what);
-    apb_expect(ADDR_CLK_STATUS, 32'h0, 32'h0000_03FF, {what, ": CLK_STATUS after rst_n"});
-    apb_expect(ADDR_DROP_COUNT, 32'h0, 32'h0000_FFFF, {what, ": DROP_COUNT after rst_n"});
+    apb_expect(ADDR_CLK_STATUS, 32'h0, 32'hFFFF_FFFF, {what, ": CLK_STATUS after rst_n"});
+    apb_expect(ADDR_DROP_COUNT, 32'h0, 32'hFFFF_FFFF, {what, ": DROP_COUNT after rst_n"});
     read_count(what);
     apb_read(ADDR_IRQ_STATUS, data);
     if (data[3:0] != irq_before) fail($sformatf("%s: IRQ_STATUS %0h after rst_n, expected %0h", what, data[3:0], irq_before));
     if (iteration % 8 == 0) begin
       check_pclk_registers(what);
     end else begin
-      apb_expect(ADDR_ENTRY + 12'(8 * (iteration % 4) + 4), 32'(shadow_cfg[iteration % 4]), 32'h0000_0313,
+      apb_expect(ADDR_ENTRY + 12'(8 * (iteration % 4) + 4), 32'(shadow_cfg[iteration % 4]), 32'hFFFF_FFFF,
                  {what, ": ENTRY_CFG"});
       apb_expect(ADDR_SCHED_COUNT, shadow_sched_count, 32'hFFFF_FFFF, {what, ": SCHED_COUNT"});
     end
-    apb_expect(ADDR_CLK_STATUS, 32'h0, 32'h0000_03FF, {what, ": CLK_STATUS later"});
+    apb_expect(ADDR_CLK_STATUS, 32'h0, 32'hFFFF_FFFF, {what, ": CLK_STATUS later"});
   endtask
 
   // Reset of the clk side alone, with a schedule write or a count read started d clk cycles earlier
@@ -1014,16 +1021,17 @@ module cahow_dfe_tb;
     presetn = 1'b1;
 
     // Access in the first cycle after the reset, then the cleared registers
-    apb_expect(ADDR_ENTRY + 12'h00C, 32'h0, 32'h0000_0313, {what, ": first access"});
+    apb_expect(ADDR_ENTRY + 12'h00C, 32'h0, 32'hFFFF_FFFF, {what, ": first access"});
     apb_access(1'b0, ADDR_SAMPLE_COUNT, 32'h0, -1, result);
     if (!result.err) check_count_read(result, {what, ": second access"});
     check_pclk_registers(what);
-    apb_expect(ADDR_IRQ_STATUS, 32'h0, 32'h0000_000F, {what, ": IRQ_STATUS"});
+    apb_expect(ADDR_IRQ_STATUS, 32'h0, 32'hFFFF_FFFF, {what, ": IRQ_STATUS"});
+    apb_expect(ADDR_STATUS, 32'h0, 32'hFFFF_FFFE, {what, ": STATUS"});
     wait_clk_ready(what);
     expect_pending(pending_entry, what);
     read_count(what);
     program_table();
-    apb_expect(ADDR_IRQ_STATUS, 32'h0, 32'h0000_000B, {what, ": no acknowledge after the reset"});
+    apb_expect(ADDR_IRQ_STATUS, 32'h0, 32'hFFFF_FFFB, {what, ": no acknowledge after the reset"});
   endtask
 
   // Initial reset of both sides at their minimum lengths
@@ -1072,8 +1080,8 @@ module cahow_dfe_tb;
     program_table();
     check_pclk_registers("after programming");
     wait_clk_ready("initial reset");
-    apb_expect(ADDR_CLK_STATUS, 32'h0, 32'h0000_03FF, "CLK_STATUS after the initial reset");
-    apb_expect(ADDR_DROP_COUNT, 32'h0, 32'h0000_FFFF, "DROP_COUNT after the initial reset");
+    apb_expect(ADDR_CLK_STATUS, 32'h0, 32'hFFFF_FFFF, "CLK_STATUS after the initial reset");
+    apb_expect(ADDR_DROP_COUNT, 32'h0, 32'hFFFF_FFFF, "DROP_COUNT after the initial reset");
 
     // Schedule the bypass entry and track its beats from the seam
     s = 32'(5 * ((k_model + 8200) / 5) + 2);
@@ -1093,7 +1101,7 @@ module cahow_dfe_tb;
     apb_write(ADDR_SCHED_COUNT, k_model + 9000);
     apb_access(1'b1, ADDR_SCHED_CTRL, 32'h1, -1, result);
     length_write = result.waits + 2;
-    apb_expect(ADDR_STATUS, 32'(CODE_PENDING) << 1, 32'h0000_000E, "second schedule while pending");
+    apb_expect(ADDR_STATUS, 32'(CODE_PENDING) << 1, 32'hFFFF_FFFE, "second schedule while pending");
     $display("access lengths: count read %0d, schedule write %0d pclk cycles", length_read, length_write);
 
     for (int offset = 0; offset <= length_read; offset++) presetn_in_access(1'b0, offset);
@@ -1107,9 +1115,8 @@ module cahow_dfe_tb;
     $display("first beat in cycle %0d", first_beat_cycle);
     schedule_pending = 1'b0;
     pclk_edge();
-    apb_expect(ADDR_CLK_STATUS, 32'h0000_0001, 32'h0000_037F, "CLK_STATUS after the switch");
-    apb_expect(ADDR_IRQ_STATUS, 32'h4, 32'h0000_000F, "SWITCH event");
-    apb_write(ADDR_IRQ_STATUS, 32'hF);
+    apb_expect(ADDR_CLK_STATUS, 32'h0000_0001, 32'hFFFF_FF7F, "CLK_STATUS after the switch");
+    apb_expect(ADDR_IRQ_STATUS, 32'h4, 32'hFFFF_FFFF, "SWITCH event");
     wait_pclk(100);
 
     // presetn alone in mid-stream
@@ -1117,10 +1124,12 @@ module cahow_dfe_tb;
     wait_pclk(PRESETN_LENGTH);
     shadow_clear();
     presetn = 1'b1;
-    apb_expect(ADDR_IRQ_ENABLE, 32'h0, 32'h0000_000F, "first access after presetn in mid-stream");
+    apb_expect(ADDR_IRQ_ENABLE, 32'h0, 32'hFFFF_FFFF, "first access after presetn in mid-stream");
+    apb_expect(ADDR_IRQ_STATUS, 32'h0, 32'hFFFF_FFFF, "IRQ_STATUS after presetn in mid-stream");
+    apb_expect(ADDR_STATUS, 32'h0, 32'hFFFF_FFFE, "STATUS after presetn in mid-stream");
     check_pclk_registers("presetn in mid-stream");
     wait_clk_ready("presetn in mid-stream");
-    apb_expect(ADDR_CLK_STATUS, 32'h0000_0001, 32'h0000_037F, "CLK_STATUS after presetn in mid-stream");
+    apb_expect(ADDR_CLK_STATUS, 32'h0000_0001, 32'hFFFF_FF7F, "CLK_STATUS after presetn in mid-stream");
     program_table();
     wait_pclk(100);
     if (beat_next < 40) fail($sformatf("only %0d beats by cycle %0d", beat_next, cycle));
@@ -1135,7 +1144,7 @@ module cahow_dfe_tb;
     while (cycle < ready_low_to + 200) pclk_edge();
     apb_read(ADDR_DROP_COUNT, data);
     if (data[15:0] == 0 || data[15:0] > 220) fail($sformatf("DROP_COUNT %0d after 2,200 cycles of out_ready low", data[15:0]));
-    apb_expect(ADDR_CLK_STATUS, 32'h0000_0101, 32'h0000_037F, "CLK_STATUS overflow flag");
+    apb_expect(ADDR_CLK_STATUS, 32'h0000_0101, 32'hFFFF_FF7F, "CLK_STATUS overflow flag");
     apb_read(ADDR_IRQ_STATUS, data);
     if (!data[3]) fail("no OVERFLOW event");
     irq_before = data[3:0];
@@ -1212,8 +1221,8 @@ module cahow_dfe_tb;
     apb_access(1'b0, ADDR_CLK_STATUS, 32'h0, -1, result);
     if (!result.err && result.data[9:0] != 0) fail($sformatf("CLK_STATUS %03h right after both resets", result.data[9:0]));
     wait_clk_ready("both resets");
-    apb_expect(ADDR_CLK_STATUS, 32'h0, 32'h0000_03FF, "CLK_STATUS after both resets");
-    apb_expect(ADDR_IRQ_STATUS, 32'h0, 32'h0000_000F, "IRQ_STATUS after both resets");
+    apb_expect(ADDR_CLK_STATUS, 32'h0, 32'hFFFF_FFFF, "CLK_STATUS after both resets");
+    apb_expect(ADDR_IRQ_STATUS, 32'h0, 32'hFFFF_FFFF, "IRQ_STATUS after both resets");
     check_pclk_registers("both resets");
     read_count("both resets");
     program_table();
@@ -1234,8 +1243,8 @@ module cahow_dfe_tb;
     if (!result.err) fail("SAMPLE_COUNT write of 7 accepted");
     apb_access(1'b1, ADDR_SAMPLE_COUNT, 32'(COUNT_WRAP), -1, result);
     if (!result.err) fail("SAMPLE_COUNT write of the wrap value accepted");
-    apb_expect(ADDR_STATUS, data, 32'h0000_000F, "STATUS after refused count writes");
-    apb_expect(ADDR_IRQ_STATUS, 32'h0, 32'h0000_000F, "IRQ_STATUS after refused count writes");
+    apb_expect(ADDR_STATUS, data, 32'hFFFF_FFFF, "STATUS after refused count writes");
+    apb_expect(ADDR_IRQ_STATUS, 32'h0, 32'hFFFF_FFFF, "IRQ_STATUS after refused count writes");
     read_count("after refused count writes");
     k_set = int'(COUNT_WRAP - 400);
     counted_at_write = counted_total;

@@ -65,7 +65,7 @@ $(REPORTS)/synth.txt: $(BUILD)/synth.v flow/synth_report.tcl
 	cat $@
 
 # floorplan to placement
-$(STAMPS)/floorplan: $(BUILD)/synth.v FORCE
+$(STAMPS)/floorplan: $(BUILD)/synth.v $(REPORTS)/synth.txt FORCE
 	$(call stamp,$< flow/floorplan.tcl $(COMMON),)
 $(BUILD)/2_floorplan.odb: $(STAMPS)/floorplan
 	$(call stage,floorplan,2_floorplan)

@@ -17,6 +17,9 @@ foreach master $macro_masters {
   read_liberty $lib_dir/$master.lib
 }
 
+# scan_en stays free of its case analysis in the flow, so repair sees its net.
+set ::flow_scan_en_free 1
+
 proc load_stage {odb} {
   read_db $::build_dir/$odb
   read_sdc $::env(SDC)

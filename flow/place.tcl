@@ -112,5 +112,6 @@ report_design_area >> $reports/place_timing.txt
 source [file join [file dirname [info script]] density.tcl]
 
 # congestion estimate
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $grt_layer_adjustment
 global_route -allow_congestion -congestion_report_file $reports/place_congestion.rpt -verbose
 write_def $build_dir/7_place.def

@@ -44,6 +44,7 @@ set pdn_top_pitch 21.6
 # routing
 set min_routing_layer M2
 set clock_min_routing_layer M4
+set grt_layer_adjustment 0.25
 set max_routing_layer M7
 
 # scan

@@ -62,6 +62,8 @@ def inside(a, b, slack=1e-3):
 
 
 def load(path):
+    if not os.path.isfile(path):
+        sys.exit("check_floorplan: no database %s" % path)
     db = odb.dbDatabase.create()
     db = odb.read_db(db, path)
     if db is None or db.getChip() is None:

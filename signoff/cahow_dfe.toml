@@ -44,12 +44,12 @@ reason = "words held by the sender until acknowledged and captured on the synchr
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["*xen_reg*", "*rst*"]
+from = ["*reset_tree*rst_reg*", "*xen_reg*"]
 modes = ["func"]
-reason = "each domain's reset and crossing enable, synchronized into the other domain"
+reason = "each domain's local reset and crossing enable, synchronized into the other domain by cdc_reset_link"
 
 [[crossing]]
 scheme = "other"
-from = ["*xen_reg*", "*rst*"]
+from = ["*reset_tree*rst_reg*", "*xen_reg*"]
 modes = ["shift"]
-reason = "in shift the reset and enable registers only pass scan data along their chains"
+reason = "in shift the reset and enable registers only pass scan data along their own chains"

@@ -47,9 +47,3 @@ scheme = "synchroniser"
 from = ["*reset_tree*rst_reg*", "*xen_reg*"]
 modes = ["func"]
 reason = "each domain's local reset and crossing enable, synchronized into the other domain by cdc_reset_link"
-
-[[crossing]]
-scheme = "other"
-from = ["*reset_tree*rst_reg*", "*xen_reg*"]
-modes = ["shift"]
-reason = "in shift the reset and enable registers only pass scan data along their own chains"

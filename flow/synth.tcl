@@ -48,6 +48,11 @@ splitnets
 opt_clean -purge
 hilomap -singleton -hicell {*}$::env(TIEHI_CELL_AND_PORT) -locell {*}$::env(TIELO_CELL_AND_PORT)
 
+# A wire passed straight from a module input to its output would lose its
+# port connection in the flat netlist written from the layout, so it gets a
+# buffer.
+insbuf -buf {*}$::env(MIN_BUF_CELL_AND_PORTS)
+
 # reports
 tee -o $::env(REPORTS_DIR)/synth_check.txt check
 tee -o $::env(REPORTS_DIR)/synth_stat.txt stat {*}$lib_args

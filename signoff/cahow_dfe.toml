@@ -47,3 +47,9 @@ scheme = "synchroniser"
 from = ["*reset_tree*rst_reg*", "*xen_reg*"]
 modes = ["func"]
 reason = "each domain's local reset and crossing enable, synchronized into the other domain by cdc_reset_link"
+
+# structure
+[[allow]]
+what = "unread_input"
+names = ["paddr[0]", "paddr[1]"]
+reason = "the APB byte address bits [1:0] are ignored, since every register is a whole word"

@@ -94,7 +94,7 @@ $(STAMPS)/place: $(BUILD)/6_scan.odb FORCE
 	$(call stamp,$< flow/place.tcl flow/scan_chains.tcl flow/density.tcl $(COMMON),)
 $(BUILD)/7_place.odb: $(STAMPS)/place
 	$(call stage,place,7_place)
-	FLOW_HOME=$(FLOW_HOME) klayout -b -r flow/picture.py -rd def_file=$(BUILD)/7_place.def -rd png=$(REPORTS)/7_place.png
+	openroad -python -exit flow/picture.py $@ $(REPORTS)/7_place.png > $(LOGS)/7_place_picture.log 2>&1
 	cat $(REPORTS)/place_utilization.txt
 
 # checks

@@ -1,46 +1,68 @@
-# Placement picture from a DEF, run by klayout -b -r with -rd def_file=... -rd png=...
-# Cell outlines, macros, fences, blockages and pins are drawn; the power grid is left out.
-import os
-import pya
+# Placement picture of a database, run as: openroad -python -exit flow/picture.py DB PNG
+# Cells are drawn as density, macros red, fences green, keep-outs orange and pins cyan.
+import struct
+import sys
+import zlib
 
-platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
-lefs = [os.path.join(platform, "lef", name) for name in (
-    "asap7_tech_1x_201209.lef", "asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_R_1x_220121a.lef",
-    "asap7sc7p5t_28_SL_1x_220121a.lef", "fakeram_256x64.lef", "fakeregfile_128x64.lef")]
+import numpy
+import odb
 
-options = pya.LoadLayoutOptions()
-config = options.lefdef_config
-config.lef_files = lefs
-config.read_lef_with_def = False
-config.produce_special_routing = False
-config.produce_routing = False
-config.produce_cell_outlines = True
-config.cell_outline_layer = "OUTLINE (1/0)"
-config.produce_placement_blockages = True
-config.placement_blockage_layer = "PLACEMENT_BLK (2/0)"
-config.produce_regions = True
-config.region_layer = "REGIONS (3/0)"
-config.produce_pins = True
-config.produce_obstructions = True
-config.obstruction_suffix = ".OBS"
-config.produce_lef_pins = False
+source, target = sys.argv[1], sys.argv[2]
+db = odb.read_db(odb.dbDatabase.create(), source)
+block = db.getChip().getBlock()
+die = block.getDieArea()
+scale = 900.0 / die.dx()
+width, height = int(die.dx() * scale) + 1, int(die.dy() * scale) + 1
+density = numpy.zeros((height, width))
+image = numpy.zeros((height, width, 3))
 
-view = pya.LayoutView()
-view.load_layout(def_file, options, True)
-view.max_hier()
-colors = {"OUTLINE": 0x6f8fbf, "PLACEMENT_BLK": 0xe0a040, "REGIONS": 0x40e060}
-layer = view.begin_layers()
-while not layer.at_end():
-    props = layer.current().dup()
-    props.visible = "PIN" in props.source.upper()
-    for key, color in colors.items():
-        if props.source.startswith(key):
-            props.visible = True
-            props.fill_color = color
-            props.frame_color = color
-            props.dither_pattern = 2 if key == "OUTLINE" else 5
-    view.set_layer_properties(layer, props)
-    layer.next()
-view.set_config("background-color", "#000000")
-view.zoom_fit()
-view.save_image(png, int(globals().get("width", 1400)), int(globals().get("height", 900)))
+
+def span(box):
+    x0, x1 = int(box.xMin() * scale), max(int(box.xMin() * scale) + 1, int(box.xMax() * scale))
+    y0, y1 = int(box.yMin() * scale), max(int(box.yMin() * scale) + 1, int(box.yMax() * scale))
+    return slice(height - y1, height - y0), slice(x0, x1)
+
+
+def outline(box, color):
+    rows, cols = span(box)
+    for line in (image[rows, cols.start], image[rows, cols.stop - 1], image[rows.start, cols], image[rows.stop - 1, cols]):
+        line[...] = color
+
+
+core = block.getCoreArea()
+image[span(core)] = (0.08, 0.08, 0.12)
+for inst in block.getInsts():
+    box = inst.getBBox()
+    if inst.getMaster().isBlock():
+        image[span(box)] = (0.75, 0.15, 0.15)
+    elif inst.isPlaced():
+        rows, cols = span(box)
+        density[rows, cols] += box.getDX() * box.getDY() * scale * scale / max(1, (rows.stop - rows.start) * (cols.stop - cols.start))
+# Density is averaged over 3 x 3 pixels, about 0.6 um square.
+kernel = sum(numpy.roll(numpy.roll(density, dy, 0), dx, 1) for dy in (-1, 0, 1) for dx in (-1, 0, 1)) / 9
+cells = numpy.clip(kernel, 0.0, 1.0)[..., None]
+image = numpy.where(cells > 0, image * (1 - cells) + cells * numpy.array((0.55, 0.65, 0.85)), image)
+for blockage in block.getBlockages():
+    outline(blockage.getBBox(), (0.95, 0.6, 0.1))
+for region in block.getRegions():
+    for box in region.getBoundaries():
+        outline(box, (0.2, 0.9, 0.3))
+for bterm in block.getBTerms():
+    if bterm.getSigType() in ("POWER", "GROUND"):
+        continue
+    for pin in bterm.getBPins():
+        for box in pin.getBoxes():
+            rows, cols = span(box)
+            image[max(0, rows.start - 2):rows.stop + 2, max(0, cols.start - 2):cols.stop + 2] = (0.2, 0.9, 0.9)
+
+pixels = (numpy.clip(image, 0, 1) * 255).astype(numpy.uint8)
+raw = b"".join(b"\x00" + row.tobytes() for row in pixels)
+
+
+def chunk(kind, data):
+    return struct.pack(">I", len(data)) + kind + data + struct.pack(">I", zlib.crc32(kind + data) & 0xFFFFFFFF)
+
+
+with open(target, "wb") as handle:
+    handle.write(b"\x89PNG\r\n\x1a\n" + chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0))
+                 + chunk(b"IDAT", zlib.compress(raw, 9)) + chunk(b"IEND", b""))

@@ -21,6 +21,8 @@ module cahow_dfe_tb;
   localparam int APB_TIMEOUT = 256;
   localparam int READY_POLLS = 64;
   localparam int HISTORY = 16384;
+  localparam int OVERFLOW_ROUNDS = 16;
+  localparam int STALL = 1600;
   localparam realtime DRIVE_SKEW = 0.1;
 
   // Register map
@@ -315,6 +317,10 @@ module cahow_dfe_tb;
   int free_entry = 0;
   bit [1:0] free_mask = 2'b11;
   int free_transfers = 0;
+  int stream_transfers = 0;
+  int marked_index = -1;
+  int mark_cycle = -1;
+  int transfers_before_mark = -1;
   int transfer_cycle[$];
   realtime transfer_time[$];
   longint transfer_samples[$];
@@ -368,6 +374,8 @@ module cahow_dfe_tb;
         expected.push_back(beat);
         track_next++;
       end
+      if (marked_index >= 0 && longint'(k_model) == (longint'(5) * longint'(marked_index + G) + 64'd4) % COUNT_WRAP)
+        mark_cycle = cycle + DEC_LATENCY + RELEASE_LATENCY;
       k_model = int'((longint'(k_model) + 1) % COUNT_WRAP);
       counted_total++;
     end
@@ -425,6 +433,13 @@ module cahow_dfe_tb;
         endcase
       end
 
+      if (cycle == mark_cycle) begin
+        if (!new_beat) fail($sformatf("no beat presented at the release cycle of index %0d", marked_index));
+        transfers_before_mark = stream_transfers;
+        marked_index = -1;
+        mark_cycle = -1;
+      end
+
       if (beat_mode == MODE_LIST && !beat_presented && beat_next < expected.size()
           && expected[beat_next].cycle >= 0 && cycle >= expected[beat_next].cycle)
         fail($sformatf("beat %0d (r = %0d) missing in cycle %0d",
@@ -434,6 +449,7 @@ module cahow_dfe_tb;
         if (beat_trace)
           $display("beat cycle %0d data %016h entry %0d symbol %0d expected r %0d", cycle, out_data, out_entry,
                    out_symbol, beat_next < expected.size() ? expected[beat_next].index : -1);
+        stream_transfers++;
         if (beat_mode == MODE_LIST) begin
           transfer_cycle.push_back(cycle);
           transfer_time.push_back($realtime);
@@ -931,7 +947,10 @@ module cahow_dfe_tb;
     wait (rst_n);
     pclk_edge();
     apb_access(1'b0, ADDR_SAMPLE_COUNT, 32'h0, -1, result);
-    if (!result.err) check_count_read(result, {what, ": first access"});
+    if (!result.err || result.waits != 0) fail({what, ": first access after rst_n did not end at once with pslverr"});
+
+    // The pclk side sees the release two edges late and then holds its crossing enable for 4 cycles
+    apb_expect(ADDR_STATUS, 32'h0, 32'h0000_0001, {what, ": STATUS[0] in the fourth pclk cycle after rst_n"});
     wait_clk_ready(what);
     apb_expect(ADDR_CLK_STATUS, 32'h0, 32'hFFFF_FFFF, {what, ": CLK_STATUS after rst_n"});
     apb_expect(ADDR_DROP_COUNT, 32'h0, 32'hFFFF_FFFF, {what, ": DROP_COUNT after rst_n"});
@@ -996,6 +1015,15 @@ module cahow_dfe_tb;
     check_after_rst_n(irq_before, what);
   endtask
 
+  // The crossing enable is held low for 4 cycles after the pclk side leaves reset, so STATUS reads 0
+  // in the first access and a crossing access in the second ends at once with pslverr
+  task automatic check_after_presetn(string what);
+    apb_result_t result;
+    apb_expect(ADDR_STATUS, 32'h0, 32'hFFFF_FFFF, {what, ": first access after presetn"});
+    apb_access(1'b0, ADDR_SAMPLE_COUNT, 32'h0, -1, result);
+    if (!result.err || result.waits != 0) fail({what, ": crossing access in the enable hold did not end at once with pslverr"});
+  endtask
+
   // Reset of the pclk side alone, asserted in cycle d of a count read or a schedule write
   task automatic presetn_in_access(bit write, int offset);
     apb_result_t result;
@@ -1021,9 +1049,7 @@ module cahow_dfe_tb;
     presetn = 1'b1;
 
     // Access in the first cycle after the reset, then the cleared registers
-    apb_expect(ADDR_ENTRY + 12'h00C, 32'h0, 32'hFFFF_FFFF, {what, ": first access"});
-    apb_access(1'b0, ADDR_SAMPLE_COUNT, 32'h0, -1, result);
-    if (!result.err) check_count_read(result, {what, ": second access"});
+    check_after_presetn(what);
     check_pclk_registers(what);
     apb_expect(ADDR_IRQ_STATUS, 32'h0, 32'hFFFF_FFFF, {what, ": IRQ_STATUS"});
     apb_expect(ADDR_STATUS, 32'h0, 32'hFFFF_FFFE, {what, ": STATUS"});
@@ -1069,6 +1095,9 @@ module cahow_dfe_tb;
     int seam;
     int length_read;
     int length_write;
+    int round_start;
+    int mark;
+    int drops = 0;
     apb_result_t result;
 
     pclk_edge();
@@ -1124,7 +1153,7 @@ module cahow_dfe_tb;
     wait_pclk(PRESETN_LENGTH);
     shadow_clear();
     presetn = 1'b1;
-    apb_expect(ADDR_IRQ_ENABLE, 32'h0, 32'hFFFF_FFFF, "first access after presetn in mid-stream");
+    check_after_presetn("presetn in mid-stream");
     apb_expect(ADDR_IRQ_STATUS, 32'h0, 32'hFFFF_FFFF, "IRQ_STATUS after presetn in mid-stream");
     apb_expect(ADDR_STATUS, 32'h0, 32'hFFFF_FFFE, "STATUS after presetn in mid-stream");
     check_pclk_registers("presetn in mid-stream");
@@ -1134,19 +1163,58 @@ module cahow_dfe_tb;
     wait_pclk(100);
     if (beat_next < 40) fail($sformatf("only %0d beats by cycle %0d", beat_next, cycle));
 
-    // Back pressure past the buffer reserve
-    track_enable = 1'b0;
+    // Back pressure past the buffer reserve. Stalls start 304 periods apart, so the oldest held
+    // index moves on by 48 slots and the 16 rounds put every slot near the refusal edge. An index
+    // is refused G periods before it is due, so each count is checked at a marked index past the
+    // last refusal, and the registers are read early in the next stall, before it drops.
     free_entry = 0;
     free_mask = table_cfg[0][9:8];
+    track_enable = 1'b0;
     beat_mode = MODE_FREE;
+    round_start = cycle + 40;
+    ready_low_from = round_start;
+    ready_low_to = round_start + STALL;
+    for (int round = 0; round < OVERFLOW_ROUNDS; round++) begin
+      while (cycle < ready_low_to + 10 * G + 30) pclk_edge();
+      mark = int'((k_model + 40) / 5) - G;
+      transfers_before_mark = -1;
+      marked_index = mark;
+      while (transfers_before_mark < 0) pclk_edge();
+      if (round + 1 < OVERFLOW_ROUNDS) begin
+        round_start += 10 * 304;
+        if (cycle + 20 > round_start) fail("bench: the marked index came after the next stall");
+        ready_low_from = round_start;
+        ready_low_to = round_start + STALL;
+      end
+
+      apb_read(ADDR_DROP_COUNT, data);
+      if (data[15:0] == 0 || data[15:0] > STALL / 10)
+        fail($sformatf("round %0d: DROP_COUNT %0d after %0d cycles of out_ready low", round, data[15:0], STALL));
+      drops += int'(data[15:0]);
+      if (transfers_before_mark + drops != mark - seam)
+        fail($sformatf("round %0d: %0d beats released and %0d dropped before index %0d, seam %0d", round,
+                       transfers_before_mark, drops, mark, seam));
+      apb_expect(ADDR_CLK_STATUS, 32'h0000_0101, 32'hFFFF_FF7F, $sformatf("round %0d: CLK_STATUS overflow flag", round));
+      apb_read(ADDR_IRQ_STATUS, data);
+      if (!data[3]) fail($sformatf("round %0d: no OVERFLOW event", round));
+
+      // Clearing leaves no repeated event
+      apb_write(ADDR_DROP_COUNT, 32'h0);
+      apb_write(ADDR_IRQ_STATUS, 32'h8);
+      wait_pclk(40);
+      apb_expect(ADDR_IRQ_STATUS, 32'h0, 32'hFFFF_FFFF, $sformatf("round %0d: IRQ_STATUS after the clear", round));
+      apb_expect(ADDR_CLK_STATUS, 32'h0000_0001, 32'hFFFF_FF7F, $sformatf("round %0d: CLK_STATUS after the clear", round));
+      if (cycle > ready_low_from + STALL - 200 && round + 1 < OVERFLOW_ROUNDS)
+        fail("bench: the register checks ran into the drops of the next stall");
+    end
+    $display("overflow rounds done at cycle %0d: %0d beats dropped in all", cycle, drops);
+
+    // One more stall, still dropping when rst_n comes
     ready_low_from = cycle + 20;
-    ready_low_to = cycle + 20 + 2200;
-    while (cycle < ready_low_to + 200) pclk_edge();
-    apb_read(ADDR_DROP_COUNT, data);
-    if (data[15:0] == 0 || data[15:0] > 220) fail($sformatf("DROP_COUNT %0d after 2,200 cycles of out_ready low", data[15:0]));
-    apb_expect(ADDR_CLK_STATUS, 32'h0000_0101, 32'hFFFF_FF7F, "CLK_STATUS overflow flag");
+    ready_low_to = cycle + 20 + 1700;
+    while (cycle < ready_low_to + 100) pclk_edge();
     apb_read(ADDR_IRQ_STATUS, data);
-    if (!data[3]) fail("no OVERFLOW event");
+    if (!data[3]) fail("no OVERFLOW event in the last stall");
     irq_before = data[3:0];
 
     // rst_n alone in mid-stream
@@ -1156,7 +1224,7 @@ module cahow_dfe_tb;
     wait (!rst_n);
     check_in_reset("rst_n in mid-stream");
     check_after_rst_n(irq_before, "rst_n in mid-stream");
-    if (free_transfers < 100) fail($sformatf("only %0d beats after the back pressure", free_transfers));
+    if (free_transfers < 100) fail($sformatf("only %0d beats after the last stall", free_transfers));
 
     // The crossing still works
     schedule(1, 1'b0, k_model + 7000, CODE_ACCEPTED, "schedule after rst_n");
@@ -1305,7 +1373,7 @@ module cahow_dfe_tb;
     end else begin
       void'($urandom(seed));
       amp_shift = 1;
-      watchdog_cycle = 60000;
+      watchdog_cycle = 90000;
       tx_traffic = 1'b1;
       tx_in_valid = 1'b1;
       tx_in_data = random_word();

@@ -1,0 +1,90 @@
+#!/usr/bin/env python3
+"""Cut the steady-state window out of a VCD dump, with every value known at its start."""
+
+import argparse
+import re
+import sys
+
+UNITS = {"s": 1e12, "ms": 1e9, "us": 1e6, "ns": 1e3, "ps": 1.0, "fs": 1e-3}
+
+
+def value_id(line):
+    if line[0] in "01xzXZ":
+        return line[1:].strip()
+    if line[0] in "bBrR":
+        return line.split()[1]
+    return None
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("vcd")
+    parser.add_argument("output")
+    parser.add_argument("--start-ns", type=float, required=True)
+    parser.add_argument("--end-ns", type=float, required=True)
+    args = parser.parse_args()
+    if args.end_ns <= args.start_ns:
+        sys.exit(f"empty window {args.start_ns} to {args.end_ns} ns")
+
+    with open(args.vcd) as source, open(args.output, "w") as target:
+        header = []
+        scale = None
+        for line in source:
+            header.append(line)
+            match = re.search(r"\$timescale\s*(\d+)\s*(\w+)", "".join(header[-2:]))
+            if match and scale is None:
+                scale = int(match.group(1)) * UNITS[match.group(2)]
+            if "$enddefinitions" in line:
+                break
+        else:
+            sys.exit(f"{args.vcd}: no $enddefinitions")
+        if scale is None:
+            sys.exit(f"{args.vcd}: no $timescale")
+        target.writelines(header)
+
+        start = round(args.start_ns * 1e3 / scale)
+        end = round(args.end_ns * 1e3 / scale)
+        values = {}
+        time = None
+        started = False
+        changes = 0
+
+        # Values before the window only set the state at its start.
+        for line in source:
+            if line.startswith("#"):
+                time = int(line[1:])
+                if time > start:
+                    break
+                continue
+            key = value_id(line)
+            if key is not None:
+                values[key] = line
+        else:
+            sys.exit(f"{args.vcd}: ends at {time} before the window starts at {start}")
+
+        target.write(f"#{start}\n")
+        target.writelines(values.values())
+        started = True
+
+        # Changes inside the window are copied as they stand.
+        if time < end:
+            target.write(line)
+            for line in source:
+                if line.startswith("#"):
+                    time = int(line[1:])
+                    if time >= end:
+                        break
+                elif value_id(line) is not None:
+                    changes += 1
+                target.write(line)
+        if time < end:
+            sys.exit(f"{args.vcd}: ends at {time} inside the window, which ends at {end}")
+        target.write(f"#{end}\n")
+
+    if not started or not values:
+        sys.exit(f"{args.vcd}: no values")
+    print(f"window {start} to {end} ({scale:g} ps units), {len(values)} signals, {changes} changes")
+
+
+if __name__ == "__main__":
+    main()

@@ -81,7 +81,8 @@
       "+test=backpressure",
       "+test=apb",
       "+test=wrap",
-      "+test=resets"
+      "+test=resets",
+      "+test=resets_clk"
     ]
   },
   "spec": "doc/plan.rst",

@@ -846,6 +846,27 @@ synthesis, within 4 to 6, to come nearest 50,000 cells, before the outline is fi
 The choice and the cell count are recorded in runs/. Every latency in this document
 is derived from ``LANES``, so the choice changes no hand-written figure.
 
+Testbench input
+===============
+
+The testbench drives ``adc_data`` from a generator that the reference model reproduces
+bit for bit. Each antenna ``a`` and component ``c`` (I is 0, Q is 1) has its own 32-bit
+xorshift state, which starts at ``0x1234567 + 0x1000 a + 0x100 c + seed``. For every
+presented sample the state steps through ``s ^= s << 13``, ``s ^= s >> 17`` and
+``s ^= s << 5`` (modulo 2^32), and the sample is ``s[31:16]`` as a signed value shifted
+right arithmetically by ``amp_shift``. Each scenario gives its own seed and shift.
+
+Noise at full scale clips only now and then, so a scenario can also lay full-scale
+square waves over a range of presented samples. Samples are numbered ``j`` from 0 in
+presentation order, whatever ``K`` is. From ``j0`` on, each component has its own half
+period ``P`` and takes 32767 while ``floor((j - j0) / P)`` is even and -32768 while it
+is odd, regardless of ``amp_shift``. The xorshift states keep stepping underneath, so
+the noise after the range is the same as without it. On an entry with ``fcw = 0`` and
+zero phase offsets the mixer passes the waves at full scale, and the waves drive the
+decimator, the mixer and every filter stage into saturation in both directions, the
+filters through the overshoot at each edge. With half periods of 403, 517, 611 and 709 samples the edges fall on every lane of
+HB1, HB2 and HB3 and on both Farrow phases, for both antennas and both components.
+
 Decisions that differ from the reviewed architecture
 ====================================================
 

@@ -101,7 +101,15 @@ def round_sat(acc, shift, stage=None):
 
 # Bench input generator
 
-def adc_samples(seed, amp_shift, count):
+@dataclass(frozen=True)
+class Square:
+    """Full-scale square wave on presented samples first .. last-1, one half period per column."""
+    first: int
+    last: int
+    halves: tuple
+
+
+def adc_samples(seed, amp_shift, count, squares=()):
     """Rows (I0, Q0, I1, Q1) of input samples 0 .. count-1 in presentation order."""
     columns = []
     for antenna in (0, 1):
@@ -117,7 +125,18 @@ def adc_samples(seed, amp_shift, count):
                     high -= 0x10000
                 values.append(high >> amp_shift)
             columns.append(values)
-    return np.array(columns, dtype=np.int64).T.reshape(count, 4)
+    samples = np.array(columns, dtype=np.int64).T.reshape(count, 4)
+
+    # The xorshift state runs on under a square wave, so the noise after it is unchanged
+    for square in squares:
+        last = min(square.last, count)
+        if last <= square.first:
+            continue
+        position = np.arange(last - square.first)
+        for column, half in enumerate(square.halves):
+            high = (position // half) % 2 == 0
+            samples[square.first:last, column] = np.where(high, 32767, -32768)
+    return samples
 
 
 # Decimator
@@ -596,6 +615,7 @@ class Run:
         self.accesses = []
         self.ready_changes = []
         self.strobes = []
+        self.squares = []
         self.end_cycle = None
         self.time = TimeBase()
         self.control = RetuneController(self.time)
@@ -617,6 +637,9 @@ class Run:
 
     def strobe(self, sample):
         self.strobes.append(sample)
+
+    def square(self, first, last, halves):
+        self.squares.append(Square(first, last, tuple(halves)))
 
     def end(self, cycle):
         self.end_cycle = cycle
@@ -679,7 +702,7 @@ class Run:
 
         # data path
         samples_needed = self.time.sample_at(self.end_cycle + 64) + 1
-        self.samples = adc_samples(self.seed, self.amp_shift, samples_needed)
+        self.samples = adc_samples(self.seed, self.amp_shift, samples_needed, self.squares)
         decimated = self.time.decimated(self.samples)
         if self.time.jump_sample is not None:
             jump_cycle = self.time.sample_cycle(self.time.jump_sample)

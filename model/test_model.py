@@ -54,6 +54,14 @@ def test_input():
     check("xorshift of antenna 0 Q", samples[:, 1].tolist() == expected)
     shifted = model.adc_samples(5, 3, 3)
     check("amplitude shift", (shifted[:, 1] == np.array(expected) >> 3).all())
+    square = model.adc_samples(5, 3, 12, [model.Square(2, 9, (3, 1, 2, 4))])
+    check("square wave, I0 with half period 3",
+          square[:, 0].tolist()[2:9] == [32767] * 3 + [-32768] * 3 + [32767])
+    check("square wave, Q0 with half period 1",
+          square[:, 1].tolist()[2:9] == [32767, -32768] * 3 + [32767])
+    check("xorshift runs on under the square wave",
+          (square[9:] == model.adc_samples(5, 3, 12)[9:]).all() and
+          (square[:2] == model.adc_samples(5, 3, 12)[:2]).all())
     noise = model.adc_samples(9, 0, 20000)
     check("input spans full scale", noise.min() < -32000 and noise.max() > 32000
           and abs(noise.mean()) < 500)

@@ -137,6 +137,11 @@ module cahow_dfe_tb;
 
   // Input generator
   bit [31:0] gen_state [4];
+  int presented_samples = 0;
+  int square_first[$];
+  int square_last[$];
+  int square_column[$];
+  int square_half[$];
 
   function automatic void gen_init(int gen_seed);
     for (int antenna = 0; antenna < 2; antenna++)
@@ -156,6 +161,10 @@ module cahow_dfe_tb;
       gen_state[i] = s;
       word[16 * i +: 16] = 16'($signed(s[31:16]) >>> amp_shift);
     end
+    for (int k = 0; k < square_first.size(); k++)
+      if (presented_samples >= square_first[k] && presented_samples < square_last[k])
+        word[16 * square_column[k] +: 16] = ((presented_samples - square_first[k]) / square_half[k]) % 2 == 0
+                                            ? 16'h7FFF : 16'h8000;
     return word;
   endfunction
 
@@ -250,6 +259,11 @@ module cahow_dfe_tb;
       end else if (t0 == "READY" && count >= 3) begin
         ready_cycles.push_back(int'(parse_number(t1)));
         ready_values.push_back(parse_number(t2) != 0);
+      end else if (t0 == "SQUARE" && count >= 5) begin
+        square_first.push_back(int'(parse_number(t1)));
+        square_last.push_back(int'(parse_number(t2)));
+        square_column.push_back(int'(parse_number(t3)));
+        square_half.push_back(int'(parse_number(t4)));
       end else if (t0 == "STROBE" && count >= 2) begin
         strobe_samples[int'(parse_number(t1))] = 1'b1;
       end else if (t0 == "END" && count >= 2) begin
@@ -291,7 +305,6 @@ module cahow_dfe_tb;
   int unsigned k_model = 0;
   longint counted_total = 0;
   int unsigned k_history [HISTORY];
-  int presented_samples = 0;
   int last_adc_cycle = -1000;
   int force_adc_cycle = 0;
   int ready_pointer = 0;

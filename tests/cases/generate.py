@@ -203,9 +203,46 @@ def seam_case(name, seed, title, old, new, amp_shift=AMP_FULL, notice=NOTICE_RET
     return case
 
 
+# Retunes between the heaviest kinds after seam_up's first one. The contexts alternate, so
+# every kind here is started on both X and Y while the other one runs a heavy kind, and the
+# notices step the seams over many residues of the block grid.
+HEAVY = (
+    (FCW_FAST, 3, 0, 3),
+    (FCW_SLOW, 2, 1, 3),
+    (FCW_FAR, 2, 1, 3),
+    (FCW_NARROW, 3, 0, 3),
+    (FCW_UP, 3, 0, 3),
+    (FCW_WIDE, 2, 1, 3),
+    (FCW_DOWN, 2, 1, 3),
+    (FCW_FAST, 3, 0, 3),
+)
+NOTICE_STEP = 173
+
+
+def switch_checks(case, seam):
+    case.after_switch(seam)
+    case.get("CLK_STATUS")
+    case.get("IRQ_STATUS")
+    case.put("IRQ_STATUS", 0xF)
+
+
 def seam_up():
-    return seam_case("seam_up", SEEDS["seam_up"], "Retune from bypass to 3 HB.",
+    case = seam_case("seam_up", SEEDS["seam_up"],
+                     "Retune from bypass to 3 HB, then a chain of retunes between 3 HB and "
+                     "2 HB ratio 3/4 entries.",
                      (FCW_UP, 0, 0, 3), (FCW_DOWN, 3, 0, 3))
+    case.put("IRQ_STATUS", 0xF)
+    seam = None
+    for position, kind in enumerate(HEAVY):
+        index = (position + 2) % 4
+        case.label(f"entry {index}: {kind[1]} HB ratio {'3/4' if kind[2] else '1'}")
+        case.entry(index, *kind)
+        seam = case.schedule(index, notice=NOTICE_CHAIN + NOTICE_STEP * position)
+        case.get("STATUS")
+        case.strobe(case.sample_of_index(seam + 20) + position % 5)
+        switch_checks(case, seam)
+    case.end(max(case.cursor, case.release(seam) + OUTPUT_TAIL))
+    return case
 
 
 def seam_down():
@@ -232,11 +269,25 @@ CHAIN = (
 )
 
 
+# Kinds run at 0 Hz on full-scale square waves, so that every stage saturates both ways
+SATURATING = (
+    (0, 3, 0, 3),
+    (0, 2, 1, 3),
+    (0, 0, 1, 3),
+)
+SQUARE_HALVES = (403, 517, 611, 709)
+
+
 def kinds():
     case = Case("kinds", SEEDS["kinds"], AMP_FULL,
-                "Every entry kind once, in a chain of retunes.")
+                "Every entry kind once in a chain of retunes, then kinds at 0 Hz on full-scale "
+                "square waves.")
     seam = None
-    for position, kind in enumerate(CHAIN):
+    for position, kind in enumerate(CHAIN + SATURATING):
+        if position == len(CHAIN):
+            case.label("square waves from here on, phase offsets 0")
+            case.offsets((0, 0))
+            square_start = case.plan.sample_at(case.cursor)
         index = position % 4
         case.label(f"entry {index}: {kind[1]} HB ratio {'3/4' if kind[2] else '1'} "
                    f"mask {kind[3]}")
@@ -251,6 +302,7 @@ def kinds():
             case.after_switch(seam)
     case.get("CLK_STATUS")
     case.end(max(case.cursor, case.release(seam) + OUTPUT_TAIL))
+    case.square(square_start, case.plan.sample_at(case.end_cycle) + 64, SQUARE_HALVES)
     return case
 
 
@@ -436,6 +488,10 @@ def scenario_lines(case):
         timed.append((cycle, 1, f"READY {cycle} {level}"))
     for sample in case.strobes:
         timed.append((case.time.sample_cycle(sample), 1, f"STROBE {sample}"))
+    for square in case.squares:
+        for column, half in enumerate(square.halves):
+            timed.append((case.time.sample_cycle(square.first), 1,
+                          f"SQUARE {square.first} {square.last} {column} {half}"))
     for cycle, text in case.labels:
         timed.append((cycle, 0, f"# {text}"))
     for _, _, text in sorted(timed):

@@ -63,6 +63,27 @@ proc bands {members chains} {
 }
 set chains [dict merge [bands [dict get $flops clk] $clk_chains] [bands [dict get $flops pclk] $pclk_chains]]
 
+# A net that drives nothing any more loses its tie or buffer driver, and so
+# on back up the chain.
+proc remove_dead_driver {net} {
+  if {[llength [$net getBTerms]]} return
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} return
+    lappend drivers [$iterm getInst]
+  }
+  odb::dbNet_destroy $net
+  foreach inst $drivers {
+    if {![regexp {^(TIE|BUF|HB)} [[$inst getMaster] getName]]} continue
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend inputs [$iterm getNet] }
+    }
+    odb::dbInst_destroy $inst
+    foreach input $inputs { remove_dead_driver $input }
+  }
+}
+
 # A chain never ends on a synchronizer's first stage, whose output must
 # feed only the second stage.
 proc is_first_stage {inst} { string match *stage1_reg* [$inst getName] }
@@ -91,19 +112,13 @@ dict for {chain members} $chains {
     set net [[$inst findITerm QN] getNet]
   }
 
-  # The RTL ties scan_out low, so its tie cell goes and the port moves to the
-  # last flop's output.
+  # The RTL ties scan_out low, so the port moves to the last flop's output
+  # and its old tie and feedthrough buffer go.
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
   set old [$scan_out getNet]
   $scan_out disconnect
   $scan_out connect $net
-  if {$old ne "NULL" && [llength [$old getBTerms]] == 0 && [llength [$old getITerms]] <= 1} {
-    foreach iterm [$old getITerms] {
-      set driver [$iterm getInst]
-      if {[string match TIE* [[$driver getMaster] getName]]} { odb::dbInst_destroy $driver }
-    }
-    if {[llength [$old getITerms]] == 0} { odb::dbNet_destroy $old }
-  }
+  if {$old ne "NULL"} { remove_dead_driver $old }
   set domain [expr {$chain in $pclk_chains ? "pclk" : "clk"}]
   puts $report [format "%-6d %-5s %6d  %-40s %s" $chain $domain [llength $insts] \
     [[lindex $insts 0] getName] [[lindex $insts end] getName]]

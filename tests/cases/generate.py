@@ -226,23 +226,28 @@ def switch_checks(case, seam):
     case.put("IRQ_STATUS", 0xF)
 
 
-def seam_up():
-    case = seam_case("seam_up", SEEDS["seam_up"],
-                     "Retune from bypass to 3 HB, then a chain of retunes between 3 HB and "
-                     "2 HB ratio 3/4 entries.",
-                     (FCW_UP, 0, 0, 3), (FCW_DOWN, 3, 0, 3))
+def heavy_chain(case, kinds, first_index, step=NOTICE_STEP):
+    """Retunes through kinds, each completion checked, and the run's end after the last."""
     case.put("IRQ_STATUS", 0xF)
     seam = None
-    for position, kind in enumerate(HEAVY):
-        index = (position + 2) % 4
+    for position, kind in enumerate(kinds):
+        index = (position + first_index) % 4
         case.label(f"entry {index}: {kind[1]} HB ratio {'3/4' if kind[2] else '1'}")
         case.entry(index, *kind)
-        seam = case.schedule(index, notice=NOTICE_CHAIN + NOTICE_STEP * position)
+        seam = case.schedule(index, notice=NOTICE_CHAIN + step * position)
         case.get("STATUS")
         case.strobe(case.sample_of_index(seam + 20) + position % 5)
         switch_checks(case, seam)
     case.end(max(case.cursor, case.release(seam) + OUTPUT_TAIL))
     return case
+
+
+def seam_up():
+    case = seam_case("seam_up", SEEDS["seam_up"],
+                     "Retune from bypass to 3 HB, then a chain of retunes between 3 HB and "
+                     "2 HB ratio 3/4 entries.",
+                     (FCW_UP, 0, 0, 3), (FCW_DOWN, 3, 0, 3))
+    return heavy_chain(case, HEAVY, 2)
 
 
 def seam_down():
@@ -251,10 +256,11 @@ def seam_down():
 
 
 def seam_farrow():
-    return seam_case("seam_farrow", SEEDS["seam_farrow"],
+    case = seam_case("seam_farrow", SEEDS["seam_farrow"],
                      "Retune from 2 HB ratio 3/4 to 1 HB ratio 3/4 with exactly 20,000 cycles "
-                     "of notice.",
+                     "of notice, then a chain between 2 HB ratio 3/4 and 3 HB entries.",
                      (FCW_SLOW, 2, 1, 3), (FCW_FAR, 1, 1, 3), AMP_HALF, NOTICE_EXACT)
+    return heavy_chain(case, HEAVY[1:] + HEAVY[:1], 2, NOTICE_STEP + 38)
 
 
 # Every kind of entry once, rotating through the four table entries
@@ -458,8 +464,7 @@ def wrap():
     case.after_switch(seam)
     case.get("CLK_STATUS")
     case.get("SAMPLE_COUNT")
-    case.end(max(case.cursor, case.release(seam) + OUTPUT_TAIL))
-    return case
+    return heavy_chain(case, HEAVY[4:], 2, NOTICE_STEP + 76)
 
 
 CASES = (workload, idle, narrow, seam_up, seam_down, seam_farrow, kinds, backpressure, apb, wrap)

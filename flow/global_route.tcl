@@ -1,0 +1,98 @@
+# Global route, antenna check and post-route timing repair
+source [file join [file dirname [info script]] settings.tcl]
+set_thread_count $::env(THREADS)
+set pnr_dir $::env(PNR_DIR)
+set reports $pnr_dir/reports
+file mkdir $reports
+
+# slow and fast corners
+define_corners ss ff
+source $platform_dir/liberty_suppressions.tcl
+set lib_dir $platform_dir/lib/NLDM
+foreach {corner tag} {ss SS ff FF} {
+  foreach flavor {LVT RVT SLVT} {
+    foreach lib [list AO_${flavor}_${tag}_nldm_211120.lib.gz INVBUF_${flavor}_${tag}_nldm_220122.lib.gz \
+                     OA_${flavor}_${tag}_nldm_211120.lib.gz SEQ_${flavor}_${tag}_nldm_220123.lib \
+                     SIMPLE_${flavor}_${tag}_nldm_211120.lib.gz] {
+      read_liberty -corner $corner $lib_dir/asap7sc7p5t_$lib
+    }
+  }
+  foreach master $macro_masters {
+    read_liberty -corner $corner $lib_dir/$master.lib
+  }
+}
+
+set ::flow_scan_en_free 1
+set ::clock_tree_built 1
+read_db $pnr_dir/8_cts.odb
+read_sdc $::env(SDC)
+source $platform_dir/setRC.tcl
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# layers
+# M1 carries only the cells' pins and rails. M8 and M9 belong to the top's
+# grid, so nothing routes above M7.
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_routing_layer-$max_routing_layer
+
+# layer adjustments
+# At placement M2 used 48% and M3 35% of their tracks while M5 to M7 stayed
+# under 8%. M2 and M3 hold most of the pin access, so they give up more of
+# their tracks and the long wires move up to the empty layers.
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4-$max_routing_layer 0.15
+
+global_route -guide_file $pnr_dir/route.guide -congestion_iterations 30 \
+  -congestion_report_file $reports/grt_congestion.rpt -verbose
+
+# antennas
+# The ASAP7 technology LEF has no antenna rules and the library no diode, so
+# this check is expected to be empty and no repair can run.
+check_antennas -report_file $reports/grt_antenna.txt
+
+proc report_corners {file title} {
+  set out [open $file a]
+  puts $out "== $title"
+  foreach corner {ss ff} {
+    set scene [sta::find_scene $corner]
+    foreach side {max min} {
+      puts $out [format "%s %s wns %.2f tns %.2f" $corner $side \
+        [sta::time_sta_ui [sta::worst_slack_scene $scene $side]] \
+        [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]]
+    }
+  }
+  close $out
+}
+set summary $reports/grt_summary.txt
+file delete $summary
+estimate_parasitics -global_routing
+report_corners $summary "global route"
+
+# repair on routed parasitics
+# Only the paths that global routing moved past zero are touched. The new and
+# resized cells are legalized and their nets routed again incrementally.
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 3 -repair_tns 20 -skip_last_gasp
+repair_timing -hold -hold_margin 5 -allow_setup_violations
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $reports/grt_congestion_incremental.rpt
+
+estimate_parasitics -global_routing
+report_corners $summary "after repair"
+write_db $pnr_dir/9_grt.odb
+write_guides $pnr_dir/route.guide
+
+# reports
+report_clock_skew -setup -digits 1 >> $summary
+report_clock_skew -hold -digits 1 >> $summary
+foreach corner {ss ff} {
+  report_checks -scenes $corner -path_delay max -group_path_count 10 -format end > $reports/grt_setup_$corner.txt
+  report_checks -scenes $corner -path_delay max -group_path_count 2 -fields {slew cap fanout} -digits 1 >> $reports/grt_setup_$corner.txt
+  report_checks -scenes $corner -path_delay min -group_path_count 10 -format end > $reports/grt_hold_$corner.txt
+  report_checks -scenes $corner -path_delay min -group_path_count 2 -fields {slew cap fanout} -digits 1 >> $reports/grt_hold_$corner.txt
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/grt_electrical.txt
+report_design_area >> $summary
+exec cat $summary

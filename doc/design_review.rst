@@ -7,8 +7,9 @@ requirements alone, by working concrete cases through it. Each fault below is gi
 with its failing case, its severity, the fix now in *Cahow-DFE specification* and the
 test or run that covers it. The bench runs are ``workload``, ``idle``, ``narrow``,
 ``seam_up``, ``seam_down``, ``seam_farrow``, ``kinds``, ``backpressure``, ``apb``,
-``wrap`` and ``resets``. Synthesis and placement records are kept in runs/, where
-each covering run's result is entered as it is made.
+``wrap``, ``resets`` and ``resets_clk``. Synthesis, placement and power records are
+kept in runs/ under the name of each run, and the results measured so far are entered
+below.
 
 First review
 ============
@@ -49,8 +50,9 @@ First review
      - serious
      - Power budget per part, operands held when idle, unit gates at the clock root,
        RVT where timing allows. Still open, see R2-2.
-     - ``workload``, ``idle`` and ``narrow`` activity, power at the first placement in
-       runs/
+     - ``workload``, ``idle`` and ``narrow`` activity. Run ``power_first_placement``
+       gives narrow 0.712 and idle 0.053 of full load, estimates from partly
+       propagated activity. Narrow misses, see R2-2
    * - DR-4
      - ``presetn`` alone after an odd number of transfers clears the request toggle
        while the ``clk`` side holds 1, so a schedule of entry 0 at ``S = 0`` appears.
@@ -59,16 +61,16 @@ First review
      - Each reset is synchronized into the other domain and disables both ends of
        every crossing. A crossing access during a ``clk`` reset ends with
        ``pslverr``. The minimum lengths cover the far synchronizers. See also R2-3.
-     - ``resets`` (each reset alone at its minimum length, from a random state, in
-       each cycle of a schedule write and a count read, access in the first cycle
-       after each reset)
+     - ``resets`` and ``resets_clk`` (each reset alone at its minimum length, from a
+       random state, in each cycle of a schedule write and a count read, access in
+       the first cycle after each reset)
    * - DR-5
      - ``rst_n`` for 16 cycles with ``tx_in_valid`` high clears the R1 and R2 valid
        bits and loses 18 transmit beats unseen.
      - serious
      - R1 and R2 have no reset, and neither reset touches them.
-     - ``resets`` (``tx_out`` against ``tx_in`` two cycles earlier through both
-       resets), four-state simulation
+     - ``resets`` and ``resets_clk`` (``tx_out`` against ``tx_in`` two cycles earlier
+       through both resets), four-state simulation
    * - DR-6
      - Both decimators, the mixer and two history macros in a 59 um west third come to
        80% before halos and 85% after the scan swap, while the east third sits near
@@ -76,8 +78,8 @@ First review
      - serious
      - Regions sized by area at 54% each (77, 80 and 21 um). The transmit strips run
        over the east end of the decimators.
-     - first placement records in runs/ (density and utilization per region), CI
-       floorplan check
+     - First placement, utilization west 0.528, middle 0.534, east 0.511 on the
+       outline set from the first synthesis. CI floorplan check
    * - DR-7
      - The worst pair gains 0.25 samples per period, so catch-up over 117 samples
        takes about 470 periods, and a replay of all 512 stored samples misses the seam.
@@ -96,13 +98,16 @@ First review
      - moderate
      - ``LANES`` is set at the first synthesis before the outline and ``G`` are fixed.
        Every latency is derived from ``LANES``.
-     - first synthesis record in runs/ (cell count and choice)
+     - Run ``synthesis_first``, 134,743 cells (125,248 without buffers and ties) at
+       4 lanes. ``LANES`` stays at 4, the lowest accepted value, because every larger
+       value moves further from the estimate
    * - DR-9
      - With the scan flop's clock to output at SS and 5% OCV, a stage has about 630 ps,
        not 690.
      - minor
      - Budget corrected. The two-stage multipliers still fit.
-     - placed timing at SS in the placement records in runs/
+     - First placement, setup WNS -17.1 ps and TNS -19.4 ps at SS without a clock
+       tree
 
 Reviewed changes
 ================
@@ -160,10 +165,11 @@ Second review
        period in narrow, about 13 of the 100 units, which gives about 64% (57.5% if
        half the decimator power is delay line). Only folding the halfband symmetry
        would halve the products, and that changes the lanes.
-     - Open. Narrow power is measured at the first placement from the ``narrow``
-       run's activity, and the figure decides whether the engine is folded. Listed as
-       pending until measured.
-     - ``narrow`` activity, power record in runs/
+     - Holds for the built design. Run ``power_first_placement`` gives narrow at
+       0.712 of full load (estimate). The engine is not the only cause, because one
+       decimator alone is 45% of full load, so folding cannot close it. Open and
+       listed.
+     - ``narrow`` activity, run ``power_first_placement``
    * - R2-3
      - Clearing a handshake toggle in a one-sided reset can look like a valid
        acknowledge or request, because the acknowledge and the reset copy cross
@@ -172,7 +178,8 @@ Second review
        disabled, and a disabled receiver's last-seen copy follows the far toggle, so
        clearing never looks like a transfer. Both waits are inside the minimum reset
        lengths.
-     - ``resets`` (resets in every cycle of a count read and a schedule write)
+     - ``resets`` and ``resets_clk`` (resets in every cycle of a count read and a
+       schedule write)
    * - R2-4
      - A slot-full test lets new beats overtake old ones when a stall spans a rate
        change. An old entry at 15.36 Msps leaves empty slots that a new 122.88 Msps

@@ -11,12 +11,65 @@ and time the block.
 Status
 ======
 
-The block is not signed off yet. Its figures will be recorded in runs/ as the runs are
-made, and until a run records a figure, the size, timing and power figures in these
-documents are planning estimates. Open items stand in signoff/pending with their
-figures until they are closed. The SRAM macros have
-typical timing views only, so every timing and power figure that rests on them stays
-an estimate even after sign-off.
+The block is not closed and not signed off. Open items stand in signoff/pending with
+their figures until they are closed. The figures measured so far, with the run that
+made each:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 28 14 28
+
+   * - Figure
+     - Result
+     - Target
+     - Run
+   * - Cells after synthesis
+     - 131,584 (121,628 without buffers and ties)
+     - about 50,000 (estimate)
+     - ``synthesis_first``, commit 8b834c5
+   * - Start utilization
+     - 0.5400
+     - 0.54
+     - ``power_first_placement``
+   * - Gated flops
+     - 0.939
+     - at least 0.85
+     - ``power_first_placement``
+   * - SLVT share of cells
+     - 0.349, missed
+     - at most 0.25
+     - ``power_first_placement``
+   * - Idle over full load
+     - 0.053 (estimate)
+     - at most 0.15
+     - ``power_first_placement``
+   * - Narrow over full load
+     - 0.712 (estimate), missed
+     - at most 0.55
+     - ``power_first_placement``
+   * - Setup WNS at SS after global route
+     - -228 ps
+     - 0
+     - ``grt_first``
+   * - Hold WNS at FF after global route
+     - -103 ps
+     - 0
+     - ``grt_first``
+   * - Testbench on RTL
+     - 12 runs pass, about 840,000 cycles
+     -
+     -
+   * - Mutants killed
+     - 24 of 30, missed, and 17 of 20 in control logic
+     - 26 of 30, 14 of 20
+     -
+
+The power figures rest on activity that is mostly propagated (12.5% of nets annotated)
+and on a placement without a clock tree. The SRAM macros have typical timing views
+only, so every timing and power figure that rests on them stays an estimate even after
+sign-off. Detailed routing, extraction, IR drop, DRC and LVS have not been run yet.
+The ``workload`` run measures 2.0 cycles per input sample and 10.0 cycles per output
+sample, and coverage passes.
 
 Hand-off views
 ==============
@@ -41,15 +94,16 @@ Power reports               TT power of the ``workload``, ``idle`` and ``narrow`
 Outline and pins
 ================
 
-The outline is a rectangle of about 178 x 111 um (1.6 to 1, long side east to west).
-It is fixed at RTL freeze and the LEF gives the final size.
+The die is 243.27 x 153.63 um around a core of 238.95 x 149.31 um (1.6 to 1, long
+side east to west), set from the synthesis at 54% start utilization. It is fixed at
+RTL freeze and the LEF gives the final size.
 
 =======  ==================================================  =====================
 Edge     Ports                                               Layers
 =======  ==================================================  =====================
 West     ``adc_*``, ``clk`` and ``rst_n`` in the middle      M4, M6
 East     ``out_*``, ``out_ready``                            M4, M6
-North    ``tx_in_*`` in the middle third (x 59 to 119 um),   M5, M7
+North    ``tx_in_*`` in the middle third (x 81 to 162 um),   M5, M7
          APB, ``pclk``, ``presetn`` and ``irq`` in the
          east third
 South    ``tx_out_*`` in the middle third, ``scan_en`` and   M5, M7
@@ -99,8 +153,8 @@ The block has full scan with 32 chains of at most 500 flops (``scan_in[31:0]``,
 so no chain mixes domains. The chains invert, because ASAP7 scan flops have only QN,
 so the pattern tool must be given the inversion of each chain. ``scan_en`` is the shift
 enable and the test enable of every clock gate. Shift runs at 100 MHz on both clocks
-with a 3.0 ns budget on every scan port. The chain lengths will be recorded in runs/
-after scan stitching.
+with a 3.0 ns budget on every scan port. On the placed database the ``clk`` chains
+hold 478 or 479 flops each and the ``pclk`` chain 424.
 
 Power grid
 ==========
@@ -113,8 +167,8 @@ over it on those layers. The block uses M1 to M7 for signals.
 The static drop limit of 2% per rail is shared between the levels, because the drop
 in the top's grid and the drop inside the block add. The block is checked against 2%
 from its own supply pins. The top must therefore keep its own drop to the block's
-pins within whatever the block's measured figure leaves of the 2%. That figure will be
-recorded in runs/. Its analysis uses 3.0 mW per 256 x 64 macro and 2.5 mW per
+pins within whatever the block's measured figure leaves of the 2%. That figure is not
+measured yet. Its analysis uses 3.0 mW per 256 x 64 macro and 2.5 mW per
 128 x 64 macro.
 
 Two instances
@@ -126,7 +180,7 @@ on the same ``clk``. Each counts its own input samples from its own reset. When
 ``rst_n`` of both is released in the same cycle and both ADC buses start together,
 the two counts stay equal, so software retunes all four antennas at one sample by
 scheduling both instances with the same ``S``. A ``SAMPLE_COUNT`` write cannot align
-the two, because it takes effect at a sample known only to within the few cycles of
-the crossing. If only one instance
-lies on the transmit route, the other has ``tx_in_valid`` tied low and ``tx_in_data``
+the two, because the sample at which it takes effect depends on the phase of ``pclk``
+against ``clk`` (*Cahow-DFE interface*, section *Commands*). If only one instance lies
+on the transmit route, the other has ``tx_in_valid`` tied low and ``tx_in_data``
 tied to a constant, so its transmit registers never load.

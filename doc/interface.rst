@@ -468,15 +468,25 @@ Code   Name      Schedule rejected or accepted when
 The checks are made in the order of the table. A ``SAMPLE_COUNT`` write crosses the
 same way. It is refused while a part is active or a schedule is pending, and for a
 value that is not a multiple of 5 or not below ``M``. A refused write completes with
-``pslverr`` and has no effect. An accepted one completes without error, and the first
-sample counted after it takes effect has ``K`` equal to the value written. Neither
+``pslverr`` and has no effect. An accepted one completes without error. Neither
 changes ``STATUS.RESULT`` or sets an interrupt bit. A ``DROP_COUNT`` write clears the
 count and the flag.
+
+The sample at which an accepted ``SAMPLE_COUNT`` write takes effect depends on the
+phase of the two clocks. The write's request crosses at the ``pclk`` edge that ends
+its first access cycle (``psel`` and ``penable`` high). Number the ``clk`` edges after
+that ``pclk`` edge from 1, and call the cycle that starts at edge ``c`` cycle ``c``.
+When the ``clk`` synchronizer captures the request at edge 1, the count is loaded in
+cycle 5, and the first sample presented in cycle 6 or later has ``K`` equal to the
+value written. Every earlier sample keeps the old numbering. When the request misses
+edge 1, everything moves one cycle later. For example, with ``adc_valid`` in every
+second cycle, the new value goes to the sample presented in cycle 6 or 7, or in
+cycle 7 or 8 when edge 1 is missed.
 
 A schedule is complete when the roles flip, which raises ``IRQ_STATUS.SWITCH``. A
 schedule of the entry that is already active is accepted like any other and runs the
 entry's values at the time of the schedule. A schedule to idle while idle is accepted
-and completes at ``tick(N)`` with no change at the outputs.
+and completes in the cycle after ``tick(N)`` with no change at the outputs.
 
 Requests that meet
 ==================
@@ -498,18 +508,21 @@ Write to an entry that is active or scheduled
 Access while the ``clk`` side is in reset
    A crossing access that starts while ``STATUS.CLK_READY`` is 0 completes at once
    with ``pslverr``. A crossing access already waiting when ``rst_n`` falls completes
-   with ``pslverr`` as soon as the ``pclk`` side sees the reset, and always before
-   ``rst_n`` has been low for its minimum length of 64 cycles. The ``clk`` side is
+   with ``pslverr`` as soon as the ``pclk`` side sees the reset, about 27 ns after
+   ``rst_n`` falls, which is well before ``rst_n`` has been low for its minimum length
+   of 64 cycles (52 ns). The ``clk`` side is
    cleared, so no command survives the reset whether or not it had arrived. Local
    registers answer as usual throughout. In the first cycle after the ``clk`` side is
    ready again, ``STATUS.CLK_READY`` reads 1 and crossing accesses work.
 
 Access in the first cycle after ``presetn``
-   The access sees one wait state, because the reset tree still holds the ``pclk``
-   side for that cycle. Local registers then answer at their reset values. A crossing
-   access gets
-   ``pslverr`` until ``STATUS.CLK_READY`` returns to 1, which takes a few ``pclk``
-   cycles after the release.
+   An access whose setup cycle is the first ``pclk`` cycle with ``presetn`` high
+   completes with no wait state. The reset tree holds the ``pclk`` side through that
+   setup cycle, and the access cycle after it already sees the side out of reset.
+   Local registers answer at their reset values. A crossing access completes at once
+   with ``pslverr`` until ``STATUS.CLK_READY`` returns to 1. That happens once the
+   crossing enables of both sides are high, and the ``pclk`` side's own enable rises
+   only 5 ``pclk`` cycles after its reset tree clears.
 
 ``presetn`` during a waiting command
    The access is abandoned with the reset. The command is carried out on the ``clk``
@@ -533,13 +546,19 @@ Count read during a schedule
 
 Overflow
    At ``tick(t)`` index ``t`` is refused when ``t - o >= 256``, where ``o`` is the
-   oldest unreleased index, whether or not its slot is empty. A beat for a refused
+   oldest index whose beat has not been transferred at the port, whether or not its
+   slot is empty. A beat for a refused
    index is dropped, and so is a late beat whose index has already been passed by
    the framer. A dropped beat increments ``DROP_COUNT`` (saturating), sets
    ``CLK_STATUS.OVERFLOW`` and, for the first drop after a clear, raises
    ``IRQ_STATUS.OVERFLOW``. Indices that carry no beat at the entry's rate are refused
    without a count. A ``DROP_COUNT`` write in the same cycle as a drop
    leaves a count of 0 or 1 (order free).
+
+``SAMPLE_COUNT`` write while beats wait for release
+   The write is accepted only with no part active or pending, but the last beats of a
+   part that has just been switched to idle can still wait in the buffer. They are
+   discarded and never presented, and ``DROP_COUNT`` does not count them.
 
 Two strobes closer than 1,280 input samples
    Outside the rule, so the order is free. The framer holds up to two waiting marks,

@@ -14,10 +14,11 @@ throughout. The block also carries the transmit path's 256-bit bus from its nort
 to its south edge through two pipeline registers.
 
 The block is one level, top module ``cahow_dfe``, hardened flat. The ports, protocols
-and registers are specified in the companion document *Cahow-DFE interface*. The
-figures in this document are planning estimates derived from the design rules. Measured
-figures are recorded in runs/ under the name of the run that made them, and every
-figure that rests on the typical-only SRAM models stays an estimate.
+and registers are specified in the companion document *Cahow-DFE interface*. A
+measured figure is given with the run that made it, and its record is kept in runs/
+under that name. Figures measured in a unit simulation say so. The other figures are
+planning estimates derived from the design rules, and every figure that rests on the
+typical-only SRAM models or on propagated switching activity stays an estimate.
 
 Data path and rates
 ===================
@@ -75,8 +76,9 @@ Sample count
 
 The input sample count ``K`` numbers the cycles with ``adc_valid`` asserted, from 0
 for the first sample counted after reset. A sample presented in cycle ``c`` is counted
-only if ``rst_n`` was high in cycles ``c - 3`` to ``c``. While the ``clk`` side is in
-reset the counter is held at 0 and input samples are ignored.
+only if ``rst_n`` was high in cycles ``c - 3`` to ``c`` (``RESET_TO_FIRST_SAMPLE = 3``).
+While the ``clk`` side is in reset the counter is held at 0 and input samples are
+ignored.
 
 ``K`` wraps at ``M = 5 x 2^29 = 2,684,354,560``, which fits 32 bits. The decimated
 index is ``n = K div 5`` and wraps at 2^29. Every index comparison in this document
@@ -95,7 +97,8 @@ Tick
 in which input sample ``5n + 4`` is presented. It runs whenever the ``clk`` side is
 out of reset, whether or not a part is active, and every time-based action of the
 block (warm-up start, slot opening, release) is keyed to it. The decimator output for
-``n`` is valid no later than ``tick(n)``.
+``n`` is valid from 16 cycles after sample ``5n + 4``, four cycles before
+``tick(n)``.
 
 Writable count
 --------------
@@ -104,8 +107,9 @@ Software may set ``K`` through ``SAMPLE_COUNT`` to align it with its frame timin
 The write is accepted only when no part is active and no schedule is pending, and
 only for a value that is a multiple of 5 and below ``M``. Otherwise it is refused and
 ``K`` keeps counting. The value must be a multiple of 5 so that the new count starts a
-decimation group. The testbench uses
-the write to reach the wrap within a short run.
+decimation group. The testbench uses the write to reach the wrap within a short run.
+The sample at which the new count takes effect is given in *Cahow-DFE interface*
+(section *Commands*).
 
 Units
 =====
@@ -140,7 +144,8 @@ its odd sample, once every 20 cycles, while the antenna is enabled. The readable
 window is ``hist_limit - 510 <= n < hist_limit``, where ``hist_limit`` is the next
 unwritten pair start. One word of the 512 is kept as margin against the write in
 flight. The port is single, a write takes priority, and a read can be requested in
-every cycle, so 19 of 20 cycles are free for reads.
+every cycle, so 19 of 20 cycles are free for reads. Read data returns
+``HIST_RD_LATENCY = 3`` cycles after the grant.
 
 Chain contexts and feeder
 -------------------------
@@ -160,9 +165,12 @@ the roles with their banks. A context holds:
 Both contexts take their input from the history memory. A context's feeder reads the
 word pair at its pointer (one word of each antenna) once the pair is readable and its
 stage-0 bank region has room, sends the four samples through the mixer on four
-consecutive cycles and advances ``p`` by two. Live tracking is a feeder whose pointer
-sits at the head of the history, replay is the same feeder started 128 samples back,
-and catch-up is the time in between in which it reads faster than the history fills.
+consecutive cycles and advances ``p`` by two. At a start the engine's room for the
+context (``ctx_room``) equals the start index from the cycle after ``ctx_start``, and
+the feeder waits 3 cycles before its first request, so no sample is written before
+the stage counters are set. Live tracking is a feeder whose pointer sits at the head
+of the history, replay is the same feeder started 128 samples back, and catch-up is
+the time in between in which it reads faster than the history fills.
 The active context has priority on the history read port.
 
 NCO and mixer
@@ -195,8 +203,8 @@ half-step offset keeps the table free of zero and of the value 32768, so no entr
 needs a 17th bit.
 
 One complex multiplier (four 16 x 16 two-stage multipliers) serves both antennas and
-both contexts at one complex sample per cycle. A disabled antenna gives
-``zI = zQ = 0`` without a multiply.
+both contexts at one complex sample per cycle, with a latency of 5 cycles. A disabled
+antenna gives ``zI = zQ = 0`` without a multiply.
 
 MAC engine
 ----------
@@ -413,7 +421,19 @@ would lose them.
    that the new entry does not use have their decimators and history stopped.
 
 A switch to idle has no new context, and its flip happens at step 3 as usual. A start
-from idle has no old context, and the flip happens at ``tick(N)``.
+from idle has no old context, and the flip happens in the cycle after ``tick(N)``.
+
+The controller's own steps were timed in its unit simulation:
+
+=============================================================  ==================
+Step                                                           Cycles
+=============================================================  ==================
+``cmd_valid`` to ``cmd_done``                                  3
+``tick(N - 1024)`` to the standby feeder's start               1
+Old context's first output with ``r >= N`` to the flip         2
+``tick(N)`` to the flip, start from idle                       1
+``tick(N)`` to the flip, 3 HB old context                      780 to 1,078
+=============================================================  ==================
 
 Release delay
 -------------
@@ -453,9 +473,12 @@ Margin                                                 about 12
 Total                                                  110
 =====================================================  ===============
 
-The task and margin rows are estimates until the kinds run checks every beat against
-its release time. The 3 HB row dominates every ``LANES`` in range, so one ``G`` serves
-every kind.
+The task and margin rows were estimates. In the engine's unit simulation the worst
+case, 3 HB, took 916 cycles from the stage-0 write of a sample to the engine output of
+the beat that represents it, against ``10 G = 1,100`` cycles, so the margin is 184
+cycles (161 at ``LANES`` = 5 and 174 at 6). A block took at most 53 cycles from ready
+to its last output. The ``kinds`` run checks every beat against its release time. The
+3 HB row dominates every ``LANES`` in range, so one ``G`` serves every kind.
 
 Seen from the ports, the group delay is the same for every kind. Beat ``r`` leaves
 ``10 G + 24`` cycles after input sample ``5r + 4``, and the decimator's centre lies
@@ -470,27 +493,28 @@ Engine cycle budget
 
 Read cycles per decimated period for one context at ``LANES`` = 4, from the block
 costs above (HB1 21 reads per 8 periods, HB2 15 per 16, HB3 15 per 32, Farrow 6 per 4
-``u`` samples):
+``u`` samples). The last column was measured in the engine's unit simulation.
 
-==========  =====  =====  =====  ======  ======  ===========
-hb, ratio   HB1    HB2    HB3    Farrow  Reads   Tasks
-==========  =====  =====  =====  ======  ======  ===========
-0, 3/4                           1.50    1.50    0.250
-1, 1        2.63                         2.63    0.125
-1, 3/4      2.63                 0.75    3.38    0.250
-2, 1        2.63   0.94                  3.56    0.188
-2, 3/4      2.63   0.94          0.38    3.94    0.250
-3, 1        2.63   0.94   0.47           4.03    0.219
-==========  =====  =====  =====  ======  ======  ===========
+==========  =====  =====  =====  ======  ======  ===========  ========
+hb, ratio   HB1    HB2    HB3    Farrow  Reads   Tasks        Measured
+==========  =====  =====  =====  ======  ======  ===========  ========
+0, 3/4                           1.50    1.50    0.250        1.50
+1, 1        2.63                         2.63    0.125        2.60
+1, 3/4      2.63                 0.75    3.38    0.250        3.35
+2, 1        2.63   0.94                  3.56    0.188        3.53
+2, 3/4      2.63   0.94          0.38    3.94    0.250        3.88
+3, 1        2.63   0.94   0.47           4.03    0.219        3.98
+==========  =====  =====  =====  ======  ======  ===========  ========
 
 Each task adds a pipeline turnaround of ``T`` cycles. Both contexts must fit in the
 ten cycles of a period while they overlap. The worst pair is two 3 HB entries with
 ``8.06 + 0.44 T`` cycles, then two 2 HB 3/4 entries with ``7.88 + 0.50 T``, so the
-period budget holds for ``T`` up to 4. The sequencer is planned for ``T = 2``, which
-gives 8.9 cycles for either pair. The catch-up below sets the tighter limit. With
-three lanes a 3 HB context alone needs 4.79 read cycles and the pair exceeds the
-period once turnaround is added, which is why ``LANES`` starts at 4. The testbench
-asserts in every run that the demand never exceeds the period.
+period budget holds for ``T`` up to 4, and the catch-up below sets the tighter limit.
+In the unit simulation both contexts on 2 HB 3/4 used 7.75 cycles per period, and
+8.04 while one of them caught up. With three lanes a 3 HB context alone needs 4.79
+read cycles and the pair exceeds the period once turnaround is added, which is why
+``LANES`` starts at 4. The testbench asserts in every run that the demand never
+exceeds the period.
 
 Warm-up, notice and catch-up
 ----------------------------
@@ -517,9 +541,11 @@ period and closes the lag of 128 samples in about 540 periods, well inside the 9
 periods between ``tick(N - 1024)`` and ``tick(N - 64)``. Two 2 HB 3/4 entries gain
 0.25 and take about 510. At ``T = 3`` both pairs gain 0.13 and need the whole 960
 periods, so the catch-up, not the period budget, limits the turnaround to under 3
-cycles per task. These are estimates until the seam runs record them. Neither the
-history port (one read per two samples, 19 of 20 cycles free) nor the
-mixer (one complex sample per cycle) limits the catch-up.
+cycles per task. Neither the history port (one read per two samples, 19 of 20 cycles
+free) nor the mixer (one complex sample per cycle) limits the catch-up. In the
+switches tested in unit simulation the new context reached its tracking lag between
+``tick(N - 939)`` and ``tick(N - 651)``, that is 85 to 373 periods after its start and
+well before ``tick(N - 64)``.
 
 Alignment buffer and framer
 ===========================
@@ -528,20 +554,32 @@ Every beat is written into ``u_align`` at slot ``r mod 256`` and released ``G``
 periods after ``tick(r)``, whatever order the contexts produce their beats in. Each
 slot has three flags beside the macro: open, full and the entry index.
 
-* At ``tick(t)`` the slot of index ``t`` is opened if ``t - o < 256``, where ``o``
-  is the oldest unreleased index. Otherwise index ``t`` is refused.
+* At ``tick(t)`` the slot of index ``t`` is opened if ``t - o < 256``. Otherwise
+  index ``t`` is refused. Here ``o`` is the oldest index whose beat has not yet been
+  transferred at the port, so beats already read ahead into the framer still count as
+  unreleased. The test in a tick cycle uses the state before that cycle's transfer.
 * A beat for an open slot is written and the slot marked full. A beat for a refused
   index is dropped, the 16-bit saturating drop count increments and the sticky
-  overflow flag sets. The first drop after a clear raises the event OVERFLOW.
-* At ``tick(t)`` index ``t - G`` becomes due. The framer walks ``o`` over the due
-  indices in order. An index without a beat is skipped in one cycle, and a full one
-  is read and offered on ``out_*``.
+  overflow flag sets. The first drop after a clear raises the event OVERFLOW. A late
+  beat, whose index the walker has already passed or is passing in that cycle, is
+  dropped and counted in the same way.
+* At ``tick(t)`` index ``t - G`` becomes due. The walker moves over the due indices
+  in order. An index without a beat is skipped in one cycle, and a full one is read
+  and offered on ``out_*``.
 
 With no backlog, beat ``r`` is presented (``out_valid`` rises) exactly
 ``RELEASE_LATENCY = 4`` cycles after ``tick(r + G)``, which is ``10 G + 24`` cycles
 after input sample ``5r + 4`` when ``adc_valid`` comes every second cycle. Held beats
 leave at up to one per cycle once ``out_ready`` returns, and the stream then falls
-back to its release times.
+back to its release times. The macro has one port, and a release read takes it before
+a beat write, so a backlog drains at one beat per cycle while the engine holds its
+next beat.
+
+A ``SAMPLE_COUNT`` write is accepted only while no part is active and none is pending,
+so no beat is on its way when it lands. The next tick then does not follow the
+previous one, and the buffer restarts its window at the new index. Beats still held
+for release, such as the last beats of a part that has just been switched to idle,
+are discarded without a count.
 
 The refusal test is on the index, not on an empty slot. When a stall spans a rate
 change, an old 15.36 Msps entry leaves empty slots that a new 122.88 Msps entry could
@@ -562,8 +600,9 @@ Resets
 ======
 
 Both resets are synchronous and active low. Inside, each is registered and fanned out
-by a pipelined tree. Every clock gate is enabled while its reset is asserted, so that
-gated flops see the reset.
+by a pipelined tree, two registers deep from ``rst_n`` to the units and one register
+deep from ``presetn``. Every clock gate is enabled while its reset is asserted, so
+that gated flops see the reset.
 
 ======================  ===========================================================
 Reset                   Effect
@@ -579,30 +618,34 @@ Either                  Disables both ends of every crossing until both sides ar
 Transmit pipeline       No reset. Neither reset touches R1 or R2.
 ======================  ===========================================================
 
-Each side keeps a crossing enable ``xen = not (local reset or far reset)``, held low
-for 4 local cycles after both clear, and sends the far side a synchronized copy. A
-side sends only when its own and the far ``xen`` are high and receives only when its
-own is high. While a receiver is disabled, its last-seen copy of the far toggle
+Each side keeps a crossing enable ``xen = not (local reset or far reset)`` and sends
+the far side a synchronized copy. The enable is held for 4 local cycles after both
+resets clear and rises in the fifth. A side sends only when its own and the far
+``xen`` are high and receives only when its own is high. While a receiver is disabled, its last-seen copy of the far toggle
 follows the synchronized far toggle. A side clears its own toggles only while it is
 disabled and it sees the far ``xen`` low. Clearing can therefore never look like a
 transfer, even though the acknowledge and the reset copy cross through separate
 synchronizers.
 
-The minimum lengths follow from the longest of these waits:
+The minimum lengths follow from the longest of these waits. A reset must last until
+every toggle that the far side clears has landed while this side is still disabled.
+With synchronizers of at most three receiving cycles, the crossing logic needs:
 
 =============  ===================  ===========================================================
-Reset          Minimum              Longest wait inside it
+Reset          Specified            Needed
 =============  ===================  ===========================================================
-``rst_n``      64 ``clk`` cycles    reset tree (3), into ``pclk`` (up to 3 ``pclk``, 18.4),
-                                    ``pclk`` ``xen`` (1 ``pclk``, 6.1), back into ``clk`` (3),
-                                    clear (1): about 32 cycles
-``presetn``    8 ``pclk`` cycles    reset tree (2), into ``clk`` and back (under 4), clear (1):
-                                    about 7 cycles
+``rst_n``      64 ``clk`` cycles    about 31 ``clk`` cycles: the tree, the synchronizer into
+                                    ``pclk``, the 5 ``pclk`` cycles of the ``pclk`` clear and
+                                    the synchronizer back into ``clk``
+``presetn``    8 ``pclk`` cycles    5 ``pclk`` cycles: the tree, the trip into ``clk`` and back
+                                    and the clear
 =============  ===================  ===========================================================
 
 ``rst_n`` at 64 cycles (52 ns) also spans more than ten ``pclk`` cycles, so the
-``pclk`` side always sees it. The reset tree depths in the table are the limits the
-RTL must stay within.
+``pclk`` side always sees it. An APB access already waiting for the ``clk`` side when
+``rst_n`` falls ends with ``pslverr`` about 27 ns later, well inside the specified
+length. The testbench runs ``resets`` and ``resets_clk`` apply each reset at its
+specified length.
 
 Clocks, modes, scan and clock gating
 ====================================
@@ -622,9 +665,10 @@ acknowledged. The crossing paths carry a maximum delay of one ``clk`` period, be
 the data must settle before the toggle is seen.
 
 Scan is full, with 32 chains (``scan_in[31:0]``, ``scan_out[31:0]``, ``scan_en``) of
-at most 500 flops, about 300 on average. The ``pclk`` flops (a few hundred) form
-chain 31 of their own, so no chain mixes clock domains and no lockup latch is needed. ASAP7
-scan flops have only QN, so the chains invert. Flops are swapped to scan flops after
+at most 500 flops. The ``pclk`` flops form chain 31 of their own, so no chain mixes
+clock domains and no lockup latch is needed. On the placed database the 15,261 flops
+are stitched into 31 ``clk`` chains of 478 or 479 flops and the ``pclk`` chain of
+424. ASAP7 scan flops have only QN, so the chains invert. Flops are swapped to scan flops after
 the floorplan and stitched by location after global placement. Every clock gate takes
 ``scan_en`` on its test enable.
 
@@ -633,7 +677,8 @@ decimator antenna 0, decimator antenna 1, history control, the mixer, the lanes'
 antenna 0 half, the lanes' antenna 1 half, sequencer and bank control, alignment and
 framer, the R1 data and the R2 data (gated by valid). Under them, synthesis gates
 every register group of four bits or more with its own enable. At least 85% of flops
-must sit behind a gate. Operands are isolated by holding gated registers, never by
+must sit behind a gate, and the placed database has 0.939 (run
+``power_first_placement``). Operands are isolated by holding gated registers, never by
 gates in the multiplier path.
 
 Floorplan
@@ -644,8 +689,9 @@ Outline
 
 The outline is a rectangle of 1.6 to 1, long side east to west, sized for 54%
 utilization at the start (cells after synthesis plus macros, over the core). The
-unit estimates under *Size* come to 50,100 cells at about 0.16 um2 each (8,020 um2), and
-the five macros to 2,670 um2:
+plan's unit estimates came to 8,020 um2 of cells and a core of about 178 x 111 um. The
+synthesis of commit 8b834c5 (run ``synthesis_first``) has 16,598 um2 of standard cells,
+and the five macros take 2,668.5 um2:
 
 =========================  ============  ==========  =========
 Macro                      Size (um)     Area (um2)  Instances
@@ -654,27 +700,28 @@ Macro                      Size (um)     Area (um2)  Instances
 ``fakeregfile_128x64``     8.36 x 33.6   280.9       2
 =========================  ============  ==========  =========
 
-The core is then ``(8,020 + 2,670) / 0.54 = 19,800 um2``, about 178 x 111 um. The
-first synthesis at the chosen ``LANES`` sets the outline, which is fixed at RTL
-freeze and recorded in runs/.
+The core is then ``(16,598 + 2,668.5) / 0.54 = 35,679 um2``. In whole rows and sites
+that is 238.95 x 149.31 um (553 rows, 4,425 sites), with a start utilization of
+0.5400 on the floorplan database. A margin of 2.16 um on every side gives a die of
+243.27 x 153.63 um. The outline is fixed at RTL freeze.
 
 Regions
 -------
 
 The regions are sized by area at 54% each, not by thirds, because data flows west to
-east and the west end holds most of the cells. Each width is the region's area over
-0.54, divided by the core height of 111 um:
+east and the west end holds most of the cells. The flow sets them as fractions of the
+core width, and the first placement measured the utilization of each:
 
-========  =========================================  =======  ==========  ========
-Region    Contents                                   Cells    Area (um2)  Width
-========  =========================================  =======  ==========  ========
-West      both decimators, ``u_hist0``, ``u_hist1``  20,000   4,600       77 um
-Middle    mixer, feeder, engine, sequencer, retune,  26,600   4,820       80 um
+========  =========================================  ========  ========  ===========
+Region    Contents                                   Fraction  Width     Utilization
+========  =========================================  ========  ========  ===========
+West      both decimators, ``u_hist0``, ``u_hist1``  0.43      102.7 um  0.528
+Middle    mixer, feeder, engine, sequencer, retune,  0.45      107.5 um  0.534
           history control, transmit registers,
           ``u_bank_a``, ``u_bank_b``
-East      alignment buffer, framer, APB, crossings,  3,500    1,260       21 um
+East      alignment buffer, framer, APB, crossings,  0.12      28.7 um   0.511
           ``u_align``
-========  =========================================  =======  ==========  ========
+========  =========================================  ========  ========  ===========
 
 Macros
 ------
@@ -690,7 +737,7 @@ keep-out on its pin side for hold buffers.
 
 .. code-block:: text
 
-    north:  tx_in pins (middle third, x 59-119)        APB pins (east third)
+    north:  tx_in pins (middle third, x 81-162)        APB pins (east third)
     +------------------------+---------------------------------+---------+
     | hist0 (MY)       ..... R1 strip, 3.24 um deep ......     |  APB    |
     | decim ant0             |  bank_a (R0)                    |  regs   |
@@ -701,16 +748,16 @@ keep-out on its pin side for hold buffers.
     | hist1 (MY)       ..... R2 strip, 3.24 um deep ......     |  (MY)   |
     +------------------------+---------------------------------+---------+
     south:  scan (west third)   tx_out pins (middle third)   scan (east third)
-    x:      0                 77                              157       178
+    x:      0                 105                             212       243
 
 Transmit strips
 ---------------
 
-The transmit pins stay in the middle third of the north and south edges (x 59 to
-119 um). R1 is fenced into a strip 3.24 um deep along the north edge and R2 into one
-along the south edge, over the east end of the decimators and the west part of the
-engine. A strip holds 257 flops and their gates, about 100 um2, in about 195 um2. The
-257 wires from R1 to R2 run on the vertical layers M5 and M7 over the logic and the
+The transmit pins stay in the middle third of the north and south edges (x 81 to
+162 um). R1 is fenced into a strip 3.24 um deep along the north edge and R2 into one
+along the south edge, over the middle third of the core, which is the east end of the
+decimators and the west part of the engine. A strip holds 257 flops and their gates
+(about 95 um2) in 79.7 x 3.24 um (258 um2). The 257 wires from R1 to R2 run on the vertical layers M5 and M7 over the logic and the
 banks, which block only M1 to M4, while the engine's own wiring runs west to east on
 the horizontal layers, so the two cross without sharing tracks.
 
@@ -731,9 +778,9 @@ South    ``scan_out``                                      east third
 =======  ================================================  =======================
 
 East and west pins use the horizontal layers M4 and M6, north and south pins the
-vertical layers M5 and M7. The 257 transmit pins in 60 um come to one pin per
-0.23 um. Alternating between the layers, that is one pin in about ten M5 tracks
-(48 nm pitch) and one in seven M7 tracks (64 nm).
+vertical layers M5 and M7. The 257 transmit pins in 81 um come to one pin per
+0.31 um. Alternating between the layers, that is one pin in about 13 M5 tracks
+(48 nm pitch) and one in about 10 M7 tracks (64 nm).
 
 Power grid
 ----------
@@ -780,7 +827,20 @@ APB             2.0 ns          about 2.9 ns of the 5.0 ns period
 ==============  ==============  ========================================
 
 Port registers land within 30 ps of the mean clock arrival. Flops and clock buffers
-are LVT, most logic RVT or LVT, and SLVT stays at or under 25% of cells.
+are LVT, most logic RVT or LVT, and SLVT must stay at or under 25% of cells. The
+placed database has 0.349 (run ``power_first_placement``), so this target is missed
+and listed as open. The planned recovery is a Vt swap toward RVT and LVT after
+routing, on the paths that have slack.
+
+On the first placement, without a clock tree, setup at SS came to a WNS of -17.1 ps
+and a TNS of -19.4 ps, inside the -41 ps allowed for the placed trial netlist. With a
+clock tree and global route the picture is worse. On the second tree the global route
+(run ``grt_first``) has no overflow, but setup WNS at SS is -228 ps and hold WNS at FF
+-103 ps. The worst setup paths are clock gate enables in the alignment path and the
+address pins of ``u_align`` and ``u_bank_a``, whose clocks arrive late (runs
+``cts_first`` and ``grt_first``). The block is not closed and not signed off. Paths
+through the macros rest on their typical-only timing views, so every timing figure
+here is an estimate.
 
 Power budget
 ============
@@ -810,12 +870,35 @@ Total                                     100   57.5 to 64 (estimate)   6
 
 The engine's 19.5 products cost 13 units at the decimators' rate of two thirds of a
 unit per product, or 6.5 if half the decimator power is its delay line. Either way the
-engine misses the 55% limit unless its share comes down to about 4 units. Idle at 6%
-leaves ample room. Folding the halfband symmetry would halve the engine's products
-(about 3 to 6.5 units) but changes the lanes, so the decision waits for the first
-measured figure. Narrow power is measured at the first placement from the narrow run's
-activity, recorded in runs/, and decides whether the engine is folded. Until then it
-is an open item.
+engine misses the 55% limit unless its share comes down to about 4 units, and idle at
+6% leaves ample room.
+
+The three workloads were run on the synthesized netlist and their power taken at TT on
+the first placement (run ``power_first_placement``). Only 12.5% of the driven nets
+(the flop outputs, the wrapper clock gates and the ports) are annotated from the
+gate-level simulation, and the rest of the activity is propagated. There is no clock
+tree yet, and the simulation has zero delay, so glitches in the multiplier trees are
+not seen. Every figure below is therefore an estimate. Standard cells only, in mW:
+
+=============================  ========  ========  ======
+Part                           Workload  Narrow    Idle
+=============================  ========  ========  ======
+Decimators                     98.06     49.06     0.31
+MAC engine (``u_mac``)         0.56      20.98     0.47
+Rest of the standard cells     10.86     7.90      5.02
+Total                          109.48    77.94     5.80
+Ratio to full load                       0.712     0.053
+Target                                   0.55      0.15
+=============================  ========  ========  ======
+
+Idle meets its target as an estimate. Narrow misses, and the engine is not the only
+cause. A decimator runs at the full input rate whatever the part, so one decimator
+takes about 49 mW, 45% of full load, where the budget allowed 40 units. The engine
+adds 21 mW (19 units) because the full-load part is a bypass and leaves it idle.
+Without the engine the narrow figure would be about 57 mW (0.52), so folding the
+halfband symmetry, which at most halves the engine's products, cannot bring narrow
+under 0.55 on its own. The narrow ratio stays an open item and is listed with its
+figure.
 
 The levers that hold in any case are: holding every idle operand (zero coefficients,
 the gated antenna, block edges), unit clock gates at the clock root so that an idle
@@ -825,25 +908,60 @@ workload.
 Size
 ====
 
-========================================================  ===============
-Unit                                                      Cells (estimate)
-========================================================  ===============
-Two decimators                                            20,000
-NCO, mixer and feeder                                     4,000
-MAC engine, 4 lanes (about 4,500 each)                    18,000
-Sequencer, coefficient tables, bank control               2,500
-Retune controller, contexts, history control              1,500
-Alignment buffer and framer                               1,500
-APB registers and crossings                               2,000
-Transmit pipeline                                         600
-Total                                                     50,100
-========================================================  ===============
+The first synthesis of the full design at ``LANES`` = 4 (run ``synthesis_first``) gave
+134,743 cells, 125,248 of them without buffers and ties, with 16,954 um2 of standard
+cells, 2,668.5 um2 of macros and about 15,160 flops. After the RTL fixes that followed,
+the synthesis of commit 8b834c5 gives 131,584 cells (121,628 without buffers and ties),
+16,598 um2 and 15,261 flops, against about 9,500 flops expected. By unit:
 
-We expect about 9,500 flops. The decimator delay lines alone hold 3,840 (60 samples
-of 32 bits per antenna), the slot flags 1,024, the transmit registers 514, and the
-lanes' accumulators and carry-save stages about 2,000. ``LANES`` is set at the first
-synthesis, within 4 to 6, to come nearest 50,000 cells, before the outline is fixed.
-The choice and the cell count are recorded in runs/. Every latency in this document
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Unit (instances)
+     - Estimate
+     - 8b834c5
+   * - Two decimators (``u_dec0``, ``u_dec1``)
+     - 20,000
+     - 48,258
+   * - Time base (``u_time``)
+     -
+     - 3,469
+   * - NCO, mixer and feeder (``u_feeder``)
+     - 4,000
+     - 12,110
+   * - MAC engine with 4 lanes, sequencer, coefficient tables and bank control (``u_mac``)
+     - 20,500
+     - 45,066
+   * - Retune controller, two contexts, history control (``u_retune``, ``u_context``, ``u_history``)
+     - 1,500
+     - 6,342
+   * - Alignment buffer and framer (``u_align_buffer``, ``u_framer``, ``u_align``)
+     - 1,500
+     - 10,706
+   * - APB registers, command and read crossings (``u_apb``, ``u_cmd_channel``, ``u_read_channel``)
+     - 2,000
+     - 3,071
+   * - Transmit pipeline (``u_tx``)
+     - 600
+     - 1,028
+   * - Role filter, memory wrappers, event crossing, reset trees, top level
+     -
+     - 1,534
+   * - Total
+     - 50,100
+     - 131,584
+
+The estimate was low mainly because of the multipliers. Each of the 33 two-stage
+multipliers (12 in the decimators, 4 in the mixer, 16 in the lanes and 1 in the time
+base) maps to about 2,000 cells on ASAP7 with the speed mapping that 813.8 ps needs.
+The Booth select and carry-save tree take about 1,400 of them and the final adder with
+the accumulation about 640, against the 1,100 per multiplier that the estimate
+assumed. The next largest parts are the decimators' tap selects and delay lines and
+the alignment buffer's 256 sets of slot flags.
+
+``LANES`` stays at 4. It is the lowest value that the engine budget accepts, and every
+larger value moves the count further from the estimate. Every latency in this document
 is derived from ``LANES``, so the choice changes no hand-written figure.
 
 Testbench input

@@ -23,7 +23,7 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flo
 OPENROAD := THREADS=$(THREADS) BUILD_DIR=$(BUILD) SDC=$(SDC_FUNC) FLOW_HOME=$(FLOW_HOME) \
   openroad -no_init -exit -threads $(THREADS)
 
-.PHONY: synth floorplan macros pins pdn scan place check picture early clean FORCE
+.PHONY: synth floorplan macros pins pdn scan place check picture early ci clean FORCE
 synth: $(BUILD)/synth.v $(REPORTS)/synth.txt
 floorplan: $(BUILD)/2_floorplan.odb
 macros: $(BUILD)/3_macros.odb
@@ -103,6 +103,10 @@ check: $(BUILD)/7_place.odb
 
 early: $(BUILD)/7_place.odb
 	signoff run signoff/cahow_dfe.toml --early $(BUILD)/7_place.odb
+
+# continuous integration, the README's test command
+ci:
+	THREADS=$(THREADS) bash scripts/ci.sh
 
 clean:
 	rm -rf $(BUILD)/stamps $(BUILD)/*.odb $(BUILD)/*.def $(BUILD)/synth.v

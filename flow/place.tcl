@@ -94,6 +94,9 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 check_placement -verbose
+
+# Tie cells and repair buffers come after the grid's global_connect.
+global_connect
 write_db $build_dir/7_place.odb
 
 # timing at the slow corner

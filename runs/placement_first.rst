@@ -51,3 +51,16 @@ The picture is ``runs/placement.png``.
 
 Not checked at this stage: hold after repair, the clock tree, routed parasitics and
 the SLVT share (0.349 on this database, against 0.25).
+
+Supply pins of repair cells
+---------------------------
+
+The floorplan check gained an item that every supply pin of every instance is on
+``VDD`` or ``VSS``. On the 04:23 database it failed::
+
+    FAIL supplies: 11256 supply pins off VDD/VSS, first u_clk_link/u_sync_far_rst/_6__7642/VDD, ...
+
+The tie cells and repair buffers of the placement stage are created after the power
+grid stage's ``global_connect``, so they were left unpowered. The placement stage
+now runs ``global_connect`` before it saves the database. On a copy of that database
+with the connection applied the item passes (0 supply pins off the rails).

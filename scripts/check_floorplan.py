@@ -393,6 +393,24 @@ def check_chains(report, settings, block, required):
                 "%d chains, %d to %d flops%s" % (chains, min(lengths), max(lengths), ("; " + "; ".join(problems[:6])) if problems else ""))
 
 
+def check_supplies(report, block):
+    # every supply pin of every instance on VDD or VSS
+    open_pins = []
+    for inst in block.getInsts():
+        for iterm in inst.getITerms():
+            sig = iterm.getSigType()
+            if sig not in ("POWER", "GROUND"):
+                continue
+            net = iterm.getNet()
+            wanted = "VDD" if sig == "POWER" else "VSS"
+            if net is None or net.getName() != wanted:
+                open_pins.append("%s/%s" % (inst.getName(), iterm.getMTerm().getName()))
+    detail = "%d supply pins off VDD/VSS" % len(open_pins)
+    if open_pins:
+        detail += ", first %s" % ", ".join(open_pins[:5])
+    report.item("supplies", not open_pins, detail)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("odb")
@@ -411,6 +429,7 @@ def main():
     check_layers(report, settings, block, dbu)
     check_fences(report, settings, block, core, dbu)
     check_chains(report, settings, block, not args.no_chains)
+    check_supplies(report, block)
     print("check_floorplan: %d passed, %d failed" % (report.passed, report.failed))
     sys.exit(1 if report.failed else 0)
 

@@ -32,8 +32,10 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_m
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
 # clock wire estimate
-# The platform's clock estimate is 51 ohm/um, which is no routing layer. The
-# tree routes on M4 to M7 and its long nets land mostly on M5.
+# The platform's clock estimate is 51 ohm/um, which is no routing layer. At
+# global route the tree lies mostly on M4 and M5 (about 12 and 7 mm), whose
+# resistance and capacitance per um are within 10% of each other, so M5
+# stands for both.
 set_wire_rc -clock -layer M5
 
 set block [ord::get_db_block]
@@ -84,68 +86,87 @@ detailed_placement
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 30 \
-  -balance_levels -repair_clock_nets
+  -repair_clock_nets
 
 # macro clock pins back on the register tree
+# Each macro gets its own buffer beside its clock pins, driven from the same
+# net as the nearest leaf buffer of its own net's tree, so that it is clocked
+# at the level of the registers. Hung on the leaf itself, a bank pin 40 um
+# away slowed that leaf to a 170 ps slew and arrived 170 ps after the
+# registers. Only leaves that drive registers count, since the leaves that
+# drive clock gates run early by the latency below the gates.
 proc tree_leaves {root} {
   set leaves {}
   set frontier [list $root]
   while {[llength $frontier]} {
     set next {}
     foreach net $frontier {
-      set sinks 0
+      set registers 0
       foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
         if {[string match BUF* [[$inst getMaster] getName]]} {
           set output [[$inst getFirstOutput] getNet]
           if {$output ne "NULL"} { lappend next $output }
-        } else {
-          incr sinks
+        } elseif {[string match {S[DE]F*} [[$inst getMaster] getName]]} {
+          incr registers
         }
       }
-      if {$sinks} { lappend leaves $net }
+      if {$registers} { lappend leaves $net }
     }
     set frontier $next
   }
   return $leaves
 }
-proc driver_xy {net} {
+proc net_driver {net} {
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [lrange [$iterm getAvgXY] 1 2]
-    }
+    if {[$iterm isOutputSignal]} { return $iterm }
   }
-  foreach bterm [$net getBTerms] {
-    set box [$bterm getBBox]
-    return [list [$box xMin] [$box yMin]]
-  }
+  return ""
 }
+set macro_pins {}
 foreach entry $macro_clocks {
   lassign $entry iterm root_name
+  dict lappend macro_pins [[$iterm getInst] getName] $entry
+}
+set macro_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+dict for {name entries} $macro_pins {
+  lassign [lindex $entries 0] iterm root_name
   lassign [lrange [$iterm getAvgXY] 1 2] x y
   set best ""
   foreach leaf [tree_leaves [$block findNet $root_name]] {
-    lassign [driver_xy $leaf] leaf_x leaf_y
+    set driver [net_driver $leaf]
+    if {$driver eq ""} continue
+    lassign [lrange [$driver getAvgXY] 1 2] leaf_x leaf_y
     set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
     if {$best eq "" || $distance < $best_distance} {
       set best $leaf
       set best_distance $distance
     }
   }
-  $iterm connect $best
-  puts [format "macro clock %s/%s on %s, %.1f um from its driver" [[$iterm getInst] getName] \
-    [[$iterm getMTerm] getName] [$best getName] [expr {$best_distance / double($dbu)}]]
+  set driver [[net_driver $best] getInst]
+  if {[string match BUF* [[$driver getMaster] getName]]} {
+    set index [llength [$block getInsts]]
+    set buffer [odb::dbInst_create $block $macro_buffer clkbuf_macro_$index]
+    set net [odb::dbNet_create $block clknet_macro_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation [expr {$x - [$macro_buffer getWidth] / 2}] $y
+    $buffer setPlacementStatus PLACED
+  } else {
+    set net $best
+  }
+  foreach entry $entries {
+    [lindex $entry 0] connect $net
+  }
+  puts [format "macro clock %s on %s, beside leaf %s %.1f um away" $name [$net getName] [$best getName] \
+    [expr {$best_distance / double($dbu)}]]
 }
 repair_clock_nets
 detailed_placement
 write_db $pnr_dir/8_1_tree.odb
 
-# constraints with the tree built
-# Port budgets now count from the registers' mean arrival, so the SDC is read
-# again before any repair.
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
 estimate_parasitics -placement
 
 # port registers
@@ -220,24 +241,35 @@ proc port_registers {} {
   return $found
 }
 set port_registers [port_registers]
-lassign [::clock_arrival::measure clk] name pins means
-set mean [sta::time_sta_ui [dict get $means ss]]
-set removal {}
-set removal_count {}
-dict for {pin corners} $pins {
-  if {![dict exists $port_registers [[sta::sta_to_db_inst [$pin instance]] getName]]} continue
-  set late [expr {[sta::time_sta_ui [dict get $corners ss]] - $mean}]
-  if {$late < 15} continue
-  set count [expr {int(round($late / 25.0))}]
-  set buffers [clock_path_buffers $pin]
-  foreach inst [lrange $buffers 0 [expr {$count - 1}]] {
-    dict set removal [$inst getName] $inst
+set ::clock_tree_built 1
+for {set round 0} {$round < 3} {incr round} {
+  lassign [::clock_arrival::measure clk] name pins means
+  set mean [sta::time_sta_ui [dict get $means ss]]
+  set removal {}
+  dict for {pin corners} $pins {
+    if {![dict exists $port_registers [[sta::sta_to_db_inst [$pin instance]] getName]]} continue
+    set late [expr {[sta::time_sta_ui [dict get $corners ss]] - $mean}]
+    if {$late < 15} continue
+    set count [expr {max(1, int($late / 25.0))}]
+    set buffers [clock_path_buffers $pin]
+    foreach inst [lrange $buffers 0 [expr {$count - 1}]] {
+      dict set removal [$inst getName] $inst
+    }
   }
+  puts [format "port registers: %d, mean %.1f ps, clock delay buffers removed: %d" \
+    [dict size $port_registers] $mean [dict size $removal]]
+  if {![dict size $removal]} break
+  dict for {name inst} $removal {
+    remove_clock_buffer $inst
+  }
+  estimate_parasitics -placement
 }
-puts "port registers: [dict size $port_registers], clock delay buffers removed: [dict size $removal]"
-dict for {name inst} $removal {
-  remove_clock_buffer $inst
-}
+
+# constraints with the tree built
+# Port budgets now count from the registers' mean arrival. The reference
+# register is picked when the SDC is read, so it is read once, on estimated
+# clock wires and after the port register branches are trimmed.
+read_sdc $::env(SDC)
 estimate_parasitics -placement
 
 proc report_corners {file title} {
@@ -262,7 +294,7 @@ write_db $pnr_dir/8_2_tree_sdc.odb
 # Setup is fixed first at SS. Hold is then fixed at both corners with a small
 # margin, since extracted parasitics move hold by a few ps.
 repair_design
-repair_timing -setup -setup_margin 5 -repair_tns 20 -skip_last_gasp
+repair_timing -setup -setup_margin 5 -repair_tns 20 -skip_last_gasp -sequence unbuffer,vt_swap,sizeup,swap
 repair_timing -hold -hold_margin 5 -allow_setup_violations
 detailed_placement
 check_placement -verbose

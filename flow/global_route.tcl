@@ -71,9 +71,11 @@ report_corners $summary "global route"
 # repair on routed parasitics
 # Only the paths that global routing moved past zero are touched. The new and
 # resized cells are legalized and their nets routed again incrementally.
+# Setup repair keeps to sizing, Vt swaps and pin swaps, because with buffering
+# and cloning in the sequence it made no progress in 13 minutes at this size.
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 3 -repair_tns 20 -skip_last_gasp
+repair_timing -setup -setup_margin 3 -repair_tns 20 -skip_last_gasp -sequence unbuffer,vt_swap,sizeup,swap
 repair_timing -hold -hold_margin 5 -allow_setup_violations
 detailed_placement
 check_placement -verbose

@@ -298,6 +298,7 @@ repair_timing -setup -setup_margin 5 -repair_tns 20 -skip_last_gasp -sequence un
 repair_timing -hold -hold_margin 5 -allow_setup_violations
 detailed_placement
 check_placement -verbose
+global_connect
 estimate_parasitics -placement
 report_corners $summary "after repair"
 write_db $pnr_dir/8_cts.odb
@@ -313,7 +314,7 @@ foreach corner {ss ff} {
   report_checks -scenes $corner -path_delay min -group_path_count 2 -fields {slew cap fanout} -digits 1 >> $reports/cts_hold_$corner.txt
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/cts_electrical.txt
-report_design_area >> $summary
+report_design_area
 
 # port registers against the mean arrival
 set port_pins [port_registers]

@@ -79,6 +79,7 @@ repair_timing -setup -setup_margin 3 -repair_tns 20 -skip_last_gasp -sequence un
 repair_timing -hold -hold_margin 5 -allow_setup_violations
 detailed_placement
 check_placement -verbose
+global_connect
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_incremental.rpt
 
 estimate_parasitics -global_routing
@@ -96,5 +97,5 @@ foreach corner {ss ff} {
   report_checks -scenes $corner -path_delay min -group_path_count 2 -fields {slew cap fanout} -digits 1 >> $reports/grt_hold_$corner.txt
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/grt_electrical.txt
-report_design_area >> $summary
+report_design_area
 exec cat $summary

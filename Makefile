@@ -23,7 +23,7 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flo
 OPENROAD := THREADS=$(THREADS) BUILD_DIR=$(BUILD) SDC=$(SDC_FUNC) FLOW_HOME=$(FLOW_HOME) \
   openroad -no_init -exit -threads $(THREADS)
 
-.PHONY: synth floorplan macros pins pdn scan place check picture early ci clean FORCE
+.PHONY: synth floorplan macros pins pdn scan place cts grt route finish check picture early ci clean FORCE
 synth: $(BUILD)/synth.v $(REPORTS)/synth.txt
 floorplan: $(BUILD)/2_floorplan.odb
 macros: $(BUILD)/3_macros.odb
@@ -103,6 +103,42 @@ check: $(BUILD)/7_place.odb
 
 early: $(BUILD)/7_place.odb
 	signoff run signoff/cahow_dfe.toml --early $(BUILD)/7_place.odb
+
+# clock tree to GDS, outside CI
+PNR := build/pnr
+PNR_RUN := THREADS=8 PNR_DIR=$(PNR) BUILD_DIR=$(BUILD) SDC=$(SDC_FUNC) FLOW_HOME=$(FLOW_HOME) \
+  openroad -no_init -exit -threads 8
+define pnr_stage
+	@mkdir -p $(PNR)/logs
+	$(PNR_RUN) flow/$(1).tcl > $(PNR)/logs/$(2).log 2>&1 || { tail -20 $(PNR)/logs/$(2).log; exit 1; }
+endef
+
+cts: $(PNR)/8_cts.odb
+grt: $(PNR)/9_grt.odb
+route: $(PNR)/10_route.odb
+finish: $(PNR)/11_final.gds
+
+$(STAMPS)/cts: $(BUILD)/7_place.odb FORCE
+	$(call stamp,$< flow/cts.tcl flow/settings.tcl $(SDC_FILES),)
+$(PNR)/8_cts.odb: $(STAMPS)/cts
+	@mkdir -p $(PNR)
+	cp $(BUILD)/7_place.odb $(PNR)/7_place.odb
+	$(call pnr_stage,cts,8_cts)
+
+$(STAMPS)/grt: $(PNR)/8_cts.odb FORCE
+	$(call stamp,$< flow/global_route.tcl flow/settings.tcl $(SDC_FILES),)
+$(PNR)/9_grt.odb: $(STAMPS)/grt
+	$(call pnr_stage,global_route,9_grt)
+
+$(STAMPS)/route: $(PNR)/9_grt.odb FORCE
+	$(call stamp,$< flow/detail_route.tcl flow/settings.tcl,)
+$(PNR)/10_route.odb: $(STAMPS)/route
+	$(call pnr_stage,detail_route,10_route)
+
+$(STAMPS)/finish: $(PNR)/10_route.odb FORCE
+	$(call stamp,$< flow/finish.tcl flow/settings.tcl,)
+$(PNR)/11_final.gds: $(STAMPS)/finish
+	$(call pnr_stage,finish,11_final)
 
 # continuous integration, the README's test command
 ci:

@@ -58,3 +58,58 @@ sit beside this file.
      -
      -
      - power_first_placement.rst
+   * - First clock tree
+     - 8b990b7
+     - tree, before repair
+     - -127.7
+     - -37,228
+     - -107.1 (FF)
+     -
+     -
+     -
+     - cts_first.rst
+   * - Second clock tree
+     - 8b990b7
+     - tree, setup repair stopped
+     - -141.4
+     - -17,966
+     - -95.0 (FF)
+     -
+     -
+     -
+     - cts_second.rst
+   * - First global route
+     - 8b990b7
+     - global route, no repair
+     - -228.4
+     - -70,242
+     - -102.6 (FF)
+     - 0
+     -
+     -
+     - grt_first.rst
+   * - Third clock tree
+     - 2eae583
+     - tree, repaired
+     - -57.1
+     - -155
+     - +3.6 (FF)
+     -
+     -
+     - 18,630
+     - cts_third.rst
+   * - Global route on the third tree
+     - 53b2eb9
+     - global route, repaired
+     - -125.9
+     - -1,514
+     - +4.4 (FF)
+     - 0
+     -
+     - 18,674
+     - grt_second.rst
+
+The clock tree and routing runs used the placement of 03:36 (flow of commit
+4775495 before the supply fix of 8d79dc1). Detailed routing has not been started,
+because setup after global route still misses by 126 ps on two clock-gate enables
+of the alignment path (grt_second.rst).

@@ -13,16 +13,18 @@ block is hardened flat on ASAP7 at 1228.8 MHz (813.8 ps) with five SRAM macros.
 
 ![Placed layout: history macros west, state banks in the middle, alignment macro south-east, transmit strips along the north and south edges](runs/placement.png)
 
-The block is **not signed off**. It is placed, and its clock tree and global route are
-being closed. The figures below come from commit 4ed8ba3 of the RTL (placement with
-the flow of 4775495, power on 8b834c5) and name their run in [runs/](runs/README.rst).
+The block is **not signed off**. It is placed, its clock tree is built and it is
+globally routed, and setup is not closed after the tree. The figures below come from
+commit 4ed8ba3 of the RTL (placement with the flow of 4775495, the tree and global
+route with the flow of 53b2eb9, power on 8b834c5) and name their run in
+[runs/](runs/README.rst).
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Main clock at SS, 0.63 V, 100 C, OCV 5% | 813.8 ps | placed, ideal clocks: WNS -13.4 ps; after the first tree and global route: -228 ps | placement_first, grt_first |
-| Hold at SS and FF | met | not closed (FF hold -103 ps after global route, before hold repair) | grt_first |
+| Main clock at SS, 0.63 V, 100 C, OCV 5% | 813.8 ps | placed, ideal clocks: WNS -13.4 ps; after the tree and global route with repair: WNS -125.9 ps, TNS -1,514 ps | placement_first, grt_second |
+| Hold at SS and FF | met | met after global route (SS +5.2 ps, FF +4.4 ps) | grt_second |
 | Input throughput | at most 2.0 cycles per sample | 2.0 | bench `workload` |
 | Output throughput | at most 10.0 cycles per sample at 122.88 Msps | 10.0 | bench `workload` |
 | Gated flops | at least 85% | 93.9% | power_first_placement |
@@ -32,6 +34,7 @@ the flow of 4775495, power on 8b834c5) and name their run in [runs/](runs/README
 | Start utilization | 54% | 54.0% | placement_first |
 | Outline | 1.6:1, long side east-west | core 238.95 x 149.31 um (1.600) | synthesis_first |
 | Scan | chains of at most 500 flops | 32 chains, 424 to 479 flops | placement_first |
+| Port registers | within 30 ps of the mean clock arrival | worst 20.3 ps before the mean | cts_third |
 | Cells | about 50,000 (estimate) | 131,584 after synthesis | synthesis_first |
 | Static IR drop | at most 2% per rail | not measured yet | |
 | DRC, LVS | clean | not reached | |

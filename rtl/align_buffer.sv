@@ -71,7 +71,12 @@ module align_buffer #(
   end
 
   // beat queue, two entries
+  // The entries are written only on a push and read through the read
+  // pointer. A pop moves the pointer alone, because the pop decision comes
+  // late from the gated walker and would otherwise enable all 190 entry bits.
   logic [1:0]  fifo_count;
+  logic        fifo_read_ptr;
+  logic        fifo_write_ptr;
   logic [28:0] fifo_r [2];
   logic [1:0]  fifo_entry [2];
   logic [63:0] fifo_data [2];
@@ -86,34 +91,34 @@ module align_buffer #(
   always_ff @(posedge clk) begin
     if (rst) begin
       fifo_count <= '0;
+      fifo_read_ptr <= 1'b0;
+      fifo_write_ptr <= 1'b0;
     end else begin
       fifo_count <= fifo_count + {1'b0, fifo_push} - {1'b0, fifo_pop};
+      if (fifo_push) begin
+        fifo_write_ptr <= ~fifo_write_ptr;
+      end
+      if (fifo_pop) begin
+        fifo_read_ptr <= ~fifo_read_ptr;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (fifo_pop) begin
-      if (fifo_count == 2'd2) begin
-        fifo_r[0] <= fifo_r[1];
-        fifo_entry[0] <= fifo_entry[1];
-        fifo_data[0] <= fifo_data[1];
-      end else if (fifo_push) begin
-        fifo_r[0] <= beat_r;
-        fifo_entry[0] <= beat_entry;
-        fifo_data[0] <= beat_data;
-      end
-    end else if (fifo_push) begin
-      if (fifo_count == 2'd0) begin
-        fifo_r[0] <= beat_r;
-        fifo_entry[0] <= beat_entry;
-        fifo_data[0] <= beat_data;
-      end else begin
-        fifo_r[1] <= beat_r;
-        fifo_entry[1] <= beat_entry;
-        fifo_data[1] <= beat_data;
-      end
+    if (fifo_push) begin
+      fifo_r[fifo_write_ptr] <= beat_r;
+      fifo_entry[fifo_write_ptr] <= beat_entry;
+      fifo_data[fifo_write_ptr] <= beat_data;
     end
   end
+
+  logic [28:0] head_r;
+  logic [1:0]  head_entry;
+  logic [63:0] head_data;
+
+  assign head_r = fifo_r[fifo_read_ptr];
+  assign head_entry = fifo_entry[fifo_read_ptr];
+  assign head_data = fifo_data[fifo_read_ptr];
 
   // unit clock gate
   // The gate enable is registered, so it is raised from the raw inputs one
@@ -183,7 +188,6 @@ module align_buffer #(
   logic       step;
 
   // beat classification
-  logic [28:0] head_r;
   logic [7:0]  head_slot;
   logic [28:0] beat_offset;
   /* verilator lint_off UNUSEDSIGNAL */
@@ -196,7 +200,6 @@ module align_buffer #(
   logic        beat_write;
   logic        beat_drop;
 
-  assign head_r = fifo_r[0];
   assign head_slot = head_r[7:0];
   assign beat_offset = head_r - oldest;
   assign beat_age = head_r - next_tick;
@@ -267,7 +270,7 @@ module align_buffer #(
   always_ff @(posedge core_clk) begin
     for (int s = 0; s < SLOTS; s++) begin
       if (beat_write && head_slot == 8'(s)) begin
-        slot_entry[s] <= fifo_entry[0];
+        slot_entry[s] <= head_entry;
       end
     end
   end
@@ -314,7 +317,7 @@ module align_buffer #(
     .enable(ram_enable),
     .write (beat_write),
     .addr  (ram_addr),
-    .wdata (fifo_data[0]),
+    .wdata (head_data),
     .rdata (ram_rdata)
   );
 

@@ -24,6 +24,12 @@ chformal -remove
 delete t:\$print
 opt -purge
 
+# late enables
+# The alignment buffer's beat queue shifts on a pop that the gated walker
+# decides late in the cycle. A clock gate there would need that enable well
+# ahead of the gate's early clock, so these registers keep a mux instead.
+dffunmap -ce-only w:*beat_head_* w:*beat_tail_* {%ci1:+[Q]}
+
 # fine clock gates
 # Every register group with its own enable gets an ICG. Its test enable is
 # tied low here and joins scan_en when the flops are swapped to scan flops.

@@ -71,14 +71,17 @@ module align_buffer #(
   end
 
   // beat queue, two entries
-  // The entries are written only on a push and read through the read
-  // pointer. A pop moves the pointer alone, because the pop decision comes
-  // late from the gated walker and would otherwise enable all 190 entry bits.
+  // Index and entry shift from tail to head, so the slot decode starts from
+  // registers. The pop that shifts them is decided late by the gated walker,
+  // so synthesis gives these registers a mux and no clock gate. The data are
+  // written only on a push and read through a pointer, which a pop moves.
   logic [1:0]  fifo_count;
+  logic [28:0] beat_head_r;
+  logic [28:0] beat_tail_r;
+  logic [1:0]  beat_head_entry;
+  logic [1:0]  beat_tail_entry;
   logic        fifo_read_ptr;
   logic        fifo_write_ptr;
-  logic [28:0] fifo_r [2];
-  logic [1:0]  fifo_entry [2];
   logic [63:0] fifo_data [2];
   logic        fifo_push;
   logic        fifo_pop;
@@ -105,19 +108,33 @@ module align_buffer #(
   end
 
   always_ff @(posedge clk) begin
+    if (fifo_pop) begin
+      if (fifo_count == 2'd2) begin
+        beat_head_r <= beat_tail_r;
+        beat_head_entry <= beat_tail_entry;
+      end else if (fifo_push) begin
+        beat_head_r <= beat_r;
+        beat_head_entry <= beat_entry;
+      end
+    end else if (fifo_push) begin
+      if (fifo_count == 2'd0) begin
+        beat_head_r <= beat_r;
+        beat_head_entry <= beat_entry;
+      end else begin
+        beat_tail_r <= beat_r;
+        beat_tail_entry <= beat_entry;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (fifo_push) begin
-      fifo_r[fifo_write_ptr] <= beat_r;
-      fifo_entry[fifo_write_ptr] <= beat_entry;
       fifo_data[fifo_write_ptr] <= beat_data;
     end
   end
 
-  logic [28:0] head_r;
-  logic [1:0]  head_entry;
   logic [63:0] head_data;
 
-  assign head_r = fifo_r[fifo_read_ptr];
-  assign head_entry = fifo_entry[fifo_read_ptr];
   assign head_data = fifo_data[fifo_read_ptr];
 
   // unit clock gate
@@ -200,9 +217,9 @@ module align_buffer #(
   logic        beat_write;
   logic        beat_drop;
 
-  assign head_slot = head_r[7:0];
-  assign beat_offset = head_r - oldest;
-  assign beat_age = head_r - next_tick;
+  assign head_slot = beat_head_r[7:0];
+  assign beat_offset = beat_head_r - oldest;
+  assign beat_age = beat_head_r - next_tick;
   assign beat_ticked = beat_age[28];
   // A beat for the oldest index while it is due is late, because the walker
   // releases or skips that index in this very cycle.
@@ -270,7 +287,7 @@ module align_buffer #(
   always_ff @(posedge core_clk) begin
     for (int s = 0; s < SLOTS; s++) begin
       if (beat_write && head_slot == 8'(s)) begin
-        slot_entry[s] <= head_entry;
+        slot_entry[s] <= beat_head_entry;
       end
     end
   end

@@ -1,4 +1,4 @@
-# Floorplan: outline from the synthesized area
+# Floorplan: the frozen outline
 source [file join [file dirname [info script]] common.tcl]
 
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
@@ -27,12 +27,13 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The height is whole rows and the width whole sites, so the aspect ratio
-# and utilization land within a fraction of a percent of their targets.
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set rows [expr {round(sqrt($core_area / $aspect_ratio) / $row_height)}]
+# frozen outline
+# The outline was sized at RTL freeze for 54% start utilization at 1.6:1,
+# in whole rows and sites, from that netlist's area. Later netlists keep it,
+# and the start utilization check shows how far they drift.
+set rows $core_rows
+set sites $core_sites
 set core_height [expr {$rows * $row_height}]
-set sites [expr {round($core_area / $core_height / $site_width)}]
 set core_width [expr {$sites * $site_width}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]

@@ -92,6 +92,13 @@ repair_tie_fanout -separation 2 TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout -separation 2 TIEHIx1_ASAP7_75t_L/H
 estimate_parasitics -placement
 repair_design
+
+# setup repair
+# The alignment buffer's slot decode leaves synthesis with weak drives on
+# long wires, about 80 ps short at placement. Sizing, Vt swaps and a few
+# buffers close it here in under a minute, ahead of the tree.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+repair_timing -setup -setup_margin 5 -repair_tns 100 -sequence unbuffer,sizeup,swap,buffer,vt_swap
 detailed_placement
 check_placement -verbose
 

@@ -8,6 +8,8 @@ set macro_masters {fakeram_256x64 fakeregfile_128x64}
 # floorplan
 set core_utilization 0.54
 set aspect_ratio 1.6
+set core_rows 551
+set core_sites 4402
 set core_margin 2.16
 set site asap7sc7p5t
 set row_height 0.27

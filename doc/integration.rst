@@ -94,9 +94,9 @@ Power reports               TT power of the ``workload``, ``idle`` and ``narrow`
 Outline and pins
 ================
 
-The die is 243.27 x 153.63 um around a core of 238.95 x 149.31 um (1.6 to 1, long
-side east to west), set from the synthesis at 54% start utilization. It is fixed at
-RTL freeze and the LEF gives the final size.
+The die is 242.028 x 153.090 um (37,052 um2) around a core of 237.708 x 148.770 um
+(1.6 to 1, long side east to west), set from the synthesis of the frozen RTL at 54%
+start utilization. The outline is fixed from RTL freeze on, and the LEF gives it.
 
 =======  ==================================================  =====================
 Edge     Ports                                               Layers

@@ -690,8 +690,8 @@ Outline
 The outline is a rectangle of 1.6 to 1, long side east to west, sized for 54%
 utilization at the start (cells after synthesis plus macros, over the core). The
 plan's unit estimates came to 8,020 um2 of cells and a core of about 178 x 111 um. The
-synthesis of commit 8b834c5 (run ``synthesis_first``) has 16,598 um2 of standard cells,
-and the five macros take 2,668.5 um2:
+synthesis of commit 1c12cdb, the RTL at freeze, has 16,427.5 um2 of standard cells
+(129,506 cells), and the five macros take 2,668.5 um2:
 
 =========================  ============  ==========  =========
 Macro                      Size (um)     Area (um2)  Instances
@@ -700,10 +700,16 @@ Macro                      Size (um)     Area (um2)  Instances
 ``fakeregfile_128x64``     8.36 x 33.6   280.9       2
 =========================  ============  ==========  =========
 
-The core is then ``(16,598 + 2,668.5) / 0.54 = 35,679 um2``. In whole rows and sites
-that is 238.95 x 149.31 um (553 rows, 4,425 sites), with a start utilization of
-0.5400 on the floorplan database. A margin of 2.16 um on every side gives a die of
-243.27 x 153.63 um. The outline is fixed at RTL freeze.
+The core is then ``(16,427.5 + 2,668.5) / 0.54 = 35,363 um2``. In whole rows and
+sites that is 237.708 x 148.770 um (551 rows, 4,402 sites, aspect 1.598), with a start
+utilization of 0.5400 on the floorplan database. A margin of 2.16 um on every side
+gives a die of 242.028 x 153.090 um, 37,052 um2.
+
+The outline is frozen at these figures from RTL freeze on. The flow no longer sizes it
+from the netlist, so a later netlist shows up as a drift of the start utilization,
+which the project's check holds to 0.54 within 0.005. The first synthesis (run
+``synthesis_first``) gave 238.95 x 149.31 um before the alignment buffer's beat queue
+was reworked.
 
 Regions
 -------
@@ -1003,3 +1009,17 @@ tracking is a feeder whose pointer sits at the head, so replay, catch-up and tra
 are one mechanism and there is no second path from the decimators to the mixer. This
 adds at most two periods of latency (pairing in the history word and the read), which
 ``G`` covers.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit 1c12cdb, together with the outline in the Floorplan
+section. The last change before the freeze came from the first full layout run: the
+alignment buffer's beat queue had a clock gate whose enable is the pop that the gated
+walker decides late in the cycle, and the gate's clock arrives about 190 ps before the
+registers behind it. The index and entry now shift through registers that have a mux
+and no clock gate, and the beat data are written through a pointer on a push only.
+The queue's behaviour, cycle by cycle, is unchanged.
+
+A change after the freeze needs a reason from a report, a review or a failing test,
+and names it in its commit message.

@@ -91,7 +91,7 @@ $(BUILD)/6_scan.odb: $(STAMPS)/scan
 	$(call stage,scan,6_scan)
 
 $(STAMPS)/place: $(BUILD)/6_scan.odb FORCE
-	$(call stamp,$< flow/place.tcl flow/scan_chains.tcl flow/density.tcl $(COMMON),)
+	$(call stamp,$< flow/place.tcl flow/scan_chains.tcl flow/dead_logic.tcl flow/density.tcl $(COMMON),)
 $(BUILD)/7_place.odb: $(STAMPS)/place
 	$(call stage,place,7_place)
 	openroad -python -exit flow/picture.py $@ $(REPORTS)/7_place.png > $(LOGS)/7_place_picture.log 2>&1

@@ -63,26 +63,7 @@ proc bands {members chains} {
 }
 set chains [dict merge [bands [dict get $flops clk] $clk_chains] [bands [dict get $flops pclk] $pclk_chains]]
 
-# A net that drives nothing any more loses its tie or buffer driver, and so
-# on back up the chain.
-proc remove_dead_driver {net} {
-  if {[llength [$net getBTerms]]} return
-  set drivers {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} return
-    lappend drivers [$iterm getInst]
-  }
-  odb::dbNet_destroy $net
-  foreach inst $drivers {
-    if {![regexp {^(TIE|BUF|HB)} [[$inst getMaster] getName]]} continue
-    set inputs {}
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend inputs [$iterm getNet] }
-    }
-    odb::dbInst_destroy $inst
-    foreach input $inputs { remove_dead_driver $input }
-  }
-}
+source [file join [file dirname [info script]] dead_logic.tcl]
 
 # A chain never ends on a synchronizer's first stage, whose output must
 # feed only the second stage.
@@ -123,4 +104,5 @@ dict for {chain members} $chains {
   puts $report [format "%-6d %-5s %6d  %-40s %s" $chain $domain [llength $insts] \
     [[lindex $insts 0] getName] [[lindex $insts end] getName]]
 }
+puts $report "dead nets removed: [sweep_dead_drivers $block]"
 close $report

@@ -155,8 +155,12 @@ module out_framer (
     end
   end
 
+  // The head is reset so that out_symbol, out_entry and out_data are known
+  // from reset on, not only once out_valid first rises.
   always_ff @(posedge clk) begin
-    if (head_load) begin
+    if (rst) begin
+      head <= '0;
+    end else if (head_load) begin
       head <= (queue_count != 2'd0) ? queue[queue_read] : incoming;
     end
   end

@@ -1013,13 +1013,15 @@ adds at most two periods of latency (pairing in the history word and the read), 
 RTL freeze
 ==========
 
-The RTL is frozen at commit 1c12cdb, together with the outline in the Floorplan
+The RTL is frozen at commit 61d96e5, together with the outline in the Floorplan
 section. The last change before the freeze came from the first full layout run: the
 alignment buffer's beat queue had a clock gate whose enable is the pop that the gated
 walker decides late in the cycle, and the gate's clock arrives about 190 ps before the
 registers behind it. The index and entry now shift through registers that have a mux
 and no clock gate, and the beat data are written through a pointer on a push only.
-The queue's behaviour, cycle by cycle, is unchanged.
+The queue's behaviour, cycle by cycle, is unchanged. The four-state simulation of the
+same layout found out_symbol and out_entry unknown after reset, because the
+framer's head register had no reset. It is now reset, which adds 76 reset gates.
 
 A change after the freeze needs a reason from a report, a review or a failing test,
 and names it in its commit message.

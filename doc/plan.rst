@@ -690,8 +690,9 @@ Outline
 The outline is a rectangle of 1.6 to 1, long side east to west, sized for 54%
 utilization at the start (cells after synthesis plus macros, over the core). The
 plan's unit estimates came to 8,020 um2 of cells and a core of about 178 x 111 um. The
-synthesis of commit 1c12cdb, the RTL at freeze, has 16,427.5 um2 of standard cells
-(129,506 cells), and the five macros take 2,668.5 um2:
+synthesis of commit 1c12cdb, which the outline was sized from, has 16,427.5 um2 of
+standard cells (129,506 cells), and the five macros take 2,668.5 um2. The frozen RTL
+adds the framer reset to it (see RTL freeze):
 
 =========================  ============  ==========  =========
 Macro                      Size (um)     Area (um2)  Instances

@@ -9,8 +9,8 @@ read_db $pnr_dir/9_grt.odb
 read_guides $pnr_dir/route.guide
 
 # routing
-detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
-  -output_drc $reports/route_drc.rpt -droute_end_iter 64 -save_guide_updates -verbose 1
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_routing_layer-$max_routing_layer
+detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 64 -save_guide_updates -verbose 1
 
 # antennas
 # The technology LEF has no antenna rules and the library no diode, so the

@@ -40,7 +40,8 @@ read_db $source_db
 # parasitics
 # The extraction rules hold a single RC model, so every corner extracts with
 # model 0. VIEWS_PARASITICS=global_route takes the estimate from the global
-# routes instead, for a database that has no detailed routing yet.
+# routes instead, for a database that has no detailed routing yet. Either way
+# the SPEF is read back, so that the model is timed on the file handed off.
 set spef $views_dir/cahow_dfe_$corner.spef
 set parasitics extract
 if {[info exists ::env(VIEWS_PARASITICS)]} { set parasitics $::env(VIEWS_PARASITICS) }
@@ -49,13 +50,13 @@ if {$parasitics eq "extract"} {
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $spef
   file delete cahow_dfe.totCap
-  read_spef $spef
 } elseif {$parasitics eq "global_route"} {
   source $platform_dir/setRC.tcl
   estimate_parasitics -global_routing -spef_file $spef
 } else {
   error "VIEWS_PARASITICS is $parasitics, expected extract or global_route"
 }
+read_spef $spef
 
 # functional mode with the tree built
 set ::clock_tree_built 1

@@ -135,7 +135,9 @@ def main():
             print(f"ok   {name} ({size} bytes)")
 
     # Each Liberty view must come from a session of its own corner. With
-    # several corners loaded, the fast view repeats the slow clock-to-output.
+    # several corners loaded, the fast view gets about the slow clock-to-output
+    # and the slow nominal voltage, so a fast table that is not below the slow
+    # one fails, not only an equal one.
     slow = arguments.folder / f"{DESIGN}_ss.lib"
     fast = arguments.folder / f"{DESIGN}_ff.lib"
     if slow.is_file() and fast.is_file():

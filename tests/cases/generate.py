@@ -50,6 +50,10 @@ STALL_SEAM = 1_000
 # Count written before the wrap run, 1,600 decimated samples short of the index wrap
 WRAP_COUNT = model.COUNT_WRAP - 5 * 1_600
 
+# Count written before seam_down and seam_farrow, so that index bits 16 to 28 are set
+# throughout those runs
+HIGH_COUNT = 5 * 0x1FFF_0000
+
 APB_START = 200
 SETTLE = 50
 OUTPUT_TAIL = 3_000
@@ -134,7 +138,10 @@ class Case(model.Run):
         return self.plan.release_cycle(r)
 
     def sample_of_index(self, n):
-        return 5 * n
+        """Presented sample that carries count 5n, after any count write."""
+        if self.plan.jump_sample is None:
+            return 5 * n
+        return self.plan.jump_sample + (5 * n - self.plan.jump_count) % model.COUNT_WRAP
 
 
 # Cases
@@ -185,8 +192,12 @@ def narrow():
     return case
 
 
-def seam_case(name, seed, title, old, new, amp_shift=AMP_FULL, notice=NOTICE_RETUNE):
+def seam_case(name, seed, title, old, new, amp_shift=AMP_FULL, notice=NOTICE_RETUNE, count=None):
     case = Case(name, seed, amp_shift, title)
+    if count is not None:
+        case.label("count with the high index bits set")
+        case.put("SAMPLE_COUNT", count)
+        case.get("SAMPLE_COUNT")
     case.label("old and new entries")
     case.entry(0, *old)
     case.entry(1, *new)
@@ -252,14 +263,14 @@ def seam_up():
 
 def seam_down():
     return seam_case("seam_down", SEEDS["seam_down"], "Retune from 3 HB to bypass.",
-                     (FCW_DOWN, 3, 0, 3), (FCW_UP, 0, 0, 3))
+                     (FCW_DOWN, 3, 0, 3), (FCW_UP, 0, 0, 3), count=HIGH_COUNT)
 
 
 def seam_farrow():
     case = seam_case("seam_farrow", SEEDS["seam_farrow"],
                      "Retune from 2 HB ratio 3/4 to 1 HB ratio 3/4 with exactly 20,000 cycles "
                      "of notice, then a chain between 2 HB ratio 3/4 and 3 HB entries.",
-                     (FCW_SLOW, 2, 1, 3), (FCW_FAR, 1, 1, 3), AMP_HALF, NOTICE_EXACT)
+                     (FCW_SLOW, 2, 1, 3), (FCW_FAR, 1, 1, 3), AMP_HALF, NOTICE_EXACT, HIGH_COUNT)
     return heavy_chain(case, HEAVY[1:] + HEAVY[:1], 2, NOTICE_STEP + 38)
 
 

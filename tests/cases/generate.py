@@ -55,6 +55,10 @@ WRAP_COUNT = model.COUNT_WRAP - 5 * 1_600
 HIGH_COUNT = 5 * 0x1FFF_0000
 
 APB_START = 200
+
+# The standby feeder starts at tick(N - 1024) and a halfband or Farrow entry takes at least
+# 85 periods to catch up, so WARMUP is read 10 periods after the start
+WARMUP_SEEN = 1014
 SETTLE = 50
 OUTPUT_TAIL = 3_000
 UNMAPPED = (0x030, 0x03C, 0x060, 0xFFC)
@@ -74,6 +78,7 @@ class Case(model.Run):
         self.cursor = APB_START
         self.plan = model.TimeBase()
         self.labels = []
+        self.warmup = []
 
     def at(self, cycle):
         if cycle < self.cursor:
@@ -123,6 +128,25 @@ class Case(model.Run):
         self.put("SCHED_CTRL", 0x100 if target == IDLE_TARGET else target)
         absolute = now + (count - now) % model.COUNT_WRAP
         return -(-absolute // 5)
+
+    def warmup_checks(self, seam, kind):
+        """CLK_STATUS.WARMUP soon after the standby feeder starts, and clear by tick(N - 64)."""
+        checks = [(seam - 64, 0)]
+        if kind[1] or kind[2]:
+            checks.insert(0, (seam - WARMUP_SEEN, 1))
+        for n, level in checks:
+            cycle = self.plan.tick_cycle(n)
+            if self.cursor > cycle:
+                raise model.ScenarioError(f"{self.name}: warm-up read at {cycle} comes too late")
+            self.at(cycle)
+            self.get("CLK_STATUS")
+            self.warmup.append((self.accesses[-1], level))
+
+    def evaluate(self):
+        super().evaluate()
+        for access, level in self.warmup:
+            access.data = access.data & ~0x80 | level << 7
+            access.mask |= 0x80
 
     def after_start(self, seam):
         """Cursor past the completion of a start from idle."""
@@ -207,6 +231,7 @@ def seam_case(name, seed, title, old, new, amp_shift=AMP_FULL, notice=NOTICE_RET
     case.label("retune to entry 1")
     seam = case.schedule(1, notice=notice)
     case.strobe(case.sample_of_index(seam) + 1)
+    case.warmup_checks(seam, new)
     case.after_switch(seam)
     case.get("CLK_STATUS")
     case.get("IRQ_STATUS")
@@ -248,6 +273,7 @@ def heavy_chain(case, kinds, first_index, step=NOTICE_STEP):
         seam = case.schedule(index, notice=NOTICE_CHAIN + step * position)
         case.get("STATUS")
         case.strobe(case.sample_of_index(seam + 20) + position % 5)
+        case.warmup_checks(seam, kind)
         switch_checks(case, seam)
     case.end(max(case.cursor, case.release(seam) + OUTPUT_TAIL))
     return case
@@ -313,6 +339,7 @@ def kinds():
             case.offsets(OFFSETS_A)
         seam = case.schedule(index, notice=NOTICE_RETUNE if position == 0 else NOTICE_CHAIN)
         case.strobe(case.sample_of_index(seam + 40) + position)
+        case.warmup_checks(seam, kind)
         if position == 0:
             case.after_start(seam)
         else:
@@ -344,6 +371,8 @@ def backpressure():
     dropping = case.release(first + 400) - 5
     case.ready(dropping, 0)
     case.ready(dropping + STALL_DROPPING, 1)
+    # Two strobes 1,280 samples apart, so that both marks wait in the framer during the stall
+    case.strobe(case.sample_of_index(first + 400 + 9))
     case.strobe(case.sample_of_index(first + 400 + 265))
 
     case.at(dropping + STALL_DROPPING + 400)

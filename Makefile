@@ -23,7 +23,7 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flo
 OPENROAD := THREADS=$(THREADS) BUILD_DIR=$(BUILD) SDC=$(SDC_FUNC) FLOW_HOME=$(FLOW_HOME) \
   openroad -no_init -exit -threads $(THREADS)
 
-.PHONY: synth floorplan macros pins pdn scan place cts grt route finish check picture early ci clean FORCE
+.PHONY: synth floorplan macros pins pdn scan place cts grt route eco finish views signoff check picture early ci clean FORCE
 synth: $(BUILD)/synth.v $(REPORTS)/synth.txt
 floorplan: $(BUILD)/2_floorplan.odb
 macros: $(BUILD)/3_macros.odb
@@ -106,6 +106,7 @@ early: $(BUILD)/7_place.odb
 
 # clock tree to GDS, outside CI
 PNR := build/pnr
+VIEWS := $(PNR)/views
 PNR_RUN := THREADS=8 PNR_DIR=$(PNR) BUILD_DIR=$(BUILD) SDC=$(SDC_FUNC) FLOW_HOME=$(FLOW_HOME) \
   openroad -no_init -exit -threads 8
 define pnr_stage
@@ -116,7 +117,9 @@ endef
 cts: $(PNR)/8_cts.odb
 grt: $(PNR)/9_grt.odb
 route: $(PNR)/10_route.odb
+eco: $(PNR)/10_eco.odb
 finish: $(PNR)/11_final.gds
+views: $(VIEWS)/cahow_dfe_ss.lib $(VIEWS)/cahow_dfe_tt.lib $(VIEWS)/cahow_dfe_ff.lib
 
 $(STAMPS)/cts: $(BUILD)/7_place.odb FORCE
 	$(call stamp,$< flow/cts.tcl flow/settings.tcl $(SDC_FILES),)
@@ -135,10 +138,27 @@ $(STAMPS)/route: $(PNR)/9_grt.odb FORCE
 $(PNR)/10_route.odb: $(STAMPS)/route
 	$(call pnr_stage,detail_route,10_route)
 
-$(STAMPS)/finish: $(PNR)/10_route.odb FORCE
+$(STAMPS)/eco: $(PNR)/10_route.odb FORCE
+	$(call stamp,$< $(wildcard flow/eco*.tcl) flow/settings.tcl $(SDC_FILES),)
+$(PNR)/10_eco.odb: $(STAMPS)/eco
+	$(call pnr_stage,eco,10_eco)
+
+$(STAMPS)/finish: $(PNR)/10_eco.odb FORCE
 	$(call stamp,$< flow/finish.tcl flow/settings.tcl,)
 $(PNR)/11_final.gds: $(STAMPS)/finish
 	$(call pnr_stage,finish,11_final)
+
+# hand-off views, one corner a session
+$(STAMPS)/views: $(PNR)/11_final.gds FORCE
+	$(call stamp,$(PNR)/11_final.odb flow/views.tcl flow/settings.tcl $(SDC_FILES) $(wildcard constraints/cahow_dfe_views.sdc),)
+$(VIEWS)/cahow_dfe_%.lib: $(STAMPS)/views
+	@mkdir -p $(VIEWS)
+	CORNER=$* $(PNR_RUN) flow/views.tcl > $(PNR)/logs/12_views_$*.log 2>&1 || { tail -20 $(PNR)/logs/12_views_$*.log; exit 1; }
+
+# whole sign-off: every result rebuilt, then signoff and the project's own checks
+# RECORD=1 renews runs/signoff.csv from this run.
+signoff: views
+	THREADS=8 RECORD=$(RECORD) bash scripts/signoff.sh
 
 # continuous integration, the README's test command
 ci:

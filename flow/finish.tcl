@@ -5,7 +5,7 @@ set pnr_dir $::env(PNR_DIR)
 set reports $pnr_dir/reports
 file mkdir $reports
 
-read_db $pnr_dir/10_route.odb
+read_db $pnr_dir/10_eco.odb
 
 # fill
 set fill_cells {}

@@ -4,41 +4,7 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 THREADS=${THREADS:-4}
-PENDING=signoff/pending
-passed=0
-failed=0
-open=0
-
-listed() {
-  [ -f "$PENDING" ] && grep -q "^$1[[:space:]]" "$PENDING"
-}
-
-# A listed own check may fail; once it passes, its row must go.
-check() {
-  local key=$1
-  shift
-  echo "== $key"
-  if "$@"; then
-    if listed "$key"; then
-      echo "FAIL $key passes but is still listed in $PENDING"
-      failed=$((failed + 1))
-    else
-      echo "PASS $key"
-      passed=$((passed + 1))
-    fi
-  elif listed "$key"; then
-    echo "OPEN $key (listed in $PENDING)"
-    open=$((open + 1))
-  else
-    echo "FAIL $key"
-    failed=$((failed + 1))
-  fi
-}
-
-verdict() {
-  local log=$1
-  [ -f "$log" ] && ! grep -q "^SIGNOFF \(FAIL\|ERROR\)" "$log" && grep -q "^SIGNOFF " "$log"
-}
+source scripts/checks.sh
 
 mkdir -p build/ci
 

@@ -4,7 +4,16 @@ design = "design.json"
 
 [files]
 synth = "build/flow/synth.v"
-odb = "build/flow/7_place.odb"
+odb = "build/pnr/11_final.odb"
+gds = "build/pnr/11_final.gds"
+
+# power workload
+# The full-load run prints its settled window, after the chains are up and
+# before the bench drains.
+[power]
+workload = "test=workload"
+from_ns = "power_start_ns"
+to_ns = "power_end_ns"
 
 # modes
 [[mode]]

@@ -1,6 +1,7 @@
 # Post-route ECO: extracted timing, Vt recovery and the last timing repair
-source [file join [file dirname [info script]] settings.tcl]
-source [file join [file dirname [info script]] eco_vt.tcl]
+set flow_dir [file dirname [info script]]
+source [file join $flow_dir settings.tcl]
+source [file join $flow_dir eco_vt.tcl]
 set_thread_count $::env(THREADS)
 set pnr_dir $::env(PNR_DIR)
 set reports $pnr_dir/reports
@@ -46,17 +47,21 @@ if {[llength $unrouted]} {
 }
 
 # extraction
-# ASAP7 has one set of extraction rules, so both corners read the same SPEF.
-# It is read ahead of the SDC, whose port budgets pick their reference
-# registers from the clock arrivals as extracted.
-define_process_corner -ext_model_index 0 X
-proc extract {spef} {
-  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-  write_spef $spef
+# OpenRCX leaves marks in the database after which the detailed router no
+# longer finds the pins in their guides, and they stay in a database written
+# afterwards. Extraction therefore runs in a session of its own on the
+# database as written, and this one only reads the SPEF. ASAP7 has one set of
+# rules, so both corners read the same file. It is read ahead of the SDC,
+# whose port budgets pick their reference registers from the extracted clock
+# arrivals.
+proc extract {odb spef} {
+  set ::env(ECO_ODB) $odb
+  set ::env(ECO_SPEF) $spef
+  exec openroad -no_init -exit -threads $::env(THREADS) [file join $::flow_dir eco_extract.tcl] >@ stdout 2>@ stderr
   read_spef -corner ss $spef
   read_spef -corner ff $spef
 }
-extract $pnr_dir/10_route.spef
+extract $pnr_dir/10_route.odb $pnr_dir/10_route.spef
 read_sdc $::env(SDC)
 
 proc report_corners {file title} {
@@ -156,16 +161,17 @@ if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < 0} {
   if {[dict size $nets]} {
     detailed_route -output_drc $reports/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
   }
-  extract $pnr_dir/10_eco.spef
+  global_connect
+  write_db $pnr_dir/10_eco.odb
+  extract $pnr_dir/10_eco.odb $pnr_dir/10_eco.spef
   report_corners $summary "after hold buffers and ECO route"
 } else {
   set out [open $summary a]
   puts $out "no ECO route: hold is met after the Vt swaps, and no cell was added or resized"
   close $out
+  global_connect
+  write_db $pnr_dir/10_eco.odb
 }
-
-global_connect
-write_db $pnr_dir/10_eco.odb
 
 # reports
 report_clock_skew -setup -digits 1 >> $summary

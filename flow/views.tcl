@@ -42,14 +42,16 @@ read_db $source_db
 # model 0. VIEWS_PARASITICS=global_route takes the estimate from the global
 # routes instead, for a database that has no detailed routing yet. Either way
 # the SPEF is read back, so that the model is timed on the file handed off.
+# write_spef only logs a note when nothing was extracted (an unrouted
+# database), so the old file is removed first and read_spef then fails.
 set spef $views_dir/cahow_dfe_$corner.spef
+file delete $spef
 set parasitics extract
 if {[info exists ::env(VIEWS_PARASITICS)]} { set parasitics $::env(VIEWS_PARASITICS) }
 if {$parasitics eq "extract"} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $spef
-  file delete cahow_dfe.totCap
 } elseif {$parasitics eq "global_route"} {
   source $platform_dir/setRC.tcl
   estimate_parasitics -global_routing -spef_file $spef

@@ -53,11 +53,14 @@ if {[llength $unrouted]} {
 # database as written, and this one only reads the SPEF. ASAP7 has one set of
 # rules, so both corners read the same file. It is read ahead of the SDC,
 # whose port budgets pick their reference registers from the extracted clock
-# arrivals.
+# arrivals. OpenRCX only reports a failed write, so the file is removed first
+# and must exist afterwards.
 proc extract {odb spef} {
   set ::env(ECO_ODB) $odb
   set ::env(ECO_SPEF) $spef
+  file delete $spef
   exec openroad -no_init -exit -threads $::env(THREADS) [file join $::flow_dir eco_extract.tcl] >@ stdout 2>@ stderr
+  if {![file exists $spef]} { error "extraction of $odb wrote no SPEF" }
   read_spef -corner ss $spef
   read_spef -corner ff $spef
 }

@@ -149,11 +149,15 @@ $(PNR)/11_final.gds: $(STAMPS)/finish
 	$(call pnr_stage,finish,11_final)
 
 # hand-off views, one corner a session
+# The views read an SDC without input drivers, since a timing model would
+# otherwise carry the driving cell's delay into every arc.
+VIEWS_RUN := THREADS=8 PNR_DIR=$(PNR) BUILD_DIR=$(BUILD) SDC=constraints/cahow_dfe_views.sdc FLOW_HOME=$(FLOW_HOME) \
+  openroad -no_init -exit -threads 8
 $(STAMPS)/views: $(PNR)/11_final.gds FORCE
-	$(call stamp,$(PNR)/11_final.odb flow/views.tcl flow/settings.tcl $(SDC_FILES) $(wildcard constraints/cahow_dfe_views.sdc),)
+	$(call stamp,$(PNR)/11_final.odb $(PNR)/cahow_dfe.lef flow/views.tcl flow/settings.tcl $(SDC_FILES) constraints/cahow_dfe_views.sdc,)
 $(VIEWS)/cahow_dfe_%.lib: $(STAMPS)/views
-	@mkdir -p $(VIEWS)
-	CORNER=$* $(PNR_RUN) flow/views.tcl > $(PNR)/logs/12_views_$*.log 2>&1 || { tail -20 $(PNR)/logs/12_views_$*.log; exit 1; }
+	@mkdir -p $(VIEWS) $(PNR)/logs
+	CORNER=$* $(VIEWS_RUN) flow/views.tcl > $(PNR)/logs/12_views_$*.log 2>&1 || { tail -20 $(PNR)/logs/12_views_$*.log; exit 1; }
 
 # whole sign-off: every result rebuilt, then signoff and the project's own checks
 # RECORD=1 renews runs/signoff.csv from this run.

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Checks of a fresh checkout: generated files, model, bench, mutants, flow to placement
+# Checks of a fresh checkout: generated files, model, bench, coverage, mutants, flow to placement
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -14,7 +14,7 @@ check model python3 model/test_model.py
 check documents bash -c 'for f in doc/*.rst; do python3 -m docutils --halt=2 "$f" /dev/null || exit 1; done'
 
 # sign-off function checks beside the flow
-signoff run signoff/cahow_dfe.toml --only lock,design,bench,mutants -j "$THREADS" --out build/signoff/ci-function > build/ci/function.log 2>&1 &
+signoff run signoff/cahow_dfe.toml --only lock,design,bench,coverage,mutants -j "$THREADS" --out build/signoff/ci-function > build/ci/function.log 2>&1 &
 function_job=$!
 
 check placement make place THREADS="$THREADS"

@@ -7,6 +7,12 @@ file mkdir $reports
 
 read_db $pnr_dir/10_eco.odb
 
+# dead drivers
+# Placement leaves a buffer from a tie on a net named after each scan_out
+# port, with no load, which a written netlist would tie to the port.
+source [file join [file dirname [info script]] dead_logic.tcl]
+puts "dead nets removed: [sweep_dead_drivers [ord::get_db_block]]"
+
 # fill
 set fill_cells {}
 foreach flavor {L R SL} {

@@ -1,27 +1,30 @@
 #!/usr/bin/env python3
-"""Power of the three workloads at TT from a gate-level run of the testbench."""
+"""Power of the three workloads at TT from gate-level runs of the testbench on the final netlist."""
 
 import argparse
 import os
 import re
+import shutil
 import subprocess
 import sys
+import time
+import tomllib
 
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), ".."))
-BUILD = "build/power"
 WORKLOADS = ["workload", "idle", "narrow"]
 FULL = "workload"
+PERIOD_NS = "0.8138"
 
 # Targets of the requirements, as shares of full-load standard-cell power.
 RATIO_LIMITS = {"idle": 0.15, "narrow": 0.55}
 
-# Below this share of driven nets with their own activity, too much of the
-# figure would rest on propagation to be called a measurement.
-MIN_ANNOTATED = 0.90
+# Every pin, clock pins included, needs its own activity from the dump for
+# the figure to count as measured rather than propagated.
+MIN_ANNOTATED = 0.95
 
-# SRAM power at the specification's fixed figures, not from their models.
-MACRO_MW = {"fakeram_256x64": 3.0, "fakeregfile_128x64": 2.5}
-MACRO_COUNT = {"fakeram_256x64": 3, "fakeregfile_128x64": 2}
+# The dump starts this long before the window, so that the state at the
+# window's start is taken from a settled run.
+DUMP_LEAD_NS = 5.0
 
 UNIT_ROWS = [
     ("u_front.u_dec0", ["u_front/u_dec0"]),
@@ -33,8 +36,9 @@ UNIT_ROWS = [
     ("u_apb and crossings", ["u_apb", "u_cmd_channel", "u_read_channel", "u_event_channel",
                              "u_clk_link", "u_pclk_link", "u_clk_bridge"]),
     ("u_tx", ["u_tx"]),
-    ("top and placement buffers", ["top"]),
-    ("clock nets (no tree yet)", ["clock_nets"]),
+    ("clock tree at top", ["clock_tree"]),
+    ("clock port nets", ["clock_port_nets"]),
+    ("top, hold and repair", ["top"]),
 ]
 
 TT_LIBRARIES = [f"asap7sc7p5t_{group}_{flavor}_TT_nldm_{date}"
@@ -44,158 +48,336 @@ TT_LIBRARIES = [f"asap7sc7p5t_{group}_{flavor}_TT_nldm_{date}"
                                     ("SIMPLE", "211120.lib.gz"))]
 
 
-def copy(source, target):
-    if os.path.abspath(os.path.join(ROOT, source)) != os.path.abspath(os.path.join(ROOT, target)):
-        run(["cp", source, target])
+class Failure(Exception):
+    pass
 
 
-def run(command, log=None, cores="0-3", env=None):
+def path(name):
+    return os.path.join(ROOT, name)
+
+
+def need(name):
+    if not os.path.exists(path(name)):
+        raise Failure(f"missing file {name}")
+
+
+def run(command, log, env=None):
     print("+", " ".join(command), flush=True)
-    full = ["taskset", "-c", cores] + command
-    if log:
-        with open(log, "w") as handle:
-            result = subprocess.run(full, cwd=ROOT, stdout=handle, stderr=subprocess.STDOUT, env=env)
-    else:
-        result = subprocess.run(full, cwd=ROOT, env=env)
+    with open(path(log), "w") as handle:
+        result = subprocess.run(command, cwd=ROOT, stdout=handle, stderr=subprocess.STDOUT, env=env)
     if result.returncode != 0:
-        sys.exit(f"failed ({result.returncode}): {' '.join(command)}" + (f", see {log}" if log else ""))
+        raise Failure(f"failed ({result.returncode}): {' '.join(command)}, see {log}")
 
 
-def build(netlist, bench):
+def run_parallel(jobs, threads):
+    """Run (command, log) pairs, at most threads at a time, and fail on the first error."""
+    pending = list(jobs)
+    active = []
+    failed = []
+    while pending or active:
+        while pending and len(active) < threads:
+            command, log = pending.pop(0)
+            print("+", " ".join(command), flush=True)
+            handle = open(path(log), "w")
+            active.append((subprocess.Popen(command, cwd=ROOT, stdout=handle, stderr=subprocess.STDOUT),
+                           command, log, handle))
+        time.sleep(1)
+        for entry in list(active):
+            process, command, log, handle = entry
+            if process.poll() is not None:
+                handle.close()
+                active.remove(entry)
+                if process.returncode != 0:
+                    failed.append(f"failed ({process.returncode}): {' '.join(command)}, see {log}")
+    if failed:
+        raise Failure("; ".join(failed))
+
+
+def copy(source, target):
+    need(source)
+    if os.path.abspath(path(source)) != os.path.abspath(path(target)):
+        shutil.copyfile(path(source), path(target))
+
+
+def build(build_dir, threads):
     flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
     lib_dir = f"{flow_home}/platforms/asap7/lib/NLDM"
-    run(["python3", "scripts/liberty_models.py", "--netlist", netlist, "--output", f"{BUILD}/cells.v",
-         "--liberty"] + [f"{lib_dir}/{name}" for name in TT_LIBRARIES])
-    run(["verilator", "--binary", "--timing", "--trace-vcd", "-Wno-fatal", "-Wno-lint", "-Wno-style",
-         "--top-module", "power_dump", "-Mdir", f"{BUILD}/gls", "-o", "power_dump",
-         "-j", "4", "--build-jobs", "4", "--output-split", "20000", "-CFLAGS", "-O1",
-         "scripts/power_dump.vlt", f"{BUILD}/cells.v", "rtl/models/fakeram_256x64.v",
-         "rtl/models/fakeregfile_128x64.v", netlist, bench, "scripts/power_dump.sv"],
-        log=f"{BUILD}/gls.log")
+    for name in TT_LIBRARIES:
+        if not os.path.exists(f"{lib_dir}/{name}"):
+            raise Failure(f"missing Liberty {lib_dir}/{name}")
+    run(["python3", "scripts/liberty_models.py", "--netlist", f"{build_dir}/netlist.v",
+         "--output", f"{build_dir}/cells.v", "--liberty"] + [f"{lib_dir}/{name}" for name in TT_LIBRARIES],
+        log=f"{build_dir}/models.log")
+    # Gate optimization is off because it moves cell logic driven by the
+    # bench's APB task variables into the trace code, where V3Localize stops
+    # with an internal error. The C++ is compiled without optimization,
+    # because one trace file of every pin takes gcc over 15 minutes at -O1
+    # and 20 seconds at -O0.
+    run(["verilator", "--binary", "--timing", "--trace-vcd", "-fno-gate", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+         "--top-module", "power_dump", "-Mdir", f"{build_dir}/gls", "-o", "power_dump",
+         "-j", str(threads), "--build-jobs", str(threads), "--threads", "1",
+         "--output-split", "20000", "-MAKEFLAGS", "OPT_SLOW=-O0", "-MAKEFLAGS", "OPT_FAST=-O0",
+         "-MAKEFLAGS", "OPT_GLOBAL=-O0",
+         "scripts/power_dump.vlt", f"{build_dir}/cells.v", "rtl/models/fakeram_256x64.v",
+         "rtl/models/fakeregfile_128x64.v", f"{build_dir}/netlist.v", f"{build_dir}/cahow_dfe_tb.sv",
+         "scripts/power_dump.sv"],
+        log=f"{build_dir}/gls.log")
 
 
-def simulate(name, core):
-    log = f"{BUILD}/{name}.sim.log"
-    full = f"{BUILD}/{name}.full.vcd"
-    command = [f"{BUILD}/gls/power_dump", f"+test={name}", f"+power_vcd={full}", "+period_ns=0.8138"]
-    return subprocess.Popen(["taskset", "-c", str(core)] + command, cwd=ROOT,
-                            stdout=open(os.path.join(ROOT, log), "w"), stderr=subprocess.STDOUT)
-
-
-def window(name):
-    log = os.path.join(ROOT, f"{BUILD}/{name}.sim.log")
-    text = open(log).read()
+def read_window(log):
+    need(log)
+    text = open(path(log)).read()
     start = re.search(r"^FIGURE power_start_ns ([0-9.]+)", text, re.M)
     end = re.search(r"^FIGURE power_end_ns ([0-9.]+)", text, re.M)
     if "BENCH PASS" not in text or "BENCH FAIL" in text:
-        sys.exit(f"{name}: the gate-level bench did not pass, see {log}")
+        raise Failure(f"the gate-level bench did not pass, see {log}")
     if not start or not end:
-        sys.exit(f"{name}: no power window in {log}")
-    run(["python3", "scripts/vcd_window.py", f"{BUILD}/{name}.full.vcd", f"{BUILD}/{name}.vcd",
-         "--start-ns", start.group(1), "--end-ns", end.group(1)])
-    os.remove(os.path.join(ROOT, f"{BUILD}/{name}.full.vcd"))
+        raise Failure(f"no power window in {log}")
     return float(start.group(1)), float(end.group(1))
 
 
-def power(name, odb):
-    env = dict(os.environ, ODB=odb, VCD=f"{BUILD}/{name}.vcd", REPORT=f"{BUILD}/{name}.power.txt")
-    run(["openroad", "-no_init", "-exit", "-threads", "4", "scripts/power.tcl"],
-        log=f"{BUILD}/{name}.power.log", env=env)
+def simulate(build_dir, threads):
+    binary = f"{build_dir}/gls/power_dump"
+    need(binary)
+
+    # first runs find the windows
+    run_parallel([([binary, f"+test={name}", f"+period_ns={PERIOD_NS}"], f"{build_dir}/{name}.probe.log")
+                  for name in WORKLOADS], threads)
+    windows = {name: read_window(f"{build_dir}/{name}.probe.log") for name in WORKLOADS}
+
+    # second runs dump the design from just before each window
+    jobs = []
+    for name in WORKLOADS:
+        start = max(0.0, windows[name][0] - DUMP_LEAD_NS)
+        jobs.append(([binary, f"+test={name}", f"+period_ns={PERIOD_NS}",
+                      f"+power_vcd={build_dir}/{name}.full.vcd", f"+power_from_ns={start:.3f}"],
+                     f"{build_dir}/{name}.sim.log"))
+    run_parallel(jobs, threads)
+
+    cuts = []
+    for name in WORKLOADS:
+        window = read_window(f"{build_dir}/{name}.sim.log")
+        if window != windows[name]:
+            raise Failure(f"{name}: window {window} of the dumped run differs from {windows[name]}")
+        cuts.append((["python3", "scripts/vcd_window.py", f"{build_dir}/{name}.full.vcd", f"{build_dir}/{name}.vcd",
+                      "--start-ns", f"{window[0]:.3f}", "--end-ns", f"{window[1]:.3f}"],
+                     f"{build_dir}/{name}.window.log"))
+    run_parallel(cuts, threads)
+    for name in WORKLOADS:
+        os.remove(path(f"{build_dir}/{name}.full.vcd"))
+        print(f"{name}: window {windows[name][0]:.3f} to {windows[name][1]:.3f} ns, "
+              + open(path(f"{build_dir}/{name}.window.log")).read().strip())
 
 
-def read_report(name):
-    path = os.path.join(ROOT, f"{BUILD}/{name}.power.txt")
-    if not os.path.exists(path):
-        sys.exit(f"missing report {path}")
+def write_spef(build_dir, source, threads):
+    env = dict(os.environ, ODB=f"{build_dir}/design.odb", WRITE_SPEF=f"{build_dir}/design.spef", PARASITICS=source)
+    run(["openroad", "-no_init", "-exit", "-threads", str(threads), "scripts/power.tcl"],
+        log=f"{build_dir}/parasitics.log", env=env)
+    need(f"{build_dir}/design.spef")
+
+
+def power(build_dir, threads):
+    need(f"{build_dir}/design.odb")
+    need(f"{build_dir}/design.spef")
+    jobs = []
+    for name in WORKLOADS:
+        need(f"{build_dir}/{name}.vcd")
+        env = dict(ODB=f"{build_dir}/design.odb", VCD=f"{build_dir}/{name}.vcd",
+                   REPORT=f"{build_dir}/{name}.power.txt", SPEF=f"{build_dir}/design.spef")
+        jobs.append((["env"] + [f"{key}={value}" for key, value in env.items()]
+                     + ["openroad", "-no_init", "-exit", "-threads", "1", "scripts/power.tcl"],
+                     f"{build_dir}/{name}.power.log"))
+    run_parallel(jobs, threads)
+
+
+def read_report(build_dir, name):
+    report = f"{build_dir}/{name}.power.txt"
+    need(report)
     units = {}
-    share = None
-    for line in open(path):
-        match = re.match(r"driven_nets (\d+) annotated (\d+) share ([0-9.]+)", line)
+    share = clock_share = None
+    parasitics = no_parasitics = None
+    for line in open(path(report)):
+        fields = line.split()
+        match = re.match(r"pins (\d+) annotated (\d+) share ([0-9.]+)", line)
         if match:
             share = (int(match.group(1)), int(match.group(2)), float(match.group(3)))
-        fields = line.split()
+        match = re.match(r"clock_pins (\d+) annotated (\d+) share ([0-9.]+)", line)
+        if match:
+            clock_share = (int(match.group(1)), int(match.group(2)), float(match.group(3)))
+        if fields and fields[0] == "parasitics":
+            parasitics = fields[1]
+        match = re.match(r"Found (\d+) unannotated drivers", line)
+        if match:
+            no_parasitics = int(match.group(1))
         if len(fields) == 5 and re.match(r"^[0-9.eE+-]+$", fields[4]) and fields[0] != "unit":
             units[fields[0]] = [float(value) for value in fields[1:]]
-    if share is None or "macros" not in units or "clock_nets" not in units:
-        sys.exit(f"{path}: annotation or unit lines not found")
-    return share, units
+    if share is None or clock_share is None or no_parasitics is None or "macros" not in units \
+            or "clock_port_nets" not in units:
+        raise Failure(f"{report}: annotation or unit lines not found")
+    if clock_share[0] == 0:
+        raise Failure(f"{report}: no clock pins found")
+    return {"share": share, "clock_share": clock_share, "units": units, "parasitics": parasitics,
+            "no_parasitics": no_parasitics}
 
 
-def summary():
-    reports = {name: read_report(name) for name in WORKLOADS}
+def summary(build_dir, netlist, odb, times):
+    need(f"{build_dir}/parasitics.txt")
+    parasitics_label = open(path(f"{build_dir}/parasitics.txt")).read().strip()
+    reports = {name: read_report(build_dir, name) for name in WORKLOADS}
+    limits = tomllib.load(open(path("signoff/cahow_dfe.limits.toml"), "rb"))
+    macro_mw = limits["power"]["macro_mw"]
+    lines = []
     failed = []
-    cells_mw = {}
-    print(f"{'':28s}" + "".join(f"{name:>12s}" for name in WORKLOADS))
 
-    for name in WORKLOADS:
-        driven, annotated, share = reports[name][0]
-        if share < MIN_ANNOTATED:
-            failed.append(f"{name}: annotated share {share:.3f} below {MIN_ANNOTATED}")
-    print(f"{'annotated nets':28s}" + "".join(f"{reports[n][0][2]:12.3f}" for n in WORKLOADS))
+    def row(label, values, digits=3):
+        lines.append(f"{label:28s}" + "".join(f"{value:12.{digits}f}" for value in values))
 
+    lines.append(f"netlist     {netlist}")
+    lines.append(f"database    {odb}")
+    lines.append(f"parasitics  {parasitics_label}")
+    lines.append("corner      TT, 0.7 V, 25 C (ASAP7 NLDM, LVT, RVT and SLVT)")
+    lines.append("")
+    lines.append(f"{'power in mW':28s}" + "".join(f"{name:>12s}" for name in WORKLOADS))
     for label, keys in UNIT_ROWS:
-        row = []
+        values = []
         for name in WORKLOADS:
-            units = reports[name][1]
+            units = reports[name]["units"]
             missing = [key for key in keys if key not in units]
             if missing:
-                sys.exit(f"{name}: no power for {' '.join(missing)}")
-            row.append(sum(units[key][3] for key in keys) * 1e3)
-        print(f"{label:28s}" + "".join(f"{value:12.3f}" for value in row))
+                raise Failure(f"{name}: no power for {' '.join(missing)}")
+            values.append(sum(units[key][3] for key in keys) * 1e3)
+        row(label, values)
 
+    cells_mw = {name: sum(power[3] for key, power in reports[name]["units"].items() if key != "macros") * 1e3
+                for name in WORKLOADS}
+    leakage = [sum(p[2] for k, p in reports[n]["units"].items() if k != "macros") * 1e3 for n in WORKLOADS]
+    row("standard cells", [cells_mw[n] for n in WORKLOADS])
+    row("  of which leakage", leakage)
+
+    # SRAM power is the specification's fixed figure per macro, never the
+    # macro Liberty, which exists for one corner only.
+    counts = {}
+    for line in open(path(netlist)):
+        match = re.match(r"^\s*(\w+)\s+\S+\s*\(", line)
+        if match and match.group(1) in macro_mw:
+            counts[match.group(1)] = counts.get(match.group(1), 0) + 1
+    sram_mw = sum(macro_mw[master] * count for master, count in counts.items())
+    row("SRAM at fixed figures", [sram_mw] * len(WORKLOADS))
+    row("total", [cells_mw[n] + sram_mw for n in WORKLOADS])
+    lines.append(f"macros      " + ", ".join(f"{count} {master}" for master, count in sorted(counts.items())))
+    lines.append("")
+
+    row("annotated pins", [reports[n]["share"][2] for n in WORKLOADS], 4)
+    row("annotated clock pins", [reports[n]["clock_share"][2] for n in WORKLOADS], 4)
     for name in WORKLOADS:
-        units = reports[name][1]
-        cells_mw[name] = sum(power[3] for key, power in units.items() if key != "macros") * 1e3
-    print(f"{'standard cells (mW)':28s}" + "".join(f"{cells_mw[n]:12.3f}" for n in WORKLOADS))
-    leakage = [sum(p[2] for k, p in reports[n][1].items() if k != "macros") * 1e3 for n in WORKLOADS]
-    print(f"{'  of which leakage':28s}" + "".join(f"{value:12.3f}" for value in leakage))
-    macro_mw = sum(MACRO_MW[m] * MACRO_COUNT[m] for m in MACRO_MW)
-    print(f"{'SRAM at fixed figures (mW)':28s}" + "".join(f"{macro_mw:12.3f}" for _ in WORKLOADS))
+        pins, annotated, share = reports[name]["share"]
+        clock_pins, clock_annotated, clock_share = reports[name]["clock_share"]
+        lines.append(f"{name}: {annotated} of {pins} pins, {clock_annotated} of {clock_pins} clock pins annotated")
+        if share < MIN_ANNOTATED:
+            failed.append(f"{name} annotated share {share:.4f} below {MIN_ANNOTATED}")
+        if clock_share < MIN_ANNOTATED:
+            failed.append(f"{name} annotated clock share {clock_share:.4f} below {MIN_ANNOTATED}")
+        if reports[name]["parasitics"] is None:
+            failed.append(f"{name} report names no parasitics")
+    lines.append(f"drivers without parasitics: {reports[FULL]['no_parasitics']} (report_parasitic_annotation)")
+    for name in WORKLOADS:
+        log = f"{build_dir}/{name}.window.log"
+        need(log)
+        match = re.search(r"clock pins (\d+) toggling (\d+)", open(path(log)).read())
+        if not match:
+            raise Failure(f"{log}: no clock pin count")
+        lines.append(f"{name}: {match.group(2)} of {match.group(1)} register and gate clock pins toggle in the window")
+        if int(match.group(2)) == 0:
+            failed.append(f"{name} no clock pin toggles in the dump")
+    lines.append("")
 
     full = cells_mw[FULL]
     if full <= 0:
-        sys.exit("full-load standard-cell power is zero")
+        raise Failure("full-load standard-cell power is zero")
+    ratios = {}
     for name, limit in RATIO_LIMITS.items():
-        ratio = cells_mw[name] / full
-        verdict = "PASS" if ratio <= limit else "FAIL"
-        print(f"FIGURE power_{name}_ratio {ratio:.3f} (at most {limit:.2f}) {verdict}")
-        if ratio > limit:
-            failed.append(f"{name}/full {ratio:.3f} over {limit:.2f}")
+        ratios[name] = cells_mw[name] / full
+        verdict = "PASS" if ratios[name] <= limit else "FAIL"
+        lines.append(f"FIGURE power_{name}_ratio {ratios[name]:.3f}")
+        lines.append(f"{verdict} {name} ratio {ratios[name]:.3f} (at most {limit:.2f})")
+        if ratios[name] > limit:
+            failed.append(f"{name}/full {ratios[name]:.3f} over {limit:.2f}")
+    share = min(reports[n]["share"][2] for n in WORKLOADS)
+    clock_share = min(reports[n]["clock_share"][2] for n in WORKLOADS)
+    verdict = "PASS" if share >= MIN_ANNOTATED and clock_share >= MIN_ANNOTATED else "FAIL"
+    lines.append(f"{verdict} annotated share {share:.4f}, clock pins {clock_share:.4f} (at least {MIN_ANNOTATED})")
+    for stage, seconds in times.items():
+        lines.append(f"time {stage} {seconds:.0f} s")
 
+    figures = (f"full {cells_mw[FULL]:.2f} mW, idle {ratios['idle']:.3f}, narrow {ratios['narrow']:.3f}, "
+               f"annotated {min(reports[n]['share'][2] for n in WORKLOADS):.4f}")
     for message in failed:
-        print("FAIL", message)
+        lines.append(f"fail: {message}")
+    lines.append(("FAIL " if failed else "PASS ") + figures)
+
+    text = "\n".join(lines) + "\n"
+    with open(path(f"{build_dir}/power_summary.txt"), "w") as handle:
+        handle.write(text)
+    print(text, end="")
     return 1 if failed else 0
 
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--netlist", default="build/flow/synth.v")
-    parser.add_argument("--odb", default="build/flow/7_place.odb")
+    parser.add_argument("--netlist", default="build/pnr/11_final.v")
+    parser.add_argument("--odb", default="build/pnr/11_final.odb")
+    parser.add_argument("--spef", help="extracted parasitics; without it the routed database is extracted")
+    parser.add_argument("--global-route", action="store_true",
+                        help="estimate parasitics from a new global route instead of extraction")
     parser.add_argument("--bench", default="tb/cahow_dfe_tb.sv")
-    parser.add_argument("--stage", choices=["all", "build", "simulate", "power", "summary"], default="all")
+    parser.add_argument("--build", default="build/power")
+    parser.add_argument("--threads", type=int, default=2)
+    parser.add_argument("--stage", choices=["all", "build", "simulate", "parasitics", "power", "summary"],
+                        default="all")
     args = parser.parse_args()
-    os.makedirs(os.path.join(ROOT, BUILD), exist_ok=True)
+    build_dir = args.build
+    os.makedirs(path(build_dir), exist_ok=True)
+    stages = ["build", "simulate", "parasitics", "power", "summary"] if args.stage == "all" else [args.stage]
+    times = {}
 
-    # The flow may rewrite its outputs while this runs, so copies are used.
-    netlist = f"{BUILD}/synth.v"
-    odb = f"{BUILD}/7_place.odb"
-    if args.stage in ("all", "build"):
-        copy(args.netlist, netlist)
-        build(netlist, args.bench)
-    if args.stage in ("all", "simulate"):
-        jobs = [(name, simulate(name, core)) for core, name in enumerate(WORKLOADS)]
-        for name, job in jobs:
-            if job.wait() != 0:
-                sys.exit(f"{name}: simulation failed, see {BUILD}/{name}.sim.log")
-        for name in WORKLOADS:
-            start, end = window(name)
-            print(f"{name}: window {start:.3f} to {end:.3f} ns")
-    if args.stage in ("all", "power"):
-        copy(args.odb, odb)
-        for name in WORKLOADS:
-            power(name, odb)
-    if args.stage in ("all", "power", "summary"):
-        sys.exit(summary())
+    if args.spef:
+        label = f"SPEF {args.spef}"
+    elif args.global_route:
+        label = "global-route estimate (estimate_parasitics -global_routing), not extracted"
+    else:
+        label = "extracted by OpenRCX with the kit's rules (rcx_patterns.rules)"
+
+    try:
+        # The flow may rewrite its outputs while this runs, so copies are used.
+        if "build" in stages:
+            started = time.time()
+            copy(args.netlist, f"{build_dir}/netlist.v")
+            copy(args.odb, f"{build_dir}/design.odb")
+            copy(args.bench, f"{build_dir}/cahow_dfe_tb.sv")
+            build(build_dir, args.threads)
+            times["build"] = time.time() - started
+        if "simulate" in stages:
+            started = time.time()
+            simulate(build_dir, args.threads)
+            times["simulate"] = time.time() - started
+        if "parasitics" in stages:
+            started = time.time()
+            if args.spef:
+                copy(args.spef, f"{build_dir}/design.spef")
+            else:
+                write_spef(build_dir, "global_routing" if args.global_route else "rcx", args.threads)
+            with open(path(f"{build_dir}/parasitics.txt"), "w") as handle:
+                handle.write(label + "\n")
+            times["parasitics"] = time.time() - started
+        if "power" in stages:
+            started = time.time()
+            power(build_dir, args.threads)
+            times["power"] = time.time() - started
+        if "summary" in stages:
+            sys.exit(summary(build_dir, f"{build_dir}/netlist.v", f"{build_dir}/design.odb", times))
+    except Failure as error:
+        print(f"FAIL {error}")
+        sys.exit(1)
 
 
 if __name__ == "__main__":

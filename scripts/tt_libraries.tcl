@@ -23,3 +23,9 @@ proc need_file {path} {
     exit 2
   }
 }
+
+proc captured {command} {
+  sta::redirect_string_begin
+  uplevel 1 $command
+  return [sta::redirect_string_end]
+}

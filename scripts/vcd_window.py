@@ -5,6 +5,7 @@ import argparse
 import re
 import sys
 
+CLOCK_PINS = {"CLK", "GCLK", "clk"}
 UNITS = {"s": 1e12, "ms": 1e9, "us": 1e6, "ns": 1e3, "ps": 1.0, "fs": 1e-3}
 
 
@@ -14,6 +15,14 @@ def value_id(line):
     if line[0] in "bBrR":
         return line.split()[1]
     return None
+
+
+def escape_scope(line):
+    fields = line.split()
+    if len(fields) == 4 and fields[0] == "$scope" and "[" in fields[2] and "\\[" not in fields[2]:
+        name = fields[2].replace("[", "\\[").replace("]", "\\]")
+        return f"{line[:len(line) - len(line.lstrip())]}$scope {fields[1]} {name} $end\n"
+    return line
 
 
 def main():
@@ -40,7 +49,19 @@ def main():
             sys.exit(f"{args.vcd}: no $enddefinitions")
         if scale is None:
             sys.exit(f"{args.vcd}: no $timescale")
+        # Flat instance names keep the brackets of their generate blocks,
+        # which the timer reads as bus indices unless they are escaped. Some
+        # clock tree buffers are then not found, so every scope is escaped.
+        header = [escape_scope(line) for line in header]
         target.writelines(header)
+
+        # Clock pins of flops and clock gates, to show that the tree toggles
+        clock_ids = []
+        for line in header:
+            fields = line.split()
+            if len(fields) >= 5 and fields[0] == "$var" and fields[4] in CLOCK_PINS:
+                clock_ids.append(fields[3])
+        clock_changes = dict.fromkeys(clock_ids, 0)
 
         start = round(args.start_ns * 1e3 / scale)
         end = round(args.end_ns * 1e3 / scale)
@@ -74,8 +95,12 @@ def main():
                     time = int(line[1:])
                     if time >= end:
                         break
-                elif value_id(line) is not None:
-                    changes += 1
+                else:
+                    key = value_id(line)
+                    if key is not None:
+                        changes += 1
+                        if key in clock_changes:
+                            clock_changes[key] += 1
                 target.write(line)
         if time < end:
             sys.exit(f"{args.vcd}: ends at {time} inside the window, which ends at {end}")
@@ -83,7 +108,9 @@ def main():
 
     if not started or not values:
         sys.exit(f"{args.vcd}: no values")
-    print(f"window {start} to {end} ({scale:g} ps units), {len(values)} signals, {changes} changes")
+    toggling = sum(1 for key in clock_ids if clock_changes[key] > 0)
+    print(f"window {start} to {end} ({scale:g} ps units), {len(values)} signals, {changes} changes, "
+          f"clock pins {len(clock_ids)} toggling {toggling}")
 
 
 if __name__ == "__main__":

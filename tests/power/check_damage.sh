@@ -1,0 +1,34 @@
+#!/bin/bash
+# Expect power_run.py to fail on a damaged dump of a finished run
+set -u
+cd "$(dirname "$0")/../.."
+
+good=${1:-build/power}
+damaged=${2:-$good/damaged}
+threads=${THREADS:-2}
+
+# Copies of the finished run's inputs, so that the good run stays as it is.
+mkdir -p "$damaged"
+for name in netlist.v design.odb design.spef parasitics.txt workload.vcd idle.vcd narrow.vcd; do
+  if [ ! -e "$good/$name" ]; then
+    echo "FAIL missing $good/$name"
+    exit 1
+  fi
+  cp "$good/$name" "$damaged/$name"
+done
+
+python3 tests/power/damage_vcd.py "$damaged/narrow.vcd" --every 5 || exit 1
+
+python3 scripts/power_run.py --build "$damaged" --threads "$threads" --stage power > "$damaged/power_run.log" 2>&1
+python3 scripts/power_run.py --build "$damaged" --threads "$threads" --stage summary > "$damaged/summary.log" 2>&1
+status=$?
+cat "$damaged/summary.log"
+if [ "$status" -eq 0 ]; then
+  echo "FAIL power_run.py passed on a damaged dump"
+  exit 1
+fi
+if ! grep -q "^fail: .*annotated share" "$damaged/summary.log"; then
+  echo "FAIL power_run.py failed, but not on the annotated share"
+  exit 1
+fi
+echo "PASS power_run.py fails on the damaged dump"

@@ -2,6 +2,7 @@
 """Power of the three workloads at TT from gate-level runs of the testbench on the final netlist."""
 
 import argparse
+import json
 import os
 import re
 import shutil
@@ -306,7 +307,8 @@ def summary(build_dir, netlist, odb, times):
     clock_share = min(reports[n]["clock_share"][2] for n in WORKLOADS)
     verdict = "PASS" if share >= MIN_ANNOTATED and clock_share >= MIN_ANNOTATED else "FAIL"
     lines.append(f"{verdict} annotated share {share:.4f}, clock pins {clock_share:.4f} (at least {MIN_ANNOTATED})")
-    for stage, seconds in times.items():
+    for stage in [stage for stage in ("build", "simulate", "parasitics", "power") if stage in times]:
+        seconds = times[stage]
         lines.append(f"time {stage} {seconds:.0f} s")
 
     figures = (f"full {cells_mw[FULL]:.2f} mW, idle {ratios['idle']:.3f}, narrow {ratios['narrow']:.3f}, "
@@ -373,6 +375,12 @@ def main():
             started = time.time()
             power(build_dir, args.threads)
             times["power"] = time.time() - started
+        # Stage times are kept, so that a summary on its own still shows them.
+        record = path(f"{build_dir}/stage_times.json")
+        if os.path.exists(record):
+            times = dict(json.load(open(record)), **times)
+        with open(record, "w") as handle:
+            json.dump(times, handle)
         if "summary" in stages:
             sys.exit(summary(build_dir, f"{build_dir}/netlist.v", f"{build_dir}/design.odb", times))
     except Failure as error:

@@ -9,7 +9,8 @@ threads=${THREADS:-2}
 
 # Copies of the finished run's inputs, so that the good run stays as it is.
 mkdir -p "$damaged"
-for name in netlist.v design.odb design.spef parasitics.txt workload.vcd idle.vcd narrow.vcd; do
+for name in netlist.v design.odb design.spef parasitics.txt \
+            workload.vcd idle.vcd narrow.vcd workload.window.log idle.window.log narrow.window.log; do
   if [ ! -e "$good/$name" ]; then
     echo "FAIL missing $good/$name"
     exit 1

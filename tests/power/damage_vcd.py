@@ -15,16 +15,17 @@ def drop_scopes(lines, every):
     dropping_at = None
     dropped = 0
     for line in lines:
-        if line.startswith("$scope"):
+        text = line.lstrip()
+        if text.startswith("$scope"):
             depth += 1
             count += 1
             if dropping_at is None and count % every == 0:
                 dropping_at = depth
-        elif line.startswith("$upscope"):
+        elif text.startswith("$upscope"):
             if dropping_at == depth:
                 dropping_at = None
             depth -= 1
-        elif line.startswith("$var") and dropping_at is not None:
+        elif text.startswith("$var") and dropping_at is not None:
             dropped += 1
             continue
         out.append(line)
@@ -46,7 +47,7 @@ def main():
         header = []
         for line in source:
             header.append(line)
-            if line.startswith("$enddefinitions"):
+            if line.lstrip().startswith("$enddefinitions"):
                 break
         else:
             sys.exit(f"{args.vcd}: no $enddefinitions")

@@ -41,6 +41,7 @@ run_logged power python3 scripts/power_run.py --netlist $PNR/11_final.v --odb $P
   --spef $PNR/views/cahow_dfe_tt.spef --build build/power
 check idle_power_ratio grep -q "^PASS idle" build/power/power_summary.txt
 check narrow_power_ratio grep -q "^PASS narrow" build/power/power_summary.txt
+check power_annotation grep -q "^PASS annotated share" build/power/power_summary.txt
 
 echo "signoff: $passed passed, $failed failed, $open open"
 [ "$failed" -eq 0 ]

@@ -118,7 +118,12 @@ report_corners $summary "after setup and hold repair by Vt"
 # them on global route parasitics. Every other placed cell is held in place
 # while they are legalized, and the nets on new or moved cells lose their
 # wiring and are routed again before the block is extracted afresh.
-if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < 0} {
+# The route is off unless ECO_ROUTE is 1. On the first full layout the
+# resizer saw 1,867 hold misses on global route parasitics where extraction
+# showed 225, added 1,910 buffers, and the incremental global route stopped
+# on congestion (GRT-0116), so the remaining hold misses stand open instead.
+set eco_route [expr {[info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE) eq "1"}]
+if {$eco_route && [sta::time_sta_ui [sta::worst_slack_cmd min]] < 0} {
   set placed {}
   foreach inst [$block getInsts] {
     dict set placed [$inst getName] [list [$inst getLocation] [$inst getPlacementStatus]]
@@ -170,7 +175,8 @@ if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < 0} {
   report_corners $summary "after hold buffers and ECO route"
 } else {
   set out [open $summary a]
-  puts $out "no ECO route: hold is met after the Vt swaps, and no cell was added or resized"
+  puts $out [format "no ECO route (ECO_ROUTE %s): FF hold wns %.2f ps after the Vt swaps, no cell added" \
+    [expr {$eco_route ? 1 : 0}] [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ff] min]]]
   close $out
   global_connect
   write_db $pnr_dir/10_eco.odb

@@ -108,8 +108,27 @@ sit beside this file.
      -
      - 18,674
      - grt_second.rst
+   * - First full layout run
+     - da98e04 (RTL), branch first-pass
+     - detailed route, ECO, finish (GDS step failed)
+     - -73.8
+     - -27,266
+     - -5.7 (FF)
+     - 0
+     - 0 router violations
+     -
+     - first_full_run.rst
+   * - Placement of the frozen RTL (CI)
+     - a12353e
+     - placement with setup repair
+     - -4.7
+     - -106
+     - (ideal clocks)
+     -
+     -
+     -
+     - first_full_run.rst
 
 The clock tree and routing runs used the placement of 03:36 (flow of commit
-4775495 before the supply fix of 8d79dc1). Detailed routing has not been started,
-because setup after global route still misses by 126 ps on two clock-gate enables
-of the alignment path (grt_second.rst).
+4775495 before the supply fix of 8d79dc1). The first full layout run routed the
+block in detail after the beat queue was reworked (first_full_run.rst).

@@ -11,52 +11,55 @@ is exactly what the new entry would have produced had it run throughout. The
 transmit path's 256-bit bus crosses the block through two registers of its own. The
 block is hardened flat on ASAP7 at 1228.8 MHz (813.8 ps) with five SRAM macros.
 
-![Placed layout: history macros west, state banks in the middle, alignment macro south-east, transmit strips along the north and south edges](runs/placement.png)
+![Final layout of the first full run: history macros west, state banks in the middle, alignment macro south-east, transmit strips along the north and south edges](runs/first_full_run.png)
 
-The block is **not signed off**. It is placed, its clock tree is built and it is
-globally routed, and setup is not closed after the tree. The figures below come from
-commit 4ed8ba3 of the RTL (placement with the flow of 4775495, the tree and global
-route with the flow of 53b2eb9, power on 8b834c5) and name their run in
-[runs/](runs/README.rst).
+The block is **not signed off**. The RTL is frozen at commit 61d96e5 with a die of
+242.028 x 153.090 um (37,052 um2). The first full layout run, on the RTL of
+da98e04, reached a detailed route with no router violation, a post-route ECO and a
+finished database, and its GDS step failed, so the whole sign-off run has not been
+made. Each figure below names its run in [runs/](runs/README.rst).
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Main clock at SS, 0.63 V, 100 C, OCV 5% | 813.8 ps | placed, ideal clocks: WNS -13.4 ps; after the tree and global route with repair: WNS -125.9 ps, TNS -1,514 ps | placement_first, grt_second |
-| Hold at SS and FF | met | met after global route (SS +5.2 ps, FF +4.4 ps) | grt_second |
+| Main clock at SS, 0.63 V, 100 C, OCV 5% | 813.8 ps | frozen RTL placed with ideal clocks: WNS -4.7 ps; first full layout after routing and ECO: WNS -73.8 ps, TNS -27,266 ps (alignment buffer) | first_full_run |
+| Hold at SS and FF | met | SS +3.3 ps, FF -5.7 ps after extraction and ECO (miss) | first_full_run |
 | Input throughput | at most 2.0 cycles per sample | 2.0 | bench `workload` |
 | Output throughput | at most 10.0 cycles per sample at 122.88 Msps | 10.0 | bench `workload` |
-| Gated flops | at least 85% | 93.9% | power_first_placement |
-| SLVT share | at most 25% of cells | 34.9% (miss) | power_first_placement |
-| Idle power | at most 15% of full load | 5.3% (estimate) | power_first_placement |
-| Narrow power (one antenna, 20 MHz) | at most 55% of full load | 71.2% (estimate, miss) | power_first_placement |
-| Start utilization | 54% | 54.0% | placement_first |
-| Outline | 1.6:1, long side east-west | core 238.95 x 149.31 um (1.600) | synthesis_first |
-| Scan | chains of at most 500 flops | 32 chains, 424 to 479 flops | placement_first |
-| Port registers | within 30 ps of the mean clock arrival | worst 20.3 ps before the mean | cts_third |
-| Cells | about 50,000 (estimate) | 131,584 after synthesis | synthesis_first |
+| Gated flops | at least 85% | 94.5% (placed, frozen RTL) | CI |
+| SLVT share | at most 25% of cells | 34.7% placed, 15.8% after the post-route ECO | first_full_run |
+| Idle power | at most 15% of full load | 12.2% (global-route netlist, 99.98% of pins annotated) | first_full_run |
+| Narrow power (one antenna, 20 MHz) | at most 55% of full load | 72.5% (miss) | first_full_run |
+| Start utilization | 54% | 54.1% on the frozen outline | CI |
+| Outline | 1.6:1, long side east-west | core 237.708 x 148.770 um (1.598), frozen | plan, Floorplan |
+| Scan | chains of at most 500 flops | 32 chains, 424 to 479 flops | CI |
+| Port registers | within 30 ps of the mean clock arrival | worst 77.7 ps early (miss) | first_full_run |
+| Cells | about 50,000 (estimate) | 129,754 after synthesis of the frozen RTL | CI |
+| Detailed route | no violation | 0 after 8 iterations, 117 min, 38 GB | first_full_run |
 | Static IR drop | at most 2% per rail | not measured yet | |
-| DRC, LVS | clean | not reached | |
-
-The power ratios are estimates. They rest on gate-level activity for the flops and
-ports only (12.5% of nets), propagated through the logic, with no clock tree and the
-SRAMs at the specification's fixed figures.
+| DRC, LVS | clean | not reached (GDS step failed) | |
 
 ## What is closed and what is open
 
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review table
 (`doc/design_review.rst`), the bit-exact reference model (`model/`), the full RTL at
 `LANES` = 4, the self-checking testbench with twelve runs that all pass on RTL,
-coverage, the constraints for the `func` and `shift` modes, and the flow through
-global placement with its floorplan check.
+coverage (99.05% of lines, 98.93% of branches), the constraints for the `func` and
+`shift` modes, RTL freeze with the frozen outline, and the flow from synthesis to a
+detailed route with no violation, with its floorplan check, post-route ECO and
+views stage.
 
-Open, each listed in `signoff/pending` or `tb/pending` with its figure:
+Open, each listed in `signoff/pending` with its figure:
 
+- the whole sign-off run (`make signoff`), which needs a GDS from the finish stage;
+  its KLayout step exited with an error on the first full layout;
+- setup in the alignment buffer and hold at FF after routing, and the port register
+  skew after the tree, on the first full layout (the frozen RTL and the setup repair
+  at placement address the first, the others need a new run);
 - the mutant score (24 of 30 caught where 26 are needed, survivors listed);
-- the narrow power ratio (71% against 55%) and the SLVT share (35% against 25%);
-- timing after the clock tree and routing, and everything after routing (GDS,
-  DRC, LVS, IR drop, hand-off views);
+- the narrow power ratio (72.5% against 55%) and the SLVT share at placement;
+- the scan shift and four-state simulations on a final netlist;
 - the cell count, about 2.5 times the customer's estimate because every two-stage
   multiplier maps to about 2,000 cells at this clock (see runs/synthesis_first.rst).
 
@@ -76,13 +79,17 @@ The test command is:
 
 It regenerates the coefficient tables and the test cases and checks that they equal
 the committed ones, runs the model's self-test, parses the documents, runs
-`signoff run signoff/cahow_dfe.toml --only lock,design,bench,mutants`, synthesizes
+`signoff run signoff/cahow_dfe.toml --only lock,design,bench,coverage,mutants`, synthesizes
 and places the block (`make place`), holds the placed database to the floorplan and
 scan targets (`scripts/check_floorplan.py`), runs `signoff run --early` on it, and
 runs the own share checks. A check whose key stands in `signoff/pending` may fail
 and is reported as open. Stages are rebuilt only when the content of their inputs
 changes. `make synth`, `make floorplan` and `make place` run the flow stage by
-stage, with `THREADS` (default 4) pinned for repeatable results.
+stage, with `THREADS` (default 4) pinned for repeatable results. `make cts`, `grt`,
+`route`, `eco`, `finish` and `views` continue at 8 threads to the final layout and
+its hand-off views, and `make signoff` runs `signoff run signoff/cahow_dfe.toml` on
+it and then the project's own checks (`scripts/signoff.sh`). Detailed routing needs
+about 40 GB.
 
 ## Layout of the repository
 

@@ -25,15 +25,15 @@ and without them it ended in about four::
     [INFO RSZ-0051] Resized 586 instances: 71 up, 0 up match, 0 down, 515 VT
     [INFO RSZ-0032] Inserted 6207 hold buffers.
 
-=========================  ============  ============
-(ps)                       before repair after repair
-=========================  ============  ============
-SS setup WNS               -141.4        -57.1
-SS setup TNS               -17,039       -155
-SS hold WNS                -115.2        +8.9
-FF hold WNS                -85.4         +3.6
-FF setup WNS               +244.7        +232.1
-=========================  ============  ============
+=========================  =============  ============
+(ps)                       before repair  after repair
+=========================  =============  ============
+SS setup WNS               -141.4         -57.1
+SS setup TNS               -17,039        -155
+SS hold WNS                -115.2         +8.9
+FF hold WNS                -85.4          +3.6
+FF setup WNS               +244.7         +232.1
+=========================  =============  ============
 
 The register tree of ``clk`` at SS has a mean arrival of 490.8 ps and spans
 434 to 556 ps (FF: 291.9 ps, 259 to 338 ps). The worst port register sits

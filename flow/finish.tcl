@@ -31,23 +31,8 @@ write_verilog -include_pwr_gnd $pnr_dir/11_final_power.v
 write_abstract_lef -bloat_occupied_layers $pnr_dir/cahow_dfe.lef
 
 # GDS
-# The platform's .lyt names the technology LEF relative to the DEF, so
-# KLayout runs in the DEF's folder with the platform linked there. Streamed
-# from any other folder, the signal vias are lost with a warning only.
-set platform_link $pnr_dir/platforms
-if {![file exists $platform_link]} {
-  file link -symbolic $platform_link [file dirname $platform_dir]
-}
-set gds_files {}
-foreach flavor {L R SL} {
-  lappend gds_files $platform_dir/gds/asap7sc7p5t_28_${flavor}_220121a.gds
-}
-set here [pwd]
-cd $pnr_dir
-exec klayout -zz -rd design_name=cahow_dfe -rd in_def=11_final.def -rd in_files=[join $gds_files] \
-  -rd seal_file= -rd out_file=11_final.gds -rd tech_file=$platform_dir/KLayout/asap7.lyt \
-  -rd layer_map= -rd allow_empty=fake.* -r $::env(FLOW_HOME)/util/def2stream.py >@ stdout 2>@ stderr
-cd $here
+source [file join [file dirname [info script]] gds.tcl]
+write_gds $pnr_dir 11_final
 
 # layout picture
 set picture [open $pnr_dir/picture.py w]

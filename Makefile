@@ -144,7 +144,7 @@ $(PNR)/10_eco.odb: $(STAMPS)/eco
 	$(call pnr_stage,eco,10_eco)
 
 $(STAMPS)/finish: $(PNR)/10_eco.odb FORCE
-	$(call stamp,$< flow/finish.tcl flow/gds.tcl flow/dead_logic.tcl flow/settings.tcl,)
+	$(call stamp,$< flow/finish.tcl flow/gds.tcl flow/gds_picture.py flow/dead_logic.tcl flow/settings.tcl,)
 $(PNR)/11_final.gds: $(STAMPS)/finish
 	$(call pnr_stage,finish,11_final)
 

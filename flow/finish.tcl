@@ -34,13 +34,6 @@ write_abstract_lef -bloat_occupied_layers $pnr_dir/cahow_dfe.lef
 source [file join [file dirname [info script]] gds.tcl]
 write_gds $pnr_dir 11_final
 
-# layout picture
-set picture [open $pnr_dir/picture.py w]
-puts $picture {import pya
-view = pya.LayoutView()
-view.load_layout(gds, True)
-view.max_hier()
-view.zoom_fit()
-view.save_image(png, 900, 570)}
-close $picture
-exec klayout -zz -rd gds=$pnr_dir/11_final.gds -rd png=$reports/11_final.png -r $pnr_dir/picture.py >@ stdout 2>@ stderr
+# layout picture, from the GDS
+exec klayout -zz -rd gds=$pnr_dir/11_final.gds -rd lyp=$platform_dir/KLayout/asap7.lyp \
+  -rd png=$reports/11_final.png -r [file join [file dirname [info script]] gds_picture.py] >@ stdout 2>@ stderr

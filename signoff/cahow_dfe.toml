@@ -62,3 +62,39 @@ reason = "each domain's local reset and crossing enable, synchronized into the o
 what = "unread_input"
 names = ["paddr[0]", "paddr[1]"]
 reason = "the APB byte address bits [1:0] are ignored, since every register is a whole word"
+
+# faults for the own checks on the final layout
+[[fault]]
+name = "cut_scan_chain"
+needs = ["build/pnr/11_final.v"]
+build = "python3 tests/gate/break_chain.py build/pnr/11_final.v --build build/gate/fault_scan"
+command = "python3 scripts/scan_shift.py --netlist build/pnr/11_final.v --build build/gate/fault_scan"
+says = "scan faults in"
+
+[[fault]]
+name = "control_register_without_reset"
+needs = ["build/pnr/11_final.v"]
+build = "python3 tests/gate/drop_reset.py build/pnr/11_final.v --build build/gate/fault_xstate"
+command = "python3 scripts/xstate_sim.py --netlist build/pnr/11_final.v --build build/gate/fault_xstate"
+says = "control outputs unknown after reset"
+
+[[fault]]
+name = "all_cells_slvt"
+needs = ["build/pnr/11_final.odb"]
+build = "env ODB=build/pnr/11_final.odb openroad -no_init -exit tests/faults/all_slvt.tcl"
+command = "env ODB=build/pnr/11_final.odb openroad -no_init -exit scripts/check_slvt_share.tcl"
+says = "FAIL SLVT share"
+
+[[fault]]
+name = "clock_gates_bypassed"
+needs = ["build/pnr/11_final.odb"]
+build = "env ODB=build/pnr/11_final.odb openroad -no_init -exit tests/faults/ungate_clocks.tcl"
+command = "env ODB=build/pnr/11_final.odb openroad -no_init -exit scripts/check_gated_flops.tcl"
+says = "FAIL gated flop share"
+
+[[fault]]
+name = "fast_view_from_slow_session"
+needs = ["build/pnr/views"]
+build = "cp build/pnr/views/cahow_dfe_ss.lib build/pnr/views/cahow_dfe_ff.lib"
+command = "python3 scripts/check_views.py build/pnr/views"
+says = "FAIL"

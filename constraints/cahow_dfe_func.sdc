@@ -33,10 +33,14 @@ set_output_delay {*}$pclk_at -max 2000 $apb_outputs
 # scan
 # Scan data is shifted only while scan_en is high, which the shift mode
 # times, so the chain ends carry no functional path. They keep a delay so
-# that every port is constrained.
+# that every port is constrained. The flow loads this mode only, so there
+# the chain ends stay timed at the shift mode's zero minimum delay, and hold
+# repair pads scan_in against the tree's latency.
 set_input_delay {*}$clk_at 0 $clk_scan_in
 set_input_delay {*}$pclk_at 0 $pclk_scan_in
 set_output_delay {*}$clk_at 0 $clk_scan_out
 set_output_delay {*}$pclk_at 0 $pclk_scan_out
-set_false_path -from [get_ports scan_in*]
-set_false_path -to [get_ports scan_out*]
+if {![info exists ::flow_scan_en_free]} {
+  set_false_path -from [get_ports scan_in*]
+  set_false_path -to [get_ports scan_out*]
+}

@@ -90,6 +90,10 @@ source [file join [file dirname [info script]] scan_chains.tcl]
 # repair and legalization
 repair_tie_fanout -separation 2 TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout -separation 2 TIEHIx1_ASAP7_75t_L/H
+# port buffers
+# Every data port gets a buffer of its own next to its pin, so that the
+# block's port timing and loads do not depend on the logic behind it.
+buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
 

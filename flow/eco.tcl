@@ -102,6 +102,8 @@ set hold_margin 3
 # The share must reach 0.25. We go on to 0.22, so that the setup repair
 # below can move cells of failing paths back to SLVT. Slack of 150 ps and
 # more takes RVT.
+set start_masters {}
+foreach inst [$block getInsts] { dict set start_masters [$inst getName] [$inst getMaster] }
 recover_vt 0.22 {250 150 100 70 50 35 25 18 12 8 5} 150 $setup_margin $hold_margin $summary
 report_corners $summary "after Vt recovery"
 
@@ -111,6 +113,10 @@ report_corners $summary "after Vt recovery"
 # TNS worse, so the swaps are our own and checked against the SPEF.
 repair_setup_vt $setup_margin $hold_margin 4
 repair_hold_vt $setup_margin $hold_margin 8
+lassign [restore_slew $start_masters $reports/eco_slew_scan.txt] slew_left slew_restored
+set out [open $summary a]
+puts $out "slew: $slew_restored drivers back to their starting master, $slew_left pins over"
+close $out
 report_corners $summary "after setup and hold repair by Vt"
 
 # hold buffers and ECO route

@@ -287,3 +287,54 @@ proc repair_setup_vt {setup_margin hold_margin rounds} {
       [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene ss] max]]]
   }
 }
+
+# slew after the swaps
+# A slower flavor drives a weaker edge. Every slew miss whose driver left
+# its starting master in this ECO gets that master back, until none is left.
+proc slew_misses {file} {
+  report_check_types -max_slew -violators > $file
+  set pins {}
+  set in [open $file]
+  foreach line [split [read $in] \n] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin]} { dict set pins $pin 1 }
+  }
+  close $in
+  return [dict keys $pins]
+}
+
+proc pin_driver {name} {
+  set block [ord::get_db_block]
+  set split [string last / $name]
+  set inst_name [string range $name 0 [expr {$split - 1}]]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} { set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]] }
+  if {$inst eq "NULL"} { return "" }
+  set iterm [$inst findITerm [string range $name [expr {$split + 1}] end]]
+  if {$iterm eq "NULL"} { return "" }
+  if {[$iterm isOutputSignal]} { return $inst }
+  set net [$iterm getNet]
+  if {$net eq "NULL"} { return "" }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} { return "" }
+  return [$driver getInst]
+}
+
+proc restore_slew {start_masters file} {
+  set total 0
+  for {set round 0} {$round < 5} {incr round} {
+    set misses [slew_misses $file]
+    set restored 0
+    foreach pin $misses {
+      set inst [pin_driver $pin]
+      if {$inst eq "" || ![dict exists $start_masters [$inst getName]]} continue
+      set master [dict get $start_masters [$inst getName]]
+      if {$master eq [$inst getMaster]} continue
+      $inst swapMaster $master
+      incr restored
+    }
+    puts [format "slew round %d: %d pins over, %d drivers back to their starting master" $round [llength $misses] $restored]
+    incr total $restored
+    if {!$restored} break
+  }
+  return [list [llength [slew_misses $file]] $total]
+}

@@ -8,10 +8,11 @@ file mkdir $reports
 read_db $pnr_dir/10_eco.odb
 
 # dead drivers
-# Placement leaves a buffer from a tie on a net named after each scan_out
-# port, with no load, which a written netlist would tie to the port.
+# The stages before routing remove every buffer and tie that drives nothing.
+# One found here is removed too, but its input net keeps a stub of wire where
+# the pin was, which the routing check then reports, so the count is printed.
 source [file join [file dirname [info script]] dead_logic.tcl]
-puts "dead nets removed: [sweep_dead_drivers [ord::get_db_block]]"
+puts "dead nets removed after routing: [sweep_dead_drivers [ord::get_db_block]]"
 
 # fill
 set fill_cells {}

@@ -77,6 +77,8 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 3 -repair_tns 20 -skip_last_gasp -sequence unbuffer,vt_swap,sizeup,swap
 repair_timing -hold -hold_margin 5 -allow_setup_violations
+source [file join [file dirname [info script]] dead_logic.tcl]
+puts "dead nets removed after repair: [sweep_dead_drivers [ord::get_db_block]]"
 detailed_placement
 check_placement -verbose
 global_connect

@@ -103,6 +103,12 @@ repair_design
 # buffers close it here in under a minute, ahead of the tree.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 repair_timing -setup -setup_margin 5 -repair_tns 100 -sequence unbuffer,sizeup,swap,buffer,vt_swap
+
+# dead drivers after repair
+# Rebuffering can leave a buffer whose output net lost its last load. Left
+# until after routing, its removal strands a stub of its input net's wire,
+# which the first full layout showed as four M1 minimum-area errors.
+puts "dead nets removed after repair: [sweep_dead_drivers $block]"
 detailed_placement
 check_placement -verbose
 

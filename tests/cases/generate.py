@@ -353,7 +353,7 @@ def kinds():
 def backpressure():
     case = Case("backpressure", SEEDS["backpressure"], AMP_FULL,
                 "out_ready low at 122.88 Msps: once without loss, once with drops, then "
-                "across a seam.")
+                "across seams into 1 HB, into 3 HB and from 3 HB back to the bypass.")
     case.label("bypass entry and a 1 HB entry for the seam")
     case.entry(0, FCW_UP, 0, 0, 3)
     case.entry(1, FCW_WIDE, 1, 0, 3)
@@ -391,7 +391,39 @@ def backpressure():
     case.ready(across + STALL_SEAM, 1)
     case.after_switch(seam)
     case.get("DROP_COUNT")
-    case.end(max(case.cursor, case.release(seam) + OUTPUT_TAIL))
+
+    # Under a stall, the switch from 122.88 to 15.36 Msps leaves the least margin in G. The
+    # stall ends about 16 periods after the seam's release, so about 140 held bypass beats
+    # drain while the first 3 HB blocks are delivered, and the engine waits on the buffer.
+    case.label("back to the bypass entry, then a stall across a seam into 3 HB")
+    case.entry(2, FCW_DOWN, 3, 0, 3)
+    back = case.schedule(0, notice=NOTICE_CHAIN)
+    case.after_switch(back)
+    deep = case.schedule(2, notice=NOTICE_RETUNE)
+    held = case.release(deep - 124) - 5
+    case.ready(held, 0)
+    case.ready(held + STALL_KEPT, 1)
+    case.after_switch(deep)
+    case.get("DROP_COUNT")
+    case.get("CLK_STATUS")
+
+    # Back to 122.88 Msps under a stall that runs into refusals. The 3 HB entry leaves seven
+    # of every eight slots empty, and the bypass beats after the seam must not fill them
+    # ahead of older beats, so every index 256 or more past the oldest held one is refused.
+    # The stall starts on a 3 HB beat (r = 8q - 48) and ends five ticks into the refusals, so
+    # the drain has moved the oldest index well on by the next tick, whatever the read-ahead.
+    case.label("stall across a seam from 3 HB back to the bypass entry, with refusals")
+    case.put("DROP_COUNT", 0)
+    rise = case.schedule(0, notice=NOTICE_CHAIN)
+    oldest = (rise - 100) // 8 * 8
+    case.ready(case.release(oldest) - 5, 0)
+    resume = case.plan.tick_cycle(oldest + model.SLOTS + 5) - 5
+    case.ready(resume, 1)
+    case.after_switch(rise)
+    case.at(max(case.cursor, resume + 400))
+    case.get("DROP_COUNT")
+    case.get("CLK_STATUS")
+    case.end(max(case.cursor, case.release(rise) + OUTPUT_TAIL))
     return case
 
 

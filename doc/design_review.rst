@@ -43,7 +43,9 @@ First review
        periods later. Held beats drain back to back. A beat that cannot be held is
        dropped, counted and flagged.
      - ``kinds`` (every beat at its exact cycle, every kind), ``backpressure``
-       (1,400 cycles low with no loss, 1,700 with the predicted drops)
+       (1,400 cycles low with no loss, 1,700 with the predicted drops, and 1,400
+       cycles low across a seam from the bypass into 3 HB, which leaves 11 periods
+       of ``G``)
    * - DR-3
      - The narrow ratio cannot reach 55%. Full load bypasses the engine and narrow runs
        it: 128 against 92.5 real products per period is 72% before any shared power.
@@ -187,4 +189,6 @@ Second review
      - Fixed. Every index ``t`` is opened or refused at its tick by ``t - o < 256``,
        where ``o`` is the oldest unreleased index, so a beat 256 or more ahead of
        ``o`` is dropped and counted whether or not its slot is empty.
-     - ``backpressure`` (``out_ready`` low across a seam)
+     - ``backpressure`` (``out_ready`` low across a seam, and across one from 3 HB
+       back to the bypass with refusals, where no bypass beat may leave ahead of
+       older 3 HB beats)

@@ -23,53 +23,51 @@ made each:
      - Result
      - Target
      - Run
-   * - Cells after synthesis
-     - 131,584 (121,628 without buffers and ties)
+   * - Cells after synthesis of the frozen RTL
+     - 129,754 (120,166 without buffers and ties)
      - about 50,000 (estimate)
-     - ``synthesis_first``, commit 8b834c5
-   * - Start utilization
-     - 0.5400
-     - 0.54
-     - ``power_first_placement``
+     - ``signoff_first``
+   * - Setup WNS at SS, routed and extracted
+     - -94.8 ps, missed
+     - 0
+     - ``signoff_first``
+   * - Hold WNS at FF, routed and extracted
+     - -6.2 ps, missed
+     - 0
+     - ``signoff_first``
+   * - Port registers against the mean arrival
+     - 103.2 ps early, missed
+     - within 30 ps
+     - ``signoff_first``
    * - Gated flops
-     - 0.939
+     - 0.945
      - at least 0.85
-     - ``power_first_placement``
-   * - SLVT share of cells
-     - 0.349, missed
+     - ``signoff_first``
+   * - SLVT share of cells, final
+     - 0.141
      - at most 0.25
-     - ``power_first_placement``
+     - ``signoff_first``
+   * - Full-load power at TT, standard cells
+     - 38.1 mW
+     -
+     - ``signoff_first``
    * - Idle over full load
-     - 0.053 (estimate)
+     - 0.119
      - at most 0.15
-     - ``power_first_placement``
+     - ``signoff_first``
    * - Narrow over full load
-     - 0.712 (estimate), missed
+     - 0.727, missed
      - at most 0.55
-     - ``power_first_placement``
-   * - Setup WNS at SS after global route
-     - -228 ps
-     - 0
-     - ``grt_first``
-   * - Hold WNS at FF after global route
-     - -103 ps
-     - 0
-     - ``grt_first``
-   * - Testbench on RTL
-     - 12 runs pass, about 840,000 cycles
-     -
-     -
+     - ``signoff_first``
    * - Mutants killed
-     - 24 of 30, missed, and 17 of 20 in control logic
+     - 24 of 30, missed, and 18 of 20 in control logic
      - 26 of 30, 14 of 20
-     -
+     - CI
 
-The power figures rest on activity that is mostly propagated (12.5% of nets annotated)
-and on a placement without a clock tree. The SRAM macros have typical timing views
-only, so every timing and power figure that rests on them stays an estimate even after
-sign-off. Detailed routing, extraction, IR drop, DRC and LVS have not been run yet.
-The ``workload`` run measures 2.0 cycles per input sample and 10.0 cycles per output
-sample, and coverage passes.
+The SRAM macros have typical timing views only, so every timing and power figure
+that rests on them stays an estimate even after sign-off. The ``workload`` run
+measures 2.0 cycles per input sample and 10.0 cycles per output sample, and coverage
+passes. The figures of the whole sign-off run are in runs/signoff_first.rst.
 
 Hand-off views
 ==============
@@ -82,8 +80,9 @@ View                        Contents
 GDS                         Full layout, standard cells and the five macros merged
 LEF                         Abstract with pins on M4 to M7, supply pins on M8 and M9,
                             and routing blockages on M1 to M7
-Liberty, SS and FF          Timing model of the block at the setup corner (SS, 0.63 V,
-                            100 C) and the hold corner (FF), from the routed database
+Liberty, SS, TT and FF      Timing model of the block at the setup corner (SS, 0.63 V,
+                            100 C), TT and the hold corner (FF), from the routed
+                            database, each written in a session of its own corner
 Netlist and SPEF            Verilog netlist after scan insertion, with the extracted
                             parasitics of the routed block
 SDC                         One file per mode: ``func`` and ``shift``

@@ -21,7 +21,7 @@ check placement make place THREADS="$THREADS"
 check floorplan python3 scripts/check_floorplan.py build/flow/7_place.odb
 check early bash -c 'signoff run signoff/cahow_dfe.toml --early build/flow/7_place.odb > build/ci/early.log 2>&1; cat build/ci/early.log; grep -q "^SIGNOFF PARTIAL" build/ci/early.log'
 check gated_flop_share env ODB=build/flow/7_place.odb openroad -no_init -exit scripts/check_gated_flops.tcl
-check slvt_share env ODB=build/flow/7_place.odb openroad -no_init -exit scripts/check_slvt_share.tcl
+check slvt_share_placed env ODB=build/flow/7_place.odb openroad -no_init -exit scripts/check_slvt_share.tcl
 check start_utilization env ODB=build/flow/2_floorplan.odb openroad -no_init -exit scripts/check_start_utilization.tcl
 
 wait "$function_job"

@@ -128,6 +128,36 @@ sit beside this file.
      -
      -
      - first_full_run.rst
+   * - Sign-off of the first full layout
+     - da98e04 (RTL), flow of 2151c17
+     - signoff, layout, timing, deck and logic checks
+     - -73.8
+     - -27,266
+     - -5.7 (FF)
+     - 0
+     - 3 (M1 area)
+     - 18,516
+     - signoff_first.rst
+   * - First whole sign-off run
+     - fab89d2
+     - make signoff from a clean clone
+     - -94.8
+     - -60,378
+     - -6.2 (FF)
+     - 0
+     - 0 (80 of 400 windows)
+     - 18,642
+     - signoff_first.rst
+   * - Reworked tree stage
+     - aaa015b
+     - tree, repaired (placement of fab89d2)
+     - -31.7
+     - -8,256
+     - +4.7 (FF)
+     -
+     -
+     -
+     - signoff_first.rst
 
 The clock tree and routing runs used the placement of 03:36 (flow of commit
 4775495 before the supply fix of 8d79dc1). The first full layout run routed the

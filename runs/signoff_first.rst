@@ -51,6 +51,104 @@ slot decode. The reworked tree stage of commit aaa015b balances every branch to
 the mean arrival and ends on the same placement at -31.7 ps and -8,256 ps, with
 the port registers within +22.0 ps (SS) of the mean. It is not in this run.
 
+Sign-off
+--------
+
+``signoff run`` ran every check at 8 jobs, beside the scan shift, four-state and
+power runs of the project. The signoff run took 77 minutes and ended in
+SIGNOFF FAIL, since nothing was on the pending list yet: 23 checks passed, rtl,
+slack, clocks, electrical and faults failed, and mutants stayed open. Every failing
+item is now listed in signoff/pending with its figure, so the same run reads
+SIGNOFF OPEN. The own checks then gave 5 passes, the four-state and narrow power
+misses, and one failure of the listing itself (scan_shift passed while still
+listed, and its row is gone).
+
+=============  ========  ===================================================================
+Check          Result    Figure
+=============  ========  ===================================================================
+lock, design   pass
+bench          pass      16 items, every run on the RTL
+coverage       pass
+mutants        open      24 of 30 caught (26 needed), 18 of 20 in control logic
+gatesim        pass      the bench on the synthesized and the final netlist, 4 starts each
+size           pass      129,754 cells
+equiv          pass      final against synthesized netlist, scan_en = 0
+rtl            fail      148 of 15,581 registers differ over random runs, 7 macro inputs
+                         undecided
+structure      pass
+crossings      pass
+placement      pass
+macros         pass
+grid           pass
+routing        pass      no open, short or rule error (the dead-driver stubs of the first
+                         layout are gone)
+antenna        n/a       the kit has no antenna rules
+power          pass      signoff's own workload figure
+ir             pass      0.82% (VDD), 0.88% (VSS), ideal supplies on the M9 pins
+drc            pass      80 of 400 windows, macros as black boxes
+lvs            pass      GDS metal traced to the cells' pins, no device extraction
+corners        pass
+parasitics     pass
+slack          fail      setup -94.8 ps at SS; hold -6.2 ps (FF, func), -111.2 ps (SS,
+                         shift, scan_in)
+clocks         fail      adc_strobe_reg 96.5 ps early at SS (limit 40.7 ps); clock slew
+                         145.7 ps at TT on 3 pins (limit 60 ps)
+electrical     fail      slew over 320 ps on 17 pins at SS, 83 at FF; 111 ports without
+                         a buffer
+sdc            pass
+constrained    pass
+exceptions     pass
+faults         fail      3 of 5: the views fault's copy lacked the views, and the
+                         four-state fault's clean copy fails
+goals          pass      2.0 input and 10.0 output cycles per sample
+record         n/a       18 figures written to runs/signoff.csv
+=============  ========  ===================================================================
+
+The worst setup path starts at the beat queue's head index, 2 levels of buffers fan
+it out to the slot decode, and it ends at a slot entry::
+
+    613.4  clock network delay (propagated), launch
+    699.1  u_align_buffer/beat_head_r[1]_reg/QN
+   1031.5  u_align_buffer/_11569_/Y (OR5x1)
+   1286.7  u_align_buffer/place3999/Y (BUFx12f)
+   1380.2  u_align_buffer/slot_entry[193][0]_reg/D
+    462.5  clock network delay (propagated), capture
+
+(global route figures; the extracted path is the same and reads -94.8 ps).
+
+Own checks
+----------
+
+=====================  ========  ======================================================
+Check                  Result    Figure
+=====================  ========  ======================================================
+scan_shift             pass      32 chains shift their pattern through 15,264 flops
+                                 (Icarus, 185 s)
+four_state             fail      out_symbol and out_entry unknown in 397 of 400 samples
+                                 after reset
+start_utilization      pass      0.5411
+gated_flop_share       pass      0.945
+slvt_share             pass      0.141
+views                  pass      SS, TT and FF Liberty, SPEF, netlist, SDC, LEF
+idle_power_ratio       pass      0.119 (full load 38.1 mW of standard cells at TT)
+narrow_power_ratio     fail      0.727
+power_annotation       pass      every pin and clock pin annotated from the TT SPEF
+=====================  ========  ======================================================
+
+The four-state miss is in the framer. Its head register is reset, but it loads
+from the alignment macro's read data whenever the head is empty, so an unwritten
+word reaches ``out_symbol`` and ``out_entry`` while ``out_valid`` is low. Gating the
+load with the incoming beat's valid is an RTL change after freeze, and this failing
+check is its reason.
+
+The rtl check compares the final netlist with the RTL register by register and
+falls back on random runs where a proof is incomplete. It found 148 registers whose
+next states differ there, while equivalence with the synthesized netlist and the
+whole bench on both netlists pass. Synthesis left 37 registers of the final netlist
+and 3 of the RTL without a partner (hist_rd_word in the feeder and room_ahead in the
+contexts among them), so the comparison around them starts from unmatched states.
+The cause is not traced yet.
+
 Sign-off of the first full layout
 ---------------------------------
 

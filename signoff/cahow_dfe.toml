@@ -94,7 +94,8 @@ says = "FAIL gated flop share"
 
 [[fault]]
 name = "fast_view_from_slow_session"
-needs = ["build/pnr/views"]
+needs = ["build/pnr/views/cahow_dfe_ss.lib", "build/pnr/views/cahow_dfe_ff.lib", "build/pnr/views/cahow_dfe_ss.spef",
+         "build/pnr/views/cahow_dfe_ff.spef", "build/pnr/views/cahow_dfe.v"]
 build = "cp build/pnr/views/cahow_dfe_ss.lib build/pnr/views/cahow_dfe_ff.lib"
 command = "python3 scripts/check_views.py build/pnr/views"
 says = "FAIL"

@@ -58,8 +58,8 @@ Sign-off
 power runs of the project. The signoff run took 77 minutes and ended in
 SIGNOFF FAIL, since nothing was on the pending list yet: 23 checks passed, rtl,
 slack, clocks, electrical and faults failed, and mutants stayed open. Every failing
-item is now listed in signoff/pending with its figure, so the same run reads
-SIGNOFF OPEN. The own checks then gave 5 passes, the four-state and narrow power
+item is now listed in signoff/pending with its figure. The run was not repeated
+with that list. The own checks then gave 5 passes, the four-state and narrow power
 misses, and one failure of the listing itself (scan_shift passed while still
 listed, and its row is gone).
 

@@ -18,8 +18,8 @@ The block is **not signed off**. The RTL is frozen at commit 61d96e5 with a die 
 built the frozen RTL from a clean clone of commit fab89d2 to a routed layout with no
 router violation, a GDS and the hand-off views, and ran `make signoff` on it:
 23 checks passed, and rtl, slack, clocks, electrical and faults failed, each item
-now listed in `signoff/pending` (SIGNOFF OPEN with that list), with the mutant
-score open as before. Each figure below names its run in [runs/](runs/README.rst).
+now listed in `signoff/pending` (the run was not repeated with that list), with the
+mutant score open as before. Each figure below names its run in [runs/](runs/README.rst).
 
 ## Targets and results
 

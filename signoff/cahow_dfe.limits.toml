@@ -85,3 +85,9 @@ max = 2.0
 [[goal]]
 figure = "bench_output_cycles_per_sample"
 max = 10.0
+
+# Outline frozen at RTL freeze: die 242.028 x 153.090 um (core 237.708 x 148.770 um),
+# from 54% start utilization at 1.6:1.
+[[goal]]
+figure = "die_area_um2"
+max = 37052.1

@@ -192,3 +192,25 @@ Second review
      - ``backpressure`` (``out_ready`` low across a seam, and across one from 3 HB
        back to the bypass with refusals, where no bypass beat may leave ahead of
        older 3 HB beats)
+
+Changes after the freeze
+========================
+
+Each change to the frozen RTL names the report or failing check that calls for it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 30 25
+
+   * - Change
+     - Reason and what changes
+     - Outcome
+     - Covered by
+   * - F-1
+     - The four-state simulation of the final netlist (run ``signoff_first``) found
+       out_symbol and out_entry unknown behind an empty framer head, which loaded the
+       alignment macro's read data on every cycle. The head now loads only a valid
+       beat.
+     - Every beat that leaves, and out_valid, are unchanged cycle by cycle; the
+       outputs hold the last beat's word while out_valid is low.
+     - all twelve bench runs; the four-state simulation of the next final netlist

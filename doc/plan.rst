@@ -1025,4 +1025,16 @@ same layout found out_symbol and out_entry unknown after reset, because the
 framer's head register had no reset. It is now reset, which adds 76 reset gates.
 
 A change after the freeze needs a reason from a report, a review or a failing test,
-and names it in its commit message.
+and names it in its commit message, in this section and in the design review's table
+of changes after the freeze.
+
+Changes after the freeze
+------------------------
+
+- **Framer head loads only a valid beat.** The four-state simulation of the final
+  netlist of the first whole sign-off run (run ``signoff_first``) found out_symbol
+  and out_entry unknown in 397 of 400 samples after reset: an empty head loaded on
+  every cycle and took the alignment macro's read data while no read was in flight,
+  so an unwritten word reached the outputs with out_valid low. The head now loads
+  only when the queue or the incoming read holds a beat; out_valid and every beat
+  that leaves are unchanged, cycle by cycle.

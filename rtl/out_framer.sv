@@ -156,11 +156,15 @@ module out_framer (
   end
 
   // The head is reset so that out_symbol, out_entry and out_data are known
-  // from reset on, not only once out_valid first rises.
+  // from reset on, not only once out_valid first rises. It loads only a valid
+  // beat: an empty head that loaded on every cycle took the alignment macro's
+  // read data while no read was in flight, so an unwritten word reached
+  // out_symbol and out_entry with out_valid low (the four-state simulation of
+  // the final netlist, see the specification's RTL freeze section).
   always_ff @(posedge clk) begin
     if (rst) begin
       head <= '0;
-    end else if (head_load) begin
+    end else if (head_load & ((queue_count != 2'd0) | incoming_valid)) begin
       head <= (queue_count != 2'd0) ? queue[queue_read] : incoming;
     end
   end

@@ -55,8 +55,10 @@ $(STAMPS)/synth: FORCE
 	$(call stamp,$(RTL) flow/config.mk flow/synth.tcl flow/design_files.py $(SDC_FUNC),LANES=$(LANES) $(DONT_USE))
 endif
 
+# The two ORFS steps run one after the other, because under make -j the
+# second would start before the first had written its RTLIL.
 $(BUILD)/synth.v: $(STAMPS)/synth
-	$(ORFS) do-yosys-canonicalize do-yosys > $(LOGS)/1_synth.log 2>&1 || { tail -20 $(LOGS)/1_synth.log; exit 1; }
+	{ $(ORFS) do-yosys-canonicalize && $(ORFS) do-yosys; } > $(LOGS)/1_synth.log 2>&1 || { tail -20 $(LOGS)/1_synth.log; exit 1; }
 	cp $(ORFS_RESULTS)/1_2_yosys.v $@.new
 	mv $@.new $@
 

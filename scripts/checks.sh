@@ -3,6 +3,7 @@ PENDING=signoff/pending
 passed=0
 failed=0
 open=0
+timings=
 
 listed() {
   [ -f "$PENDING" ] && grep -q "^$1[[:space:]]" "$PENDING"
@@ -13,7 +14,14 @@ check() {
   local key=$1
   shift
   echo "== $key"
-  if "$@"; then
+  local start=$SECONDS
+  "$@"
+  local status=$?
+  if [ "$1" != result ] && [ "$1" != result_early ]; then
+    echo "TIME $key $((SECONDS - start)) s"
+    timings+="$key $((SECONDS - start)) s"$'\n'
+  fi
+  if [ "$status" -eq 0 ]; then
     if listed "$key"; then
       echo "FAIL $key passes but is still listed in $PENDING"
       failed=$((failed + 1))

@@ -161,9 +161,13 @@ $(VIEWS)/cahow_dfe_%.lib: $(STAMPS)/views
 	@mkdir -p $(VIEWS) $(PNR)/logs
 	CORNER=$* $(VIEWS_RUN) flow/views.tcl > $(PNR)/logs/12_views_$*.log 2>&1 || { tail -20 $(PNR)/logs/12_views_$*.log; exit 1; }
 
+# placement picture of the final database, cells coloured by unit
+$(PNR)/reports/11_final_units.png: $(PNR)/11_final.gds flow/picture.py
+	openroad -python -exit flow/picture.py $(PNR)/11_final.odb $@ units > $(PNR)/logs/11_final_units.log 2>&1
+
 # whole sign-off: every result rebuilt, then signoff and the project's own checks
 # RECORD=1 renews runs/signoff.csv from this run.
-signoff: views
+signoff: views $(PNR)/reports/11_final_units.png
 	THREADS=8 RECORD=$(RECORD) bash scripts/signoff.sh
 
 # continuous integration, the README's test command

@@ -23,7 +23,7 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flo
 OPENROAD := THREADS=$(THREADS) BUILD_DIR=$(BUILD) SDC=$(SDC_FUNC) FLOW_HOME=$(FLOW_HOME) \
   openroad -no_init -exit -threads $(THREADS)
 
-.PHONY: synth floorplan macros pins pdn scan place cts grt route eco finish views signoff check picture early ci clean FORCE
+.PHONY: synth floorplan macros pins pdn scan place cts grt route eco finish views integration signoff check picture early ci clean FORCE
 synth: $(BUILD)/synth.v $(REPORTS)/synth.txt
 floorplan: $(BUILD)/2_floorplan.odb
 macros: $(BUILD)/3_macros.odb
@@ -121,7 +121,8 @@ grt: $(PNR)/9_grt.odb
 route: $(PNR)/10_route.odb
 eco: $(PNR)/10_eco.odb
 finish: $(PNR)/11_final.gds
-views: $(VIEWS)/cahow_dfe_ss.lib $(VIEWS)/cahow_dfe_tt.lib $(VIEWS)/cahow_dfe_ff.lib
+views: $(VIEWS)/cahow_dfe_ss.lib $(VIEWS)/cahow_dfe_tt.lib $(VIEWS)/cahow_dfe_ff.lib \
+  $(VIEWS)/cahow_dfe_func.sdc $(VIEWS)/cahow_dfe_shift.sdc
 
 $(STAMPS)/cts: $(BUILD)/7_place.odb FORCE
 	$(call stamp,$< flow/cts.tcl flow/settings.tcl $(SDC_FILES),)
@@ -150,16 +151,25 @@ $(STAMPS)/finish: $(PNR)/10_eco.odb FORCE
 $(PNR)/11_final.gds: $(STAMPS)/finish
 	$(call pnr_stage,finish,11_final)
 
-# hand-off views, one corner a session
-# The views read an SDC without input drivers, since a timing model would
-# otherwise carry the driving cell's delay into every arc.
+# hand-off views, one corner or mode a session
+# The corner sessions read an SDC without input drivers, since a timing model
+# would otherwise carry the driving cell's delay into every arc. The slow
+# session also writes the netlist, the abstract and the GDS, and each mode's
+# constraints are written afterwards on its SPEF.
 VIEWS_RUN := THREADS=8 PNR_DIR=$(PNR) BUILD_DIR=$(BUILD) SDC=constraints/cahow_dfe_views.sdc FLOW_HOME=$(FLOW_HOME) \
   openroad -no_init -exit -threads 8
 $(STAMPS)/views: $(PNR)/11_final.gds FORCE
-	$(call stamp,$(PNR)/11_final.odb $(PNR)/cahow_dfe.lef flow/views.tcl flow/settings.tcl $(SDC_FILES) constraints/cahow_dfe_views.sdc,)
+	$(call stamp,$(PNR)/11_final.odb $(PNR)/11_final.gds flow/views.tcl flow/settings.tcl $(SDC_FILES) constraints/cahow_dfe_views.sdc,)
 $(VIEWS)/cahow_dfe_%.lib: $(STAMPS)/views
 	@mkdir -p $(VIEWS) $(PNR)/logs
 	CORNER=$* $(VIEWS_RUN) flow/views.tcl > $(PNR)/logs/12_views_$*.log 2>&1 || { tail -20 $(PNR)/logs/12_views_$*.log; exit 1; }
+$(VIEWS)/cahow_dfe_%.sdc: $(VIEWS)/cahow_dfe_ss.lib
+	MODE=$* $(VIEWS_RUN) flow/views.tcl > $(PNR)/logs/12_views_$*.log 2>&1 || { tail -20 $(PNR)/logs/12_views_$*.log; exit 1; }
+
+# tables of the integration notes from the views, citing the run named by RUN
+integration: views
+	@test -n "$(RUN)" || { echo "RUN must name the run, for example RUN=signoff_first"; exit 1; }
+	THREADS=8 python3 scripts/gen_integration.py --pnr $(PNR) --run $(RUN)
 
 # whole sign-off: every result rebuilt, then signoff and the project's own checks
 # RECORD=1 renews runs/signoff.csv from this run.

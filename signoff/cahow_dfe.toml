@@ -94,8 +94,10 @@ says = "FAIL gated flop share"
 
 [[fault]]
 name = "fast_view_from_slow_session"
-needs = ["build/pnr/views/cahow_dfe_ss.lib", "build/pnr/views/cahow_dfe_ff.lib", "build/pnr/views/cahow_dfe_ss.spef",
-         "build/pnr/views/cahow_dfe_ff.spef", "build/pnr/views/cahow_dfe.v"]
+needs = ["build/pnr/views/cahow_dfe.gds", "build/pnr/views/cahow_dfe.lef", "build/pnr/views/cahow_dfe.v",
+         "build/pnr/views/cahow_dfe_ss.lib", "build/pnr/views/cahow_dfe_tt.lib", "build/pnr/views/cahow_dfe_ff.lib",
+         "build/pnr/views/cahow_dfe_ss.spef", "build/pnr/views/cahow_dfe_tt.spef", "build/pnr/views/cahow_dfe_ff.spef",
+         "build/pnr/views/cahow_dfe_func.sdc", "build/pnr/views/cahow_dfe_shift.sdc"]
 build = "cp build/pnr/views/cahow_dfe_ss.lib build/pnr/views/cahow_dfe_ff.lib"
-command = "python3 scripts/check_views.py build/pnr/views"
+command = "python3 scripts/check_views.py build/pnr/views --jobs 2"
 says = "FAIL"

@@ -158,7 +158,13 @@ $(PNR)/11_final.gds: $(STAMPS)/finish
 # constraints are written afterwards on its SPEF.
 VIEWS_RUN := THREADS=8 PNR_DIR=$(PNR) BUILD_DIR=$(BUILD) SDC=constraints/cahow_dfe_views.sdc FLOW_HOME=$(FLOW_HOME) \
   openroad -no_init -exit -threads 8
+# KEEP_LAYOUT=1 writes the views from the final database as it stands, so a
+# later views stage can serve a finished run without rerunning its layout.
+ifeq ($(KEEP_LAYOUT),1)
+$(STAMPS)/views: FORCE
+else
 $(STAMPS)/views: $(PNR)/11_final.gds FORCE
+endif
 	$(call stamp,$(PNR)/11_final.odb $(PNR)/11_final.gds flow/views.tcl flow/settings.tcl $(SDC_FILES) constraints/cahow_dfe_views.sdc,)
 $(VIEWS)/cahow_dfe_%.lib: $(STAMPS)/views
 	@mkdir -p $(VIEWS) $(PNR)/logs

@@ -794,8 +794,9 @@ Power grid
 
 Signals route on M1 to M7. The grid has M1 and M2 followpins, M5 and M6 straps over
 cells and macros, M7 straps at a pitch of 10.8 um and M8 and M9 straps at 21.6 um,
-the top's pitch. M8 and M9 carry the supply pins. Macros connect from their M4 pins to
-the M5 straps. Static IR drop is at most 2% per rail, computed with 3.0 mW per
+the top's pitch. The supply pins are the M9 straps, and the abstract blocks M8 only
+on the block's own straps, so that the top can run its power over the block. Macros
+connect from their M4 pins to the M5 straps. Static IR drop is at most 2% per rail, computed with 3.0 mW per
 256 x 64 macro and 2.5 mW per 128 x 64 macro on top of the cell power.
 
 Timing budgets

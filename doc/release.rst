@@ -1,0 +1,148 @@
+======================
+Cahow-DFE release 1.0
+======================
+
+Release 1.0 hands over ``cahow_dfe``, the receive front end of one antenna pair,
+hardened flat on ASAP7 at 1228.8 MHz with five SRAM macros. It is the layout of one
+whole ``make signoff`` run from a clean clone, with the hand-off views written from
+that run's final database. How the top places and connects the block is described
+in *Cahow-DFE chip integration*.
+
+**Release 1.0 is not signed off.** Only a ``SIGNOFF PASS`` verdict from
+``signoff run signoff/cahow_dfe.toml`` signs the block off, and while signoff/pending
+has rows the best verdict is ``SIGNOFF OPEN``. The open items are listed below.
+
+The values printed as *(release run)* are filled in from the release run when its
+figures are in, and from nothing else.
+
+Source
+======
+
+==================  ===========================================================
+Item                Value
+==================  ===========================================================
+RTL                 Frozen at 61d96e5, with change F-1 after the freeze (the
+                    framer head loads only a valid beat, 6d290d2)
+Layout commit       |layout_commit|
+Views commit        |views_commit|
+Run                 |release_run|, ``make -j3 signoff RECORD=1 THREADS=8`` on a
+                    clean clone with an empty build folder
+Verdict             |verdict|
+==================  ===========================================================
+
+The views stage and its check changed after the layout commit. The views are
+therefore written at the views commit by ``make views KEEP_LAYOUT=1`` from the run's
+final database (``build/pnr/11_final.odb`` and ``11_final.gds``), and no stage
+before the views runs again.
+
+Hand-off views
+==============
+
+Every view comes from ``make views``, which runs ``flow/views.tcl`` in one OpenROAD
+session per corner and then one per mode. Each Liberty file is written in a session
+that loaded only its own corner, so a fast view can never take slow arcs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 27 55
+
+   * - View
+     - File
+     - Built by
+   * - Layout
+     - ``cahow_dfe.gds``
+     - The finish stage merges the cells into the routed DEF in KLayout, and the SS session copies it. ``fakeram_256x64`` and ``fakeregfile_128x64`` have no layout and stay empty cells
+   * - Abstract
+     - ``cahow_dfe.lef``
+     - The SS session, from the bloated abstract, with M1 to M7 blocked whole, M8 blocked on the block's own straps and the supply pins on M9
+   * - Timing model, SS
+     - ``cahow_dfe_ss.lib``
+     - The SS session (0.63 V, 100 C) on its own extraction, with the ``func`` constraints read without input drivers
+   * - Timing model, TT
+     - ``cahow_dfe_tt.lib``
+     - The TT session (0.70 V, 25 C) in the same way. It is also the corner for power
+   * - Timing model, FF
+     - ``cahow_dfe_ff.lib``
+     - The FF session (0.77 V, 0 C) in the same way
+   * - Parasitics
+     - ``cahow_dfe_ss.spef``, ``cahow_dfe_tt.spef``, ``cahow_dfe_ff.spef``
+     - Each corner session, read back before its model is written
+   * - Netlist
+     - ``cahow_dfe.v``
+     - The SS session, without fill and tap cells
+   * - Constraints
+     - ``cahow_dfe_func.sdc``, ``cahow_dfe_shift.sdc``
+     - One session per mode on the SS parasitics, written back by the timer so that each file loads alone
+
+All files are in ``build/pnr/views``. The views check reads each one back in a
+session of its own and ends in ``PASS`` or ``FAIL``. The same check fails on a fast
+view copied from the slow one, which is the views fault of signoff's faults check.
+On the release run it reads |views_check|.
+
+The pin, power and clock tables of *Cahow-DFE chip integration* are written by
+``make integration KEEP_LAYOUT=1 RUN=name`` from these views and the final
+database, and the release commit holds them as generated from the release run.
+
+Figures
+=======
+
+Each figure comes from the release run's signoff report, and runs/signoff.csv holds
+the recorded ones.
+
+============================================  ======================  ==================
+Figure                                        Release run             Target
+============================================  ======================  ==================
+Setup WNS, ``func`` at SS                     |setup_wns|             0 or more
+Hold WNS, ``func`` at FF                      |hold_func|             0 or more
+Hold WNS, ``shift`` at SS                     |hold_shift|            0 or more
+Port registers against the mean arrival       |port_skew|             within 30 ps
+Worst clock pin slew at TT                    |clock_slew|            60 ps
+Static IR drop, VDD and VSS                   |ir_drop|               2% per rail
+Standard-cell power at TT, full load          |power|
+Checks passed, failed and open                |checks|
+============================================  ======================  ==================
+
+What is open
+============
+
+Every item that the release run fails and that stands in signoff/pending is open, and
+the release run's list is |pending_rows| rows long. At the layout commit the list
+holds these items, each with its figure from run ``signoff_first``:
+
+* Setup at SS, in the alignment buffer's slot decode behind the tree's skew
+* Hold after routing, in the ``func`` mode at FF and from ``scan_in`` in the
+  ``shift`` mode
+* Port register arrival, and clock pin slew on three long clock wires
+* Data slew on the decimators' multiplier enables, and ports without a buffer
+* The rtl check, whose random runs find registers that differ from the RTL, with
+  the cause not traced
+* The four-state simulation of the framer outputs after reset, which change F-1
+  addresses
+* The mutant score, 24 of 30 caught where 26 are needed
+* The narrow power ratio (0.727 against 0.55) and the SLVT share at placement
+* The faults check, whose views and four-state faults could not show a change
+
+Five flow fixes that the first whole run called for are in the release run: port
+buffers, the scan chain ends timed in the flow, the slew guard on the ECO's Vt swaps,
+the dead-driver sweep before routing and the reworked tree stage. Which of the items
+above they close is known only from the release run.
+
+The SRAM macros have typical timing views only, so every timing and power figure
+that rests on them stays an estimate even after sign-off. The DRC deck ran on part of
+the layout, and LVS traced the GDS metal to the cells' pins, because the kit has no
+LVS deck.
+
+.. |layout_commit| replace:: *(release run)*
+.. |views_commit| replace:: *(release run)*
+.. |release_run| replace:: *(release run)*
+.. |verdict| replace:: *(release run)*
+.. |views_check| replace:: *(release run)*
+.. |setup_wns| replace:: *(release run)*
+.. |hold_func| replace:: *(release run)*
+.. |hold_shift| replace:: *(release run)*
+.. |port_skew| replace:: *(release run)*
+.. |clock_slew| replace:: *(release run)*
+.. |ir_drop| replace:: *(release run)*
+.. |power| replace:: *(release run)*
+.. |checks| replace:: *(release run)*
+.. |pending_rows| replace:: *(release run)*

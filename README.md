@@ -49,8 +49,8 @@ Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review tabl
 `LANES` = 4, the self-checking testbench with twelve runs that all pass on RTL,
 coverage (99.05% of lines, 98.93% of branches), the constraints for the `func` and
 `shift` modes, RTL freeze with the frozen outline, and the whole flow from synthesis
-to GDS and hand-off views (LEF, netlist, SPEF, SDC, and SS, TT and FF Liberty, each
-written in a session of its own corner) with `make signoff` at its end.
+to GDS and hand-off views (GDS, LEF, netlist, an SDC per mode, and SS, TT and FF
+Liberty and SPEF, each written in a session of its own corner) with `make signoff` at its end.
 
 Open, each listed in `signoff/pending` with its figure:
 
@@ -102,7 +102,9 @@ four-state simulations and the workload power run go beside signoff, then the sh
 checks and the views check. Each own check has a fault planted in a copy of the
 project (`[[fault]]` in the configuration, scripts in `tests/faults/` and
 `tests/gate/`), which signoff's faults check shows failing. `make -j3 signoff` writes
-the three corner views in parallel. Detailed routing needs about 40 GB, and the whole
+the three corner views in parallel, and `make integration RUN=name` writes the pin and
+clock tables of the integration notes from the views (`KEEP_LAYOUT=1` takes the final
+database as it stands). Detailed routing needs about 40 GB, and the whole
 run from a clean clone takes about four and a half hours at 8 threads.
 
 ## Layout of the repository
@@ -116,5 +118,5 @@ run from a clean clone takes about four and a half hours at 8 threads.
 | `flow/` | synthesis settings and the openroad stages |
 | `scripts/` | generators and the project's own checks (floorplan, power, shares) |
 | `signoff/` | sign-off configuration, the locked limits and the open items |
-| `doc/` | specification, interface, design review and integration notes |
+| `doc/` | specification, interface, design review, integration notes and release notes; `doc/gen/` holds generated tables |
 | `runs/` | table of runs and their records |

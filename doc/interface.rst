@@ -398,8 +398,9 @@ on the ``clk`` side and reset by ``rst_n``.
      - [9]
      - OVERRUN
      - RO, crossing, clk
-     - Sticky: an engine stage fell a whole bank region behind. Never set in correct
-       operation
+     - Sticky: an engine stage of the active context fell a whole bank region behind.
+       Never set in correct operation. A standby context that waits for room during
+       its warm-up, including a start from idle, does not set it
    * - 0x020
      - ``DROP_COUNT``
      - [15:0]

@@ -422,6 +422,9 @@ would lose them.
 
 A switch to idle has no new context, and its flip happens at step 3 as usual. A start
 from idle has no old context, and the flip happens in the cycle after ``tick(N)``.
+Because a switch to idle exchanges no roles, the next start from idle runs on the
+context that was not active last. After reset that is X, and after a switch to idle
+from X it is Y.
 
 The controller's own steps were timed in its unit simulation:
 
@@ -579,7 +582,8 @@ A ``SAMPLE_COUNT`` write is accepted only while no part is active and none is pe
 so no beat is on its way when it lands. The next tick then does not follow the
 previous one, and the buffer restarts its window at the new index. Beats still held
 for release, such as the last beats of a part that has just been switched to idle,
-are discarded without a count.
+are discarded without a count. A refused write reaches neither the count nor the
+buffer, so the stream goes on with its release times unchanged.
 
 The refusal test is on the index, not on an empty slot. When a stall spans a rate
 change, an old 15.36 Msps entry leaves empty slots that a new 122.88 Msps entry could

@@ -632,6 +632,10 @@ class Run:
     def error(self, cycle, address):
         self.accesses.append(Access(cycle, "E", address))
 
+    def refuse(self, cycle, name, data):
+        """A write that must end with pslverr and leave everything as it was."""
+        self.accesses.append(Access(cycle, "X", REGISTERS[name], data))
+
     def ready(self, cycle, level):
         self.ready_changes.append((cycle, level))
 
@@ -672,6 +676,13 @@ class Run:
         # commands in APB order
         for access in self.accesses:
             name = ADDRESS_NAMES.get(access.address)
+            if access.kind == "X":
+                if name != "SAMPLE_COUNT":
+                    raise ScenarioError(f"{self.name}: no refused write is modelled for {name}")
+                if self.control.set_count_allowed(access.cycle, access.data):
+                    raise ScenarioError(f"{self.name}: count write at {access.cycle} is accepted")
+                access.note = "refused"
+                continue
             if access.kind != "W":
                 continue
             if name in WRITE_MASKS:
@@ -781,7 +792,7 @@ class Run:
                     self.last_result = next(s.result for s in self.schedules
                                             if s.cycle == access.cycle)
                 continue
-            if access.kind == "E":
+            if access.kind in ("E", "X"):
                 continue
             lo = access.cycle
             hi = lo + (CROSS_WINDOW if name in CROSSING_REGISTERS else LOCAL_WINDOW)

@@ -401,6 +401,36 @@ def test_wrap_indices():
           all(a.cycle < b.cycle for a, b in zip(run.beats, run.beats[1:])))
 
 
+def test_refused_count():
+    def run_with(refusals):
+        run = model.Run("self-test refusal", 5, 1)
+        run.write(200, "ENTRY_FCW0", 3_000_017)
+        run.write(232, "ENTRY_CFG0", 1 | 3 << 8)
+        run.write(264, "SCHED_COUNT", 6400)
+        run.write(296, "SCHED_CTRL", 0)
+        for cycle, value in refusals:
+            run.refuse(cycle, "SAMPLE_COUNT", value)
+        run.end(20000)
+        run.evaluate()
+        return run
+
+    plain = run_with(())
+    # a bad value while idle, any value while pending, a good value while active
+    try:
+        refused = run_with(((40, 7), (600, 0), (16000, 5 * 1000))).beats
+    except model.ScenarioError as error:
+        refused = str(error)
+    check("refused count writes leave every beat and its time",
+          refused == plain.beats and len(plain.beats) > 100,
+          refused if isinstance(refused, str) else "")
+    try:
+        run_with(((40, 5 * 1000),))
+        accepted = False
+    except model.ScenarioError:
+        accepted = True
+    check("a count write that would be accepted is not taken as refused", accepted)
+
+
 # Deliberate faults, to see each check fail
 
 def mutate(name):
@@ -424,11 +454,14 @@ def mutate(name):
         model.RELEASE_LATENCY += 1
     elif name == "slot_count":
         model.SLOTS -= 1
+    elif name == "count_refusal":
+        model.RetuneController.set_count_allowed = lambda self, cycle, value: value % 5 == 0
     else:
         sys.exit(f"unknown mutation {name}")
 
 
-MUTATIONS = ("mixer_sign", "floor_rounding", "centre_tap", "release_latency", "slot_count")
+MUTATIONS = ("mixer_sign", "floor_rounding", "centre_tap", "release_latency", "slot_count",
+             "count_refusal")
 
 
 def main():
@@ -442,7 +475,7 @@ def main():
     for test in (test_rounding, test_input, test_dc_gain, test_decimator_direct,
                  test_halfband_direct, test_represented_index, test_farrow, test_sine_table,
                  test_tone_to_dc, test_seam, test_first_beat_scalar, test_acceptance,
-                 test_backpressure, test_symbol, test_wrap_indices):
+                 test_backpressure, test_symbol, test_wrap_indices, test_refused_count):
         test()
     if FAILURES:
         print(f"FAILED {len(FAILURES)} checks")

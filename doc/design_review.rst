@@ -160,8 +160,9 @@ Second review
      - Fixed. ``K`` wraps at ``5 x 2^29`` and ``n`` at 2^29, which keeps the
        decimation, NCO (2^29 is a multiple of 2^24), halfband, Farrow and slot phases.
        ``S`` and "ahead" are taken modulo that count.
-     - ``wrap`` (writes ``SAMPLE_COUNT`` near the wrap, starts before it and retunes
-       after it)
+     - ``wrap`` (writes ``SAMPLE_COUNT`` near the wrap, starts with the seam three
+       indices past it, refuses count writes by value, while pending and while
+       active, and retunes after it)
    * - R2-2
      - The planned engine cannot meet the 55% narrow limit. It needs 19.5 products per
        period in narrow, about 13 of the 100 units, which gives about 64% (57.5% if

@@ -190,6 +190,7 @@ module cahow_dfe_tb;
   localparam int OP_WRITE = 0;
   localparam int OP_READ = 1;
   localparam int OP_ERROR = 2;
+  localparam int OP_REFUSED = 3;
 
   apb_op_t apb_ops[$];
   beat_t expected[$];
@@ -255,6 +256,9 @@ module cahow_dfe_tb;
         apb_ops.push_back(op);
       end else if (t0 == "E" && count >= 3) begin
         op = '{OP_ERROR, int'(parse_number(t1)), 12'(parse_number(t2)), 32'h0, 32'h0};
+        apb_ops.push_back(op);
+      end else if (t0 == "X" && count >= 4) begin
+        op = '{OP_REFUSED, int'(parse_number(t1)), 12'(parse_number(t2)), 32'(parse_number(t3)), 32'h0};
         apb_ops.push_back(op);
       end else if (t0 == "READY" && count >= 3) begin
         ready_cycles.push_back(int'(parse_number(t1)));
@@ -741,6 +745,10 @@ module cahow_dfe_tb;
         if ((result.data & op.mask) != (op.data & op.mask))
           fail($sformatf("scenario read of %03h at cycle %0d: %08h, expected %08h under mask %08h",
                          op.addr, op.cycle, result.data, op.data, op.mask));
+      end else if (op.kind == OP_REFUSED) begin
+        apb_access(1'b1, op.addr, op.data, -1, result);
+        if (!result.err)
+          fail($sformatf("scenario write %08h to %03h at cycle %0d: accepted, expected pslverr", op.data, op.addr, op.cycle));
       end else begin
         apb_access(1'b0, op.addr, 32'h0, -1, result);
         if (!result.err) fail($sformatf("scenario access to %03h at cycle %0d: no pslverr", op.addr, op.cycle));

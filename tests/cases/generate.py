@@ -47,8 +47,10 @@ STALL_KEPT = 1_400
 STALL_DROPPING = 1_700
 STALL_SEAM = 1_000
 
-# Count written before the wrap run, 1,600 decimated samples short of the index wrap
-WRAP_COUNT = model.COUNT_WRAP - 5 * 1_600
+# Count written before the wrap run, 1,400 decimated samples short of the index wrap, and the
+# schedule count that puts the start's seam three indices past the wrap
+WRAP_COUNT = model.COUNT_WRAP - 5 * 1_400
+WRAP_SEAM_COUNT = 11
 
 # Count written before seam_down and seam_farrow, so that index bits 16 to 28 are set
 # throughout those runs
@@ -106,6 +108,10 @@ class Case(model.Run):
     def bad(self, address):
         self.error(self.cursor, address)
         self.cursor += model.LOCAL_WINDOW
+
+    def refused(self, name, data):
+        self.refuse(self.cursor, name, data)
+        self.advance(name)
 
     def entry(self, index, fcw, hb, ratio34, mask):
         self.put(f"ENTRY_FCW{index}", fcw)
@@ -519,21 +525,40 @@ def apb():
 
 def wrap():
     case = Case("wrap", SEEDS["wrap"], AMP_HALF,
-                "Count written near the wrap, a start before it and a retune after it.")
+                "Count writes refused by value, a count written near the wrap, a start whose "
+                "seam lies just past it, count writes refused while pending and active, a "
+                "switch to idle and a start on the other context, then retunes.")
+    case.label("count writes refused for their value")
+    case.refused("SAMPLE_COUNT", WRAP_COUNT + 3)
+    case.refused("SAMPLE_COUNT", model.COUNT_WRAP)
     case.label("count near the wrap")
     case.put("SAMPLE_COUNT", WRAP_COUNT)
     case.get("SAMPLE_COUNT")
     case.entry(0, FCW_FAR, 2, 1, 3)
-    case.entry(1, FCW_FAST, 3, 0, 3)
+    case.entry(1, FCW_FAST, 2, 1, 3)
     case.offsets(OFFSETS_B)
-    case.label("start before the wrap")
-    first = case.schedule(0, notice=NOTICE_RETUNE)
+
+    # Context X replays across the wrap and keeps its first beat at r = 3
+    case.label("start with its seam just past the wrap")
+    first = case.schedule(0, count=WRAP_SEAM_COUNT)
+    case.label("count write refused while the start is pending")
+    case.refused("SAMPLE_COUNT", 0)
+    case.get("SAMPLE_COUNT")
     case.after_start(first)
     case.get("CLK_STATUS")
-    case.label("retune after the wrap")
-    seam = case.schedule(1, notice=NOTICE_RETUNE)
+    case.label("count write refused while a part is active")
+    case.refused("SAMPLE_COUNT", WRAP_COUNT)
     case.get("SAMPLE_COUNT")
-    case.after_switch(seam)
+
+    # A switch to idle leaves X as the last active context, so the next start runs on Y
+    case.label("switch to idle after the wrap")
+    idle = case.schedule(IDLE_TARGET, notice=NOTICE_CHAIN)
+    case.get("SAMPLE_COUNT")
+    case.after_switch(idle)
+    case.get("CLK_STATUS")
+    case.label("start from idle on context Y")
+    seam = case.schedule(1, notice=NOTICE_RETUNE)
+    case.after_start(seam)
     case.get("CLK_STATUS")
     case.get("SAMPLE_COUNT")
     return heavy_chain(case, HEAVY[4:], 2, NOTICE_STEP + 76)
@@ -556,6 +581,8 @@ def scenario_lines(case):
         elif access.kind == "R":
             text = (f"R {access.cycle} 0x{access.address:03X} 0x{access.data:08X} "
                     f"0x{access.mask:08X}")
+        elif access.kind == "X":
+            text = f"X {access.cycle} 0x{access.address:03X} 0x{access.data:08X}"
         else:
             text = f"E {access.cycle} 0x{access.address:03X}"
         timed.append((access.cycle, 1, text))

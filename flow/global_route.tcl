@@ -69,14 +69,23 @@ estimate_parasitics -global_routing
 report_corners $summary "global route"
 
 # repair on routed parasitics
-# Only the paths that global routing moved past zero are touched. The new and
-# resized cells are legalized and their nets routed again incrementally.
-# Setup repair keeps to sizing, Vt swaps and pin swaps, because with buffering
-# and cloning in the sequence it made no progress in 13 minutes at this size.
-global_route -start_incremental
+# Only the paths that global routing moved past zero are touched. Setup repair
+# keeps to sizing, Vt swaps and pin swaps, because with buffering and cloning in
+# the sequence it made no progress in 13 minutes at this size. The tree's
+# buffers are held, as in the tree stage, so that the balanced latencies and
+# the port budgets stay as they are.
+# The resizer reroutes the nets it changes in an incremental session of its
+# own. An outer session around the repair stopped a release run with GRT-0228
+# (an edge usage of 65535) at its first setup move, so the outer session only
+# covers the sweep and the legalization that follow.
+source [file join [file dirname [info script]] clock_tree.tcl]
+set tree_cells [clock_tree_buffers]
+hold_clock_tree $tree_cells 1
 repair_design
 repair_timing -setup -setup_margin 3 -repair_tns 20 -skip_last_gasp -sequence unbuffer,vt_swap,sizeup,swap
 repair_timing -hold -hold_margin 5 -allow_setup_violations
+hold_clock_tree $tree_cells 0
+global_route -start_incremental
 source [file join [file dirname [info script]] dead_logic.tcl]
 puts "dead nets removed after repair: [sweep_dead_drivers [ord::get_db_block]]"
 detailed_placement

@@ -23,7 +23,7 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flo
 OPENROAD := THREADS=$(THREADS) BUILD_DIR=$(BUILD) SDC=$(SDC_FUNC) FLOW_HOME=$(FLOW_HOME) \
   openroad -no_init -exit -threads $(THREADS)
 
-.PHONY: synth floorplan macros pins pdn scan place cts grt route eco finish views signoff check picture early ci clean FORCE
+.PHONY: synth floorplan macros pins pdn scan place cts grt route eco finish views power signoff check picture early ci clean FORCE
 synth: $(BUILD)/synth.v $(REPORTS)/synth.txt
 floorplan: $(BUILD)/2_floorplan.odb
 macros: $(BUILD)/3_macros.odb
@@ -158,6 +158,12 @@ $(STAMPS)/views: $(PNR)/11_final.gds FORCE
 $(VIEWS)/cahow_dfe_%.lib: $(STAMPS)/views
 	@mkdir -p $(VIEWS) $(PNR)/logs
 	CORNER=$* $(VIEWS_RUN) flow/views.tcl > $(PNR)/logs/12_views_$*.log 2>&1 || { tail -20 $(PNR)/logs/12_views_$*.log; exit 1; }
+
+# workload power at TT by unit, from the final database and the bench's own activity
+POWER_THREADS ?= 2
+power: views
+	python3 scripts/power_run.py --netlist $(PNR)/11_final.v --odb $(PNR)/11_final.odb \
+	  --spef $(VIEWS)/cahow_dfe_tt.spef --build build/power --threads $(POWER_THREADS)
 
 # whole sign-off: every result rebuilt, then signoff and the project's own checks
 # RECORD=1 renews runs/signoff.csv from this run.

@@ -16,31 +16,21 @@ WORKLOADS = ["workload", "idle", "narrow"]
 FULL = "workload"
 PERIOD_NS = "0.8138"
 
-# Targets of the requirements, as shares of full-load standard-cell power.
+# Idle and narrow targets as shares of full-load standard-cell power, and the
+# share of flops behind a clock gate (Cahow-DFE specification, sections
+# "Power budget" and "Clocks, modes, scan and clock gating").
 RATIO_LIMITS = {"idle": 0.15, "narrow": 0.55}
+MIN_GATED = 0.85
 
 # Every pin, clock pins included, needs its own activity from the dump for
-# the figure to count as measured rather than propagated.
-MIN_ANNOTATED = 0.95
+# the figure to count as measured rather than propagated. The bar is
+# signoff's annotated_pins_pct unless the limits file tightens it.
+LIMITS_FILE = "signoff/cahow_dfe.limits.toml"
+DEFAULT_ANNOTATED_PCT = 95
 
 # The dump starts this long before the window, so that the state at the
 # window's start is taken from a settled run.
 DUMP_LEAD_NS = 5.0
-
-UNIT_ROWS = [
-    ("u_front.u_dec0", ["u_front/u_dec0"]),
-    ("u_front.u_dec1", ["u_front/u_dec1"]),
-    ("u_front other", ["u_front"]),
-    ("u_engine.u_mac", ["u_engine/u_mac"]),
-    ("u_engine other", ["u_engine"]),
-    ("u_align_buffer", ["u_align_buffer"]),
-    ("u_apb and crossings", ["u_apb", "u_cmd_channel", "u_read_channel", "u_event_channel",
-                             "u_clk_link", "u_pclk_link", "u_clk_bridge"]),
-    ("u_tx", ["u_tx"]),
-    ("clock tree at top", ["clock_tree"]),
-    ("clock port nets", ["clock_port_nets"]),
-    ("top, hold and repair", ["top"]),
-]
 
 TT_LIBRARIES = [f"asap7sc7p5t_{group}_{flavor}_TT_nldm_{date}"
                 for flavor in ("LVT", "RVT", "SLVT")
@@ -70,7 +60,7 @@ def run(command, log, env=None):
         raise Failure(f"failed ({result.returncode}): {' '.join(command)}, see {log}")
 
 
-def run_parallel(jobs, threads):
+def run_parallel(jobs, threads, allowed=lambda log: False):
     """Run (command, log) pairs, at most threads at a time, and fail on the first error."""
     pending = list(jobs)
     active = []
@@ -88,7 +78,7 @@ def run_parallel(jobs, threads):
             if process.poll() is not None:
                 handle.close()
                 active.remove(entry)
-                if process.returncode != 0:
+                if process.returncode != 0 and not (process.returncode == 1 and allowed(log)):
                     failed.append(f"failed ({process.returncode}): {' '.join(command)}, see {log}")
     if failed:
         raise Failure("; ".join(failed))
@@ -180,7 +170,9 @@ def write_spef(build_dir, source, threads):
 def power(build_dir, threads):
     need(f"{build_dir}/design.odb")
     need(f"{build_dir}/design.spef")
-    jobs = []
+    jobs = [(["env", f"ODB={build_dir}/design.odb", f"MIN_SHARE={MIN_GATED}",
+              "openroad", "-no_init", "-exit", "-threads", "1", "scripts/check_gated_flops.tcl"],
+             f"{build_dir}/gated_flops.log")]
     for name in WORKLOADS:
         need(f"{build_dir}/{name}.vcd")
         env = dict(ODB=f"{build_dir}/design.odb", VCD=f"{build_dir}/{name}.vcd",
@@ -188,13 +180,15 @@ def power(build_dir, threads):
         jobs.append((["env"] + [f"{key}={value}" for key, value in env.items()]
                      + ["openroad", "-no_init", "-exit", "-threads", "1", "scripts/power.tcl"],
                      f"{build_dir}/{name}.power.log"))
-    run_parallel(jobs, threads)
+    # A missed share is read from the log by the summary, so only a crash stops here.
+    run_parallel(jobs, threads, allowed=lambda log: log.endswith("gated_flops.log"))
 
 
 def read_report(build_dir, name):
     report = f"{build_dir}/{name}.power.txt"
     need(report)
     units = {}
+    domains = {}
     share = clock_share = None
     parasitics = no_parasitics = None
     for line in open(path(report)):
@@ -210,50 +204,69 @@ def read_report(build_dir, name):
         match = re.match(r"Found (\d+) unannotated drivers", line)
         if match:
             no_parasitics = int(match.group(1))
-        if len(fields) == 5 and re.match(r"^[0-9.eE+-]+$", fields[4]) and fields[0] != "unit":
-            units[fields[0]] = [float(value) for value in fields[1:]]
+        if len(fields) == 8 and fields[0] == "unit" and fields[2] != "internal_w":
+            units[fields[1]] = [float(value) for value in fields[2:7]] + [int(fields[7])]
+        if len(fields) == 6 and fields[0] == "domain":
+            domains[fields[1]] = [float(value) for value in fields[2:6]]
     if share is None or clock_share is None or no_parasitics is None or "macros" not in units \
-            or "clock_port_nets" not in units:
+            or "clock_port_nets" not in units or "clock_trunk" not in units:
         raise Failure(f"{report}: annotation or unit lines not found")
     if clock_share[0] == 0:
         raise Failure(f"{report}: no clock pins found")
-    return {"share": share, "clock_share": clock_share, "units": units, "parasitics": parasitics,
-            "no_parasitics": no_parasitics}
+    return {"share": share, "clock_share": clock_share, "units": units, "domains": domains,
+            "parasitics": parasitics, "no_parasitics": no_parasitics}
+
+
+def read_gated(build_dir):
+    log = f"{build_dir}/gated_flops.log"
+    need(log)
+    text = open(path(log)).read()
+    match = re.search(r"^gated flop share\s+([0-9.]+)", text, re.M)
+    flops = re.search(r"^flops\s+(\d+)", text, re.M)
+    if not match or not flops or not re.search(r"^(PASS|FAIL) gated flop share", text, re.M):
+        raise Failure(f"{log}: no gated flop share")
+    return float(match.group(1)), int(flops.group(1))
 
 
 def summary(build_dir, netlist, odb, times):
     need(f"{build_dir}/parasitics.txt")
     parasitics_label = open(path(f"{build_dir}/parasitics.txt")).read().strip()
     reports = {name: read_report(build_dir, name) for name in WORKLOADS}
-    limits = tomllib.load(open(path("signoff/cahow_dfe.limits.toml"), "rb"))
+    gated_share, flops = read_gated(build_dir)
+    limits = tomllib.load(open(path(LIMITS_FILE), "rb"))
     macro_mw = limits["power"]["macro_mw"]
+    min_annotated = limits.get("limits", {}).get("annotated_pins_pct", DEFAULT_ANNOTATED_PCT) / 100
     lines = []
     failed = []
 
     def row(label, values, digits=3):
-        lines.append(f"{label:28s}" + "".join(f"{value:12.{digits}f}" for value in values))
+        lines.append(f"{label:36s}" + "".join(f"{value:11.{digits}f}" for value in values))
+
+    def header(label, columns):
+        lines.append(f"{label:36s}" + "".join(f"{column:>11s}" for column in columns))
 
     lines.append(f"netlist     {netlist}")
     lines.append(f"database    {odb}")
     lines.append(f"parasitics  {parasitics_label}")
     lines.append("corner      TT, 0.7 V, 25 C (ASAP7 NLDM, LVT, RVT and SLVT)")
     lines.append("")
-    lines.append(f"{'power in mW':28s}" + "".join(f"{name:>12s}" for name in WORKLOADS))
-    for label, keys in UNIT_ROWS:
-        values = []
-        for name in WORKLOADS:
-            units = reports[name]["units"]
-            missing = [key for key in keys if key not in units]
-            if missing:
-                raise Failure(f"{name}: no power for {' '.join(missing)}")
-            values.append(sum(units[key][3] for key in keys) * 1e3)
-        row(label, values)
 
-    cells_mw = {name: sum(power[3] for key, power in reports[name]["units"].items() if key != "macros") * 1e3
-                for name in WORKLOADS}
-    leakage = [sum(p[2] for k, p in reports[n]["units"].items() if k != "macros") * 1e3 for n in WORKLOADS]
-    row("standard cells", [cells_mw[n] for n in WORKLOADS])
-    row("  of which leakage", leakage)
+    # A row holds the cells of its instance that no row above it takes. Tree
+    # cells count with the unit whose sinks they drive.
+    rows = list(reports[FULL]["units"])
+    for name in WORKLOADS:
+        if list(reports[name]["units"]) != rows:
+            raise Failure(f"{name}: unit rows differ from those of {FULL}")
+    cell_rows = [key for key in rows if key != "macros"]
+    header("total power in mW", WORKLOADS)
+    for key in cell_rows:
+        row(key, [reports[name]["units"][key][3] * 1e3 for name in WORKLOADS])
+    cells_mw = {name: sum(reports[name]["units"][key][3] for key in cell_rows) * 1e3 for name in WORKLOADS}
+    row("standard cells", [cells_mw[name] for name in WORKLOADS])
+    row("  of which leakage", [sum(reports[name]["units"][key][2] for key in cell_rows) * 1e3
+                               for name in WORKLOADS])
+    row("  of which clock tree", [sum(reports[name]["units"][key][4] for key in cell_rows) * 1e3
+                                  for name in WORKLOADS])
 
     # SRAM power is the specification's fixed figure per macro, never the
     # macro Liberty, which exists for one corner only.
@@ -263,21 +276,39 @@ def summary(build_dir, netlist, odb, times):
         if match and match.group(1) in macro_mw:
             counts[match.group(1)] = counts.get(match.group(1), 0) + 1
     sram_mw = sum(macro_mw[master] * count for master, count in counts.items())
-    row("SRAM at fixed figures", [sram_mw] * len(WORKLOADS))
-    row("total", [cells_mw[n] + sram_mw for n in WORKLOADS])
-    lines.append(f"macros      " + ", ".join(f"{count} {master}" for master, count in sorted(counts.items())))
+    row("SRAM at fixed figures (estimate)", [sram_mw] * len(WORKLOADS))
+    row("total", [cells_mw[name] + sram_mw for name in WORKLOADS])
+    lines.append("macros      " + ", ".join(f"{count} {master}" for master, count in sorted(counts.items())))
     lines.append("")
 
-    row("annotated pins", [reports[n]["share"][2] for n in WORKLOADS], 4)
-    row("annotated clock pins", [reports[n]["clock_share"][2] for n in WORKLOADS], 4)
+    for name in WORKLOADS:
+        header(f"{name} in mW", ["internal", "switching", "leakage", "total", "tree", "cells"])
+        for key in cell_rows:
+            internal, switching, leakage, total, tree, cells = reports[name]["units"][key]
+            lines.append(f"{key:36s}" + "".join(f"{value * 1e3:11.3f}" for value in
+                                                (internal, switching, leakage, total, tree)) + f"{cells:11d}")
+        lines.append("")
+
+    # Cells on a clock path by the outermost unit clock gate above them;
+    # root:<unit> is what runs whatever the unit gates do.
+    domains = sorted(set().union(*(reports[name]["domains"] for name in WORKLOADS)))
+    header("clock domains in mW", WORKLOADS)
+    for domain in domains:
+        values = [reports[name]["domains"].get(domain, [0.0] * 4)[3] * 1e3 for name in WORKLOADS]
+        if max(values) >= 0.0005:
+            row(domain, values)
+    lines.append("")
+
+    row("annotated pins", [reports[name]["share"][2] for name in WORKLOADS], 4)
+    row("annotated clock pins", [reports[name]["clock_share"][2] for name in WORKLOADS], 4)
     for name in WORKLOADS:
         pins, annotated, share = reports[name]["share"]
         clock_pins, clock_annotated, clock_share = reports[name]["clock_share"]
         lines.append(f"{name}: {annotated} of {pins} pins, {clock_annotated} of {clock_pins} clock pins annotated")
-        if share < MIN_ANNOTATED:
-            failed.append(f"{name} annotated share {share:.4f} below {MIN_ANNOTATED}")
-        if clock_share < MIN_ANNOTATED:
-            failed.append(f"{name} annotated clock share {clock_share:.4f} below {MIN_ANNOTATED}")
+        if share < min_annotated:
+            failed.append(f"{name} annotated share {share:.4f} below {min_annotated}")
+        if clock_share < min_annotated:
+            failed.append(f"{name} annotated clock share {clock_share:.4f} below {min_annotated}")
         if reports[name]["parasitics"] is None:
             failed.append(f"{name} report names no parasitics")
     lines.append(f"drivers without parasitics: {reports[FULL]['no_parasitics']} (report_parasitic_annotation)")
@@ -305,14 +336,19 @@ def summary(build_dir, netlist, odb, times):
             failed.append(f"{name}/full {ratios[name]:.3f} over {limit:.2f}")
     share = min(reports[n]["share"][2] for n in WORKLOADS)
     clock_share = min(reports[n]["clock_share"][2] for n in WORKLOADS)
-    verdict = "PASS" if share >= MIN_ANNOTATED and clock_share >= MIN_ANNOTATED else "FAIL"
-    lines.append(f"{verdict} annotated share {share:.4f}, clock pins {clock_share:.4f} (at least {MIN_ANNOTATED})")
+    verdict = "PASS" if share >= min_annotated and clock_share >= min_annotated else "FAIL"
+    lines.append(f"{verdict} annotated share {share:.4f}, clock pins {clock_share:.4f} (at least {min_annotated:.2f})")
+    verdict = "PASS" if gated_share >= MIN_GATED else "FAIL"
+    lines.append(f"FIGURE gated_flop_share {gated_share:.3f}")
+    lines.append(f"{verdict} gated flop share {gated_share:.3f} of {flops} flops (at least {MIN_GATED:.2f})")
+    if gated_share < MIN_GATED:
+        failed.append(f"gated flop share {gated_share:.3f} under {MIN_GATED:.2f}")
     for stage in [stage for stage in ("build", "simulate", "parasitics", "power") if stage in times]:
         seconds = times[stage]
         lines.append(f"time {stage} {seconds:.0f} s")
 
     figures = (f"full {cells_mw[FULL]:.2f} mW, idle {ratios['idle']:.3f}, narrow {ratios['narrow']:.3f}, "
-               f"annotated {min(reports[n]['share'][2] for n in WORKLOADS):.4f}")
+               f"annotated {share:.4f}, gated {gated_share:.3f}")
     for message in failed:
         lines.append(f"fail: {message}")
     lines.append(("FAIL " if failed else "PASS ") + figures)

@@ -99,7 +99,12 @@ stage, with `THREADS` (default 4) pinned for repeatable results. `make cts`, `gr
 its hand-off views, and `make signoff` runs `signoff run signoff/cahow_dfe.toml` on
 it and then the project's own checks (`scripts/signoff.sh`): the scan shift and
 four-state simulations and the workload power run go beside signoff, then the share
-checks and the views check. Each own check has a fault planted in a copy of the
+checks and the views check. `make power` runs the workload power on its own after
+the views, writes its reports under `build/power/` and prints each unit's internal,
+switching and leakage power, the idle and narrow ratios, the gated-flop share and
+the annotated-pin share against their limits. It fails on any miss, and
+`tests/power/check_damage.sh` shows it failing on a damaged dump and database.
+Each own check has a fault planted in a copy of the
 project (`[[fault]]` in the configuration, scripts in `tests/faults/` and
 `tests/gate/`), which signoff's faults check shows failing. `make -j3 signoff` writes
 the three corner views in parallel. Detailed routing needs about 40 GB, and the whole

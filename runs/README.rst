@@ -158,6 +158,16 @@ sit beside this file.
      -
      -
      - signoff_first.rst
+   * - Power by unit of the first whole sign-off run
+     - fab89d2
+     - final netlist, TT power by unit
+     -
+     -
+     -
+     -
+     -
+     - 18,642
+     - power_breakdown_first.rst
 
 The clock tree and routing runs used the placement of 03:36 (flow of commit
 4775495 before the supply fix of 8d79dc1). The first full layout run routed the

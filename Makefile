@@ -23,7 +23,7 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flo
 OPENROAD := THREADS=$(THREADS) BUILD_DIR=$(BUILD) SDC=$(SDC_FUNC) FLOW_HOME=$(FLOW_HOME) \
   openroad -no_init -exit -threads $(THREADS)
 
-.PHONY: synth floorplan macros pins pdn scan place cts grt route eco finish views integration signoff check picture early ci clean FORCE
+.PHONY: synth floorplan macros pins pdn scan place cts grt route eco finish views integration power signoff check picture early ci clean FORCE
 synth: $(BUILD)/synth.v $(REPORTS)/synth.txt
 floorplan: $(BUILD)/2_floorplan.odb
 macros: $(BUILD)/3_macros.odb
@@ -180,6 +180,12 @@ integration: views
 # placement picture of the final database, cells coloured by unit
 $(PNR)/reports/11_final_units.png: $(PNR)/11_final.gds flow/picture.py
 	openroad -python -exit flow/picture.py $(PNR)/11_final.odb $@ units > $(PNR)/logs/11_final_units.log 2>&1
+
+# workload power at TT by unit, from the final database and the bench's own activity
+POWER_THREADS ?= 2
+power: views
+	python3 scripts/power_run.py --netlist $(PNR)/11_final.v --odb $(PNR)/11_final.odb \
+	  --spef $(VIEWS)/cahow_dfe_tt.spef --build build/power --threads $(POWER_THREADS)
 
 # whole sign-off: every result rebuilt, then signoff and the project's own checks
 # RECORD=1 renews runs/signoff.csv from this run.

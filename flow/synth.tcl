@@ -28,7 +28,9 @@ opt -purge
 # The alignment buffer's beat queue shifts on a pop that the gated walker
 # decides late in the cycle. A clock gate there would need that enable well
 # ahead of the gate's early clock, so these registers keep a mux instead.
-dffunmap -ce-only w:*beat_head_* w:*beat_tail_* {%ci1:+[Q]}
+# The two name patterns are joined before the step to the flops, which
+# otherwise reaches only the tail's.
+dffunmap -ce-only w:*beat_head_* w:*beat_tail_* %u {%ci1:+[Q]}
 
 # fine clock gates
 # Every register group with its own enable gets an ICG. Its test enable is

@@ -214,3 +214,16 @@ Each change to the frozen RTL names the report or failing check that calls for i
      - Every beat that leaves, and out_valid, are unchanged cycle by cycle; the
        outputs hold the last beat's word while out_valid is low.
      - all twelve bench runs; the four-state simulation of the next final netlist
+   * - F-2
+     - The worst setup path of the first whole sign-off run (run ``signoff_first``,
+       -94.8 ps at SS) ran from the beat queue's head index through the 29-bit offset
+       compare, the head slot's open and full flags, the accept decision and the
+       256-way slot decode, about 766 ps of logic before 151 ps of clock skew. The
+       head beat's slot test and slot decode are now registered one cycle ahead, and a
+       slot's entry is written whenever the slot is not full.
+     - Every output is unchanged cycle by cycle. At placement (run
+       ``placement_slot_decode``) the worst path from the head into the slot flags
+       has +274.1 ps at SS, and the walker's read decision is now the worst path
+       (+3.0 ps). Start utilization 0.5430.
+     - all twelve bench runs; a random comparison with the frozen module
+       (tests/align/compare.sh, 16 seeds of a million cycles)

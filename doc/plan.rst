@@ -1038,3 +1038,21 @@ Changes after the freeze
   so an unwritten word reached the outputs with out_valid low. The head now loads
   only when the queue or the incoming read holds a beat; out_valid and every beat
   that leaves are unchanged, cycle by cycle.
+- **Slot test of the head beat registered (F-2).** The worst setup path of the first
+  whole sign-off run (run ``signoff_first``, -94.8 ps at SS) started at the beat
+  queue's head index ``beat_head_r`` and went through the 29-bit offset compare, the
+  selection of the head slot's open and full flags out of 256, the accept decision,
+  the pop and the 256-way decode into the enables of ``slot_entry`` and
+  ``slot_full``. That is about 766 ps of logic at SS in a period of 813.8 ps, and the
+  tree added 151 ps of skew. The head beat now carries its slot test in registers
+  beside its index (window, at oldest, slot free, ticked, and the slot as two 16-bit
+  one-hot halves). These are computed one cycle ahead from the tail or the incoming
+  beat, with one candidate for each change that the cycle can make to ``oldest``,
+  ``next_tick`` and the slot flags, and the late pop and walker step only select
+  among them at the register input. A slot's write enable is then the write decision
+  and two registered bits. A slot's entry is written in every cycle in which the slot
+  is not full, because it is read only from a full slot and the write that fills the
+  slot brings the right entry. Every output is unchanged, cycle by cycle. At
+  placement (run ``placement_slot_decode``) the worst path from the head into the
+  slot flags has 274.1 ps of slack at SS with ideal clocks, and the start utilization
+  is 0.5430.

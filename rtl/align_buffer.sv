@@ -6,6 +6,15 @@
 // empty slot in one cycle and reading a full one into the framer, which
 // presents the beats with valid and ready. Beats for closed slots are dropped
 // and counted.
+//
+// The head beat's slot test is registered. Its flags and slot decode are
+// computed one cycle ahead, for the beat that will be at the head and for
+// every change that this cycle can make to oldest, next_tick and the slot
+// flags, and the late pop and walker step only choose among these candidates
+// at the register input, so the flags equal the direct test whenever the queue
+// holds a beat. A slot's entry is written whenever the slot is not full, which
+// cannot be seen outside: the entry is read only from a full slot, and the
+// write that fills a slot brings its own entry.
 module align_buffer #(
   parameter int LANES = 4
 ) (
@@ -71,10 +80,11 @@ module align_buffer #(
   end
 
   // beat queue, two entries
-  // Index and entry shift from tail to head, so the slot decode starts from
-  // registers. The pop that shifts them is decided late by the gated walker,
-  // so synthesis gives these registers a mux and no clock gate. The data are
-  // written only on a push and read through a pointer, which a pop moves.
+  // Index, entry and the head's slot test shift from tail to head. The pop
+  // that shifts them is decided late by the gated walker, so synthesis gives
+  // every beat_head_* and beat_tail_* register a mux and no clock gate. The
+  // data are written only on a push and read through a pointer, which a pop
+  // moves.
   logic [1:0]  fifo_count;
   logic [28:0] beat_head_r;
   logic [28:0] beat_tail_r;
@@ -206,10 +216,7 @@ module align_buffer #(
 
   // beat classification
   logic [7:0]  head_slot;
-  logic [28:0] beat_offset;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [28:0] beat_age;
-  /* verilator lint_on UNUSEDSIGNAL */
+  logic        due_pending;
   logic        beat_ticked;
   logic        beat_late;
   logic        beat_accept;
@@ -217,15 +224,21 @@ module align_buffer #(
   logic        beat_write;
   logic        beat_drop;
 
+  // registered slot test of the head beat
+  logic        beat_head_window;
+  logic        beat_head_at_oldest;
+  logic        beat_head_free;
+  logic        beat_head_ticked;
+  logic [15:0] beat_head_slot_high;
+  logic [15:0] beat_head_slot_low;
+
   assign head_slot = beat_head_r[7:0];
-  assign beat_offset = beat_head_r - oldest;
-  assign beat_age = beat_head_r - next_tick;
-  assign beat_ticked = beat_age[28];
+  assign due_pending = due_count != 29'd0;
+  assign beat_ticked = beat_head_ticked;
   // A beat for the oldest index while it is due is late, because the walker
   // releases or skips that index in this very cycle.
-  assign beat_late = (beat_offset == 29'd0) & (due_count != 29'd0);
-  assign beat_accept = (beat_offset[28:8] == 21'd0) & slot_open[head_slot] & ~slot_full[head_slot]
-                     & ~beat_late;
+  assign beat_late = beat_head_at_oldest & due_pending;
+  assign beat_accept = beat_head_window & beat_head_free & ~beat_late;
 
   // Beats are decided in every cycle but the one after a tick, whose slot is
   // opened only at its end. A release read has the port before a write, so a
@@ -278,7 +291,7 @@ module align_buffer #(
       end else if (step && walk_slot == 8'(s)) begin
         slot_open[s] <= 1'b0;
         slot_full[s] <= 1'b0;
-      end else if (beat_write && head_slot == 8'(s)) begin
+      end else if (beat_write && beat_head_slot_high[s / 16] && beat_head_slot_low[s % 16]) begin
         slot_full[s] <= 1'b1;
       end
     end
@@ -286,10 +299,146 @@ module align_buffer #(
 
   always_ff @(posedge core_clk) begin
     for (int s = 0; s < SLOTS; s++) begin
-      if (beat_write && head_slot == 8'(s)) begin
+      if (!slot_full[s]) begin
         slot_entry[s] <= beat_head_entry;
       end
     end
+  end
+
+  // head slot test, one cycle ahead
+  // A load puts the tail or the incoming beat at the head. The walker events
+  // carry core_enable because oldest, next_tick and the slot flags move only
+  // with the gated clock.
+  logic        head_load;
+  logic [28:0] load_r;
+  logic [7:0]  load_slot;
+  logic        walker_resync;
+  logic        walker_step;
+  logic        walker_tick;
+  logic        tick_opens;
+  logic [7:0]  tick_slot;
+  logic [28:0] oldest_after_step;
+  logic [28:0] oldest_after_resync;
+
+  assign head_load = fifo_pop ? (fifo_count == 2'd2) | fifo_push : fifo_push & (fifo_count == 2'd0);
+  assign load_r = (fifo_count == 2'd2) ? beat_tail_r : beat_r;
+  assign load_slot = load_r[7:0];
+  assign walker_resync = core_enable & resync;
+  assign walker_step = core_enable & step;
+  assign walker_tick = core_enable & tick_q;
+  assign tick_opens = walker_tick & open_ok;
+  assign tick_slot = tick_n_q[7:0];
+  assign oldest_after_step = oldest + 29'd1;
+  assign oldest_after_resync = tick_n_q - DELAY;
+
+  // head beat that stays
+  // Its offset after a step is one less, so the window test of offset - 1
+  // needs only the registered flags and two compares.
+  logic [28:0] keep_from_tick;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [28:0] keep_resync_offset;
+  logic [28:0] keep_tick_age;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic        keep_window;
+  logic        keep_at_oldest;
+  logic        keep_free;
+  logic        keep_ticked;
+
+  assign keep_from_tick = beat_head_r - tick_n_q;
+  assign keep_resync_offset = keep_from_tick + DELAY;
+  assign keep_tick_age = keep_from_tick - 29'd1;
+
+  always_comb begin
+    keep_window = beat_head_window;
+    keep_at_oldest = beat_head_at_oldest;
+    if (walker_resync) begin
+      keep_window = keep_resync_offset[28:8] == 21'd0;
+      keep_at_oldest = beat_head_r == oldest_after_resync;
+    end else if (walker_step) begin
+      keep_window = (beat_head_window & ~beat_head_at_oldest)
+                  | (beat_head_r == oldest + 29'(SLOTS));
+      keep_at_oldest = beat_head_r == oldest_after_step;
+    end
+
+    keep_free = beat_head_free;
+    if (walker_resync) begin
+      keep_free = tick_slot == head_slot;
+    end else if (tick_opens && tick_slot == head_slot) begin
+      keep_free = 1'b1;
+    end else if (walker_step && walk_slot == head_slot) begin
+      keep_free = 1'b0;
+    end
+
+    keep_ticked = walker_tick ? keep_tick_age[28] : beat_head_ticked;
+  end
+
+  // head beat that is loaded
+  // A write in this cycle fills the current head's slot, which the new head
+  // may share.
+  logic [28:0] load_offset;
+  logic [28:0] load_from_tick;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [28:0] load_resync_offset;
+  logic [28:0] load_tick_age;
+  logic [28:0] load_age;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic        load_window;
+  logic        load_at_oldest;
+  logic        load_free;
+  logic        load_ticked;
+
+  assign load_offset = load_r - oldest;
+  assign load_from_tick = load_r - tick_n_q;
+  assign load_resync_offset = load_from_tick + DELAY;
+  assign load_tick_age = load_from_tick - 29'd1;
+  assign load_age = load_r - next_tick;
+
+  always_comb begin
+    load_window = load_offset[28:8] == 21'd0;
+    load_at_oldest = load_offset == 29'd0;
+    if (walker_resync) begin
+      load_window = load_resync_offset[28:8] == 21'd0;
+      load_at_oldest = load_r == oldest_after_resync;
+    end else if (walker_step) begin
+      load_window = ((load_offset[28:8] == 21'd0) & (load_offset != 29'd0))
+                  | (load_offset == 29'(SLOTS));
+      load_at_oldest = load_offset == 29'd1;
+    end
+
+    load_free = slot_open[load_slot] & ~slot_full[load_slot];
+    if (walker_resync) begin
+      load_free = tick_slot == load_slot;
+    end else if (tick_opens && tick_slot == load_slot) begin
+      load_free = 1'b1;
+    end else if (walker_step && walk_slot == load_slot) begin
+      load_free = 1'b0;
+    end else if (beat_write && head_slot == load_slot) begin
+      load_free = 1'b0;
+    end
+
+    load_ticked = walker_tick ? load_tick_age[28] : load_age[28];
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_load) begin
+      beat_head_window <= load_window;
+      beat_head_at_oldest <= load_at_oldest;
+      beat_head_free <= load_free;
+      beat_head_ticked <= load_ticked;
+    end else begin
+      beat_head_window <= keep_window;
+      beat_head_at_oldest <= keep_at_oldest;
+      beat_head_free <= keep_free;
+      beat_head_ticked <= keep_ticked;
+    end
+  end
+
+  // The slot halves are decoded again from the head when nothing is loaded,
+  // so they have no enable that synthesis could turn into a clock gate on the
+  // late head_load.
+  always_ff @(posedge clk) begin
+    beat_head_slot_high <= head_load ? 16'd1 << load_slot[7:4] : 16'd1 << head_slot[7:4];
+    beat_head_slot_low <= head_load ? 16'd1 << load_slot[3:0] : 16'd1 << head_slot[3:0];
   end
 
   // drop count

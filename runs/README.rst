@@ -158,6 +158,16 @@ sit beside this file.
      -
      -
      - signoff_first.rst
+   * - Placement with the registered head slot test
+     - a4ca4d7
+     - placement with setup repair
+     - 0.0
+     - 0
+     - (ideal clocks)
+     -
+     -
+     - 17,706
+     - placement_slot_decode.rst
 
 The clock tree and routing runs used the placement of 03:36 (flow of commit
 4775495 before the supply fix of 8d79dc1). The first full layout run routed the

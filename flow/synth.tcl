@@ -3,6 +3,33 @@ source $::env(SCRIPTS_DIR)/synth_preamble.tcl
 read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
+# state encoding
+# task_region has no reset and is loaded before its first use. Recoded to one
+# hot, its power-up codes would have no RTL counterpart, so it keeps its own.
+setattr -set fsm_encoding {"none"} w:task_region
+
+# constant flops
+# At LANES = 4 every step count sets bit 2 of task_final_step, which has no
+# reset, so opt would fold that bit into a constant before its first load.
+# Its flops are mapped to library cells here, which opt leaves alone, and the
+# rtl check of sign-off then finds a partner for every bit.
+simplemap w:task_final_step {%ci1:+[Q]} w:task_final_step %d
+splitnets w:task_final_step
+yosys rename -wire -suffix _reg w:task_final_step* {%ci1:+[Q]} w:task_final_step* %d
+techmap -map [file join [file dirname [info script]] flop_map.v] \
+  w:task_final_step* {%ci1:+[Q]} w:task_final_step* %d
+
+# coefficient registers
+# The decimator's coefficient array is mapped to registers before memory_share
+# can widen its three words into one, so its flops keep the RTL names
+# (coefficient[2][15]_reg, not coefficient[0][51]_reg). Every bit is kept as
+# well. The sign bits of words 1 and 2 are equal on every step, and merged
+# they left registers that the rtl check of sign-off could not pair.
+memory_collect m:coefficient
+memory_map c:coefficient
+opt_clean
+setattr -set keep 1 w:coefficient* {%ci1:+[Q]} w:coefficient* %d
+
 # coarse synthesis
 set synth_args [list -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
 if {$::env(SYNTH_HIERARCHICAL)} {

@@ -158,6 +158,16 @@ sit beside this file.
      -
      -
      - signoff_first.rst
+   * - RTL check on the synthesized netlist
+     - bd9bbaf
+     - synthesis, rtl check of signoff
+     -
+     -
+     -
+     -
+     -
+     - 16,470
+     - rtl_check_first.rst
 
 The clock tree and routing runs used the placement of 03:36 (flow of commit
 4775495 before the supply fix of 8d79dc1). The first full layout run routed the

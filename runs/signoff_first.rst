@@ -147,7 +147,7 @@ next states differ there, while equivalence with the synthesized netlist and the
 whole bench on both netlists pass. Synthesis left 37 registers of the final netlist
 and 3 of the RTL without a partner (hist_rd_word in the feeder and room_ahead in the
 contexts among them), so the comparison around them starts from unmatched states.
-The cause is not traced yet.
+The cause lies in synthesis (run ``rtl_check_first``).
 
 Sign-off of the first full layout
 ---------------------------------

@@ -161,6 +161,9 @@ sit beside this file.
    * - Power by unit of the first whole sign-off run
      - fab89d2
      - final netlist, TT power by unit
+   * - RTL check on the synthesized netlist
+     - bd9bbaf
+     - synthesis, rtl check of signoff
      -
      -
      -
@@ -178,6 +181,8 @@ sit beside this file.
      -
      - 17,706
      - placement_slot_decode.rst
+     - 16,470
+     - rtl_check_first.rst
 
 The clock tree and routing runs used the placement of 03:36 (flow of commit
 4775495 before the supply fix of 8d79dc1). The first full layout run routed the

@@ -53,11 +53,13 @@ opt -purge
 
 # late enables
 # The alignment buffer's beat queue shifts on a pop that the gated walker
-# decides late in the cycle. A clock gate there would need that enable well
-# ahead of the gate's early clock, so these registers keep a mux instead.
-# The two name patterns are joined before the step to the flops, which
-# otherwise reaches only the tail's.
-dffunmap -ce-only w:*beat_head_* w:*beat_tail_* %u {%ci1:+[Q]}
+# decides late in the cycle, and the framer's first strobe mark moves on the
+# walker's read. A clock gate there would need that enable well ahead of the
+# gate's early clock, so these registers keep a mux instead. The name patterns
+# are joined before the step to the flops, which otherwise reaches only the
+# last one's. In the tree of run signoff_second the gates of the head and of
+# mark_n[0] were the three setup misses (-41.3, -15.3 and -12.0 ps at SS).
+dffunmap -ce-only w:*beat_head_* w:*beat_tail_* %u w:*mark_n* %u {%ci1:+[Q]}
 
 # fine clock gates
 # Every register group with its own enable gets an ICG. Its test enable is

@@ -117,7 +117,7 @@ endef
 cts: $(PNR)/8_cts.odb
 grt: $(PNR)/9_grt.odb
 route: $(PNR)/10_route.odb
-eco: $(PNR)/10_eco.odb
+eco: $(PNR)/10_eco.odb $(PNR)/reports/eco_modes.txt
 finish: $(PNR)/11_final.gds
 views: $(VIEWS)/cahow_dfe_ss.lib $(VIEWS)/cahow_dfe_tt.lib $(VIEWS)/cahow_dfe_ff.lib
 
@@ -138,12 +138,24 @@ $(STAMPS)/route: $(PNR)/9_grt.odb FORCE
 $(PNR)/10_route.odb: $(STAMPS)/route
 	$(call pnr_stage,detail_route,10_route)
 
+# ECO_ROUTE=0 keeps the routed wiring and leaves hold misses that no Vt swap
+# mends open, which saves a whole detailed route.
+ECO_ROUTE ?= 1
+export ECO_ROUTE
 $(STAMPS)/eco: $(PNR)/10_route.odb FORCE
-	$(call stamp,$< $(wildcard flow/eco*.tcl) flow/settings.tcl $(SDC_FILES),)
+	$(call stamp,$< $(wildcard flow/eco*.tcl) flow/clock_tree.tcl flow/settings.tcl $(SDC_FILES),ECO_ROUTE=$(ECO_ROUTE))
 $(PNR)/10_eco.odb: $(STAMPS)/eco
 	$(call pnr_stage,eco,10_eco)
+	$(call pnr_stage,eco_route,10_eco_route)
+	$(call pnr_stage,eco_final,10_eco_final)
 
-$(STAMPS)/finish: $(PNR)/10_eco.odb FORCE
+# The ECO's result in both sign-off modes, one session a mode
+$(PNR)/reports/eco_modes.txt: $(PNR)/10_eco.odb
+	MODE=func $(PNR_RUN) flow/eco_modes.tcl > $(PNR)/logs/10_eco_func.log 2>&1 || { tail -20 $(PNR)/logs/10_eco_func.log; exit 1; }
+	MODE=shift $(PNR_RUN) flow/eco_modes.tcl > $(PNR)/logs/10_eco_shift.log 2>&1 || { tail -20 $(PNR)/logs/10_eco_shift.log; exit 1; }
+	cat $(PNR)/reports/eco_func.txt $(PNR)/reports/eco_shift.txt > $@
+
+$(STAMPS)/finish: $(PNR)/10_eco.odb $(PNR)/reports/eco_modes.txt FORCE
 	$(call stamp,$< flow/finish.tcl flow/gds.tcl flow/gds_picture.py flow/dead_logic.tcl flow/settings.tcl,)
 $(PNR)/11_final.gds: $(STAMPS)/finish
 	$(call pnr_stage,finish,11_final)

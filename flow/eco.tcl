@@ -1,28 +1,16 @@
-# Post-route ECO: extracted timing, Vt recovery and the last timing repair
+# Post-route ECO: extracted timing, Vt recovery and hold buffers
 set flow_dir [file dirname [info script]]
 source [file join $flow_dir settings.tcl]
 source [file join $flow_dir eco_vt.tcl]
+source [file join $flow_dir eco_corners.tcl]
+source [file join $flow_dir clock_tree.tcl]
 set_thread_count $::env(THREADS)
 set pnr_dir $::env(PNR_DIR)
 set reports $pnr_dir/reports
 file mkdir $reports
 
-# slow and fast corners
-define_corners ss ff
-source $platform_dir/liberty_suppressions.tcl
-set lib_dir $platform_dir/lib/NLDM
-foreach {corner tag} {ss SS ff FF} {
-  foreach flavor {LVT RVT SLVT} {
-    foreach lib [list AO_${flavor}_${tag}_nldm_211120.lib.gz INVBUF_${flavor}_${tag}_nldm_220122.lib.gz \
-                     OA_${flavor}_${tag}_nldm_211120.lib.gz SEQ_${flavor}_${tag}_nldm_220123.lib \
-                     SIMPLE_${flavor}_${tag}_nldm_211120.lib.gz] {
-      read_liberty -corner $corner $lib_dir/asap7sc7p5t_$lib
-    }
-  }
-  foreach master $macro_masters {
-    read_liberty -corner $corner $lib_dir/$master.lib
-  }
-}
+set corners {ss tt ff}
+read_corner_libraries $corners
 
 set ::flow_scan_en_free 1
 set ::clock_tree_built 1
@@ -31,7 +19,7 @@ source $platform_dir/setRC.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_routing_layer-$max_routing_layer
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set block [ord::get_db_block]
-set start [clock seconds]
+set ::start [clock seconds]
 
 # routed wires
 # Extraction sees detailed wiring only, and a net without it would be timed
@@ -47,47 +35,13 @@ if {[llength $unrouted]} {
 }
 
 # extraction
-# OpenRCX leaves marks in the database after which the detailed router no
-# longer finds the pins in their guides, and they stay in a database written
-# afterwards. Extraction therefore runs in a session of its own on the
-# database as written, and this one only reads the SPEF. ASAP7 has one set of
-# rules, so both corners read the same file. It is read ahead of the SDC,
-# whose port budgets pick their reference registers from the extracted clock
-# arrivals. OpenRCX only reports a failed write, so the file is removed first
-# and must exist afterwards.
-proc extract {odb spef} {
-  set ::env(ECO_ODB) $odb
-  set ::env(ECO_SPEF) $spef
-  file delete $spef
-  exec openroad -no_init -exit -threads $::env(THREADS) [file join $::flow_dir eco_extract.tcl] >@ stdout 2>@ stderr
-  if {![file exists $spef]} { error "extraction of $odb wrote no SPEF" }
-  read_spef -corner ss $spef
-  read_spef -corner ff $spef
-}
-extract $pnr_dir/10_route.odb $pnr_dir/10_route.spef
+extract $pnr_dir/10_route.odb $pnr_dir/10_route.spef $corners
 read_sdc $::env(SDC)
 
-proc report_corners {file title} {
-  set out [open $file a]
-  puts $out "== $title"
-  foreach corner {ss ff} {
-    set scene [sta::find_scene $corner]
-    foreach side {max min} {
-      puts $out [format "%s %s wns %.2f tns %.2f" $corner $side \
-        [sta::time_sta_ui [sta::worst_slack_scene $scene $side]] \
-        [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]]
-    }
-  }
-  set counts [vt_counts]
-  puts $out [format "cells L %d R %d SL %d, SLVT share %.3f" [dict get $counts L] [dict get $counts R] \
-    [dict get $counts SL] [slvt_share]]
-  puts $out [format "elapsed %.1f min" [expr {([clock seconds] - $::start) / 60.0}]]
-  close $out
-}
 set summary $reports/eco_summary.txt
 file delete $summary
-report_corners $summary "routed and extracted, before the ECO"
-foreach corner {ss ff} {
+report_corners $summary "routed and extracted, before the ECO" $corners
+foreach corner $corners {
   report_checks -scenes $corner -path_delay max -group_path_count 10 -format end > $reports/eco_before_setup_$corner.txt
   report_checks -scenes $corner -path_delay min -group_path_count 10 -format end > $reports/eco_before_hold_$corner.txt
 }
@@ -105,40 +59,59 @@ set hold_margin 3
 set start_masters {}
 foreach inst [$block getInsts] { dict set start_masters [$inst getName] [$inst getMaster] }
 recover_vt 0.22 {250 150 100 70 50 35 25 18 12 8 5} 150 $setup_margin $hold_margin $summary
-report_corners $summary "after Vt recovery"
+report_corners $summary "after Vt recovery" $corners
 
 # setup and hold by Vt
-# The resizer is left out here. With extracted parasitics it sizes on wire
-# load models (EST-0027), and on this block its Vt and sizing passes made SS
-# TNS worse, so the swaps are our own and checked against the SPEF.
+# Our own swaps, checked against the SPEF. The resizer's Vt and sizing
+# passes made SS TNS worse on this block.
 repair_setup_vt $setup_margin $hold_margin 4
 repair_hold_vt $setup_margin $hold_margin 8
 lassign [restore_slew $start_masters $reports/eco_slew_scan.txt] slew_left slew_restored
-set out [open $summary a]
-puts $out "slew: $slew_restored drivers back to their starting master, $slew_left pins over"
-close $out
-report_corners $summary "after setup and hold repair by Vt"
+note $summary "slew: $slew_restored drivers back to their starting master, $slew_left pins over"
+report_corners $summary "after setup and hold repair by Vt" $corners
 
-# hold buffers and ECO route
-# Only hold misses that no Vt swap can mend get buffers. The resizer places
-# them on global route parasitics. Every other placed cell is held in place
-# while they are legalized, and the nets on new or moved cells lose their
-# wiring and are routed again before the block is extracted afresh.
-# The route is off unless ECO_ROUTE is 1. On the first full layout the
-# resizer saw 1,867 hold misses on global route parasitics where extraction
-# showed 225, added 1,910 buffers, and the incremental global route stopped
-# on congestion (GRT-0116), so the remaining hold misses stand open instead.
-set eco_route [expr {[info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE) eq "1"}]
-if {$eco_route && [sta::time_sta_ui [sta::worst_slack_cmd min]] < 0} {
+# hold buffers
+# Hold misses that no Vt swap mends get delay buffers from the resizer.
+# Every net it leaves alone keeps its extracted parasitics: the placement
+# estimate is made first and the SPEF read over it, so that only the nets the
+# resizer cuts or adds fall back to the estimate. On the first full layout the
+# resizer worked on global route parasitics instead, saw 1,867 hold misses
+# where extraction showed 225, and added 1,910 buffers. The tree's buffers
+# are held, and setup keeps its margin.
+# ECO_ROUTE=0 skips this step and leaves the wiring as routed, because the
+# detailed route that must follow costs about as much as the route stage.
+set hold_ends [dict size [lindex [failing_ends min $hold_margin] 0]]
+set eco_route [expr {![info exists ::env(ECO_ROUTE)] || $::env(ECO_ROUTE) ne "0"}]
+set added {}
+set nets {}
+if {$eco_route && $hold_ends} {
+  estimate_parasitics -placement
+  read_corner_spef $corners $pnr_dir/10_route.spef
+
+  # The router tracks every change from here on, with the layer adjustments
+  # of the global route stage.
+  set_global_routing_layer_adjustment M2 0.45
+  set_global_routing_layer_adjustment M3 0.35
+  set_global_routing_layer_adjustment M4-$max_routing_layer 0.15
+  global_route -start_incremental
+
   set placed {}
   foreach inst [$block getInsts] {
     dict set placed [$inst getName] [list [$inst getLocation] [$inst getPlacementStatus]]
   }
-  global_route -start_incremental
-  estimate_parasitics -global_routing
-  repair_timing -hold -hold_margin 5
+  # In a trial with a 5 ps margin one call left 8 endpoints short (a scan_in
+  # 60 ps late kept three buffers), so the resizer is called again while the
+  # worst hold slack stays under the margin and cells are still added.
+  set tree_cells [clock_tree_buffers]
+  hold_clock_tree $tree_cells 1
+  for {set round 0} {$round < 4} {incr round} {
+    set count [llength [$block getInsts]]
+    repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+    if {[llength [$block getInsts]] == $count || [sta::time_sta_ui [sta::worst_slack_cmd min]] >= $hold_margin} break
+  }
+  hold_clock_tree $tree_cells 0
 
-  set added {}
+  # legalize the new cells only
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $placed $name]} {
@@ -153,8 +126,11 @@ if {$eco_route && [sta::time_sta_ui [sta::worst_slack_cmd min]] < 0} {
     if {[dict exists $placed $name]} { $inst setPlacementStatus [lindex [dict get $placed $name] 1] }
   }
   check_placement -verbose
+  report_corners $summary "after hold buffers, new nets estimated from placement" $corners
 
-  set nets {}
+  # ECO route
+  # Nets on new or moved cells lose their wiring, and the global router,
+  # which has followed every change since the start, gives them new guides.
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $added $name] && [$inst getLocation] eq [lindex [dict get $placed $name] 0]} continue
@@ -167,39 +143,17 @@ if {$eco_route && [sta::time_sta_ui [sta::worst_slack_cmd min]] < 0} {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
   }
-  set out [open $summary a]
-  puts $out "hold buffers: [dict size $added] cells added, [dict size $nets] nets routed again"
-  close $out
   global_connect
   global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
-  if {[dict size $nets]} {
-    detailed_route -output_drc $reports/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
-  }
-  global_connect
-  write_db $pnr_dir/10_eco.odb
-  extract $pnr_dir/10_eco.odb $pnr_dir/10_eco.spef
-  report_corners $summary "after hold buffers and ECO route"
-} else {
-  set out [open $summary a]
-  puts $out [format "no ECO route (ECO_ROUTE %s): FF hold wns %.2f ps after the Vt swaps, no cell added" \
-    [expr {$eco_route ? 1 : 0}] [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ff] min]]]
-  close $out
-  global_connect
-  write_db $pnr_dir/10_eco.odb
 }
+set unguided 0
+dict for {name net} $nets {
+  if {![llength [$net getGuides]]} { incr unguided }
+}
+note $summary "hold buffers (ECO_ROUTE $eco_route): [dict size $added] cells added for $hold_ends endpoints,\
+[dict size $nets] nets to route again, $unguided of them without guides"
 
-# reports
-report_clock_skew -setup -digits 1 >> $summary
-report_clock_skew -hold -digits 1 >> $summary
-set out [open $summary a]
-puts $out "== top paths, ss setup and ff hold"
-close $out
-report_checks -scenes ss -path_delay max -group_path_count 10 -format end >> $summary
-report_checks -scenes ff -path_delay min -group_path_count 10 -format end >> $summary
-report_checks -scenes ss -path_delay max -group_path_count 10 -format end > $reports/eco_setup_ss.txt
-report_checks -scenes ss -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1 >> $reports/eco_setup_ss.txt
-report_checks -scenes ff -path_delay min -group_path_count 10 -format end > $reports/eco_hold_ff.txt
-report_checks -scenes ff -path_delay min -group_path_count 3 -fields {slew cap fanout} -digits 1 >> $reports/eco_hold_ff.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_electrical.txt
-report_design_area
-exec cat $summary
+# The detailed route and the last timing run in sessions of their own, so
+# that the router never shares its memory with the timer's parasitics.
+global_connect
+write_db $pnr_dir/10_eco_hold.odb

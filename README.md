@@ -103,7 +103,9 @@ checks and the views check. Each own check has a fault planted in a copy of the
 project (`[[fault]]` in the configuration, scripts in `tests/faults/` and
 `tests/gate/`), which signoff's faults check shows failing. `make -j3 signoff` writes
 the three corner views in parallel. Detailed routing needs about 40 GB, and the whole
-run from a clean clone takes about four and a half hours at 8 threads.
+run from a clean clone takes about four and a half hours at 8 threads. The ECO stage
+can be expected to add about two more when it places hold buffers, because the router
+then routes every net again. `ECO_ROUTE=0` skips the buffers and keeps the routed wiring.
 
 ## Layout of the repository
 

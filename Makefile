@@ -129,7 +129,7 @@ $(PNR)/8_cts.odb: $(STAMPS)/cts
 	$(call pnr_stage,cts,8_cts)
 
 $(STAMPS)/grt: $(PNR)/8_cts.odb FORCE
-	$(call stamp,$< flow/global_route.tcl flow/dead_logic.tcl flow/settings.tcl $(SDC_FILES),)
+	$(call stamp,$< flow/global_route.tcl flow/clock_tree.tcl flow/dead_logic.tcl flow/settings.tcl $(SDC_FILES),)
 $(PNR)/9_grt.odb: $(STAMPS)/grt
 	$(call pnr_stage,global_route,9_grt)
 

@@ -73,10 +73,16 @@ report_corners $summary "global route"
 # resized cells are legalized and their nets routed again incrementally.
 # Setup repair keeps to sizing, Vt swaps and pin swaps, because with buffering
 # and cloning in the sequence it made no progress in 13 minutes at this size.
+# The tree's buffers are held, as in the tree stage, so that the balanced
+# latencies and the port budgets read with the SDC stay as they are.
+source [file join [file dirname [info script]] clock_tree.tcl]
+set tree_cells [clock_tree_buffers]
+hold_clock_tree $tree_cells 1
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 3 -repair_tns 20 -skip_last_gasp -sequence unbuffer,vt_swap,sizeup,swap
 repair_timing -hold -hold_margin 5 -allow_setup_violations
+hold_clock_tree $tree_cells 0
 source [file join [file dirname [info script]] dead_logic.tcl]
 puts "dead nets removed after repair: [sweep_dead_drivers [ord::get_db_block]]"
 detailed_placement

@@ -158,6 +158,16 @@ sit beside this file.
      -
      -
      - signoff_first.rst
+   * - Hold buffers in the post-route ECO
+     - e153508 (routed database of fab89d2)
+     - ECO first session; the ECO route was stopped
+     - -94.8
+     - -60,436
+     - +3.0 (all corners, before the ECO route)
+     -
+     - not routed
+     -
+     - eco_first.rst
 
 The clock tree and routing runs used the placement of 03:36 (flow of commit
 4775495 before the supply fix of 8d79dc1). The first full layout run routed the

@@ -110,7 +110,9 @@ project (`[[fault]]` in the configuration, scripts in `tests/faults/` and
 the three corner views in parallel, and `make integration RUN=name` writes the pin and
 clock tables of the integration notes from the views (`KEEP_LAYOUT=1` takes the final
 database as it stands). Detailed routing needs about 40 GB, and the whole
-run from a clean clone takes about four and a half hours at 8 threads.
+run from a clean clone takes about four and a half hours at 8 threads. The ECO stage
+can be expected to add about two more when it places hold buffers, because the router
+then routes every net again. `ECO_ROUTE=0` skips the buffers and keeps the routed wiring.
 
 ## Layout of the repository
 

@@ -161,6 +161,13 @@ sit beside this file.
    * - Power by unit of the first whole sign-off run
      - fab89d2
      - final netlist, TT power by unit
+     -
+     -
+     -
+     -
+     -
+     - 18,642
+     - power_breakdown_first.rst
    * - RTL check on the synthesized netlist
      - bd9bbaf
      - synthesis, rtl check of signoff
@@ -169,8 +176,8 @@ sit beside this file.
      -
      -
      -
-     - 18,642
-     - power_breakdown_first.rst
+     - 16,470
+     - rtl_check_first.rst
    * - Placement with the registered head slot test
      - a4ca4d7
      - placement with setup repair
@@ -181,8 +188,6 @@ sit beside this file.
      -
      - 17,706
      - placement_slot_decode.rst
-     - 16,470
-     - rtl_check_first.rst
    * - Hold buffers in the post-route ECO
      - e153508 (routed database of fab89d2)
      - ECO first session; the ECO route was stopped

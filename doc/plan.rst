@@ -917,6 +917,167 @@ the gated antenna, block edges), unit clock gates at the clock root so that an i
 unit's branch stops, and RVT wherever timing allows, because leakage counts in every
 workload.
 
+Narrow power plan
+-----------------
+
+The final netlist of the first whole sign-off run (run ``signoff_first``) gives
+narrow 0.727 of full load, with every pin annotated, and its power by unit is in
+the record *Power by unit on the first whole sign-off run*. We set the targets
+below from that breakdown. Their narrow sum must stay at or under 0.52 of full load
+at placement, so that the clock tree and routing have 0.03 left before the 0.55
+limit. Hold buffers (0.31 mW in narrow, 0.38 mW in full load) appear only after the
+tree, so they are left out of both sums and must fit in that room. A placed
+database has no clock tree either, so every part will read lower there by its tree
+share. The first attempt's run record gives the baseline at placement per part.
+
+A saving counts fully toward the ratio only where full load keeps its figure. The
+clock trunk, the time base, the crossings and the feeder run the same way in full
+load, and a mW that leaves both workloads is worth only 0.48 mW of a saving in
+narrow alone. The table therefore carries the full-load figure that each lever
+leaves, and the rule is that the narrow total stays at or under 0.52 of the
+full-load total. Figures are in mW at TT. "With lever" is our estimate of what the
+named lever reaches, and "%" is the share of the full-load total at target
+(36.84 mW).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 8 8 6 8 38
+
+   * - Part
+     - Now
+     - With lever
+     - Target
+     - %
+     - Full load at target
+     - Lever
+   * - Running decimator (``u_dec0``)
+     - 14.47
+     - 14.47
+     - 14.47
+     - 39.3
+     - 14.53
+     - None. Both decimators run in full load, so a saving here lowers full load
+       twice as much and raises the ratio.
+   * - Idle decimator (``u_dec1``)
+     - 0.09
+     - 0.09
+     - 0.09
+     - 0.2
+     - 14.55
+     - None, leakage only.
+   * - Lanes, antenna 0 halves and shared lane registers
+     - 3.69
+     - 2.80
+     - 1.40
+     - 3.8
+     - 0.07
+     - Fold the symmetric halfband pairs. A block then reads from both ends toward
+       its centre, and each lane half keeps the first sample of a pair until its
+       partner arrives, so narrow needs 10.5 products per period instead of 19.5.
+       The estimate includes the pair registers and pre-adders.
+   * - Lanes, antenna 1 halves
+     - 1.49
+     - 0.10
+     - 0.10
+     - 0.3
+     - 0.08
+     - Each half keeps its own coefficient and first flag on its own gated clock,
+       so nothing in the idle half switches (attempt 1, change F-3).
+   * - Engine fixed cost (sequencer, pipeline, bank control, banks, coefficient
+       ROM)
+     - 1.53
+     - 1.15
+     - 0.35
+     - 1.0
+     - 0.21
+     - Split the engine gate, so that sample writes clock only bank control and
+       the sequencer and read pipeline run only with a ready block. The clock tree
+       is 0.73 mW of this part.
+   * - Mixer and feeder
+     - 1.41
+     - 1.00
+     - 0.40
+     - 1.1
+     - 1.96
+     - Hold every register of the disabled antenna in the mixer, and clock the
+       feeder (0.31 mW of tree) only around its reads. The feeder saving comes out
+       of full load as well.
+   * - Alignment buffer and framer
+     - 1.20
+     - 0.60
+     - 0.30
+     - 0.8
+     - 2.48
+     - Close ``u_core_gate`` except around ticks and held beats. It is open in every
+       workload now, and what it clocks draws 0.60 mW in idle.
+   * - Clock trunk and clock port nets
+     - 1.32
+     - 1.05
+     - 0.80
+     - 2.2
+     - 0.80
+     - Unit gates nearer the root and the ungated flops in fewer clusters. The trunk
+       is the same in every workload.
+   * - Time base, history control and the rest of ``u_front``
+     - 1.02
+     - 0.85
+     - 0.55
+     - 1.5
+     - 0.95
+     - Hold the idle antenna's half of the ADC input pipeline (``adc_data_reg``)
+       and stop history control's clock between writes.
+   * - Crossings, APB, TX, retune, filter and reset trees
+     - 0.69
+     - 0.60
+     - 0.35
+     - 1.0
+     - 0.64
+     - Stop the retune controller's clock while no phase product is formed.
+   * - Chain contexts
+     - 0.32
+     - 0.30
+     - 0.15
+     - 0.4
+     - 0.32
+     - Hold the idle antenna's phase accumulator.
+   * - Top-level repair buffers and ties
+     - 0.19
+     - 0.19
+     - 0.15
+     - 0.4
+     - 0.25
+     - None named.
+   * - Total without hold buffers
+     - 27.42
+     - 23.20
+     - 19.11
+     - 51.9
+     - 36.84
+     -
+
+Without hold buffers narrow is 0.726 of full load now, and the named levers take it
+to about 0.63 (23.20 mW against 37.09 mW of full load). The targets need 4.09 mW more, which no lever we
+know of funds yet: 1.40 mW in the lanes, 0.80 mW in the engine's fixed cost,
+0.60 mW in the mixer and feeder, 0.30 mW each in the alignment buffer and
+``u_front``, 0.25 mW each in the trunk and the crossings row, 0.15 mW in the chain
+contexts and 0.04 mW at the top. We will look first in the engine's fixed cost, the
+mixer and feeder, the alignment buffer's open gate and the clock trunk, because
+each of them runs far longer than its work needs.
+
+The reason the gap is large is structural. The running decimator is 38% of full
+load and cannot move, and 4.2 mW (11.2% of full load) runs in idle as well. That
+leaves about 2.3% of full load for the engine, mixer, feeder and contexts at 0.52,
+while the engine alone needs about 2.5 mW even when folded, at the decimator's cost
+of 0.24 mW per product. The 0.52 target therefore needs the idle floor cut by about
+half on top of every workload lever, and the idle ratio will fall with it.
+
+We checked the zero taps of the halfbands against the RTL. A lane loads only when
+its coefficient is active, and a block reads no even tap except the centre, so the
+zero taps cost nothing now and are left out of the table. Every change is judged at
+placement against the baseline at placement, with the workload activity, before a
+full run. Full-load power and the idle ratio (0.119) are kept, and no change adds
+power to full load to help the ratio.
+
 Size
 ====
 

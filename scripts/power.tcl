@@ -8,7 +8,8 @@ read_db $odb
 # With WRITE_SPEF set, the run writes the parasitics once and stops, so that
 # the three workloads share one SPEF. A routed database is extracted with the
 # kit's rules. Before detailed route exists, a global route with the flow's
-# layers and adjustments gives an estimate instead.
+# layers and adjustments gives an estimate instead, and a placed database
+# takes the placement estimate.
 if {[info exists ::env(WRITE_SPEF)]} {
   set spef $::env(WRITE_SPEF)
   if {$::env(PARASITICS) eq "global_routing"} {
@@ -20,6 +21,10 @@ if {[info exists ::env(WRITE_SPEF)]} {
     set_global_routing_layer_adjustment M4-M7 0.15
     global_route -congestion_iterations 30 -allow_congestion
     estimate_parasitics -global_routing -spef_file $spef
+  } elseif {$::env(PARASITICS) eq "placement"} {
+    read_sdc constraints/cahow_dfe_func.sdc
+    source $platform_dir/setRC.tcl
+    estimate_parasitics -placement -spef_file $spef
   } else {
     set rules $platform_dir/rcx_patterns.rules
     need_file $rules
@@ -217,7 +222,9 @@ foreach port {clk pclk} {
   }
   sink_units [$bterm getNet] ""
 }
-if {[dict size $tree_owner] == 0} {
+# A placed database has no tree yet, so its clock ports drive the gates and
+# flops directly and only IDEAL_CLOCKS lets it through.
+if {[dict size $tree_owner] == 0 && ![info exists ::env(IDEAL_CLOCKS)]} {
   puts "FAIL no clock tree cells found"
   exit 1
 }

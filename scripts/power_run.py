@@ -167,7 +167,7 @@ def write_spef(build_dir, source, threads):
     need(f"{build_dir}/design.spef")
 
 
-def power(build_dir, threads):
+def power(build_dir, threads, ideal_clocks):
     need(f"{build_dir}/design.odb")
     need(f"{build_dir}/design.spef")
     jobs = [(["env", f"ODB={build_dir}/design.odb", f"MIN_SHARE={MIN_GATED}",
@@ -177,6 +177,8 @@ def power(build_dir, threads):
         need(f"{build_dir}/{name}.vcd")
         env = dict(ODB=f"{build_dir}/design.odb", VCD=f"{build_dir}/{name}.vcd",
                    REPORT=f"{build_dir}/{name}.power.txt", SPEF=f"{build_dir}/design.spef")
+        if ideal_clocks:
+            env["IDEAL_CLOCKS"] = "1"
         jobs.append((["env"] + [f"{key}={value}" for key, value in env.items()]
                      + ["openroad", "-no_init", "-exit", "-threads", "1", "scripts/power.tcl"],
                      f"{build_dir}/{name}.power.log"))
@@ -367,6 +369,8 @@ def main():
     parser.add_argument("--spef", help="extracted parasitics; without it the routed database is extracted")
     parser.add_argument("--global-route", action="store_true",
                         help="estimate parasitics from a new global route instead of extraction")
+    parser.add_argument("--placement", action="store_true",
+                        help="a placed database without a clock tree, with the placement estimate of parasitics")
     parser.add_argument("--bench", default="tb/cahow_dfe_tb.sv")
     parser.add_argument("--build", default="build/power")
     parser.add_argument("--threads", type=int, default=2)
@@ -380,6 +384,8 @@ def main():
 
     if args.spef:
         label = f"SPEF {args.spef}"
+    elif args.placement:
+        label = "placement estimate (estimate_parasitics -placement), ideal clocks"
     elif args.global_route:
         label = "global-route estimate (estimate_parasitics -global_routing), not extracted"
     else:
@@ -403,13 +409,14 @@ def main():
             if args.spef:
                 copy(args.spef, f"{build_dir}/design.spef")
             else:
-                write_spef(build_dir, "global_routing" if args.global_route else "rcx", args.threads)
+                source = "placement" if args.placement else "global_routing" if args.global_route else "rcx"
+                write_spef(build_dir, source, args.threads)
             with open(path(f"{build_dir}/parasitics.txt"), "w") as handle:
                 handle.write(label + "\n")
             times["parasitics"] = time.time() - started
         if "power" in stages:
             started = time.time()
-            power(build_dir, args.threads)
+            power(build_dir, args.threads, args.placement)
             times["power"] = time.time() - started
         # Stage times are kept, so that a summary on its own still shows them.
         record = path(f"{build_dir}/stage_times.json")

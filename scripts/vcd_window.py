@@ -17,6 +17,42 @@ def value_id(line):
     return None
 
 
+def fresh_ids(header):
+    """New identifiers for those that begin with '#', which the timer's VCD
+    reader takes for a time stamp (it stops with "stoll") when a vector or a
+    real value names them."""
+    taken = set()
+    for line in header:
+        fields = line.split()
+        if len(fields) >= 5 and fields[0] == "$var":
+            taken.add(fields[3])
+    remap = {}
+    count = 0
+    for key in sorted(key for key in taken if key.startswith("#")):
+        while True:
+            candidate = f"~{count}"
+            count += 1
+            if candidate not in taken:
+                break
+        remap[key] = candidate
+    return remap
+
+
+def rename(line, remap):
+    if line[0] in "01xzXZ":
+        key = line[1:].strip()
+        return f"{line[0]}{remap[key]}\n" if key in remap else line
+    if line[0] in "bBrR":
+        value, key = line.split()[:2]
+        return f"{value} {remap[key]}\n" if key in remap else line
+    if line.lstrip().startswith("$var"):
+        fields = line.split()
+        if len(fields) >= 5 and fields[3] in remap:
+            fields[3] = remap[fields[3]]
+            return f"{line[:len(line) - len(line.lstrip())]}{' '.join(fields)}\n"
+    return line
+
+
 def escape_scope(line):
     fields = line.split()
     if len(fields) == 4 and fields[0] == "$scope" and "[" in fields[2] and "\\[" not in fields[2]:
@@ -53,6 +89,9 @@ def main():
         # which the timer reads as bus indices unless they are escaped. Some
         # clock tree buffers are then not found, so every scope is escaped.
         header = [escape_scope(line) for line in header]
+        remap = fresh_ids(header)
+        if remap:
+            header = [rename(line, remap) for line in header]
         target.writelines(header)
 
         # Clock pins of flops and clock gates, to show that the tree toggles
@@ -79,7 +118,7 @@ def main():
                 continue
             key = value_id(line)
             if key is not None:
-                values[key] = line
+                values[key] = rename(line, remap) if remap else line
         else:
             sys.exit(f"{args.vcd}: ends at {time} before the window starts at {start}")
 
@@ -99,6 +138,9 @@ def main():
                     key = value_id(line)
                     if key is not None:
                         changes += 1
+                        if remap:
+                            line = rename(line, remap)
+                            key = remap.get(key, key)
                         if key in clock_changes:
                             clock_changes[key] += 1
                 target.write(line)

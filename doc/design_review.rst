@@ -215,3 +215,13 @@ Each change to the frozen RTL names the report or failing check that calls for i
      - Every beat that leaves, and out_valid, are unchanged cycle by cycle; the
        outputs hold the last beat's word while out_valid is low.
      - all twelve bench runs; the four-state simulation of the next final netlist
+   * - F-3
+     - The narrow power check of run ``signoff_first`` gave 0.727 against 0.55, and
+       its power by unit put 1.49 mW in the antenna 1 halves of the lanes, whose
+       shared coefficient register kept the idle half's multipliers switching. Each
+       half now holds its own coefficient and first flag on its own gated clock.
+     - Narrow at placement 0.712 to 0.675 of full load, with the idle halves at
+       0.147 mW (0.140 of it leakage). Full load and idle are unchanged within
+       0.07 mW. Every output bit is unchanged.
+     - all 16 bench items and coverage; narrow power at placement against the
+       baseline placement of the same flow

@@ -1204,3 +1204,15 @@ Changes after the freeze
   so an unwritten word reached the outputs with out_valid low. The head now loads
   only when the queue or the incoming read holds a beat; out_valid and every beat
   that leaves are unchanged, cycle by cycle.
+- **Each lane half holds its own coefficient (F-3).** The narrow power check of run
+  ``signoff_first`` gave 0.727 of full load against 0.55, and its power by unit
+  charged 1.49 mW to the antenna 1 halves of the lanes, whose results narrow never
+  uses. Their operand registers were held, but the shared coefficient register and
+  the shared first flag kept the Booth trees and the accumulate fold of the idle
+  half switching. Each half now loads its own coefficient and first flag on its own
+  gated clock, with the same enable as its operand register. A half's clock passes
+  every edge of a step whose antenna mask includes it, so its copies equal the old
+  shared values wherever its result is used, and bank control zeroes the half of a
+  disabled antenna as before. Every output bit is unchanged. At placement narrow
+  falls from 0.712 to 0.675 of full load (record *Operand holding in the idle
+  antenna's lane halves*).

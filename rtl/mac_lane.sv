@@ -13,18 +13,9 @@ module mac_lane (
   output logic [63:0] result
 );
 
-  // Coefficient and step flags
-  logic [17:0] coeff_reg;
-  logic        multiply_valid;
-  logic        multiply_first;
-  logic        accumulate_valid;
-  logic        accumulate_first;
-
-  always_ff @(posedge clk) begin
-    if (load) begin
-      coeff_reg <= coeff_in;
-    end
-  end
+  // Step valid flags
+  logic multiply_valid;
+  logic accumulate_valid;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -36,15 +27,16 @@ module mac_lane (
     end
   end
 
-  always_ff @(posedge clk) begin
-    multiply_first <= load_first;
-    accumulate_first <= multiply_first;
-  end
-
-  // Antenna halves, each with its own operand register and two multipliers
+  // Antenna halves
+  // Each half keeps its own copy of the coefficient and the first flag on its own gated
+  // clock. With one shared coefficient register the idle half's Booth trees and accumulate
+  // fold kept switching in single-antenna parts although their operands were held.
   for (genvar half = 0; half < 2; half++) begin : g_half
     logic        half_clk;
     logic [31:0] operand;
+    logic [17:0] coeff;
+    logic        multiply_first;
+    logic        accumulate_first;
 
     if (half == 0) begin : g_ant0
       assign half_clk = clk_ant0;
@@ -55,6 +47,14 @@ module mac_lane (
     always_ff @(posedge half_clk) begin
       if (load) begin
         operand <= sample_in[32*half +: 32];
+        coeff <= coeff_in;
+        multiply_first <= load_first;
+      end
+    end
+
+    always_ff @(posedge half_clk) begin
+      if (multiply_valid) begin
+        accumulate_first <= multiply_first;
       end
     end
 
@@ -75,7 +75,7 @@ module mac_lane (
         .clk   (half_clk),
         .enable(multiply_valid),
         .a     (operand[16*component +: 16]),
-        .b     (coeff_reg),
+        .b     (coeff),
         .addend(addend),
         .result(sum)
       );

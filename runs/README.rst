@@ -168,6 +168,16 @@ sit beside this file.
      -
      - 18,642
      - power_breakdown_first.rst
+   * - Operand holding in the idle lane halves, narrow 0.675 at placement
+     - 969b4fe, branch narrow-power
+     - placement, TT power of the three workloads
+     - +4.4
+     - 0
+     - (ideal clocks)
+     -
+     -
+     - 17,648
+     - power_attempt_operand_hold.rst
 
 The clock tree and routing runs used the placement of 03:36 (flow of commit
 4775495 before the supply fix of 8d79dc1). The first full layout run routed the

@@ -1078,6 +1078,16 @@ placement against the baseline at placement, with the workload activity, before 
 full run. Full-load power and the idle ratio (0.119) are kept, and no change adds
 power to full load to help the ratio.
 
+At placement the same comparison reads differently (record *Operand holding in
+the idle antenna's lane halves*). Full load is 48.65 mW there, and narrow is 0.712
+before the first attempt and 0.675 after it. Without a tree each gated clock is one
+estimated net, so the floor that runs in idle grows to 7.17 mW (14.7% of full
+load), 2.9 mW of it under the alignment buffer's ``u_core_gate``. At 0.52 everything
+but the two decimators may take 5.76 mW at placement, which is less than that floor
+alone. The target at placement can therefore be met only after the idle floor
+falls, and closing the alignment buffer's gate comes before any further workload
+lever.
+
 Size
 ====
 

@@ -927,8 +927,8 @@ below from that breakdown. Their narrow sum must stay at or under 0.52 of full l
 at placement, so that the clock tree and routing have 0.03 left before the 0.55
 limit. Hold buffers (0.31 mW in narrow, 0.38 mW in full load) appear only after the
 tree, so they are left out of both sums and must fit in that room. A placed
-database has no clock tree either, so every part will read lower there by its tree
-share. The first attempt's run record gives the baseline at placement per part.
+database has no clock tree either, and its parts read differently, as the end of
+this section shows.
 
 A saving counts fully toward the ratio only where full load keeps its figure. The
 clock trunk, the time base, the crossings and the feeder run the same way in full

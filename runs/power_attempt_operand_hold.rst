@@ -96,7 +96,7 @@ change. That is the difference between two placements, so about 0.2 mW is the
 resolution of this comparison. Full load moves by 0.07 mW and idle by 0.03 mW.
 
 The changed RTL passes all 16 bench items (``signoff run signoff/cahow_dfe.toml
---only bench``, 476 s) and coverage (99.05% of lines, 98.93% of branches, with every
+--only bench -j 3``, 448 s) and coverage (99.05% of lines, 98.93% of branches, with every
 line of ``mac_lane`` covered). Synthesis has 15,344 flops (15,264 before) and
 16,527.0 um2 of standard cells (16,445.9 before), and the placed core holds
 17,648.2 um2 (17,602.8 before). The start utilization is 0.5428 on
@@ -130,4 +130,4 @@ Not checked
 The attempt was not taken through the clock tree, routing or the final power run,
 so the ratio on a final netlist is not known. Gate-level simulation, equivalence,
 the RTL match of the final netlist and the mutants were not run on the changed
-RTL. The bench ran at one job, not three, because of the thread cap.
+RTL.

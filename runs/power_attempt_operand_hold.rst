@@ -15,10 +15,10 @@ Change
 
 Each half of ``mac_lane`` now has its own coefficient register and its own first
 flag, on its own gated clock, loaded with the same enable as its operand register
-(change F-3 in section "Changes after the freeze" of the same document). With ``clk_ant1`` stopped no
-input of an idle half's multipliers moves. The shared 18-bit coefficient register
-and the two shared flags are gone, so each lane gains 18 flops and 2 flags net, 80
-flops in all. A half's clock passes the load, multiply and accumulate edges of
+(change F-3 in section "Changes after the freeze" of the same document). With
+``clk_ant1`` stopped no input of an idle half's multipliers moves. The shared
+18-bit coefficient register and the two shared flags are gone, so each lane gains
+20 flops net and the engine 80. A half's clock passes the load, multiply and accumulate edges of
 every step whose antenna mask includes it, so its copies hold the old shared values
 wherever its result is used. Every output bit is unchanged.
 
@@ -96,16 +96,16 @@ change. That is the difference between two placements, so about 0.2 mW is the
 resolution of this comparison. Full load moves by 0.07 mW and idle by 0.03 mW.
 
 The changed RTL passes all 16 bench items (``signoff run signoff/cahow_dfe.toml
---only bench -j 3``, 448 s) and coverage (99.05% of lines, 98.93% of branches, with every
-line of ``mac_lane`` covered). Synthesis has 15,344 flops (15,264 before) and
+--only bench -j 3``, 448 s) and coverage (99.05% of lines, 98.93% of branches,
+with every line of ``mac_lane`` covered). Synthesis has 15,344 flops (15,264 before) and
 16,527.0 um2 of standard cells (16,445.9 before), and the placed core holds
 17,648.2 um2 (17,602.8 before). The start utilization is 0.5428 on
 the floorplan database, inside 0.54 within 0.005, and the floorplan check passes
 56 of 56 items. The worst setup slack at placement is +4.41 ps (+3.27 ps before).
 
 Against the plan, this row was to reach 0.10 mW on the final netlist from 1.49 mW.
-At placement it saves 1.50 mW in the idle halves and 0.19 mW in the shared row,
-more than the plan estimated. The narrow ratio at placement stays far above the
+At placement it saves 1.50 mW in the idle halves and 0.19 mW in the antenna 0
+halves and shared row together, more than the plan estimated. The narrow ratio at placement stays far above the
 0.52 target.
 
 What the figures rest on

@@ -238,3 +238,131 @@ Each change to the frozen RTL names the report or failing check that calls for i
        0.07 mW. Every output bit is unchanged.
      - all 16 bench items and coverage; narrow power at placement against the
        baseline placement of the same flow
+
+Review of the narrow power plan
+===============================
+
+The narrow power plan (*Cahow-DFE specification*, section "Narrow power plan") was
+worked through against the customer's requirements, the records *Power by unit on
+the first whole sign-off run* and *Operand holding in the idle antenna's lane
+halves*, and the specification's own figures. Powers are standard-cell mW at TT.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 30 25
+
+   * - Case
+     - Finding
+     - Outcome
+     - Covered by
+   * - P-1
+     - The targets come from the final netlist of run ``signoff_first``, which has its
+       tree and routing, yet the plan held them at placement and kept 0.03 for the tree
+       and routing. A placement reads another way. Each gated clock is one estimated net
+       there, so the clock under ``u_core_gate`` draws 2.9 mW in idle at placement
+       against 0.60 mW on the final netlist, and idle reads 0.154, over its limit,
+       against 0.119. The plan's call to close ``u_core_gate`` before any workload lever
+       rested on the 2.9 mW.
+     - Fixed in the plan. The 0.52 target applies to a final netlist with hold buffers
+       out of both sums, a placement ranks a lever only by its change against its
+       baseline, and a lever that stops a gated clock is credited with its final-netlist
+       figure. The two bases are still to be measured on one RTL.
+     - narrow and idle power on the final netlist of the run that placed the baseline of
+       F-3
+   * - P-2
+     - The baseline of F-3 was placed at 8 threads and the attempt at 2. The running
+       decimator, whose RTL did not change, moved by 0.16 mW, and the record puts the
+       resolution near 0.2 mW. Three levers save less than that in narrow (chain
+       contexts 0.02, crossings row 0.09 and ``u_front`` row 0.17 mW).
+     - Fixed in the plan. An attempt is placed at its baseline's thread count, and a
+       lever that saves under 0.2 mW at placement counts only from a final netlist.
+     - the record of the next attempt
+   * - P-3
+     - The alignment lever closes ``u_core_gate`` between ticks in full load too, yet
+       its row keeps full load at 2.48 mW. At 122.88 Msps the gate can be shut for about
+       half of each period. If full load loses half of the 0.60 mW that the gate clocks,
+       the table's own sums give 19.11 / 36.54 = 0.523, over 0.52.
+     - Open. The lever's full-load figure must be measured with it, and the other
+       targets cut by about 0.16 mW of narrow for each 0.3 mW that full load loses.
+     - full and narrow power of the lever's attempt
+   * - P-4
+     - Opened only around ticks and held beats, ``u_core_gate`` misses beats that arrive
+       between ticks. In narrow an HB2 beat leaves the engine at the end of its task,
+       which the sequencer does not align to a tick, so its write into ``u_align`` would
+       be lost and ``out_data`` would change. A ``SAMPLE_COUNT`` restart can also come
+       in any cycle. The gate's enable is itself at risk, because the tree clocks a gate
+       early by its subtree's latency and the alignment path's gate enables are already
+       the worst setup paths at SS (runs ``cts_second`` and ``grt_first``).
+     - Fixed in the plan. The lever names every event that opens the gate (a tick
+       through its release read, a beat on its way, ``out_valid`` high, a waiting symbol
+       mark, a restart and a reset) and takes its enable straight from a register.
+     - ``kinds``, ``backpressure``, ``wrap`` and the seam runs with the lever in place,
+       and setup at SS after the tree
+   * - P-5
+     - Two levers stop clocks that specified steps need. History control would run only
+       for writes, but a feeder read can be requested in any cycle and returns
+       ``HIST_RD_LATENCY`` = 3 cycles after its grant, and catch-up relies on 19 free
+       cycles of 20. The retune controller would stop outside phase products, but it
+       must start the standby feeder one cycle after ``tick(N - 1024)`` and answer a
+       schedule three cycles after ``cmd_valid``.
+     - Fixed in the plan. History control also runs for feeder reads, and only the
+       serial multiplier stops. Schedule acceptance and the tick watch stay on the
+       running clock.
+     - ``seam_up``, ``seam_down``, ``seam_farrow`` (caught up by ``tick(N - 64)``) and
+       ``apb``
+   * - P-6
+     - The fold needs more than one held sample per lane half. One read stream feeds
+       every lane, and each lane's pairs arrive at other times. For HB1 at ``LANES`` = 4
+       the inward read order leaves lane 0 holding 4 samples and lane 3 holding 3. The
+       best order of the 17 odd-offset reads still needs 2 in lanes 0 and 3 and 1 in
+       lanes 1 and 2, for HB2 as well. That is at least 384 flops (6 samples of 32 bits
+       for each antenna), 640 with the inward order, and the pre-added 17-bit operand
+       turns every lane multiplier from 16 x 18 into 17 x 18. The frozen outline leaves
+       about 78 um2 before the start utilization leaves 0.54 within 0.005 (0.5428 now,
+       and the 80 flops of F-3 took 81 um2), and the 31 ``clk`` chains have room for
+       about 580 flops before 500.
+     - Open. The fold needs a window design whose flops and area fit, with every other
+       lever, in the frozen outline and the chain limit, and a task turnaround still at
+       2 cycles, since at 3 the catch-up takes all 960 periods. Otherwise the row's 0.89
+       mW must come from another part.
+     - synthesis and the floorplan check of the fold's RTL, ``seam_farrow``
+   * - P-7
+     - Moving unit gates nearer the root costs each gate its subtree's latency on the
+       enable path, because the tree clocks a gate early by that latency (run
+       ``cts_second``). The R1 data gate is enabled by ``tx_in_valid``, whose 405 ps
+       budget counts from the mean clock arrival (about 489 ps in run ``cts_first``).
+       The enable then comes about 894 ps after the root's edge, later than the next
+       edge (813.8 ps) at a gate near the root.
+     - Fixed in the plan. A unit gate moves up only where its enable is a register
+       output with slack for the latency it loses, and the R1 and R2 data gates stay in
+       their strips.
+     - setup at SS after the tree of the lever's run
+   * - P-8
+     - The engine's fixed cost cannot reach 0.35 mW by the split gate. In narrow the
+       engine reads 3.56 cycles per period, plus 0.188 tasks at 2 cycles of turnaround,
+       so its pipeline runs about 39% of cycles. If the sequencer and ``u_mac`` rows
+       (1.23 mW) fell in proportion they would keep 0.48 mW, and the banks, coefficient
+       ROM and bank control, which keep the same reads and writes, take 0.30 mW, 0.78 mW
+       in all.
+     - Open. The remaining 0.43 mW needs a lower energy per engine cycle, for which no
+       lever is named, or the target moves to a part that has one.
+     - narrow power by unit on a final netlist
+   * - P-9
+     - Two rows have targets below parts that run with no lever. The time base (0.358
+       mW) must tick whenever ``clk`` is out of reset, so its row target of 0.55 mW
+       leaves 0.19 mW for history control, the history wrappers and the rest of
+       ``u_front``, which take 0.66 mW now. In the crossings row the crossings, APB, TX
+       and reset trees take 0.50 mW untouched by the retune lever, against a row target
+       of 0.35 mW. The top-level repair buffers have a target of 0.15 mW and no lever
+       either.
+     - Open. Each needs a lever with its figure, starting with a register-by-register
+       look at the 0.41 mW of crossings, or its target moves to a part that has one.
+     - narrow and idle power by unit on a final netlist
+   * - P-10
+     - The plan had no end. Its levers reach about 0.63 of full load, 4.09 mW short of
+       its targets, and the customer's requirements keep a target that three different,
+       well-founded attempts have missed listed with its best figure and cause while the
+       release goes on. F-3 is the first attempt.
+     - Fixed in the plan. Attempts count from F-3, and after the third the ratio stays
+       listed with its best final-netlist figure.
+     - ``narrow_power_ratio`` in signoff/pending

@@ -923,12 +923,12 @@ Narrow power plan
 The final netlist of the first whole sign-off run (run ``signoff_first``) gives
 narrow 0.727 of full load, with every pin annotated, and its power by unit is in
 the record *Power by unit on the first whole sign-off run*. We set the targets
-below from that breakdown. Their narrow sum must stay at or under 0.52 of full load
-at placement, so that the clock tree and routing have 0.03 left before the 0.55
-limit. Hold buffers (0.31 mW in narrow, 0.38 mW in full load) appear only after the
-tree, so they are left out of both sums and must fit in that room. A placed
-database has no clock tree either, and its parts read differently, as the end of
-this section shows.
+below from that breakdown, so they apply to a final netlist with its clock tree and
+routing. Their narrow sum must stay at or under 0.52 of the full-load sum, with hold
+buffers left out of both. Hold buffers (0.31 mW in narrow, 0.38 mW in full load) add
+about 0.003 to the ratio, and the rest of the 0.03 below the 0.55 limit is kept for
+the difference between one routed run and the next. A placed database reads
+differently, as the end of this section shows, so it is never held to these targets.
 
 A saving counts fully toward the ratio only where full load keeps its figure. The
 clock trunk, the time base, the crossings and the feeder run the same way in full
@@ -1008,7 +1008,11 @@ named lever reaches, and "%" is the share of the full-load total at target
      - 0.30
      - 0.8
      - 2.48
-     - Close ``u_core_gate`` except around ticks and held beats. It is open in every
+     - Open ``u_core_gate`` only from each tick through its release read, for every
+       beat on its way from the mixer or the engine, while ``out_valid`` is high or
+       a symbol mark waits, and for a ``SAMPLE_COUNT`` restart or a reset. Its enable
+       comes straight from a register, because a gate is clocked early by the
+       latency of its own subtree (run ``cts_second``). It is open in every
        workload now, and what it clocks draws 0.60 mW in idle.
    * - Clock trunk and clock port nets
      - 1.32
@@ -1016,8 +1020,11 @@ named lever reaches, and "%" is the share of the full-load total at target
      - 0.80
      - 2.2
      - 0.80
-     - Unit gates nearer the root and the ungated flops in fewer clusters. The trunk
-       is the same in every workload.
+     - Unit gates nearer the root and the ungated flops in fewer clusters. A gate
+       moves up only where its enable is a register output with slack for the
+       subtree latency it then loses. The R1 and R2 data gates stay in their strips,
+       because R1's enable is the ``tx_in_valid`` port, whose budget counts from the
+       mean clock arrival. The trunk is the same in every workload.
    * - Time base, history control and the rest of ``u_front``
      - 1.02
      - 0.85
@@ -1025,14 +1032,18 @@ named lever reaches, and "%" is the share of the full-load total at target
      - 1.5
      - 0.95
      - Hold the idle antenna's half of the ADC input pipeline (``adc_data_reg``)
-       and stop history control's clock between writes.
+       and run history control's clock only for writes and feeder reads. A read
+       can be requested in any cycle and returns ``HIST_RD_LATENCY`` cycles after
+       its grant.
    * - Crossings, APB, TX, retune, filter and reset trees
      - 0.69
      - 0.60
      - 0.35
      - 1.0
      - 0.64
-     - Stop the retune controller's clock while no phase product is formed.
+     - Stop the serial multiplier's clock while no phase product is formed. The
+       schedule acceptance and the tick watch stay on the running clock, because
+       the controller's steps in section "Retune" take one to three cycles.
    * - Chain contexts
      - 0.32
      - 0.30
@@ -1075,18 +1086,26 @@ We checked the zero taps of the halfbands against the RTL. A lane loads only whe
 its coefficient is active, and a block reads no even tap except the centre, so the
 zero taps cost nothing now and are left out of the table. Every change is judged at
 placement against the baseline at placement, with the workload activity, before a
-full run. Full-load power and the idle ratio (0.119) are kept, and no change adds
-power to full load to help the ratio.
+full run. Both are placed at the same thread count. Two placements of the same
+decimator RTL differ by about 0.2 mW, so a lever that saves less than that at
+placement counts only once a final netlist shows it. Full-load power and the idle
+ratio (0.119) are kept, and no change adds power to full load to help the ratio.
+
+Change F-3 is the first attempt on the narrow ratio. If three well-founded attempts
+leave it above 0.55 on a final netlist, it stays listed with its best figure and
+cause, and the release goes on from the best routed database.
 
 At placement the same comparison reads differently (record *Operand holding in
-the idle antenna's lane halves*). Full load is 48.65 mW there, and narrow is 0.712
-before the first attempt and 0.675 after it. Without a tree each gated clock is one
-estimated net, so the floor that runs in idle grows to 7.17 mW (14.7% of full
-load), 2.9 mW of it under the alignment buffer's ``u_core_gate``. At 0.52 everything
-but the two decimators may take 5.76 mW at placement, which is less than that floor
-alone. The target at placement can therefore be met only after the idle floor
-falls, and closing the alignment buffer's gate comes before any further workload
-lever.
+the idle antenna's lane halves*). Full load is 48.65 mW there, narrow is 0.712
+before the first attempt and 0.675 after it, and idle is 0.154, over its own limit,
+against 0.119 on the final netlist. Without a tree each gated clock is one
+estimated net, so the clock under the alignment buffer's ``u_core_gate`` draws
+2.9 mW in idle at placement and 0.60 mW with the tree of run ``signoff_first``. A
+placement therefore ranks a lever by its change against the baseline placement,
+never by its ratio, and a lever that stops a gated clock is credited with its
+final-netlist figure. On that basis closing ``u_core_gate`` is worth at most
+0.60 mW in narrow. The two bases have not yet been measured on one RTL. The final
+netlist of the run whose placement is the baseline above will give that relation.
 
 Size
 ====

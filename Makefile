@@ -125,7 +125,7 @@ views: $(VIEWS)/cahow_dfe_ss.lib $(VIEWS)/cahow_dfe_tt.lib $(VIEWS)/cahow_dfe_ff
   $(VIEWS)/cahow_dfe_func.sdc $(VIEWS)/cahow_dfe_shift.sdc
 
 $(STAMPS)/cts: $(BUILD)/7_place.odb FORCE
-	$(call stamp,$< flow/cts.tcl flow/settings.tcl $(SDC_FILES),)
+	$(call stamp,$< flow/cts.tcl flow/scan_restitch.tcl flow/dead_logic.tcl flow/settings.tcl $(SDC_FILES),)
 $(PNR)/8_cts.odb: $(STAMPS)/cts
 	@mkdir -p $(PNR)
 	cp $(BUILD)/7_place.odb $(PNR)/7_place.odb

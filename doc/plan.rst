@@ -673,8 +673,11 @@ at most 500 flops. The ``pclk`` flops form chain 31 of their own, so no chain mi
 clock domains and no lockup latch is needed. On the placed database the 15,261 flops
 are stitched into 31 ``clk`` chains of 478 or 479 flops and the ``pclk`` chain of
 424. ASAP7 scan flops have only QN, so the chains invert. Flops are swapped to scan flops after
-the floorplan and stitched by location after global placement. Every clock gate takes
-``scan_en`` on its test enable.
+the floorplan and stitched by location after global placement. Once the clock tree is
+built, the chains are stitched again with the same ports, lengths and domains, so that
+consecutive flops share a clock leaf wherever they can. Where a chain passes from one
+leaf to another, it goes to an earlier leaf if one is near, because a link into a later
+leaf needs hold buffers. Every clock gate takes ``scan_en`` on its test enable.
 
 Clock gating has two levels. A unit gate (``clock_gate``, an ICG cell) covers each of:
 decimator antenna 0, decimator antenna 1, history control, the mixer, the lanes'

@@ -461,6 +461,9 @@ foreach inst [$block getInsts] {
   }
 }
 
+# scan chains by clock leaf
+source [file join [file dirname [info script]] scan_restitch.tcl]
+
 # constraints with the tree built
 # Port budgets now count from the registers' mean arrival. The reference
 # register is picked when the SDC is read, so it is read once, on estimated

@@ -168,6 +168,16 @@ sit beside this file.
      -
      - 18,642
      - power_breakdown_first.rst
+   * - Scan chains re-stitched by clock leaf
+     - 48b64bc, on the release run's tree (e519255)
+     - tree, repaired
+     - -41.3
+     - -82
+     - +4.5 (FF)
+     -
+     -
+     - 20,981
+     - scan_restitch.rst
 
 The clock tree and routing runs used the placement of 03:36 (flow of commit
 4775495 before the supply fix of 8d79dc1). The first full layout run routed the

@@ -17,7 +17,7 @@ check() {
   local start=$SECONDS
   "$@"
   local status=$?
-  if [ "$1" != result ] && [ "$1" != result_early ]; then
+  if [ "$1" != result ] && [ "$1" != result_early ] && [ "$1" != verdict ]; then
     echo "TIME $key $((SECONDS - start)) s"
     timings+="$key $((SECONDS - start)) s"$'\n'
   fi

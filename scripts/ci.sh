@@ -7,6 +7,7 @@ THREADS=${THREADS:-4}
 source scripts/checks.sh
 
 mkdir -p build/ci
+rm -f build/ci/*.rc build/ci/*.time
 
 # generated files
 check generated bash -c 'python3 scripts/gen_coeffs.py && python3 tests/cases/generate.py > build/ci/cases.log && git diff --exit-code -- rtl/gen model/coeffs.py doc/gen tests/cases'
@@ -14,8 +15,12 @@ check model python3 model/test_model.py
 check documents bash -c 'for f in doc/*.rst; do python3 -m docutils --halt=2 "$f" /dev/null || exit 1; done'
 
 # sign-off function checks beside the flow
-function_start=$SECONDS
-signoff run signoff/cahow_dfe.toml --only lock,design,bench,coverage,mutants -j "$THREADS" --out build/signoff/ci-function > build/ci/function.log 2>&1 &
+(
+  start=$SECONDS
+  signoff run signoff/cahow_dfe.toml --only lock,design,bench,coverage,mutants -j "$THREADS" \
+    --out build/signoff/ci-function > build/ci/function.log 2>&1
+  echo $((SECONDS - start)) > build/ci/function.time
+) &
 function_job=$!
 
 check placement make place THREADS="$THREADS"
@@ -44,7 +49,6 @@ result_early() {
   grep -q "^SIGNOFF PARTIAL" build/ci/early.log
 }
 
-rm -f build/ci/*.rc build/ci/*.time
 spawn floorplan python3 scripts/check_floorplan.py build/flow/7_place.odb
 spawn early bash -c 'signoff run signoff/cahow_dfe.toml --early build/flow/7_place.odb; true'
 spawn gated_flop_share env ODB=build/flow/7_place.odb openroad -no_init -exit scripts/check_gated_flops.tcl
@@ -60,8 +64,8 @@ check start_utilization result start_utilization
 
 wait "$function_job"
 cat build/ci/function.log
-echo "TIME function $((SECONDS - function_start)) s (beside the flow)"
-timings+="function $((SECONDS - function_start)) s (beside the flow)"$'\n'
+echo "TIME function $(cat build/ci/function.time) s (beside the flow)"
+timings+="function $(cat build/ci/function.time) s (beside the flow)"$'\n'
 check function verdict build/ci/function.log
 
 echo "== step times (the placed-database checks run side by side, the function checks beside the flow)"

@@ -8,12 +8,14 @@ whole ``make signoff`` run from a clean clone, with the hand-off views written f
 that run's final database. How the top places and connects the block is described
 in *Cahow-DFE chip integration*.
 
-**Release 1.0 is not signed off.** Only a ``SIGNOFF PASS`` verdict from
-``signoff run signoff/cahow_dfe.toml`` signs the block off, and while signoff/pending
-has rows the best verdict is ``SIGNOFF OPEN``. The open items are listed below.
-
-The values printed as *(release run)* are filled in from the release run when its
-figures are in, and from nothing else.
+**Release 1.0 is not declared yet, and the block is not signed off.** Only a
+``SIGNOFF PASS`` verdict from ``signoff run signoff/cahow_dfe.toml`` signs the block
+off, and while signoff/pending has rows the best verdict is ``SIGNOFF OPEN``. The
+release waits for the closing run of the closure work. Its layout must come from the
+commit that holds changes F-2 and F-3, because the latest whole run (run
+``signoff_second``) predates them. This note gives the procedure and the views, and
+the values printed as *(release run)* are filled in from the release run, and from
+nothing else.
 
 Source
 ======
@@ -30,10 +32,11 @@ Run                 |release_run|, ``make -j3 signoff RECORD=1 THREADS=8`` on a
 Verdict             |verdict|
 ==================  ===========================================================
 
-The views stage and its check changed after the layout commit. The views are
-therefore written at the views commit by ``make views KEEP_LAYOUT=1`` from the run's
-final database (``build/pnr/11_final.odb`` and ``11_final.gds``), and no stage
-before the views runs again.
+If the views stage or its check changes after the layout commit, the views are
+written at the views commit by ``make views KEEP_LAYOUT=1`` from the run's final
+database (``build/pnr/11_final.odb`` and ``11_final.gds``), and no stage before the
+views runs again. In run ``signoff_second`` the views came from the layout commit
+itself, and the views check passed.
 
 Hand-off views
 ==============
@@ -106,26 +109,15 @@ What is open
 ============
 
 Every item that the release run fails and that stands in signoff/pending is open, and
-the release run's list is |pending_rows| rows long. At the layout commit the list
-holds these items, each with its figure from run ``signoff_first``:
+the release run's list is |pending_rows| rows long. After run ``signoff_second`` the
+list holds these items, each with its figure from that run:
 
-* Setup at SS, in the alignment buffer's slot decode behind the tree's skew
-* Hold after routing, in the ``func`` mode at FF and from ``scan_in`` in the
-  ``shift`` mode
-* Port register arrival, and clock pin slew on three long clock wires
-* Data slew on the decimators' multiplier enables, and ports without a buffer
-* The rtl check, whose random runs find registers that differ from the RTL, with
-  the cause not traced
-* The four-state simulation of the framer outputs after reset, which change F-1
-  addresses
-* The mutant score, 24 of 30 caught where 26 are needed
-* The narrow power ratio (0.727 against 0.55) and the SLVT share at placement
-* The faults check, whose views and four-state faults could not show a change
-
-Five flow fixes that the first whole run called for are in the release run: port
-buffers, the scan chain ends timed in the flow, the slew guard on the ECO's Vt swaps,
-the dead-driver sweep before routing and the reworked tree stage. Which of the items
-above they close is known only from the release run.
+* Setup at SS (-38.4 ps), in the alignment buffer's head clock gate and slot decode,
+  which main fixes in synthesis and by change F-2
+* Hold after routing on scan links (-10.6 ps at SS, -7.3 ps at FF), in both modes
+* Data slew at the extracted corners (21, 25 and 57 pins)
+* The mutant score, 25 of 30 caught where 26 are needed
+* The narrow power ratio (0.729 against 0.55) and the SLVT share at placement
 
 The SRAM macros have typical timing views only, so every timing and power figure
 that rests on them stays an estimate even after sign-off. The DRC deck ran on part of

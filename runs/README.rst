@@ -218,6 +218,16 @@ sit beside this file.
      -
      - 20,981
      - scan_restitch.rst
+   * - Second whole sign-off run
+     - b4f427f to the tree, e519255 after it
+     - make signoff from a clean clone
+     - -38.4
+     - -1,237
+     - -7.3 (FF), -10.6 (SS)
+     - 0
+     - 0 (258 rules)
+     - 18,499
+     - signoff_second.rst
 
 The clock tree and routing runs used the placement of 03:36 (flow of commit
 4775495 before the supply fix of 8d79dc1). The first full layout run routed the

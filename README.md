@@ -11,70 +11,75 @@ is exactly what the new entry would have produced had it run throughout. The
 transmit path's 256-bit bus crosses the block through two registers of its own. The
 block is hardened flat on ASAP7 at 1228.8 MHz (813.8 ps) with five SRAM macros.
 
-![Final layout of the first whole sign-off run, routing metals M2 to M7: history macros west, state banks in the middle, alignment macro south-east, transmit strips along the north and south edges](runs/signoff_first.png)
+![Final layout of the second whole sign-off run, routing metals M2 to M7: history macros west, state banks in the middle, alignment macro south-east, transmit strips along the north and south edges](runs/signoff_second.png)
 
-The block is **not signed off**. The RTL is frozen at commit 61d96e5 with a die of
-242.028 x 153.090 um (37,052 um2). The first whole sign-off run (runs/signoff_first.rst)
-built the frozen RTL from a clean clone of commit fab89d2 to a routed layout with no
-router violation, a GDS and the hand-off views, and ran `make signoff` on it:
-23 checks passed, and rtl, slack, clocks, electrical and faults failed, each item
-now listed in `signoff/pending` (the run was not repeated with that list), with the
-mutant score open as before. Each figure below names its run in [runs/](runs/README.rst).
+The block is **not signed off**. The RTL was frozen at commit 61d96e5 with a die of
+242.028 x 153.090 um (37,052 um2), and three changes after the freeze stand in the
+specification's RTL freeze section, each with the report that called for it. The
+latest whole sign-off run (runs/signoff_second.rst) built the block from a clean
+clone (commit b4f427f to the tree, e519255 after it, change F-1 only) to a routed layout with no router
+violation, a GDS and the hand-off views, and ran `make signoff` on it. Each figure
+below names its run in [runs/](runs/README.rst). Main has moved on since that run
+(changes F-2 and F-3, the synthesis fixes for the rtl check and the late clock gate
+enables, the scan re-stitch by clock leaf and the hold ECO stage), and those are
+measured only at synthesis, placement or the tree so far.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Main clock at SS, 0.63 V, 100 C, OCV 5% | 813.8 ps | placed with ideal clocks: WNS -4.7 ps; routed, extracted and after ECO: WNS -94.8 ps, TNS -60,378 ps (alignment buffer, miss); the reworked tree alone reaches -31.7 ps | signoff_first |
-| Hold at SS and FF | met | FF -6.2 ps after ECO in the functional mode (miss) | signoff_first |
+| Main clock at SS, 0.63 V, 100 C, OCV 5% | 813.8 ps | routed, extracted and after ECO: WNS -38.4 ps, TNS -1.24 ns on 139 endpoints (miss: the beat queue head's clock gate and the slot decode); placement of main with F-2 and F-3: WNS 0, worst slack +1.6 ps | signoff_second; CI dry run of 39a1354 |
+| Hold at SS, TT and FF, both modes | met | -10.6 ps at SS, -6.4 at TT, -7.3 at FF on scan links (miss); the chain ends from scan_in meet hold | signoff_second |
 | Input throughput | at most 2.0 cycles per sample | 2.0 | bench `workload` |
 | Output throughput | at most 10.0 cycles per sample at 122.88 Msps | 10.0 | bench `workload` |
-| Gated flops | at least 85% | 94.5% of 15,264 flops on the final database | signoff_first |
-| SLVT share | at most 25% of cells | 14.1% on the final database after the post-route ECO (34.7% placed) | signoff_first |
-| Idle power | at most 15% of full load | 11.9% (full load 38.1 mW of standard cells at TT, every pin annotated from the extracted SPEF) | signoff_first |
-| Narrow power (one antenna, 20 MHz) | at most 55% of full load | 72.7% (miss) | signoff_first |
-| Start utilization | 54% | 54.1% on the frozen outline | CI |
-| Outline | 1.6:1, long side east-west | core 237.708 x 148.770 um (1.598), frozen | plan, Floorplan |
-| Scan | chains of at most 500 flops | 32 chains of 424 to 479 flops, each shifting its pattern on the final netlist | signoff_first |
-| Port registers | within 30 ps of the mean clock arrival | 103.2 ps early after the tree (miss); +22.0 ps with the reworked tree stage | signoff_first |
-| Cells | about 50,000 (estimate) | 129,754 after synthesis of the frozen RTL | CI |
-| Detailed route | no violation | 0 after 5 iterations, 128 min, 38.7 GB | signoff_first |
-| Static IR drop | at most 2% per rail | 0.82% on VDD and 0.88% on VSS at signoff's workload power, with ideal supplies on the M9 pins | signoff_first |
-| DRC, LVS | clean | DRC deck clean on 80 of 400 windows; LVS by tracing the GDS metal to the cells' pins (the kit has no LVS deck); the macros are black boxes | signoff_first |
+| Gated flops | at least 85% | 94.5% of 15,264 flops on the final database | signoff_second |
+| SLVT share | at most 25% of cells | 16.4% on the final database after the post-route ECO (33.9% placed) | signoff_second; CI |
+| Idle power | at most 15% of full load | 12.0% (full load 38.23 mW of standard cells at TT, every pin annotated from the extracted SPEF) | signoff_second |
+| Narrow power (one antenna, 20 MHz) | at most 55% of full load | 72.9% (miss); 67.5% at placement with F-3 on main | signoff_second; power_attempt_operand_hold |
+| Start utilization | 54% | 54.05% on the frozen outline (54.42% with F-2 and F-3 on main) | signoff_second; CI dry run of 39a1354 |
+| Outline | 1.6:1, long side east-west | core 237.708 x 148.770 um (1.598), die 37,052 um2, frozen | signoff_second (goals) |
+| Scan | chains of at most 500 flops | 32 chains of 424 to 479 flops, each shifting its pattern on the final netlist | signoff_second |
+| Port registers | within 30 ps of the mean clock arrival | clk between -7.4 and +26.8 ps at SS; signoff's clocks check passes | signoff_second |
+| Clock slew | at most 60 ps at TT | every clock pin within the limit; 48.1 ps at the port registers | signoff_second |
+| Data slew | at most 320 ps | 21 pins over at SS (335.4 ps), 25 at TT, 57 at FF (miss) | signoff_second |
+| Cells | about 50,000 (estimate) | 129,733 after synthesis in the run, 131,507 on main | signoff_second; CI |
+| Detailed route | no violation | 0 after 6 iterations, 122 min, 37.4 GB | signoff_second |
+| Static IR drop | at most 2% per rail | 0.82% on VDD and 0.87% on VSS at 56.35 mW, with ideal supplies on the M9 pins | signoff_second |
+| DRC, LVS | clean | DRC deck of 258 rules clean; LVS by tracing the GDS metal to the cells' pins, 0 opens and shorts (the kit has no LVS deck, the macros are black boxes) | signoff_second |
+| Mutants | 26 of 30, 14 of 20 in control logic | 25 of 30 (miss), 18 of 20 | signoff_second |
 
 ## What is closed and what is open
 
-Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review table
-(`doc/design_review.rst`), the bit-exact reference model (`model/`), the full RTL at
-`LANES` = 4, the self-checking testbench with twelve runs that all pass on RTL,
-coverage (99.05% of lines, 98.93% of branches), the constraints for the `func` and
-`shift` modes, RTL freeze with the frozen outline, and the whole flow from synthesis
-to GDS and hand-off views (GDS, LEF, netlist, an SDC per mode, and SS, TT and FF
-Liberty and SPEF, each written in a session of its own corner) with `make signoff` at its end.
+In the latest whole run (signoff_second), 22 checks of signoff pass, among them
+bench, coverage, gatesim, equiv, crossings, clocks (port registers and clock slew),
+routing, drc, lvs, ir, power, faults and goals, and so do the own scan shift,
+four-state, gated-flop, SLVT, utilization, views and idle power checks. The
+specification, the review tables, the bit-exact model, the RTL with its testbench,
+the constraints by mode and the whole flow to GDS and hand-off views
+(`doc/integration.rst`, with tables generated from that run) are in place.
 
-Open, each listed in `signoff/pending` with its figure:
+Open, each listed in `signoff/pending` with its figure and cause:
 
-- setup at SS (-94.8 ps, alignment buffer slot decode behind the tree's skew) and
-  hold after routing (-6.2 ps at FF, and scan_in in the shift mode);
-- port register arrival and clock slew on three long clock wires (clocks), slew on
-  the decimators' multiplier enables and unbuffered ports (electrical);
-- the rtl check (148 registers differ over its random runs, cause not traced);
-- the four-state simulation (out_symbol and out_entry unknown behind an empty framer
-  head), which calls for an RTL change after freeze;
-- the mutant score (24 of 30 caught where 26 are needed, survivors reasoned in the
-  pending list);
-- the narrow power ratio (72.7% against 55%) and the SLVT share at placement;
-- the cell count, about 2.5 times the customer's estimate because every two-stage
-  multiplier maps to about 2,000 cells at this clock (see runs/synthesis_first.rst).
+- setup at SS (-38.4 ps) and hold after routing (-10.6 ps at SS, -7.3 ps at FF, on
+  scan links);
+- data slew at the extracted corners (21, 25 and 57 pins);
+- the mutant score (25 of 30 where 26 are needed; the five survivors change no
+  specified output);
+- the narrow power ratio (72.9% against 55%) and the SLVT share at placement.
 
-The first whole sign-off run predates five flow fixes that it and a signoff run on
-the first full layout called for: port buffers, the scan chain ends timed in the
-flow, a slew guard on the ECO's Vt swaps, the dead-driver sweep before routing and
-the reworked tree stage. The next release run takes them.
+The rtl check failed in that run (148 registers), and its cause was traced to
+synthesis, which recoded, folded or renamed three registers. Main fixes it in
+`flow/synth.tcl`, where the check passes on the synthesized netlist, so its row is
+gone. Main also carries changes F-2 and F-3, the late clock gate enables kept off
+gates, the scan re-stitch by clock leaf after the tree (hold buffers 6,478 to 2,542)
+and the post-route ECO with hold buffers on extracted parasitics. None of them has
+been through a whole run, so the next run is the judge. The cell count stays about
+2.6 times the customer's estimate, because every two-stage multiplier maps to about
+2,000 cells at this clock (runs/synthesis_first.rst).
 
 ## Tools
 
-The project needs the machine's `signoff` command (version 1.6), which is its
+The project needs the machine's `signoff` command (version 1.6d), which is its
 sign-off: only `SIGNOFF PASS` from it signs the block off. The flow also needs
 OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME` and its ASAP7 platform, Yosys
 with `read_slang`, Verilator 5, Icarus Verilog, KLayout, GNU make and Python 3 with

@@ -68,6 +68,8 @@ repair_setup_vt $setup_margin $hold_margin 4
 repair_hold_vt $setup_margin $hold_margin 8
 lassign [restore_slew $start_masters $reports/eco_slew_scan.txt] slew_left slew_restored
 note $summary "slew: $slew_restored drivers back to their starting master, $slew_left pins over"
+lassign [speed_up_slew $reports/eco_slew_scan.txt $setup_margin $hold_margin] slew_left slew_faster
+note $summary "slew: $slew_faster drivers on a faster flavor, $slew_left pins over"
 report_corners $summary "after setup and hold repair by Vt" $corners
 
 # hold buffers
@@ -110,6 +112,28 @@ if {$eco_route && $hold_ends} {
     if {[llength [$block getInsts]] == $count || [sta::time_sta_ui [sta::worst_slack_cmd min]] >= $hold_margin} break
   }
   hold_clock_tree $tree_cells 0
+
+  # last hold misses
+  # The resizer gives up on a few endpoints (RSZ-0064), so each of them gets
+  # a buffer of its own in front of the failing pin, up to three deep. The
+  # slowest buffer flavor adds the most delay for its size.
+  for {set depth 0} {$depth < 3} {incr depth} {
+    set left [lindex [failing_ends min 0] 0]
+    if {![dict size $left]} break
+    dict for {name slack} $left {
+      set pin [get_pins -quiet $name]
+      if {$pin eq ""} continue
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL" || ![$iterm isInputSignal]} continue
+      set location [$iterm getAvgXY]
+      set index [llength [$block getInsts]]
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_full_name [$pin net]] -load_pins $pin \
+        -location [list [ord::dbu_to_microns [lindex $location 1]] [ord::dbu_to_microns [lindex $location 2]]] \
+        -buffer_name eco_hold_$index -net_name eco_hold_net_$index
+    }
+    note $summary [format "hold fallback %d: %d endpoints below 0 ps, worst %.2f ps" $depth [dict size $left] \
+      [tcl::mathfunc::min {*}[dict values $left]]]
+  }
 
   # legalize the new cells only
   foreach inst [$block getInsts] {

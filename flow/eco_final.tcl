@@ -33,6 +33,8 @@ foreach inst [$block getInsts] { dict set start_masters [$inst getName] [$inst g
 repair_hold_vt $setup_margin $hold_margin 4
 lassign [restore_slew $start_masters $reports/eco_slew_scan.txt] slew_left slew_restored
 note $summary "slew: $slew_restored drivers back to their starting master, $slew_left pins over"
+lassign [speed_up_slew $reports/eco_slew_scan.txt $setup_margin $hold_margin] slew_left slew_faster
+note $summary "slew: $slew_faster drivers on a faster flavor, $slew_left pins over"
 report_corners $summary "after the last hold repair by Vt" $corners
 write_db $pnr_dir/10_eco.odb
 

@@ -338,3 +338,43 @@ proc restore_slew {start_masters file} {
   }
   return [list [llength [slew_misses $file]] $total]
 }
+
+# A miss that is left gets a faster flavor on its driver, one step at a
+# time (R to L, L to SL). Routed wires keep their loads, so only the drive
+# can change without a new route. Each round is guarded like any other swap.
+proc faster_flavor {flavor} {
+  return [dict get {R L L SL SL ""} $flavor]
+}
+
+proc drives_clock {inst} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} { return 1 }
+  }
+  return 0
+}
+
+# Flops may take a faster flavor here, since their clock pins load the tree
+# alike in every flavor. Cells that drive a clock net keep their master.
+proc speed_up_slew {file setup_margin hold_margin} {
+  set total 0
+  for {set round 0} {$round < 3} {incr round} {
+    set changes {}
+    foreach pin [slew_misses $file] {
+      set inst [pin_driver $pin]
+      if {$inst eq "" || [drives_clock $inst] || [$inst isDoNotTouch] || [string match ICG* [[$inst getMaster] getName]]} continue
+      set faster [faster_flavor [vt_flavor [[$inst getMaster] getName]]]
+      if {$faster eq ""} continue
+      set twin [vt_twin [$inst getMaster] $faster]
+      if {$twin ne "NULL"} { dict set changes [$inst getName] $twin }
+    }
+    if {![dict size $changes]} break
+    set reverted [guarded_swap $changes $setup_margin $hold_margin]
+    set kept [expr {[dict size $changes] - [llength $reverted]}]
+    puts [format "slew speed-up round %d: %d drivers faster, %d back" $round $kept [llength $reverted]]
+    incr total $kept
+    if {!$kept} break
+  }
+  return [list [llength [slew_misses $file]] $total]
+}

@@ -228,6 +228,16 @@ sit beside this file.
      - 0 (258 rules)
      - 18,499
      - signoff_second.rst
+   * - Last hold misses in the post-route ECO
+     - d972f3c (routed database of run signoff_second)
+     - ECO first session; the ECO route was stopped
+     - -38.4
+     - -1,237
+     - +3.0 (FF, new nets estimated)
+     -
+     - not routed
+     -
+     - eco_second.rst
 
 The clock tree and routing runs used the placement of 03:36 (flow of commit
 4775495 before the supply fix of 8d79dc1). The first full layout run routed the

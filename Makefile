@@ -129,7 +129,9 @@ $(STAMPS)/cts: $(BUILD)/7_place.odb FORCE
 $(PNR)/8_cts.odb: $(STAMPS)/cts
 	@mkdir -p $(PNR)
 	cp $(BUILD)/7_place.odb $(PNR)/7_place.odb
-	$(call pnr_stage,cts,8_cts)
+	@mkdir -p $(PNR)/logs
+	CTS_STOP=tree $(PNR_RUN) flow/cts.tcl > $(PNR)/logs/8_2_tree_sdc.log 2>&1 || { tail -20 $(PNR)/logs/8_2_tree_sdc.log; exit 1; }
+	CTS_RESTART=repair $(PNR_RUN) flow/cts.tcl > $(PNR)/logs/8_cts.log 2>&1 || { tail -20 $(PNR)/logs/8_cts.log; exit 1; }
 
 $(STAMPS)/grt: $(PNR)/8_cts.odb FORCE
 	$(call stamp,$< flow/global_route.tcl flow/clock_tree.tcl flow/dead_logic.tcl flow/settings.tcl $(SDC_FILES),)

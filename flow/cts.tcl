@@ -28,9 +28,12 @@ set ::flow_scan_en_free 1
 
 # restart
 # CTS_RESTART=tree starts from the saved tree, so that the steps after it can
-# be run again without building the tree anew.
-set restart [expr {[info exists ::env(CTS_RESTART)] && $::env(CTS_RESTART) eq "tree"}]
-read_db $pnr_dir/[expr {$restart ? "8_1_tree.odb" : "7_place.odb"}]
+# be run again without building the tree anew. CTS_RESTART=repair starts from
+# the tree with its constraints and runs the timing repair alone.
+set restart [expr {[info exists ::env(CTS_RESTART)] ? $::env(CTS_RESTART) : ""}]
+set start_db [dict get {"" 7_place.odb tree 8_1_tree.odb repair 8_2_tree_sdc.odb} $restart]
+if {$restart eq "repair"} { set ::clock_tree_built 1 }
+read_db $pnr_dir/$start_db
 read_sdc $::env(SDC)
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_routing_layer-$max_routing_layer
@@ -75,7 +78,7 @@ proc tree_leaves {root} {
   return $leaves
 }
 
-if {!$restart} {
+if {$restart eq ""} {
   # macro clock pins
   # The tree builder puts every macro on a macro tree of its own, balanced apart
   # from the flops. The pins are taken off their nets here and joined to the
@@ -188,23 +191,25 @@ proc is_register {inst} {
 }
 set pad_buffer BUFx4_ASAP7_75t_L
 set pad_count 0
-set slow_pins {}
-foreach pin [sta::all_registers -clock_pins] {
-  set iterm [sta::sta_to_db_pin $pin]
-  if {[is_register [$iterm getInst]] && [get_property $pin slew_max] > 60} {
-    lappend slow_pins [get_full_name $pin] $iterm
+if {$restart ne "repair"} {
+  set slow_pins {}
+  foreach pin [sta::all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[is_register [$iterm getInst]] && [get_property $pin slew_max] > 60} {
+      lappend slow_pins [get_full_name $pin] $iterm
+    }
   }
+  foreach {name iterm} $slow_pins {
+    lassign [lrange [[net_driver [$iterm getNet]] getAvgXY] 1 2] driver_x driver_y
+    lassign [lrange [$iterm getAvgXY] 1 2] x y
+    set middle [list [expr {($driver_x + $x) / 2.0 / $dbu}] [expr {($driver_y + $y) / 2.0 / $dbu}]]
+    insert_buffer -buffer_cell $pad_buffer -load_pins [list [sta::find_pin $name]] -buffer_name clkpad_$pad_count \
+      -net_name clkpad_net_$pad_count -location $middle
+    incr pad_count
+    puts [format "clock pin %s buffered at %.1f %.1f" $name {*}$middle]
+  }
+  estimate_parasitics -placement
 }
-foreach {name iterm} $slow_pins {
-  lassign [lrange [[net_driver [$iterm getNet]] getAvgXY] 1 2] driver_x driver_y
-  lassign [lrange [$iterm getAvgXY] 1 2] x y
-  set middle [list [expr {($driver_x + $x) / 2.0 / $dbu}] [expr {($driver_y + $y) / 2.0 / $dbu}]]
-  insert_buffer -buffer_cell $pad_buffer -load_pins [list [sta::find_pin $name]] -buffer_name clkpad_$pad_count \
-    -net_name clkpad_net_$pad_count -location $middle
-  incr pad_count
-  puts [format "clock pin %s buffered at %.1f %.1f" $name {*}$middle]
-}
-estimate_parasitics -placement
 
 # register arrival
 # The latency balancer evens out the gated branches coarsely. After the tree
@@ -364,112 +369,114 @@ proc cone_excess {offsets names shift port_registers windows} {
   return $worst
 }
 
-set port_registers [port_registers]
-set windows {15 25}
-# one BUFx4 or BUFx12 in the tree, in ps
-set buffer_delay {ss 25 ff 14}
-set early_shift $buffer_delay
-set late_shift [dict map {corner delay} $buffer_delay { expr {-$delay} }]
-for {set round 0} {$round < 8} {incr round} {
-  set offsets [register_offsets]
-  set removal {}
-  set pads {}
-  set cones {}
-  set unmet {}
-  set unmet_ports {}
-  dict for {name corners} $offsets {
-    set window [lindex $windows [expr {[dict exists $port_registers $name] ? 0 : 1}]]
-    set latest [tcl::mathfunc::max {*}[dict values $corners]]
-    set earliest [tcl::mathfunc::min {*}[dict values $corners]]
-    if {$latest <= $window && $earliest >= -$window} continue
-    set inst [$block findInst $name]
-    set chosen ""
+if {$restart ne "repair"} {
+  set port_registers [port_registers]
+  set windows {15 25}
+  # one BUFx4 or BUFx12 in the tree, in ps
+  set buffer_delay {ss 25 ff 14}
+  set early_shift $buffer_delay
+  set late_shift [dict map {corner delay} $buffer_delay { expr {-$delay} }]
+  for {set round 0} {$round < 8} {incr round} {
+    set offsets [register_offsets]
+    set removal {}
+    set pads {}
+    set cones {}
+    set unmet {}
+    set unmet_ports {}
+    dict for {name corners} $offsets {
+      set window [lindex $windows [expr {[dict exists $port_registers $name] ? 0 : 1}]]
+      set latest [tcl::mathfunc::max {*}[dict values $corners]]
+      set earliest [tcl::mathfunc::min {*}[dict values $corners]]
+      if {$latest <= $window && $earliest >= -$window} continue
+      set inst [$block findInst $name]
+      set chosen ""
 
-    # late: the nearest delay buffer whose removal shrinks the worst excess below it
-    if {$latest > $window} {
-      set input [clock_input $inst]
-      while {$input ne "NULL" && [$input getNet] ne "NULL"} {
-        set driver [net_driver [$input getNet]]
-        if {$driver eq ""} break
-        set candidate [$driver getInst]
-        if {[string match delaybuf_* [$candidate getName]]} {
-          set key late,[$candidate getName]
-          if {![dict exists $cones $key]} {
-            set registers [cone_registers $candidate]
-            set before [cone_excess $offsets $registers {ss 0 ff 0} $port_registers $windows]
-            set after [cone_excess $offsets $registers $late_shift $port_registers $windows]
-            dict set cones $key [expr {$after < $before - 1}]
-          }
-          if {[dict get $cones $key]} {
-            set chosen $candidate
-            break
-          }
-        }
-        set input [clock_input $candidate]
-      }
-      if {$chosen ne ""} {
-        dict set removal [$chosen getName] $chosen
-      }
-
-    # early: the highest clock pin whose registers can take one more buffer
-    } else {
-      while {1} {
+      # late: the nearest delay buffer whose removal shrinks the worst excess below it
+      if {$latest > $window} {
         set input [clock_input $inst]
-        if {$input eq "NULL" || [$input getNet] eq "NULL"} break
-        set key early,[$inst getName]
-        if {![dict exists $cones $key]} {
-          dict set cones $key [cone_fits $offsets [cone_registers $inst] $early_shift $port_registers $windows]
+        while {$input ne "NULL" && [$input getNet] ne "NULL"} {
+          set driver [net_driver [$input getNet]]
+          if {$driver eq ""} break
+          set candidate [$driver getInst]
+          if {[string match delaybuf_* [$candidate getName]]} {
+            set key late,[$candidate getName]
+            if {![dict exists $cones $key]} {
+              set registers [cone_registers $candidate]
+              set before [cone_excess $offsets $registers {ss 0 ff 0} $port_registers $windows]
+              set after [cone_excess $offsets $registers $late_shift $port_registers $windows]
+              dict set cones $key [expr {$after < $before - 1}]
+            }
+            if {[dict get $cones $key]} {
+              set chosen $candidate
+              break
+            }
+          }
+          set input [clock_input $candidate]
         }
-        if {![dict get $cones $key]} break
-        set chosen $input
-        set driver [net_driver [$input getNet]]
-        if {$driver eq ""} break
-        set inst [$driver getInst]
+        if {$chosen ne ""} {
+          dict set removal [$chosen getName] $chosen
+        }
+
+      # early: the highest clock pin whose registers can take one more buffer
+      } else {
+        while {1} {
+          set input [clock_input $inst]
+          if {$input eq "NULL" || [$input getNet] eq "NULL"} break
+          set key early,[$inst getName]
+          if {![dict exists $cones $key]} {
+            dict set cones $key [cone_fits $offsets [cone_registers $inst] $early_shift $port_registers $windows]
+          }
+          if {![dict get $cones $key]} break
+          set chosen $input
+          set driver [net_driver [$input getNet]]
+          if {$driver eq ""} break
+          set inst [$driver getInst]
+        }
+        if {$chosen ne ""} {
+          dict set pads [pin_name $chosen] [lmap iterm [clock_pins [$chosen getInst]] { pin_name $iterm }]
+        }
       }
-      if {$chosen ne ""} {
-        dict set pads [pin_name $chosen] [lmap iterm [clock_pins [$chosen getInst]] { pin_name $iterm }]
+      if {$chosen eq ""} {
+        lappend unmet $name
+        if {[dict exists $port_registers $name]} { lappend unmet_ports $name }
       }
     }
-    if {$chosen eq ""} {
-      lappend unmet $name
-      if {[dict exists $port_registers $name]} { lappend unmet_ports $name }
+    puts [format "round %d: %d delay buffers removed, %d clock buffers added, %d registers out of reach, %d of them on ports" \
+      $round [dict size $removal] [dict size $pads] [llength $unmet] [llength $unmet_ports]]
+    if {![dict size $removal] && ![dict size $pads]} break
+
+    dict for {name inst} $removal {
+      remove_clock_buffer $inst
+    }
+    estimate_parasitics -placement
+    dict for {label loads} $pads {
+      set pins [lmap load $loads { sta::find_pin $load }]
+      lassign [lrange [[sta::sta_to_db_pin [lindex $pins 0]] getAvgXY] 1 2] x y
+      insert_buffer -buffer_cell $pad_buffer -load_pins $pins -buffer_name clkpad_$pad_count \
+        -net_name clkpad_net_$pad_count -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+      incr pad_count
+    }
+    estimate_parasitics -placement
+  }
+  foreach name [lrange $unmet_ports 0 19] {
+    puts "port register out of reach: $name [dict get $offsets $name]"
+  }
+  foreach inst [$block getInsts] {
+    if {[string match clkpad_* [$inst getName]]} {
+      [[$inst getFirstOutput] getNet] setSigType CLOCK
     }
   }
-  puts [format "round %d: %d delay buffers removed, %d clock buffers added, %d registers out of reach, %d of them on ports" \
-    $round [dict size $removal] [dict size $pads] [llength $unmet] [llength $unmet_ports]]
-  if {![dict size $removal] && ![dict size $pads]} break
 
-  dict for {name inst} $removal {
-    remove_clock_buffer $inst
-  }
-  estimate_parasitics -placement
-  dict for {label loads} $pads {
-    set pins [lmap load $loads { sta::find_pin $load }]
-    lassign [lrange [[sta::sta_to_db_pin [lindex $pins 0]] getAvgXY] 1 2] x y
-    insert_buffer -buffer_cell $pad_buffer -load_pins $pins -buffer_name clkpad_$pad_count \
-      -net_name clkpad_net_$pad_count -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-    incr pad_count
-  }
+  # scan chains by clock leaf
+  source [file join [file dirname [info script]] scan_restitch.tcl]
+
+  # constraints with the tree built
+  # Port budgets now count from the registers' mean arrival. The reference
+  # register is picked when the SDC is read, so it is read once, on estimated
+  # clock wires and after the branches are balanced.
+  read_sdc $::env(SDC)
   estimate_parasitics -placement
 }
-foreach name [lrange $unmet_ports 0 19] {
-  puts "port register out of reach: $name [dict get $offsets $name]"
-}
-foreach inst [$block getInsts] {
-  if {[string match clkpad_* [$inst getName]]} {
-    [[$inst getFirstOutput] getNet] setSigType CLOCK
-  }
-}
-
-# scan chains by clock leaf
-source [file join [file dirname [info script]] scan_restitch.tcl]
-
-# constraints with the tree built
-# Port budgets now count from the registers' mean arrival. The reference
-# register is picked when the SDC is read, so it is read once, on estimated
-# clock wires and after the branches are balanced.
-read_sdc $::env(SDC)
-estimate_parasitics -placement
 
 proc report_corners {file title} {
   set out [open $file a]
@@ -484,10 +491,21 @@ proc report_corners {file title} {
   }
   close $out
 }
+if {$restart eq "repair"} {
+  read_sdc $::env(SDC)
+  estimate_parasitics -placement
+}
+
 set summary $reports/cts_summary.txt
 file delete $summary
 report_corners $summary "tree built, before repair"
-write_db $pnr_dir/8_2_tree_sdc.odb
+if {$restart ne "repair"} { write_db $pnr_dir/8_2_tree_sdc.odb }
+
+# CTS_STOP=tree ends the session here. The repair then runs in a session of
+# its own on the saved database, because repair_design crashed (signal 11 in
+# dbNetwork::net) in the session that had re-stitched the chains and swept
+# the dead port buffers, and ran clean on the same database read afresh.
+if {[info exists ::env(CTS_STOP)] && $::env(CTS_STOP) eq "tree"} { exit }
 
 # timing repair
 # Setup is fixed first at SS. Hold is then fixed at both corners with a small

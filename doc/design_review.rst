@@ -45,7 +45,9 @@ First review
      - ``kinds`` (every beat at its exact cycle, every kind), ``backpressure``
        (1,400 cycles low with no loss, 1,700 with the predicted drops, and 1,400
        cycles low across a seam from the bypass into 3 HB, which leaves 11 periods
-       of ``G``)
+       of ``G``), ``seam_down`` (a stall past the reserve across a seam from the
+       bypass into 3 HB, whose drain runs past the due tick of the first 3 HB beat,
+       which must have reached the buffer ``ENGINE_MARGIN`` ahead)
    * - DR-3
      - The narrow ratio cannot reach 55%. Full load bypasses the engine and narrow runs
        it: 128 against 92.5 real products per period is 72% before any shared power.

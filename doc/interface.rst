@@ -543,7 +543,10 @@ Count read during a schedule
    Beats keep index order: every old-entry beat (``r < N``) leaves before the first
    new-entry beat (``r >= N``), and ``out_entry`` changes on that first new beat.
    Release resumes once ``out_ready`` returns. A stall within the buffer's reserve
-   drops nothing.
+   drops nothing. A longer stall also refuses indices, and a beat that reaches the
+   buffer while the held beats drain can be late. *Cahow-DFE specification* (section
+   *Alignment buffer and framer*) gives both, with the engine margin that keeps the
+   first beat after a seam from the bypass.
 
 Overflow
    At ``tick(t)`` index ``t`` is refused when ``t - o >= 256``, where ``o`` is the
@@ -552,9 +555,11 @@ Overflow
    index is dropped, and so is a late beat whose index has already been passed by
    the framer. A dropped beat increments ``DROP_COUNT`` (saturating), sets
    ``CLK_STATUS.OVERFLOW`` and, for the first drop after a clear, raises
-   ``IRQ_STATUS.OVERFLOW``. Indices that carry no beat at the entry's rate are refused
-   without a count. A ``DROP_COUNT`` write in the same cycle as a drop
-   leaves a count of 0 or 1 (order free).
+   ``IRQ_STATUS.OVERFLOW``. It does so when the beat reaches the buffer, which for an
+   entry with a halfband or the Farrow can be long after the tick that refused its
+   index. Indices that carry no beat at the entry's rate are refused without a count.
+   A ``DROP_COUNT`` write in the same cycle as a drop leaves a count of 0 or 1 (order
+   free).
 
 ``SAMPLE_COUNT`` write while beats wait for release
    The write is accepted only with no part active or pending, but the last beats of a

@@ -483,6 +483,21 @@ cycles (161 at ``LANES`` = 5 and 174 at 6). A block took at most 53 cycles from 
 to its last output. The ``kinds`` run checks every beat against its release time. The
 3 HB row dominates every ``LANES`` in range, so one ``G`` serves every kind.
 
+The margin must also cover the drain of held beats after a stall of ``out_ready``
+(section *Alignment buffer and framer*), because a beat that reaches the buffer during
+the drain waits for its end. While only one context uses the engine, that is, while
+the other one is idle or on the bypass, every beat must therefore reach the alignment
+buffer at least ``ENGINE_MARGIN = 19`` periods (190 cycles) before ``tick(r + G)``.
+This is counted at the buffer against the tick, so unlike the unit simulation's
+figure it includes the history pairing, the feeder and the mixer. A stall within the
+reserve leaves at most about 145 due beats, which drain at one per cycle while a new
+index falls due every ten cycles, so the drain takes about 160 cycles and the figure
+covers it with three periods to spare. In 3 HB, lane 0 of each HB3 block waits
+longest for its inputs, so its beats come closest to the figure. While both contexts
+use the engine, the standby context's tasks come second and the margin is smaller,
+but no long drain can happen then. Only the bypass fills every slot, and each empty
+slot in a held run is skipped without a read, which leaves the port free for a write.
+
 Seen from the ports, the group delay is the same for every kind. Beat ``r`` leaves
 ``10 G + 24`` cycles after input sample ``5r + 4``, and the decimator's centre lies
 29.5 input samples (59 cycles) before that sample, so the delay from the ADC to the
@@ -591,6 +606,25 @@ fill, and those beats would leave before older ones. Refusing every index 256 or
 ahead of ``o`` keeps the output in index order. The reserve is the same in time for
 every rate: at the stall ``o`` is about ``G`` behind the newest tick, so the first
 refusal comes ``256 - G = 146`` periods (1,460 cycles) after ``out_ready`` falls.
+A beat for a refused index is counted when it reaches the buffer. For the bypass that
+is right after its tick, and for an entry with a halfband or the Farrow it can be as
+late as ``ENGINE_MARGIN`` before the index would have fallen due, so a ``DROP_COUNT``
+read that must see every drop waits until then.
+
+While the held beats drain, the release reads keep the port, so a beat that reaches
+the buffer in that time is written only after the drain. A beat that reached the
+buffer before ``out_ready`` returned was written during the stall and is safe. A later
+one is late if it directly follows the held beats, with no empty slot between, and
+its index has fallen due when the drain ends, because the walker reaches it in the
+next cycle. Every stall within the reserve drains inside ``ENGINE_MARGIN``, so it
+drops nothing. A stall past the reserve holds up to 255 beats, and its drain can run
+past the next due tick. For example, take a retune from the bypass into 3 HB whose
+seam is the index that lane 0 of an HB3 block represents, so that the first 3 HB beat
+follows the held bypass beats with no empty slot between. If ``out_ready`` returns
+185 cycles before that beat falls due, the drain has not ended when it does, and the
+beat is kept only because it reached the buffer ``ENGINE_MARGIN`` ahead of its due
+tick, before the stall ended. The ``seam_down`` run checks this case with 230 bypass
+beats held before the seam.
 
 ``out_symbol`` marks the first released beat at or after a symbol boundary. A strobe
 on input sample ``k`` marks ``n_s = ceil(k / 5)``. The framer holds the mark until it

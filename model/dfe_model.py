@@ -24,6 +24,11 @@ ADC_START = 16
 SAMPLE_PERIOD = 2
 DEC_LATENCY = 20
 RELEASE_LATENCY = 4
+PERIOD_CYCLES = 10
+
+# A context whose partner is idle or on the bypass delivers every beat to the alignment
+# buffer at least this many periods before tick(r + G).
+ENGINE_MARGIN = 19
 
 # From the SAMPLE_COUNT write to the first sample counted from the new value.
 # This is an estimate of the crossing, and the data after a count write depends on it,
@@ -767,18 +772,28 @@ class Run:
             raise AssertionError("release times out of order")
 
         # overflow events and drop counts
-        drop_cycles = [cycle for cycle, _ in self.drops]
+        # A refused beat is counted when it reaches the buffer. A bypass beat comes right after
+        # its tick, and an engine beat at some time up to ENGINE_MARGIN before it would fall due.
+        segments = self.control.segments()
+        drop_windows = []
+        for cycle, r in self.drops:
+            target = [t for seam, t, _ in segments if seam <= r][-1]
+            latest = cycle
+            if target.hb or target.ratio34:
+                latest = max(cycle, self.time.tick_cycle(r + G) - PERIOD_CYCLES * ENGINE_MARGIN)
+            drop_windows.append((cycle, latest))
         for clear in clears:
-            if any(clear <= c <= clear + CROSS_WINDOW for c in drop_cycles):
+            if any(lo <= clear + CROSS_WINDOW and hi >= clear for lo, hi in drop_windows):
                 raise ScenarioError(f"{self.name}: drop count cleared while beats drop")
         epochs = [0] + clears
         for position, start in enumerate(epochs):
             stop = epochs[position + 1] if position + 1 < len(epochs) else None
-            inside = [c for c in drop_cycles if c >= start and (stop is None or c < stop)]
+            inside = [(lo, hi) for lo, hi in drop_windows if lo >= start and (stop is None or lo < stop)]
             if inside:
-                events.append((inside[0], inside[0] + EVENT_WINDOW, IRQ_OVERFLOW))
-        self.final_drops = min(DROP_MAX, len([c for c in drop_cycles
-                                              if not clears or c > clears[-1]]))
+                events.append((min(lo for lo, _ in inside), min(hi for _, hi in inside) + EVENT_WINDOW,
+                               IRQ_OVERFLOW))
+        self.final_drops = min(DROP_MAX, len([lo for lo, _ in drop_windows
+                                              if not clears or lo > clears[-1]]))
 
         # reads in APB order
         self.last_result = 0
@@ -798,7 +813,7 @@ class Run:
             hi = lo + (CROSS_WINDOW if name in CROSSING_REGISTERS else LOCAL_WINDOW)
             irq_status = self.irq_bits(events, irq_clears, lo, hi) if name == "IRQ_STATUS" else 0
             access.data, access.mask = self.read_value(name, registers_at(self.accesses, access),
-                                                       irq_status, clears, drop_cycles, lo, hi)
+                                                       irq_status, clears, drop_windows, lo, hi)
 
     def irq_bits(self, events, irq_clears, lo, hi):
         value = 0
@@ -821,7 +836,7 @@ class Run:
             value |= state << bit
         return value
 
-    def read_value(self, name, registers, irq_status, clears, drop_cycles, lo, hi):
+    def read_value(self, name, registers, irq_status, clears, drop_windows, lo, hi):
         if name == "ID":
             return ID_VALUE, 0xFFFFFFFF
         if name == "STATUS":
@@ -842,9 +857,9 @@ class Run:
                 shift += 1
             return first >> shift << shift, (0xFFFFFFFF >> shift) << shift
         since = max([c for c in clears if c < lo], default=0)
-        if any(lo <= c <= hi for c in drop_cycles):
+        if any(first <= hi and last >= lo for first, last in drop_windows):
             raise ScenarioError(f"{self.name}: drop count read at {lo} while beats drop")
-        count = min(DROP_MAX, len([c for c in drop_cycles if since <= c < lo]))
+        count = min(DROP_MAX, len([first for first, _ in drop_windows if since <= first < lo]))
         if name == "DROP_COUNT":
             return count, 0xFFFF
         if name == "CLK_STATUS":

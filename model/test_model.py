@@ -17,6 +17,7 @@ SPEC_SLOTS = 256
 SPEC_RELEASE_OFFSET = 1148      # presentation cycle of beat r is 10 r + 1148
 SPEC_COUNT_WRAP = 2_684_354_560
 SPEC_INDEX_WRAP = 1 << 29
+SPEC_ENGINE_MARGIN = 190        # cycles before tick(r + G)
 
 FAILURES = []
 
@@ -431,6 +432,41 @@ def test_refused_count():
     check("a count write that would be accepted is not taken as refused", accepted)
 
 
+def test_refused_engine_beat():
+    def run_with(read_cycle):
+        run = model.Run("self-test refused 3 HB beat", 3, 1)
+        run.write(200, "ENTRY_FCW0", 4_000_037)
+        run.write(232, "ENTRY_CFG0", 3 | 3 << 8)
+        run.write(264, "SCHED_COUNT", 6400)
+        run.write(296, "SCHED_CTRL", 0)
+        start = 10 * 1380 + SPEC_RELEASE_OFFSET - 5
+        run.ready(start, 0)
+        run.ready(start + 1700, 1)
+        run.read(read_cycle, "DROP_COUNT")
+        run.end(40000)
+        run.evaluate()
+        return run
+
+    late = run_with(39000)
+    first_tick, first = late.drops[0]
+    last = late.drops[-1][1]
+    check("a long stall refuses 3 HB beats", len(late.drops) > 0 and first % 8 == 0)
+    check("their count is read once the last may have arrived",
+          late.accesses[-1].data == len(late.drops),
+          f"{late.accesses[-1].data} against {len(late.drops)}")
+    try:
+        run_with(first_tick + 200)
+        early = "accepted"
+    except model.ScenarioError:
+        early = "refused"
+    check("a count read before a refused engine beat has surely arrived is refused",
+          early == "refused")
+    arrived = 10 * (last + SPEC_G) + 44 - SPEC_ENGINE_MARGIN
+    after = run_with(arrived + 1)
+    check("the count is exact once every refused beat is within the engine margin",
+          after.accesses[-1].data == len(late.drops))
+
+
 # Deliberate faults, to see each check fail
 
 def mutate(name):
@@ -456,12 +492,14 @@ def mutate(name):
         model.SLOTS -= 1
     elif name == "count_refusal":
         model.RetuneController.set_count_allowed = lambda self, cycle, value: value % 5 == 0
+    elif name == "engine_margin":
+        model.ENGINE_MARGIN = model.G + 100
     else:
         sys.exit(f"unknown mutation {name}")
 
 
 MUTATIONS = ("mixer_sign", "floor_rounding", "centre_tap", "release_latency", "slot_count",
-             "count_refusal")
+             "count_refusal", "engine_margin")
 
 
 def main():
@@ -475,7 +513,8 @@ def main():
     for test in (test_rounding, test_input, test_dc_gain, test_decimator_direct,
                  test_halfband_direct, test_represented_index, test_farrow, test_sine_table,
                  test_tone_to_dc, test_seam, test_first_beat_scalar, test_acceptance,
-                 test_backpressure, test_symbol, test_wrap_indices, test_refused_count):
+                 test_backpressure, test_symbol, test_wrap_indices, test_refused_count,
+                 test_refused_engine_beat):
         test()
     if FAILURES:
         print(f"FAILED {len(FAILURES)} checks")

@@ -56,6 +56,15 @@ WRAP_SEAM_COUNT = 11
 # throughout those runs
 HIGH_COUNT = 5 * 0x1FFF_0000
 
+# seam_down's last retune into 3 HB under a long stall. HB3 output q represents 8q - 48, so
+# lane 0 of a block sits at 16 mod 32, and the stall holds the 230 bypass beats before the
+# seam. The first start's notice leaves context X with a block residue that differs from
+# context Y's at that retune, so a sequencer that took X's residue for Y would place Y's
+# blocks off the grid and deliver the first 3 HB beat inside the margin.
+NOTICE_DOWN_START = 6_200
+HB3_LANE0 = 16
+DRAIN_HELD = 230
+
 APB_START = 200
 
 # The standby feeder starts at tick(N - 1024) and a halfband or Farrow entry takes at least
@@ -222,7 +231,8 @@ def narrow():
     return case
 
 
-def seam_case(name, seed, title, old, new, amp_shift=AMP_FULL, notice=NOTICE_RETUNE, count=None):
+def seam_case(name, seed, title, old, new, amp_shift=AMP_FULL, notice=NOTICE_RETUNE, count=None,
+              start_notice=NOTICE_RETUNE):
     case = Case(name, seed, amp_shift, title)
     if count is not None:
         case.label("count with the high index bits set")
@@ -232,7 +242,7 @@ def seam_case(name, seed, title, old, new, amp_shift=AMP_FULL, notice=NOTICE_RET
     case.entry(0, *old)
     case.entry(1, *new)
     case.offsets(OFFSETS_C)
-    first = case.schedule(0, notice=NOTICE_RETUNE)
+    first = case.schedule(0, notice=start_notice)
     case.after_start(first)
     case.label("retune to entry 1")
     seam = case.schedule(1, notice=notice)
@@ -294,8 +304,35 @@ def seam_up():
 
 
 def seam_down():
-    return seam_case("seam_down", SEEDS["seam_down"], "Retune from 3 HB to bypass.",
-                     (FCW_DOWN, 3, 0, 3), (FCW_UP, 0, 0, 3), count=HIGH_COUNT)
+    case = seam_case("seam_down", SEEDS["seam_down"],
+                     "Retune from 3 HB to bypass, then from another bypass entry back to 3 HB "
+                     "under a stall that runs past the reserve and drains into the seam.",
+                     (FCW_DOWN, 3, 0, 3), (FCW_UP, 0, 0, 3), count=HIGH_COUNT,
+                     start_notice=NOTICE_DOWN_START)
+    case.label("bypass entry on the other context")
+    case.entry(2, FCW_WIDE, 0, 0, 3)
+    back = case.schedule(2, notice=NOTICE_CHAIN)
+    case.after_switch(back)
+
+    # The seam is the index that lane 0 of an HB3 block represents, the beat with the longest
+    # wait, and it follows the held bypass beats with no empty slot between. The drain holds
+    # the port until the seam has fallen due, so the first 3 HB beat is kept only if it
+    # reached the buffer before out_ready returned, five cycles inside ENGINE_MARGIN.
+    # Indices from 256 past the oldest held one are refused meanwhile.
+    case.label("3 HB under a stall that drains into the seam")
+    control = case.cursor + model.LOCAL_WINDOW
+    seam = -(-(case.count_at(control) + NOTICE_CHAIN) // 5)
+    seam += (HB3_LANE0 - seam) % 32
+    deep = case.schedule(0, count=(5 * seam - 4) % model.COUNT_WRAP)
+    case.ready(case.release(deep - DRAIN_HELD) - 5, 0)
+    margin = model.PERIOD_CYCLES * model.ENGINE_MARGIN
+    case.ready(case.plan.tick_cycle(deep + model.G) - margin + 5, 1)
+    case.after_switch(deep)
+    case.at(max(case.cursor, case.release(deep + DRAIN_HELD)))
+    case.get("DROP_COUNT")
+    case.get("CLK_STATUS")
+    case.end(max(case.cursor, case.release(deep) + OUTPUT_TAIL))
+    return case
 
 
 def seam_farrow():

@@ -115,9 +115,12 @@ project (`[[fault]]` in the configuration, scripts in `tests/faults/` and
 the three corner views in parallel, and `make integration RUN=name` writes the pin and
 clock tables of the integration notes from the views (`KEEP_LAYOUT=1` takes the final
 database as it stands). Detailed routing needs about 40 GB, and the whole
-run from a clean clone takes about four and a half hours at 8 threads. The ECO stage
-can be expected to add about two more when it places hold buffers, because the router
-then routes every net again. `ECO_ROUTE=0` skips the buffers and keeps the routed wiring.
+run from a clean clone takes about four and a half hours at 8 threads. When the ECO
+stage places hold buffers, its detailed route routes every net again, which on the
+routed database of signoff_second reached 20% of its first iteration in 9.4 minutes
+at 4 threads and 28.7 GB (runs/eco_second.rst). `ECO_ROUTE=0` skips the buffers and
+keeps the routed wiring. The tree stage runs in two sessions, the tree with its
+constraints and then the timing repair on the saved database.
 
 ## Layout of the repository
 

@@ -148,16 +148,14 @@ module align_buffer #(
   assign head_data = fifo_data[fifo_read_ptr];
 
   // unit clock gate
-  // The gate enable is registered, so it is raised from the raw inputs one
-  // cycle ahead of the registered copies that the gated logic acts on.
-  logic core_busy;
+  // The enable is a register, because the gate is clocked early by the
+  // latency of its subtree. Its input predicts from this cycle's state whether
+  // any register under the gate changes in the next one, so the gate opens
+  // only around ticks, beats in the queue or the framer, symbol marks, clears
+  // and resets. The prediction is built late in the module from the walker,
+  // queue and framer terms.
   logic core_enable;
   logic core_clk;
-
-  always_ff @(posedge clk) begin
-    core_enable <= rst | tick | strobe_valid | clear_drops | beat_valid | fifo_valid | tick_q
-                 | strobe_q | clear_q | core_busy;
-  end
 
   clock_gate u_core_gate (
     .clk         (clk),
@@ -488,7 +486,7 @@ module align_buffer #(
   );
 
   // framer
-  logic framer_busy;
+  logic framer_busy_next;
 
   out_framer u_framer (
     .clk          (core_clk),
@@ -501,7 +499,7 @@ module align_buffer #(
     .strobe_valid (strobe_q),
     .strobe_n     (strobe_n_q),
     .strobe_flush (resync),
-    .busy         (framer_busy),
+    .busy_next    (framer_busy_next),
     .held         (framer_held),
     .held_oldest  (framer_oldest),
     .out_data     (out_data),
@@ -511,6 +509,23 @@ module align_buffer #(
     .out_ready    (out_ready)
   );
 
-  assign core_busy = (due_count != 29'd0) | framer_busy | evt_reg;
+  // gate enable, one cycle ahead
+  // Each term covers one group of registers under the gate. A beat decided
+  // while a release is pending may lose the port to the read, so the queue
+  // term keeps the gate open for it rather than wait for the read decision,
+  // the latest signal here. A walker that stalls for read credit needs no term
+  // of its own, because the framer then holds four beats.
+  logic walker_next;
+  logic queue_next;
+  logic drop_event_next;
+
+  assign walker_next = resync | (due_count[28:1] != 28'd0) | ((due_count == 29'd1) & tick_q);
+  assign queue_next = fifo_push | fifo_count[1] | (fifo_count[0] & ~(beat_decide & ~due_pending));
+  assign drop_event_next = beat_drop & (clear_q | ~overflow_reg);
+
+  always_ff @(posedge clk) begin
+    core_enable <= rst | tick | strobe_valid | clear_drops | walker_next | queue_next
+                 | drop_event_next | framer_busy_next;
+  end
 
 endmodule

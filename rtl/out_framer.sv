@@ -20,7 +20,7 @@ module out_framer (
   input  logic [28:0] strobe_n,
   input  logic        strobe_flush,
 
-  output logic        busy,
+  output logic        busy_next,
   output logic        held,
   output logic [8:0]  held_oldest,
 
@@ -174,7 +174,10 @@ module out_framer (
   assign occupancy = {2'd0, head_valid} + {1'b0, queue_count} + {2'd0, flight_valid[0]}
                    + {2'd0, flight_valid[1]};
   assign read_credit = occupancy < 3'd4;
-  assign busy = head_valid | (queue_count != 2'd0) | flight_valid[0] | flight_valid[1];
+
+  // The framer holds a beat in the next cycle unless its last one leaves now.
+  assign busy_next = read_issue | flight_valid[0] | flight_valid[1] | (queue_count != 2'd0)
+                   | (head_valid & ~out_ready);
 
   // oldest held index
   logic [8:0] head_index;
@@ -182,7 +185,7 @@ module out_framer (
 
   assign head_index = head[75:67];
   assign queue_index = queue[queue_read][75:67];
-  assign held = busy;
+  assign held = head_valid | (queue_count != 2'd0) | flight_valid[0] | flight_valid[1];
 
   always_comb begin
     if (head_valid) begin

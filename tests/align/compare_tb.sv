@@ -1,6 +1,6 @@
 `timescale 1ns/1ps
 
-// Random comparison of the alignment buffer with its frozen RTL
+// Random comparison of the alignment buffer with its frozen RTL and with itself on an open gate
 module align_compare_tb;
 
   logic        clk = 1'b0;
@@ -29,6 +29,7 @@ module align_compare_tb;
 
   outputs_t now_out;
   outputs_t frozen_out;
+  outputs_t open_out;
 
   align_buffer #(.LANES(4)) u_buffer (
     .clk(clk), .rst(rst), .scan_en(1'b0), .tick(tick), .tick_n(tick_n),
@@ -39,6 +40,20 @@ module align_compare_tb;
     .out_symbol(now_out.out_symbol), .out_entry(now_out.out_entry), .out_ready(out_ready),
     .overflow(now_out.overflow), .drop_count(now_out.drop_count),
     .evt_overflow(now_out.evt_overflow)
+  );
+
+  // The same module with its gate held open by the test enable. A register
+  // under the gate that would change in a cycle with the gate closed moves
+  // here and not in u_buffer, which the state check below catches.
+  align_buffer #(.LANES(4)) u_open (
+    .clk(clk), .rst(rst), .scan_en(1'b1), .tick(tick), .tick_n(tick_n),
+    .strobe_valid(strobe_valid), .strobe_n(strobe_n), .beat_valid(beat_valid),
+    .beat_r(beat_r), .beat_entry(beat_entry), .beat_data(beat_data),
+    .beat_ready(open_out.beat_ready), .clear_drops(clear_drops),
+    .out_data(open_out.out_data), .out_valid(open_out.out_valid),
+    .out_symbol(open_out.out_symbol), .out_entry(open_out.out_entry), .out_ready(out_ready),
+    .overflow(open_out.overflow), .drop_count(open_out.drop_count),
+    .evt_overflow(open_out.evt_overflow)
   );
 
   align_buffer_frozen #(.LANES(4)) u_frozen (
@@ -81,6 +96,7 @@ module align_compare_tb;
   int unsigned mode;
   int unsigned tick_wait;
   int unsigned stall;
+  int unsigned reset_length;
   logic [28:0] next_index;
   int          errors = 0;
   longint      writes = 0;
@@ -91,15 +107,18 @@ module align_compare_tb;
   longint      same_slot_load = 0;
   longint      kept_head_step = 0;
   longint      kept_head_tick = 0;
+  longint      gate_closed = 0;
+  longint      state_checked = 0;
 
   // stimulus
   // Mode 1 starts just below the index wrap, mode 2 ticks almost every cycle
-  // and restarts often, mode 3 offers a beat in most cycles.
+  // and restarts often, mode 3 offers a beat in most cycles, and mode 4 offers
+  // few beats, strobes and clears, so that the gate is mostly closed.
   initial begin
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("cycles=%d", cycles)) cycles = 1000000;
     state = 64'h9E37_79B9_7F4A_7C15 ^ {32'd0, seed};
-    mode = seed % 4;
+    mode = seed % 5;
     rst = 1'b1;
     tick = 1'b0;
     tick_n = '0;
@@ -114,13 +133,22 @@ module align_compare_tb;
     next_index = (mode == 1) ? 29'h1FFF_F000 : 29'(next_random());
     tick_wait = 3;
     stall = 0;
+    reset_length = 0;
     repeat (4) @(posedge clk);
     #0.1 rst = 1'b0;
 
     for (int cycle = 0; cycle < cycles; cycle++) begin
       @(posedge clk);
       #0.1;
-      rst = (next_random() % 20000) == 0 || (rst && (next_random() % 3) != 0);
+      // A reset lasts at least two cycles, because the gate enable is a
+      // register and lets the reset through from its second cycle on.
+      if (rst) begin
+        reset_length++;
+        rst = reset_length < 2 || (next_random() % 3) != 0;
+      end else begin
+        reset_length = 0;
+        rst = (next_random() % 20000) == 0;
+      end
 
       tick = 1'b0;
       if (tick_wait == 0) begin
@@ -141,12 +169,12 @@ module align_compare_tb;
         if (next_random() % 4 == 0) tick_n = 29'(next_random());
       end
 
-      strobe_valid = (next_random() % 400) == 0;
+      strobe_valid = (next_random() % ((mode == 4) ? 2000 : 400)) == 0;
       strobe_n = next_index - 29'(next_random() % 200);
-      clear_drops = (next_random() % 500) == 0;
+      clear_drops = (next_random() % ((mode == 4) ? 5000 : 500)) == 0;
 
       if (!beat_valid || frozen_out.beat_ready || next_random() % 16 == 0) begin
-        beat_valid = (next_random() % 100) < ((mode == 3) ? 95 : 60);
+        beat_valid = (next_random() % 100) < ((mode == 3) ? 95 : (mode == 4) ? 3 : 60);
         beat_r = pick_index(next_index);
         beat_entry = 2'(next_random());
         beat_data = {next_random(), next_random()};
@@ -165,15 +193,66 @@ module align_compare_tb;
              seed, mode, cycles, writes, drops, reads, late);
     $display("  resync with a head %0d, same-slot load %0d, kept head on a step %0d, on a tick %0d",
              resync_with_head, same_slot_load, kept_head_step, kept_head_tick);
+    $display("  gate closed in %0d of %0d cycles out of reset", gate_closed, state_checked);
     $display("%s seed %0d, %0d differences", (errors == 0) ? "PASS" : "FAIL", seed, errors);
     $finish;
   end
 
+  // state under the gate
+  // Words that are read only behind a valid flag, a full slot or a returning
+  // read are compared only then, since a reset leaves them as they were.
+  function automatic bit same_state();
+    bit same = 1'b1;
+    same &= u_buffer.core_enable === u_open.core_enable;
+    same &= u_buffer.oldest === u_open.oldest;
+    same &= u_buffer.due_count === u_open.due_count;
+    same &= u_buffer.next_tick === u_open.next_tick;
+    same &= u_buffer.slot_open === u_open.slot_open;
+    same &= u_buffer.slot_full === u_open.slot_full;
+    for (int s = 0; s < 256; s++) begin
+      if (u_buffer.slot_full[s]) same &= u_buffer.slot_entry[s] === u_open.slot_entry[s];
+    end
+    same &= u_buffer.drop_count_reg === u_open.drop_count_reg;
+    same &= u_buffer.overflow_reg === u_open.overflow_reg;
+    same &= u_buffer.evt_reg === u_open.evt_reg;
+    same &= u_buffer.u_align.read_done === u_open.u_align.read_done;
+    if (u_buffer.u_framer.flight_valid[1]) begin
+      same &= u_buffer.u_align.rdata_reg === u_open.u_align.rdata_reg;
+    end
+    for (int i = 0; i < 2; i++) begin
+      same &= u_buffer.u_framer.mark_valid[i] === u_open.u_framer.mark_valid[i];
+      same &= u_buffer.u_framer.flight_valid[i] === u_open.u_framer.flight_valid[i];
+      if (u_buffer.u_framer.mark_valid[i]) begin
+        same &= u_buffer.u_framer.mark_n[i] === u_open.u_framer.mark_n[i];
+      end
+      if (u_buffer.u_framer.flight_valid[i]) begin
+        same &= u_buffer.u_framer.flight_entry[i] === u_open.u_framer.flight_entry[i];
+        same &= u_buffer.u_framer.flight_symbol[i] === u_open.u_framer.flight_symbol[i];
+        same &= u_buffer.u_framer.flight_index[i] === u_open.u_framer.flight_index[i];
+      end
+    end
+    same &= u_buffer.u_framer.queue_count === u_open.u_framer.queue_count;
+    same &= u_buffer.u_framer.queue_read === u_open.u_framer.queue_read;
+    same &= u_buffer.u_framer.queue_write === u_open.u_framer.queue_write;
+    for (int i = 0; i < 3; i++) begin
+      if (2'(i) < u_buffer.u_framer.queue_count) begin
+        same &= u_buffer.u_framer.queue[(u_buffer.u_framer.queue_read + i) % 3]
+                === u_open.u_framer.queue[(u_open.u_framer.queue_read + i) % 3];
+      end
+    end
+    same &= u_buffer.u_framer.head_valid === u_open.u_framer.head_valid;
+    same &= u_buffer.u_framer.head === u_open.u_framer.head;
+    return same;
+  endfunction
+
   // compare
   // Every output is compared in four states. The registered slot test is also
-  // held against the frozen direct one while the queue holds a beat.
+  // held against the frozen direct one while the queue holds a beat. In the
+  // second cycle of a reset the outputs may still show the state before it,
+  // because a gate that was closed in its first cycle passes the reset a cycle
+  // later. The frozen module does the same whenever its gate was closed then.
   always @(negedge clk) begin
-    if (now_out !== frozen_out) begin
+    if (now_out !== frozen_out && !(rst && reset_length == 1)) begin
       errors++;
       if (errors <= 10) begin
         $display("%t outputs differ: %h against %h", $time, now_out, frozen_out);
@@ -187,6 +266,18 @@ module align_compare_tb;
         $display("%t slot test differs: accept %b against %b, ticked %b against %b", $time,
                  u_buffer.beat_accept, u_frozen.beat_accept, u_buffer.beat_ticked,
                  u_frozen.beat_ticked);
+      end
+    end
+
+    if (!rst) begin
+      state_checked++;
+      if (!u_buffer.core_enable) gate_closed++;
+      if (now_out !== open_out || !same_state()) begin
+        errors++;
+        if (errors <= 10) begin
+          $display("%t state differs from the open-gate copy, gate enable %b", $time,
+                   u_buffer.core_enable);
+        end
       end
     end
 

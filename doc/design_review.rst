@@ -238,6 +238,22 @@ Each change to the frozen RTL names the report or failing check that calls for i
        0.07 mW. Every output bit is unchanged.
      - all 16 bench items and coverage; narrow power at placement against the
        baseline placement of the same flow
+   * - F-4
+     - The narrow power check of run ``signoff_second`` gave 0.729 against 0.55, and
+       the plan's row "Alignment buffer and framer" charges 0.60 mW in idle to what
+       ``u_core_gate`` clocks. Its enable stayed high one cycle after each change it
+       stood for, so the gate opened in two of every ten idle cycles. The registered
+       enable now predicts from this cycle's state whether a register under the gate
+       changes in the next.
+     - Every output is unchanged cycle by cycle. The enable is high in 0.100 of the
+       idle window (0.200 before), 0.194 of narrow (0.294) and 0.500 of full load
+       (0.650). At placement narrow stays at 0.682, because the tool holds the
+       gate's clock net, one net with a 5.7 ns slew there, to 0.21 transitions per
+       cycle. The estimate for a
+       final netlist saves 0.28 mW in idle and narrow and 0.42 mW in full load, so
+       the narrow ratio does not move (P-3). Start utilization 0.5493.
+     - all 16 bench items and coverage; tests/align/compare.sh with a copy of the
+       module on an open gate, 16 seeds of a million cycles
 
 Review of the narrow power plan
 ===============================

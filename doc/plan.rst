@@ -1096,7 +1096,9 @@ ratio (0.119) are kept, and no change adds power to full load to help the ratio.
 
 Change F-3 is the first attempt on the narrow ratio. If three well-founded attempts
 leave it above 0.55 on a final netlist, it stays listed with its best figure and
-cause, and the release goes on from the best routed database.
+cause, and the release goes on from the best routed database. Change F-4 is the
+second. It saves power in every workload, but full load loses more than narrow, so
+by our estimate the ratio stays at 0.729.
 
 At placement the same comparison reads differently (record *Operand holding in
 the idle antenna's lane halves*). Full load is 48.65 mW there, narrow is 0.712
@@ -1109,6 +1111,12 @@ never by its ratio, and a lever that stops a gated clock is credited with its
 final-netlist figure. On that basis closing ``u_core_gate`` is worth at most
 0.60 mW in narrow. The two bases have not yet been measured on one RTL. The final
 netlist of the run whose placement is the baseline above will give that relation.
+At placement ``core_clk`` is one net from an ICGx1 to 1,292 flops with a slew of
+5.7 ns, and the power tool holds its activity to about 0.21 transitions per cycle
+(2.53e8 per second), so the alignment buffer's gate reads the same at placement
+whether it opens in a tenth of the cycles or in two thirds of them. A change to that
+gate can be judged only on a final netlist. The other unit gates have slews under
+0.5 ns at placement and carry the activity of their dumps.
 
 Size
 ====
@@ -1267,3 +1275,18 @@ Changes after the freeze
   disabled antenna as before. Every output bit is unchanged. At placement narrow
   falls from 0.712 to 0.675 of full load (record *Operand holding in the idle
   antenna's lane halves*).
+- **Alignment buffer gate opened only for a change (F-4).** The narrow power check
+  of run ``signoff_second`` gave 0.729 of full load against 0.55, and the narrow
+  power plan's row "Alignment buffer and framer" charges 0.60 mW in idle to what
+  ``u_core_gate`` clocks. The gate's registered enable was raised by each event and
+  again by its registered copy, so it stayed open one cycle after the last change
+  and opened in two of every ten idle cycles, where the walker acts in one. The
+  enable is still a register, and its input now predicts from the walker, the beat
+  queue, the drop event, the framer, the strobe, the clear and the reset whether a
+  register under the gate changes in the next cycle. Every output bit and cycle is
+  unchanged. In the power windows the enable is high in 0.100 of the idle cycles
+  instead of 0.200, in 0.194 of narrow instead of 0.294 and in 0.500 of full load
+  instead of 0.650. A placement cannot show the saving (see the end of section
+  "Narrow power plan"), and our estimate for a final netlist is 0.28 mW in idle and
+  narrow and 0.42 mW in full load, which leaves the narrow ratio where it was
+  (record *Alignment buffer gate opened only for a change*).

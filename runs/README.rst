@@ -228,6 +228,16 @@ sit beside this file.
      - 0 (258 rules)
      - 18,499
      - signoff_second.rst
+   * - Alignment buffer gate opened only for a change, narrow 0.682 at placement
+     - 503a228
+     - placement, TT power of the three workloads
+     - +2.8
+     - 0
+     - (ideal clocks)
+     -
+     -
+     - 17,925
+     - power_attempt_align_gate.rst
 
 The clock tree and routing runs used the placement of 03:36 (flow of commit
 4775495 before the supply fix of 8d79dc1). The first full layout run routed the

@@ -238,6 +238,21 @@ Each change to the frozen RTL names the report or failing check that calls for i
        0.07 mW. Every output bit is unchanged.
      - all 16 bench items and coverage; narrow power at placement against the
        baseline placement of the same flow
+   * - F-5
+     - The narrow power check of run ``signoff_second`` gave 0.729 against 0.55, and
+       the plan's lever for the lanes is the fold of the symmetric halfband pairs. Each
+       lane half now holds the first sample of a pair in a hold register and multiplies
+       the 17-bit sum with its partner once. The blocks read in a folded order that
+       leaves 6 of 28 HB1 and 4 of 16 HB2 pairs unfolded, and the lane accumulators
+       narrow from 40 to 35 bits.
+     - Narrow at placement 0.682 to 0.667 of full load (33.58 to 32.73 mW), the lanes
+       3.61 to 2.81 mW. Full load and idle are unchanged within 0.12 mW, and every
+       output bit and output cycle is unchanged. The standard cells grow by 471 um2 and
+       the start utilization is 0.5575, so it does not fit the frozen outline (P-6).
+     - all 16 bench items and coverage; tests/engine/compare.sh (every engine result
+       and stage write of the twelve bench runs against the frozen RTL); narrow power
+       at placement against the baseline placement of main; the floorplan check (55 of
+       56, start utilization fails)
 
 Review of the narrow power plan
 ===============================

@@ -228,6 +228,16 @@ sit beside this file.
      - 0 (258 rules)
      - 18,499
      - signoff_second.rst
+   * - Folded halfband pairs, narrow 0.667 at placement
+     - fcf424d, branch power-fold
+     - placement, TT power of the three workloads
+     - +0.9
+     - 0
+     - (ideal clocks)
+     -
+     -
+     - 18,193
+     - power_attempt_fold.rst
 
 The clock tree and routing runs used the placement of 03:36 (flow of commit
 4775495 before the supply fix of 8d79dc1). The first full layout run routed the

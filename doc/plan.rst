@@ -1132,6 +1132,20 @@ Change F-3 is the first attempt on the narrow ratio. If three well-founded attem
 leave it above 0.55 on a final netlist, it stays listed with its best figure and
 cause, and the release goes on from the best routed database.
 
+The second and third attempts were measured at placement against the placement of
+commit 3fa40df (narrow 0.682 there) and neither is in the RTL. Opening
+``u_core_gate`` only in cycles where a register under it changes (F-4, record
+*Alignment buffer gate opened only for a change*) lowers its open share in every
+workload, and full load gains as much as narrow, so by our estimate the ratio stays
+at 0.729 on a final netlist. Folding the symmetric halfband pairs (F-5, record
+*Folding the symmetric halfband pairs*) takes narrow to 0.667 at placement, but its
+pre-adders and wider multipliers add 471 um2 of cells, and start utilization goes to
+0.5575, outside the band of the frozen outline. The narrow ratio therefore stays
+listed with the figure of F-3. At placement ``core_clk`` is one net from an ICGx1
+to 1,292 flops with a slew of 5.7 ns, and the power tool holds its activity to about
+0.21 transitions per cycle, so a change to that gate can be judged only on a final
+netlist.
+
 At placement the same comparison reads differently (record *Operand holding in
 the idle antenna's lane halves*). Full load is 48.65 mW there, narrow is 0.712
 before the first attempt and 0.675 after it, and idle is 0.154, over its own limit,

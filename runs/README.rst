@@ -238,6 +238,26 @@ sit beside this file.
      - not routed
      -
      - eco_second.rst
+   * - Alignment buffer gate opened only for a change, narrow 0.682 at placement
+     - 503a228, branch power-align-gate (not taken)
+     - placement, TT power of the three workloads
+     - +2.8
+     - 0
+     - (ideal clocks)
+     -
+     -
+     - 17,925
+     - power_attempt_align_gate.rst
+   * - Folded halfband pairs, narrow 0.667 at placement
+     - fcf424d, branch power-fold (not taken)
+     - placement, TT power of the three workloads
+     - +0.9
+     - 0
+     - (ideal clocks)
+     -
+     -
+     - 18,193
+     - power_attempt_fold.rst
 
 The clock tree and routing runs used the placement of 03:36 (flow of commit
 4775495 before the supply fix of 8d79dc1). The first full layout run routed the

@@ -12,8 +12,9 @@ in *Cahow-DFE chip integration*.
 ``SIGNOFF PASS`` verdict from ``signoff run signoff/cahow_dfe.toml`` signs the block
 off, and while signoff/pending has rows the best verdict is ``SIGNOFF OPEN``. The
 release waits for the closing run of the closure work. Its layout must come from the
-commit that holds changes F-2 and F-3, because the latest whole run (run
-``signoff_second``) predates them. This note gives the procedure and the views, and
+commit that holds changes F-2 and F-3. The latest whole run with a signoff verdict
+(run ``signoff_second``) predates them, and run ``signoff_third``, which holds them,
+ended in the ECO route without a final database. This note gives the procedure and the views, and
 the values printed as *(release run)* are filled in from the release run, and from
 nothing else.
 
@@ -113,11 +114,13 @@ the release run's list is |pending_rows| rows long. After run ``signoff_second``
 list holds these items, each with its figure from that run:
 
 * Setup at SS (-38.4 ps), in the alignment buffer's head clock gate and slot decode,
-  which main fixes in synthesis and by change F-2
+  which main fixes in synthesis and by change F-2; run ``signoff_third`` then
+  reported -44.3 ps on the decimators' pre-adders behind clock skew
 * Hold after routing on scan links (-10.6 ps at SS, -7.3 ps at FF), in both modes
 * Data slew at the extracted corners (21, 25 and 57 pins)
-* The mutant score, 25 of 30 caught where 26 are needed
 * The narrow power ratio (0.729 against 0.55) and the SLVT share at placement
+
+The mutant score has since met its bar (26 of 30), and its row is gone.
 
 The SRAM macros have typical timing views only, so every timing and power figure
 that rests on them stays an estimate even after sign-off. The DRC deck ran on part of

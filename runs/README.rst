@@ -258,6 +258,16 @@ sit beside this file.
      -
      - 18,193
      - power_attempt_fold.rst
+   * - Third whole sign-off run, ended in the ECO route
+     - 3fa40df to placement, 0be7445 after it
+     - make signoff from a clean clone, to the ECO's hold step
+     - -44.3
+     - -509
+     - -4.0 (FF, extracted), +3.1 with 4 ECO buffers
+     - 0
+     - 0 (router)
+     -
+     - signoff_third.rst
 
 The clock tree and routing runs used the placement of 03:36 (flow of commit
 4775495 before the supply fix of 8d79dc1). The first full layout run routed the

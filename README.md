@@ -19,34 +19,37 @@ specification's RTL freeze section, each with the report that called for it. The
 latest whole sign-off run (runs/signoff_second.rst) built the block from a clean
 clone (commit b4f427f to the tree, e519255 after it, change F-1 only) to a routed layout with no router
 violation, a GDS and the hand-off views, and ran `make signoff` on it. Each figure
-below names its run in [runs/](runs/README.rst). Main has moved on since that run
-(changes F-2 and F-3, the synthesis fixes for the rtl check and the late clock gate
-enables, the scan re-stitch by clock leaf and the hold ECO stage), and those are
-measured only at synthesis, placement or the tree so far.
+below names its run in [runs/](runs/README.rst). The third whole run
+(runs/signoff_third.rst, a clean clone of 3fa40df with the flow fixes of 0be7445)
+took the RTL that main holds now (changes F-2 and F-3, the synthesis fixes for the
+rtl check and the late clock gate enables) with the scan re-stitch by clock leaf and
+the global route margins through detailed routing, extraction and the ECO's hold
+step. It ended in the ECO route, so it has no final database and no signoff run,
+and its figures below are the flow's own reports.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Main clock at SS, 0.63 V, 100 C, OCV 5% | 813.8 ps | routed, extracted and after ECO: WNS -38.4 ps, TNS -1.24 ns on 139 endpoints (miss: the beat queue head's clock gate and the slot decode); placement of main with F-2 and F-3: WNS 0, worst slack +1.6 ps | signoff_second; CI dry run of 39a1354 |
-| Hold at SS, TT and FF, both modes | met | -10.6 ps at SS, -6.4 at TT, -7.3 at FF on scan links (miss); the chain ends from scan_in meet hold | signoff_second |
+| Main clock at SS, 0.63 V, 100 C, OCV 5% | 813.8 ps | routed, extracted and after ECO: WNS -38.4 ps, TNS -1.24 ns on 139 endpoints (miss: the beat queue head's clock gate and the slot decode); with F-2 and the gate fix the flow reports -44.3 ps and TNS -509 ps after the ECO's Vt steps, every miss on a decimator pre-adder behind 99 ps of skew (miss) | signoff_second; signoff_third (flow reports) |
+| Hold at SS, TT and FF, both modes | met | -10.6 ps at SS, -6.4 at TT, -7.3 at FF on scan links (miss); with the re-stitch and the global route margin 2 endpoints below zero extracted (-4.0 ps at FF), mended by 4 ECO buffers whose route did not finish | signoff_second; signoff_third (flow reports) |
 | Input throughput | at most 2.0 cycles per sample | 2.0 | bench `workload` |
 | Output throughput | at most 10.0 cycles per sample at 122.88 Msps | 10.0 | bench `workload` |
 | Gated flops | at least 85% | 94.5% of 15,264 flops on the final database | signoff_second |
 | SLVT share | at most 25% of cells | 16.4% on the final database after the post-route ECO (33.9% placed) | signoff_second; CI |
 | Idle power | at most 15% of full load | 12.0% (full load 38.23 mW of standard cells at TT, every pin annotated from the extracted SPEF) | signoff_second |
-| Narrow power (one antenna, 20 MHz) | at most 55% of full load | 72.9% (miss); 67.5% at placement with F-3 on main | signoff_second; power_attempt_operand_hold |
+| Narrow power (one antenna, 20 MHz) | at most 55% of full load | 72.9% (miss); at placement 67.5% with F-3 (in the RTL), 68.2% with F-4 and 66.7% with F-5 (neither taken) | signoff_second; power_attempt_operand_hold, power_attempt_align_gate, power_attempt_fold |
 | Start utilization | 54% | 54.05% on the frozen outline (54.42% with F-2 and F-3 on main) | signoff_second; CI dry run of 39a1354 |
 | Outline | 1.6:1, long side east-west | core 237.708 x 148.770 um (1.598), die 37,052 um2, frozen | signoff_second (goals) |
 | Scan | chains of at most 500 flops | 32 chains of 424 to 479 flops, each shifting its pattern on the final netlist | signoff_second |
 | Port registers | within 30 ps of the mean clock arrival | clk between -7.4 and +26.8 ps at SS; signoff's clocks check passes | signoff_second |
 | Clock slew | at most 60 ps at TT | every clock pin within the limit; 48.1 ps at the port registers | signoff_second |
-| Data slew | at most 320 ps | 21 pins over at SS (335.4 ps), 25 at TT, 57 at FF (miss) | signoff_second |
-| Cells | about 50,000 (estimate) | 129,733 after synthesis in the run, 131,507 on main | signoff_second; CI |
-| Detailed route | no violation | 0 after 6 iterations, 122 min, 37.4 GB | signoff_second |
+| Data slew | at most 320 ps | 21 pins over at SS (335.4 ps), 25 at TT, 57 at FF (miss); 66 pins of one mixer net (449.4 ps) extracted (miss) | signoff_second; signoff_third (flow reports) |
+| Cells | about 50,000 (estimate) | 129,733 after synthesis in signoff_second, 131,507 on main | signoff_second; signoff_third |
+| Detailed route | no violation | 0 after 6 iterations, 122 min, 37.4 GB; 0 after 5 iterations, 102 min, 38.2 GB | signoff_second; signoff_third |
 | Static IR drop | at most 2% per rail | 0.82% on VDD and 0.87% on VSS at 56.35 mW, with ideal supplies on the M9 pins | signoff_second |
 | DRC, LVS | clean | DRC deck of 258 rules clean; LVS by tracing the GDS metal to the cells' pins, 0 opens and shorts (the kit has no LVS deck, the macros are black boxes) | signoff_second |
-| Mutants | 26 of 30, 14 of 20 in control logic | 25 of 30 (miss), 18 of 20 | signoff_second |
+| Mutants | 26 of 30, 14 of 20 in control logic | 26 of 30, 18 of 20, with the engine margin tested in `seam_down` | mutants check on 5f31050 |
 
 ## What is closed and what is open
 
@@ -60,22 +63,23 @@ the constraints by mode and the whole flow to GDS and hand-off views
 
 Open, each listed in `signoff/pending` with its figure and cause:
 
-- setup at SS (-38.4 ps) and hold after routing (-10.6 ps at SS, -7.3 ps at FF, on
-  scan links);
-- data slew at the extracted corners (21, 25 and 57 pins);
-- the mutant score (25 of 30 where 26 are needed; the five survivors change no
-  specified output);
-- the narrow power ratio (72.9% against 55%) and the SLVT share at placement.
+- setup at SS: -38.4 ps in signoff_second, and -44.3 ps in signoff_third's flow
+  reports, where every miss ends on a decimator pre-adder register behind a step
+  register clocked 99 ps later;
+- hold after routing: -10.6 ps at SS and -7.3 ps at FF in signoff_second; in
+  signoff_third 2 endpoints (-4.0 ps at FF), mended by 4 ECO buffers whose detailed
+  route did not finish;
+- data slew: 21, 25 and 57 pins in signoff_second, and in signoff_third 66 pins of
+  one mixer net, which the ECO cannot yet size or buffer;
+- the narrow power ratio (72.9% against 55%), after three attempts of the narrow
+  power plan, and the SLVT share at placement.
 
-The rtl check failed in that run (148 registers), and its cause was traced to
-synthesis, which recoded, folded or renamed three registers. Main fixes it in
-`flow/synth.tcl`, where the check passes on the synthesized netlist, so its row is
-gone. Main also carries changes F-2 and F-3, the late clock gate enables kept off
-gates, the scan re-stitch by clock leaf after the tree (hold buffers 6,478 to 2,542)
-and the post-route ECO with hold buffers on extracted parasitics. None of them has
-been through a whole run, so the next run is the judge. The cell count stays about
-2.6 times the customer's estimate, because every two-stage multiplier maps to about
-2,000 cells at this clock (runs/synthesis_first.rst).
+The mutant score now meets its bar (26 of 30), so its row is gone. The rtl check
+failed in signoff_second (148 registers) and is fixed in synthesis, where it passes
+on the synthesized netlist, and signoff_third did not reach a signoff run to confirm
+it on a final netlist. The cell count stays about 2.6 times the customer's
+estimate, because every two-stage multiplier maps to about 2,000 cells at this
+clock (runs/synthesis_first.rst).
 
 ## Tools
 

@@ -143,9 +143,11 @@ $(STAMPS)/route: $(PNR)/9_grt.odb FORCE
 $(PNR)/10_route.odb: $(STAMPS)/route
 	$(call pnr_stage,detail_route,10_route)
 
-# ECO_ROUTE=0 keeps the routed wiring and leaves hold misses that no Vt swap
-# mends open, which saves a whole detailed route.
-ECO_ROUTE ?= 1
+# ECO_ROUTE=1 adds hold buffers where no Vt swap mends a miss and routes them.
+# In run signoff_third that route stopped with DRT-1231 (pins without access
+# points on nets it had not touched) after two iterations and 51 minutes, so
+# the default keeps the routed wiring and leaves such misses open.
+ECO_ROUTE ?= 0
 export ECO_ROUTE
 $(STAMPS)/eco: $(PNR)/10_route.odb FORCE
 	$(call stamp,$< $(wildcard flow/eco*.tcl) flow/clock_tree.tcl flow/settings.tcl $(SDC_FILES),ECO_ROUTE=$(ECO_ROUTE))

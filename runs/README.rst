@@ -260,7 +260,7 @@ sit beside this file.
      - power_attempt_fold.rst
    * - Third whole sign-off run, ended in the ECO route
      - 3fa40df to placement, 0be7445 after it
-     - make signoff from a clean clone, to the ECO's hold step
+     - make signoff from a clean clone, to the ECO route (DRT-1231)
      - -44.3
      - -509
      - -4.0 (FF, extracted), +3.1 with 4 ECO buffers

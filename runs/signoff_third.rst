@@ -29,9 +29,20 @@ No file that synthesis or placement reads differs between 3fa40df and 0be7445.
 
 The ECO's hold step added 4 buffers. Its detailed route was stopped once at the
 start of its first iteration and started again by hand on the saved database of the
-hold step (``10_eco_hold.odb``), with the same scripts and settings.
+hold step (``10_eco_hold.odb``), with the same scripts and settings. That route
+stopped at the start of its third iteration::
 
-The session ended before the ECO route had finished, so this run has no final
+    [INFO DRT-0199]   Number of violations = 1209.
+    [INFO DRT-0199]   Number of violations = 1189.
+    [INFO DRT-0195] Start 2nd optimization iteration.
+    [ERROR DRT-1231] Pin u_front/u_dec1/g_component\[1\].line\[21\]\[9\]_reg/SE does not have access point
+
+Four pins on nets that the ECO had not touched (scan enables and data inputs of
+decimator flops) lost their access points. The route took 51 minutes and 39.1 GB at
+8 threads until then. The next step is to destroy the wires of those pins' nets as
+well and route again, and until that is in the flow ``ECO_ROUTE`` is 0 by default.
+
+The ECO route then stopped with the router's own error, so this run has no final
 database, GDS, views or ``signoff run``. Everything below comes from the flow's own
 reports, which track signoff's timing within a few ps (record *Hold repair in the
 post-route ECO*), and none of it is a sign-off figure.
@@ -110,9 +121,7 @@ and the ECO has no sizing or buffering step.
 Not checked in this run
 -----------------------
 
-* The ECO route of the 4 hold buffers to its end. Its first iteration took about 24
-  minutes at 8 threads and left 1,209 violations, and the second was still running
-  at 15 minutes when the session ended.
+* The ECO route of the 4 hold buffers to its end (DRT-1231 above).
 * Extraction after the ECO, the mode reports, the finish stage, the GDS, the views,
   ``signoff run`` and the project's own checks on a final database.
 * The power of the three workloads on a final netlist with change F-3.
@@ -124,4 +133,5 @@ Next
   the step select must reach the pre-adders through a register of its own, before
   placement can carry setup through routing.
 * The ECO needs a design repair on extracted parasitics for nets like ``net7324``,
-  ahead of its hold buffers, so that one ECO route serves both.
+  ahead of its hold buffers, so that one ECO route serves both, and that route
+  must survive DRT-1231.

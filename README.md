@@ -122,8 +122,10 @@ database as it stands). Detailed routing needs about 40 GB, and the whole
 run from a clean clone takes about four and a half hours at 8 threads. When the ECO
 stage places hold buffers, its detailed route routes every net again, which on the
 routed database of signoff_second reached 20% of its first iteration in 9.4 minutes
-at 4 threads and 28.7 GB (runs/eco_second.rst). `ECO_ROUTE=0` skips the buffers and
-keeps the routed wiring. The tree stage runs in two sessions, the tree with its
+at 4 threads and 28.7 GB (runs/eco_second.rst). In run signoff_third that route of
+4 buffers stopped with DRT-1231 after two iterations and 51 minutes, so `ECO_ROUTE`
+is 0 by default, which skips the buffers and keeps the routed wiring, and
+`ECO_ROUTE=1` turns them on. The tree stage runs in two sessions, the tree with its
 constraints and then the timing repair on the saved database.
 
 ## Layout of the repository

@@ -238,6 +238,16 @@ sit beside this file.
      - not routed
      -
      - eco_second.rst
+   * - Mutants with the engine margin tested, 26 of 30
+     - 5f31050
+     - bench, coverage and mutants on the RTL
+     -
+     -
+     -
+     -
+     -
+     -
+     - mutants_engine_margin.rst
    * - Alignment buffer gate opened only for a change, narrow 0.682 at placement
      - 503a228, branch power-align-gate (not taken)
      - placement, TT power of the three workloads

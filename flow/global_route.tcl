@@ -77,6 +77,9 @@ report_corners $summary "global route"
 # The margins cover what extraction has been seen to add. In run
 # signoff_second 59 pins passed the slew limit at global route and failed it
 # extracted (by up to 7%), and hold at the scan links lost 12 to 17 ps.
+# With a hold margin of 12 ps, run signoff_third still had 2 scan links below
+# zero extracted at FF (worst -4.0 ps, 14.9 ps under the global route worst) and
+# eight endpoints within 3.4 ps of zero, so the margin is 18 ps.
 # The resizer reroutes the nets it changes in an incremental session of its
 # own. An outer session around the repair stopped a release run with GRT-0228
 # (an edge usage of 65535) at its first setup move, so the outer session only
@@ -86,7 +89,7 @@ set tree_cells [clock_tree_buffers]
 hold_clock_tree $tree_cells 1
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 3 -repair_tns 20 -skip_last_gasp -sequence unbuffer,vt_swap,sizeup,swap
-repair_timing -hold -hold_margin 12 -allow_setup_violations
+repair_timing -hold -hold_margin 18 -allow_setup_violations
 hold_clock_tree $tree_cells 0
 global_route -start_incremental
 source [file join [file dirname [info script]] dead_logic.tcl]

@@ -95,14 +95,23 @@ repair_tie_fanout -separation 2 TIEHIx1_ASAP7_75t_L/H
 # block's port timing and loads do not depend on the logic behind it.
 buffer_ports -inputs -outputs
 estimate_parasitics -placement
+# fanout
+# In run signoff_third a placement buffer drove 104 mixer loads: its slew was
+# under the limit at placement and global route and 449 ps extracted, and the
+# decimator's step fanned out to 109 loads behind one BUFx24. A data net is
+# split at 64 loads, here only, so the SDC that signoff reads keeps no fanout
+# limit.
+set_max_fanout 64 [current_design]
 repair_design
 
 # setup repair
 # The alignment buffer's slot decode leaves synthesis with weak drives on
 # long wires, about 80 ps short at placement. Sizing, Vt swaps and a few
 # buffers close it here in under a minute, ahead of the tree.
+# The margin of 20 ps is kept for the tree and routing: in run signoff_third
+# the worst path went from +1.6 ps at placement to -16.9 ps after the tree.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
-repair_timing -setup -setup_margin 5 -repair_tns 100 -sequence unbuffer,sizeup,swap,buffer,vt_swap
+repair_timing -setup -setup_margin 20 -repair_tns 100 -sequence unbuffer,sizeup,swap,buffer,vt_swap
 
 # dead drivers after repair
 # Rebuffering can leave a buffer whose output net lost its last load. Left

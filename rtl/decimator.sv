@@ -74,6 +74,21 @@ module decimator (
     end
   end
 
+  // One-hot copy of the step (change F-6): step_hot[k] is set exactly when step is k
+  // and k < STEPS, so the pre-adders select their taps with registered bits and no
+  // decode. It follows step on the same three conditions.
+  logic [STEPS-1:0] step_hot;
+
+  always_ff @(posedge dec_clk) begin
+    if (rst) begin
+      step_hot <= STEPS'(1);
+    end else if (in_valid && in_last) begin
+      step_hot <= STEPS'(1);
+    end else if (running) begin
+      step_hot <= step_hot << 1;
+    end
+  end
+
   always_ff @(posedge dec_clk) begin
     if (running) begin
       op_first <= (step == 4'd0);
@@ -137,10 +152,22 @@ module decimator (
     // Pre-adders and multipliers
     for (genvar m = 0; m < MULTIPLIERS; m++) begin : g_multiplier
       logic [ACC_WIDTH-1:0] addend;
+      logic signed [15:0]   low_tap;
+      logic signed [15:0]   high_tap;
+
+      // Taps STEPS*m + step and TAPS - 1 - STEPS*m - step, selected by the one-hot step
+      always_comb begin
+        low_tap = '0;
+        high_tap = '0;
+        for (int k = 0; k < STEPS; k++) begin
+          low_tap = low_tap | (line[STEPS*m + k] & {16{step_hot[k]}});
+          high_tap = high_tap | (line[TAPS - 1 - STEPS*m - k] & {16{step_hot[k]}});
+        end
+      end
 
       always_ff @(posedge dec_clk) begin
         if (running) begin
-          pair_sum[m] <= 17'(line[STEPS*m + 32'(step)]) + 17'(line[TAPS - 1 - STEPS*m - 32'(step)]);
+          pair_sum[m] <= 17'(low_tap) + 17'(high_tap);
         end
       end
 

@@ -240,6 +240,15 @@ Each change to the frozen RTL names the report or failing check that calls for i
        0.07 mW. Every output bit is unchanged.
      - all 16 bench items and coverage; narrow power at placement against the
        baseline placement of the same flow
+   * - F-6
+     - Every setup miss of run ``signoff_third`` (flow reports, extracted, -49.3 ps at
+       SS before the ECO) ended on a decimator pre-adder register. The path ran from
+       ``step`` through a 109-load net, the ten-way tap selection and the adder. The
+       pre-adders now select their taps with a registered one-hot copy of the step.
+     - Every output is unchanged cycle by cycle. Figures at placement and after
+       routing come from the next whole run.
+     - all 16 bench items, coverage and mutants; a random comparison with the frozen
+       module (tests/decimator/compare.sh)
 
 Review of the narrow power plan
 ===============================

@@ -1315,3 +1315,16 @@ Changes after the freeze
   disabled antenna as before. Every output bit is unchanged. At placement narrow
   falls from 0.712 to 0.675 of full load (record *Operand holding in the idle
   antenna's lane halves*).
+
+- **Pre-adder taps selected by a one-hot step (F-6).** In the third whole sign-off run
+  (run ``signoff_third``, flow reports on the extracted database) every setup miss
+  at SS ended on a decimator pre-adder register (``pair_sum``), worst -49.3 ps
+  before the ECO and -44.3 ps after its Vt steps. The path started at the 4-bit
+  ``step`` register, whose bit 0 fanned out to 109 loads behind one BUFx24, and went
+  through the ten-way tap selection and the 17-bit adder. The launch clock was also
+  99 ps later than the capture clock there. Each decimator now keeps a one-hot copy
+  of the step (``step_hot``), set and advanced on the same conditions as ``step``, so
+  that ``step_hot[k]`` is high exactly when ``step`` is ``k`` and ``k`` < 10. The
+  pre-adders select their taps with an AND-OR of registered bits and no decode.
+  ``step`` still drives the coefficient selection and the first and last flags.
+  Every output is unchanged, cycle by cycle.

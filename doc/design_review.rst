@@ -247,8 +247,9 @@ Each change to the frozen RTL names the report or failing check that calls for i
        pre-adders now select their taps with a registered one-hot copy of the step.
      - Every output is unchanged cycle by cycle. Figures at placement and after
        routing come from the next whole run.
-     - all 16 bench items, coverage and mutants; a random comparison with the frozen
-       module (tests/decimator/compare.sh)
+     - all 16 bench items, coverage and mutants (26 of 30, 18 of 20 in control logic,
+       the survivors as before); a random comparison with the frozen module
+       (tests/decimator/compare.sh)
 
 Review of the narrow power plan
 ===============================

@@ -77,9 +77,6 @@ report_corners $summary "global route"
 # The margins cover what extraction has been seen to add. In run
 # signoff_second 59 pins passed the slew limit at global route and failed it
 # extracted (by up to 7%), and hold at the scan links lost 12 to 17 ps.
-# With a hold margin of 12 ps, run signoff_third still had 2 scan links below
-# zero extracted at FF (worst -4.0 ps, 14.9 ps under the global route worst) and
-# eight endpoints within 3.4 ps of zero, so the margin is 18 ps.
 # The resizer reroutes the nets it changes in an incremental session of its
 # own. An outer session around the repair stopped a release run with GRT-0228
 # (an edge usage of 65535) at its first setup move, so the outer session only
@@ -89,9 +86,43 @@ set tree_cells [clock_tree_buffers]
 hold_clock_tree $tree_cells 1
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 3 -repair_tns 20 -skip_last_gasp -sequence unbuffer,vt_swap,sizeup,swap
-repair_timing -hold -hold_margin 18 -allow_setup_violations
+repair_timing -hold -hold_margin 12 -allow_setup_violations
 hold_clock_tree $tree_cells 0
 global_route -start_incremental
+
+# scan links across clock leaves
+# A link whose two flops hang on different clock leaves shares no clock path
+# below their branch point, so the clock estimate's error counts in full. In
+# run signoff_third the only two hold misses extracted were such links (-4.0
+# and -1.5 ps at FF), each about 15 ps under its global route figure, while a
+# hold margin of 18 ps for every endpoint would have taken 10,827 endpoints.
+# Each link under 18 ps gets a delay buffer at its scan input.
+set links {}
+foreach end [find_timing_paths -path_delay min -group_path_count 200000 -endpoint_path_count 1 -slack_max 18] {
+  set capture [sta::sta_to_db_pin [$end pin]]
+  if {$capture eq "NULL" || [[$capture getMTerm] getName] ne "SI"} continue
+  set launch_clock ""
+  foreach pin [[$end path] pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm ne "NULL" && [$iterm getInst] ne [$capture getInst] && [[$iterm getMTerm] getName] eq "CLK"
+        && [string match {S[DE]F*} [[[$iterm getInst] getMaster] getName]]} {
+      set launch_clock [$iterm getNet]
+    }
+  }
+  if {$launch_clock eq "" || $launch_clock eq [[[$capture getInst] findITerm CLK] getNet]} continue
+  lappend links [get_full_name [$end pin]] [sta::time_sta_ui [$end slack]]
+}
+set block [ord::get_db_block]
+foreach {name slack} $links {
+  set pin [get_pins $name]
+  set location [[sta::sta_to_db_pin $pin] getAvgXY]
+  set index [llength [$block getInsts]]
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_full_name [$pin net]] -load_pins $pin \
+    -location [list [ord::dbu_to_microns [lindex $location 1]] [ord::dbu_to_microns [lindex $location 2]]] \
+    -buffer_name link_hold_$index -net_name link_hold_net_$index
+}
+puts "scan links across clock leaves under 18 ps: [expr {[llength $links] / 2}] buffered"
+
 source [file join [file dirname [info script]] dead_logic.tcl]
 puts "dead nets removed after repair: [sweep_dead_drivers [ord::get_db_block]]"
 detailed_placement

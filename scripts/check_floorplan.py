@@ -36,16 +36,37 @@ def read_settings():
     return settings
 
 
+def pending_items():
+    """Items of this check listed as open in signoff/pending (key floorplan/NAME)."""
+    path = os.path.join(ROOT, "signoff", "pending")
+    if not os.path.isfile(path):
+        return set()
+    with open(path) as rows:
+        keys = [line.split()[0] for line in rows if line.strip()]
+    return {key.split("/", 1)[1] for key in keys if key.startswith("floorplan/")}
+
+
 class Report:
     def __init__(self):
         self.passed = 0
         self.failed = 0
+        self.open = 0
+        self.pending = pending_items()
 
+    # A listed item may fail and is reported open, and once it passes its row must go.
     def item(self, name, ok, detail):
-        print("%s %s: %s" % ("PASS" if ok else "FAIL", name, detail))
-        if ok:
+        listed = name in self.pending
+        if ok and listed:
+            print("FAIL %s: passes but is still listed in signoff/pending: %s" % (name, detail))
+            self.failed += 1
+        elif ok:
+            print("PASS %s: %s" % (name, detail))
             self.passed += 1
+        elif listed:
+            print("OPEN %s: %s (listed in signoff/pending)" % (name, detail))
+            self.open += 1
         else:
+            print("FAIL %s: %s" % (name, detail))
             self.failed += 1
 
 
@@ -430,7 +451,7 @@ def main():
     check_fences(report, settings, block, core, dbu)
     check_chains(report, settings, block, not args.no_chains)
     check_supplies(report, block)
-    print("check_floorplan: %d passed, %d failed" % (report.passed, report.failed))
+    print("check_floorplan: %d passed, %d failed, %d open" % (report.passed, report.failed, report.open))
     sys.exit(1 if report.failed else 0)
 
 

@@ -245,8 +245,11 @@ Each change to the frozen RTL names the report or failing check that calls for i
        SS before the ECO) ended on a decimator pre-adder register. The path ran from
        ``step`` through a 109-load net, the ten-way tap selection and the adder. The
        pre-adders now select their taps with a registered one-hot copy of the step.
-     - Every output is unchanged cycle by cycle. Figures at placement and after
-       routing come from the next whole run.
+     - Every output is unchanged cycle by cycle. In run ``signoff_fourth`` no
+       extracted setup miss ends on a pre-adder (worst pre-adder path +3.9 ps at global
+       route), and each decimator has about 3,550 fewer cells, which takes the start
+       utilization to 0.5269. Synthesis now widens the delay line into one memory
+       word, and the rtl check fails on it (open).
      - all 16 bench items, coverage and mutants (26 of 30, 18 of 20 in control logic,
        the survivors as before); a random comparison with the frozen module
        (tests/decimator/compare.sh)

@@ -1327,4 +1327,6 @@ Changes after the freeze
   that ``step_hot[k]`` is high exactly when ``step`` is ``k`` and ``k`` < 10. The
   pre-adders select their taps with an AND-OR of registered bits and no decode.
   ``step`` still drives the coefficient selection and the first and last flags.
-  Every output is unchanged, cycle by cycle.
+  Every output is unchanged, cycle by cycle. In run ``signoff_fourth`` no extracted
+  setup miss ends on a pre-adder, and the decimators lost 610 um2 of cells, so the
+  start utilization on the frozen outline is 0.5269.

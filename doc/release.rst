@@ -11,12 +11,12 @@ in *Cahow-DFE chip integration*.
 **Release 1.0 is not declared yet, and the block is not signed off.** Only a
 ``SIGNOFF PASS`` verdict from ``signoff run signoff/cahow_dfe.toml`` signs the block
 off, and while signoff/pending has rows the best verdict is ``SIGNOFF OPEN``. The
-release waits for the closing run of the closure work. Its layout must come from the
-commit that holds changes F-2 and F-3. The latest whole run with a signoff verdict
-(run ``signoff_second``) predates them, and run ``signoff_third``, which holds them,
-ended in the ECO route without a final database. This note gives the procedure and the views, and
-the values printed as *(release run)* are filled in from the release run, and from
-nothing else.
+release waits for the closing run of the closure work. The latest whole run, run
+``signoff_fourth``, holds every change on main (F-1, F-2, F-3 and F-6) and met
+setup, hold and slew at every corner, and its verdict was ``SIGNOFF FAIL`` on the rtl
+check alone. That check needs one more change to synthesis, and with it a new whole
+run. This note gives the procedure and the views, and the values printed as
+*(release run)* are filled in from the release run, and from nothing else.
 
 Source
 ======
@@ -24,8 +24,8 @@ Source
 ==================  ===========================================================
 Item                Value
 ==================  ===========================================================
-RTL                 Frozen at 61d96e5, with change F-1 after the freeze (the
-                    framer head loads only a valid beat, 6d290d2)
+RTL                 Frozen at 61d96e5, with changes F-1, F-2, F-3 and F-6 after
+                    the freeze (the last in c3f5022)
 Layout commit       |layout_commit|
 Views commit        |views_commit|
 Run                 |release_run|, ``make -j3 signoff RECORD=1 THREADS=8`` on a
@@ -36,8 +36,8 @@ Verdict             |verdict|
 If the views stage or its check changes after the layout commit, the views are
 written at the views commit by ``make views KEEP_LAYOUT=1`` from the run's final
 database (``build/pnr/11_final.odb`` and ``11_final.gds``), and no stage before the
-views runs again. In run ``signoff_second`` the views came from the layout commit
-itself, and the views check passed.
+views runs again. In run ``signoff_fourth`` the views came from the run itself, and
+the views check passed.
 
 Hand-off views
 ==============
@@ -110,17 +110,15 @@ What is open
 ============
 
 Every item that the release run fails and that stands in signoff/pending is open, and
-the release run's list is |pending_rows| rows long. After run ``signoff_second`` the
+the release run's list is |pending_rows| rows long. After run ``signoff_fourth`` the
 list holds these items, each with its figure from that run:
 
-* Setup at SS (-38.4 ps), in the alignment buffer's head clock gate and slot decode,
-  which main fixes in synthesis and by change F-2; run ``signoff_third`` then
-  reported -44.3 ps on the decimators' pre-adders behind clock skew
-* Hold after routing on scan links (-10.6 ps at SS, -7.3 ps at FF), in both modes
-* Data slew at the extracted corners (21, 25 and 57 pins)
-* The narrow power ratio (0.729 against 0.55) and the SLVT share at placement
-
-The mutant score has since met its bar (26 of 30), and its row is gone.
+* The rtl check (708 registers differ over the random runs), because synthesis
+  widens the decimators' delay line into one memory word since change F-6
+* The narrow power ratio (0.706 against 0.55), after three attempts
+* The start utilization on the frozen outline (0.5269 after F-6, against 0.54
+  within 0.005), in the own check and in the floorplan check
+* The SLVT share at placement (0.327), which the post-route ECO brings to 0.132
 
 The SRAM macros have typical timing views only, so every timing and power figure
 that rests on them stays an estimate even after sign-off. The DRC deck ran on part of

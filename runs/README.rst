@@ -278,6 +278,16 @@ sit beside this file.
      - 0 (router)
      -
      - signoff_third.rst
+   * - Fourth whole sign-off run
+     - c3f5022 to the tree, d2a1b2e after it
+     - make signoff from a clean clone, to GDS, views and signoff
+     - +3.5
+     - 0
+     - +3.3 (FF, extracted, after the ECO)
+     - 0
+     - 0 (router)
+     - 20,685
+     - signoff_fourth.rst
 
 The clock tree and routing runs used the placement of 03:36 (flow of commit
 4775495 before the supply fix of 8d79dc1). The first full layout run routed the

@@ -11,75 +11,72 @@ is exactly what the new entry would have produced had it run throughout. The
 transmit path's 256-bit bus crosses the block through two registers of its own. The
 block is hardened flat on ASAP7 at 1228.8 MHz (813.8 ps) with five SRAM macros.
 
-![Final layout of the second whole sign-off run, routing metals M2 to M7: history macros west, state banks in the middle, alignment macro south-east, transmit strips along the north and south edges](runs/signoff_second.png)
+![Final layout of the fourth whole sign-off run, routing metals M2 to M7: history macros west, state banks in the middle, alignment macro south-east, transmit strips along the north and south edges](runs/signoff_fourth.png)
 
 The block is **not signed off**. The RTL was frozen at commit 61d96e5 with a die of
-242.028 x 153.090 um (37,052 um2), and three changes after the freeze stand in the
+242.028 x 153.090 um (37,052 um2), and four changes after the freeze stand in the
 specification's RTL freeze section, each with the report that called for it. The
-latest whole sign-off run (runs/signoff_second.rst) built the block from a clean
-clone (commit b4f427f to the tree, e519255 after it, change F-1 only) to a routed layout with no router
-violation, a GDS and the hand-off views, and ran `make signoff` on it. Each figure
-below names its run in [runs/](runs/README.rst). The third whole run
-(runs/signoff_third.rst, a clean clone of 3fa40df with the flow fixes of 0be7445)
-took the RTL that main holds now (changes F-2 and F-3, the synthesis fixes for the
-rtl check and the late clock gate enables) with the scan re-stitch by clock leaf and
-the global route margins through detailed routing, extraction and the ECO's hold
-step. It ended in the ECO route, so it has no final database and no signoff run,
-and its figures below are the flow's own reports.
+latest whole sign-off run, signoff_fourth (runs/signoff_fourth.rst), built the RTL
+that main holds (changes F-1, F-2, F-3 and F-6) from a clean clone of c3f5022, with
+the flow of d2a1b2e from global route on, to a routed layout with no router
+violation, a GDS and the hand-off views, and ran `make signoff` on it. In that run
+signoff's slack, electrical, clocks, drc, lvs, ir and power checks pass, so setup,
+hold and slew are met at every corner in both modes. Its verdict is SIGNOFF FAIL,
+because the rtl check fails (below), and the narrow power ratio misses its limit.
+Each figure below names its run in [runs/](runs/README.rst).
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Main clock at SS, 0.63 V, 100 C, OCV 5% | 813.8 ps | routed, extracted and after ECO: WNS -38.4 ps, TNS -1.24 ns on 139 endpoints (miss: the beat queue head's clock gate and the slot decode); with F-2 and the gate fix the flow reports -44.3 ps and TNS -509 ps after the ECO's Vt steps, every miss on a decimator pre-adder behind 99 ps of skew (miss) | signoff_second; signoff_third (flow reports) |
-| Hold at SS, TT and FF, both modes | met | -10.6 ps at SS, -6.4 at TT, -7.3 at FF on scan links (miss); with the re-stitch and the global route margin 2 endpoints below zero extracted (-4.0 ps at FF), mended by 4 ECO buffers whose route did not finish | signoff_second; signoff_third (flow reports) |
+| Main clock at SS, 0.63 V, 100 C, OCV 5% | 813.8 ps | +3.53 ps, TNS 0, at SS in both modes after the ECO; worst path in the time base's divider (met) | signoff_fourth |
+| Hold at SS, TT and FF, both modes | met | +12.4 ps at SS, +8.0 at TT, +3.3 at FF (met), without a hold buffer in the ECO | signoff_fourth |
 | Input throughput | at most 2.0 cycles per sample | 2.0 | bench `workload` |
 | Output throughput | at most 10.0 cycles per sample at 122.88 Msps | 10.0 | bench `workload` |
-| Gated flops | at least 85% | 94.5% of 15,264 flops on the final database | signoff_second |
-| SLVT share | at most 25% of cells | 16.4% on the final database after the post-route ECO (33.9% placed) | signoff_second; CI |
-| Idle power | at most 15% of full load | 12.0% (full load 38.23 mW of standard cells at TT, every pin annotated from the extracted SPEF) | signoff_second |
-| Narrow power (one antenna, 20 MHz) | at most 55% of full load | 72.9% (miss); at placement 67.5% with F-3 (in the RTL), 68.2% with F-4 and 66.7% with F-5 (neither taken) | signoff_second; power_attempt_operand_hold, power_attempt_align_gate, power_attempt_fold |
-| Start utilization | 54% | 54.05% on the frozen outline (54.42% with F-2 and F-3 on main) | signoff_second; CI dry run of 39a1354 |
-| Outline | 1.6:1, long side east-west | core 237.708 x 148.770 um (1.598), die 37,052 um2, frozen | signoff_second (goals) |
-| Scan | chains of at most 500 flops | 32 chains of 424 to 479 flops, each shifting its pattern on the final netlist | signoff_second |
-| Port registers | within 30 ps of the mean clock arrival | clk between -7.4 and +26.8 ps at SS; signoff's clocks check passes | signoff_second |
-| Clock slew | at most 60 ps at TT | every clock pin within the limit; 48.1 ps at the port registers | signoff_second |
-| Data slew | at most 320 ps | 21 pins over at SS (335.4 ps), 25 at TT, 57 at FF (miss); 66 pins of one mixer net (449.4 ps) extracted (miss) | signoff_second; signoff_third (flow reports) |
-| Cells | about 50,000 (estimate) | 129,733 after synthesis in signoff_second, 131,507 on main | signoff_second; signoff_third |
-| Detailed route | no violation | 0 after 6 iterations, 122 min, 37.4 GB; 0 after 5 iterations, 102 min, 38.2 GB | signoff_second; signoff_third |
-| Static IR drop | at most 2% per rail | 0.82% on VDD and 0.87% on VSS at 56.35 mW, with ideal supplies on the M9 pins | signoff_second |
-| DRC, LVS | clean | DRC deck of 258 rules clean; LVS by tracing the GDS metal to the cells' pins, 0 opens and shorts (the kit has no LVS deck, the macros are black boxes) | signoff_second |
-| Mutants | 26 of 30, 14 of 20 in control logic | 26 of 30, 18 of 20, with the engine margin tested in `seam_down` | mutants check on 5f31050 |
+| Gated flops | at least 85% | 94.1% of 15,413 flops on the final database | signoff_fourth |
+| SLVT share | at most 25% of cells | 13.2% on the final database after the post-route ECO (32.7% placed) | signoff_fourth; CI dry run of 2e9f1f2 |
+| Idle power | at most 15% of full load | 13.6% (full load 34.00 mW of standard cells at TT, every pin annotated from the extracted SPEF) | signoff_fourth |
+| Narrow power (one antenna, 20 MHz) | at most 55% of full load | 70.6% (miss); at placement 67.5% with F-3 (in the RTL), 68.2% with F-4 and 66.7% with F-5 (neither taken) | signoff_fourth; power_attempt_operand_hold, power_attempt_align_gate, power_attempt_fold |
+| Start utilization | 54% | 52.69% on the frozen outline after F-6 (open), 54.05% when the outline was frozen | signoff_fourth; signoff_second |
+| Outline | 1.6:1, long side east-west | core 237.708 x 148.770 um (1.598), die 37,052 um2, frozen | signoff_fourth (goals) |
+| Scan | chains of at most 500 flops | 32 chains of up to 484 flops, 15,413 flops, each shifting its pattern on the final netlist | signoff_fourth |
+| Port registers | within 30 ps of the mean clock arrival | clk at most +25.3 ps at SS, +17.8 at TT and +14.0 at FF from the mean; signoff's clocks check passes | signoff_fourth |
+| Clock slew | at most 60 ps at TT | 41.5 ps at most, on every clock pin | signoff_fourth |
+| Data slew | at most 320 ps | no pin over at any corner, worst 312.2 ps at SS | signoff_fourth |
+| Cells | about 50,000 (estimate) | 124,685 after synthesis | signoff_fourth |
+| Detailed route | no violation | 0 after 7 iterations, 96 min, 38.0 GB | signoff_fourth |
+| Static IR drop | at most 2% per rail | 0.82% on VDD and 0.87% on VSS at 52.13 mW, with ideal supplies on the M9 pins | signoff_fourth |
+| DRC, LVS | clean | DRC deck of 258 rules clean; LVS by tracing the GDS metal to the cells' pins, 0 opens of 129,517 nets and 0 shorts (the kit has no LVS deck, the macros are black boxes) | signoff_fourth |
+| Mutants | 26 of 30, 14 of 20 in control logic | 26 of 30, 18 of 20, with the engine margin tested in `seam_down` | signoff_fourth |
 
 ## What is closed and what is open
 
-In the latest whole run (signoff_second), 22 checks of signoff pass, among them
-bench, coverage, gatesim, equiv, crossings, clocks (port registers and clock slew),
+In the latest whole run (signoff_fourth), 27 checks of signoff pass, among them
+bench, coverage, mutants, gatesim, equiv, crossings, slack, electrical, clocks,
 routing, drc, lvs, ir, power, faults and goals, and so do the own scan shift,
-four-state, gated-flop, SLVT, utilization, views and idle power checks. The
-specification, the review tables, the bit-exact model, the RTL with its testbench,
-the constraints by mode and the whole flow to GDS and hand-off views
-(`doc/integration.rst`, with tables generated from that run) are in place.
+four-state, gated-flop, SLVT, views and idle power checks. The specification, the
+review tables, the bit-exact model, the RTL with its testbench, the constraints by
+mode and the whole flow to GDS and hand-off views (`doc/integration.rst`) are in
+place.
 
 Open, each listed in `signoff/pending` with its figure and cause:
 
-- setup at SS: -38.4 ps in signoff_second, and -44.3 ps in signoff_third's flow
-  reports, where every miss ends on a decimator pre-adder register behind a step
-  register clocked 99 ps later;
-- hold after routing: -10.6 ps at SS and -7.3 ps at FF in signoff_second; in
-  signoff_third 2 endpoints (-4.0 ps at FF), mended by 4 ECO buffers whose detailed
-  route did not finish;
-- data slew: 21, 25 and 57 pins in signoff_second, and in signoff_third 66 pins of
-  one mixer net, which the ECO cannot yet size or buffer;
-- the narrow power ratio (72.9% against 55%), after three attempts of the narrow
-  power plan, and the SLVT share at placement.
+- the rtl check: 708 of 14,768 registers differ over the random runs. Since
+  change F-6 the decimators' delay line is read only at constant indices, and
+  synthesis collects it into one memory word, so its flops lose the RTL's names
+  (906 registers without a partner), as the coefficient array did before its fix
+  in `flow/synth.tcl`. equiv and gatesim pass on the same netlist. The same
+  mapping to registers ahead of memory_share is the next change;
+- the narrow power ratio (70.6% against 55%), after three attempts of the narrow
+  power plan;
+- the start utilization, 52.69% on the frozen outline after F-6 took 610 um2 of
+  cells out of the decimators (the outline stays frozen and nothing is added), in
+  the own check and in the floorplan check;
+- the SLVT share at placement (32.7%), which the post-route ECO brings to 13.2%.
 
-The mutant score now meets its bar (26 of 30), so its row is gone. The rtl check
-failed in signoff_second (148 registers) and is fixed in synthesis, where it passes
-on the synthesized netlist, and signoff_third did not reach a signoff run to confirm
-it on a final netlist. The cell count stays about 2.6 times the customer's
-estimate, because every two-stage multiplier maps to about 2,000 cells at this
-clock (runs/synthesis_first.rst).
+The cell count stays about 2.5 times the customer's estimate, because every
+two-stage multiplier maps to about 2,000 cells at this clock
+(runs/synthesis_first.rst).
 
 ## Tools
 
@@ -126,7 +123,14 @@ at 4 threads and 28.7 GB (runs/eco_second.rst). In run signoff_third that route 
 4 buffers stopped with DRT-1231 after two iterations and 51 minutes, so `ECO_ROUTE`
 is 0 by default, which skips the buffers and keeps the routed wiring, and
 `ECO_ROUTE=1` turns them on. The tree stage runs in two sessions, the tree with its
-constraints and then the timing repair on the saved database.
+constraints and then the timing repair on the saved database. Global route repairs
+hold to 12 ps and gives every scan link across clock leaves that is under 18 ps a
+delay buffer, and in run signoff_fourth the ECO then needed no hold buffer. The
+random comparison of the decimator with the module at the freeze
+(`tests/decimator/compare.sh`, with `check_damage.sh` beside it) checks change F-6,
+as `tests/align/compare.sh` checks F-2. CI took 52 minutes on a clean clone of
+2e9f1f2 beside a detailed route, most of it in synthesis and placement (49 minutes),
+with the function checks beside them (18 minutes).
 
 ## Layout of the repository
 

@@ -286,7 +286,7 @@ sit beside this file.
      - +3.3 (FF, extracted, after the ECO)
      - 0
      - 0 (router)
-     - 20,685
+     - 17,893
      - signoff_fourth.rst
 
 The clock tree and routing runs used the placement of 03:36 (flow of commit

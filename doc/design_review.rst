@@ -248,8 +248,9 @@ Each change to the frozen RTL names the report or failing check that calls for i
      - Every output is unchanged cycle by cycle. In run ``signoff_fourth`` no
        extracted setup miss ends on a pre-adder (worst pre-adder path +3.9 ps at global
        route), and each decimator has about 3,550 fewer cells, which takes the start
-       utilization to 0.5269. Synthesis now widens the delay line into one memory
-       word, and the rtl check fails on it (open).
+       utilization to 0.5269. Synthesis widened the delay line into one memory word
+       there, and the rtl check failed on it. flow/synth.tcl now maps the line to
+       registers, and the check passes on the synthesized netlist.
      - all 16 bench items, coverage and mutants (26 of 30, 18 of 20 in control logic,
        the survivors as before); a random comparison with the frozen module
        (tests/decimator/compare.sh)

@@ -14,8 +14,8 @@ off, and while signoff/pending has rows the best verdict is ``SIGNOFF OPEN``. Th
 release waits for the closing run of the closure work. The latest whole run, run
 ``signoff_fourth``, holds every change on main (F-1, F-2, F-3 and F-6) and met
 setup, hold and slew at every corner, and its verdict was ``SIGNOFF FAIL`` on the rtl
-check alone. That check needs one more change to synthesis, and with it a new whole
-run. This note gives the procedure and the views, and the values printed as
+check alone. Main now holds the change to synthesis that this check needs, and it
+waits for a new whole run. This note gives the procedure and the views, and the values printed as
 *(release run)* are filled in from the release run, and from nothing else.
 
 Source

@@ -30,6 +30,13 @@ memory_map c:coefficient
 opt_clean
 setattr -set keep 1 w:coefficient* {%ci1:+[Q]} w:coefficient* %d
 
+# delay line registers
+# The decimators read their delay line only at constant indices, and the line
+# shifts as a whole, so memory_share would make one word of it.
+memory_collect m:*line
+memory_map c:*line
+opt_clean
+
 # coarse synthesis
 set synth_args [list -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
 if {$::env(SYNTH_HIERARCHICAL)} {

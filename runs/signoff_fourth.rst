@@ -133,8 +133,12 @@ so the netlist names its flops ``g_component[0].line[0][k]`` and 906 registers o
 the RTL have no partner. The first 32 registers that differ are ``line[1]`` of
 component 1 in both decimators. equiv (final netlist against synthesis) and gatesim
 (every bench run on both netlists) pass. The coefficient array had the same fault in
-run signoff_first (record *The rtl check's register differences*), and the same
-mapping to registers ahead of memory_share is the next change to synthesis.
+run signoff_first (record *The rtl check's register differences*). Synthesis now
+maps the delay line to registers ahead of memory_share as well, so that its flops
+keep the RTL's names (``g_component[0].line[1][5]_reg``). On a synthesis of main
+with that change (124,932 cells), ``signoff run --only rtl`` on the synthesized
+netlist passes all 7 items in 698 s, with 290 of 47,305 compare points resting on
+the random runs. No layout has that netlist yet.
 
 Power
 -----

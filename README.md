@@ -65,8 +65,9 @@ Open, each listed in `signoff/pending` with its figure and cause:
   change F-6 the decimators' delay line is read only at constant indices, and
   synthesis collects it into one memory word, so its flops lose the RTL's names
   (906 registers without a partner), as the coefficient array did before its fix
-  in `flow/synth.tcl`. equiv and gatesim pass on the same netlist. The same
-  mapping to registers ahead of memory_share is the next change;
+  in `flow/synth.tcl`. equiv and gatesim pass on the same netlist. Synthesis now
+  maps the line to registers ahead of memory_share, and the rtl check passes on a
+  synthesized netlist of main, but no final netlist has the change yet;
 - the narrow power ratio (70.6% against 55%), after three attempts of the narrow
   power plan;
 - the start utilization, 52.69% on the frozen outline after F-6 took 610 um2 of

@@ -876,10 +876,12 @@ APB             2.0 ns          about 2.9 ns of the 5.0 ns period
 ==============  ==============  ========================================
 
 Port registers land within 30 ps of the mean clock arrival. Flops and clock buffers
-are LVT, most logic RVT or LVT, and SLVT must stay at or under 25% of cells. The
-placed database has 0.349 (run ``power_first_placement``), so this target is missed
-and listed as open. The planned recovery is a Vt swap toward RVT and LVT after
-routing, on the paths that have slack.
+are LVT, most logic RVT or LVT, and SLVT must stay at or under 25% of cells.
+Synthesis maps to LVT and RVT only, and SLVT comes in where a repair or the post-route
+ECO swaps a cell for slack. Mapped with SLVT as well, synthesis left 38.9% of cells
+SLVT and the placed database 0.35, above the target until the ECO's Vt recovery. With
+LVT and RVT only, the placement of run ``signoff_fifth`` has 0.003 and its global
+route 0.034.
 
 On the first placement, without a clock tree, setup at SS came to a WNS of -17.1 ps
 and a TNS of -19.4 ps, inside the -41 ps allowed for the placed trial netlist. With a

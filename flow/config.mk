@@ -24,7 +24,7 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
 # Setup is closed at the slow corner, so synthesis maps against it. The first
 # Vt gives the flops, tie cells and clock gates.
 export CORNER = WC
-export ASAP7_USE_VT = LVT RVT SLVT
+export ASAP7_USE_VT = LVT RVT
 export DFF_LIB_FILE = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
 
 # The stock full and half adder map is slower than ABC's own mapping at this

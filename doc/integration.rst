@@ -52,11 +52,11 @@ it stops at the block edge and the M9 straps carry the supply over the block. M9
 no obstruction, so the top can place further M9 power straps between the pins.
 
 The static drop limit of 2% per rail is shared between the levels, because the drop
-in the top's grid and the drop inside the block add. In run ``signoff_fourth`` the block
-dropped 0.82% on VDD and 0.87% on VSS at 0.70 V (TT), at signoff's workload power of
-52.13 mW. That analysis feeds each net with an ideal supply at every M9 pin and
+in the top's grid and the drop inside the block add. In run ``signoff_fifth`` the block
+dropped 0.82% on VDD and 0.88% on VSS at 0.70 V (TT), at signoff's workload power of
+52.00 mW. That analysis feeds each net with an ideal supply at every M9 pin and
 counts 3.0 mW per ``fakeram_256x64`` and 2.5 mW per ``fakeregfile_128x64``. The
-top's grid therefore has 1.13% (7.9 mV) left from its supply to the block's M9 pins,
+top's grid therefore has 1.12% (7.8 mV) left from its supply to the block's M9 pins,
 measured at the same power.
 
 Clocks
@@ -214,7 +214,7 @@ corner or mode.
      - The full layout with the standard cells merged. ``fakeram_256x64`` and
        ``fakeregfile_128x64`` have no layout in the PDK, so their cells are empty and
        the top's DRC and LVS must take them as black boxes. The kit has no LVS deck,
-       and the block's DRC deck of 258 rules ran clean in run ``signoff_fourth``.
+       and the block's DRC deck of 258 rules ran clean in run ``signoff_fifth``.
    * - LEF
      - Abstract with the pins on their layers and edges, M1 to M7 blocked whole, M8
        blocked on the block's own straps and the supply pins on M9. It carries no

@@ -8,14 +8,13 @@ whole ``make signoff`` run from a clean clone, with the hand-off views written f
 that run's final database. How the top places and connects the block is described
 in *Cahow-DFE chip integration*.
 
-**Release 1.0 is not declared yet, and the block is not signed off.** Only a
-``SIGNOFF PASS`` verdict from ``signoff run signoff/cahow_dfe.toml`` signs the block
-off, and while signoff/pending has rows the best verdict is ``SIGNOFF OPEN``. The
-release waits for the closing run of the closure work. The latest whole run, run
-``signoff_fourth``, holds every change on main (F-1, F-2, F-3 and F-6) and met
-setup, hold and slew at every corner, and its verdict was ``SIGNOFF FAIL`` on the rtl
-check alone. Main now holds the change to synthesis that this check needs, and it
-waits for a new whole run. This note gives the procedure and the views, and the values printed as
+**Release 1.0 is not declared yet.** Only a ``SIGNOFF PASS`` verdict from ``signoff
+run signoff/cahow_dfe.toml`` signs the block off, and every target that signoff does
+not measure must pass the project's own check as well. The latest whole run, run
+``signoff_fifth``, holds every change on main (F-1, F-2, F-3 and F-6) and the flow of
+60d4c97. signoff's verdict on it is ``SIGNOFF PASS``, but the own checks of the narrow
+power ratio and the start utilization fail, and both stand in signoff/pending, so the
+release waits for the closing run of the closure work. This note gives the procedure and the views, and the values printed as
 *(release run)* are filled in from the release run, and from nothing else.
 
 Source
@@ -36,7 +35,7 @@ Verdict             |verdict|
 If the views stage or its check changes after the layout commit, the views are
 written at the views commit by ``make views KEEP_LAYOUT=1`` from the run's final
 database (``build/pnr/11_final.odb`` and ``11_final.gds``), and no stage before the
-views runs again. In run ``signoff_fourth`` the views came from the run itself, and
+views runs again. In run ``signoff_fifth`` the views came from the run itself, and
 the views check passed.
 
 Hand-off views
@@ -110,15 +109,12 @@ What is open
 ============
 
 Every item that the release run fails and that stands in signoff/pending is open, and
-the release run's list is |pending_rows| rows long. After run ``signoff_fourth`` the
+the release run's list is |pending_rows| rows long. After run ``signoff_fifth`` the
 list holds these items, each with its figure from that run:
 
-* The rtl check (708 registers differ over the random runs), because synthesis
-  widens the decimators' delay line into one memory word since change F-6
-* The narrow power ratio (0.706 against 0.55), after three attempts
-* The start utilization on the frozen outline (0.5269 after F-6, against 0.54
+* The narrow power ratio (0.708 against 0.55), after three attempts
+* The start utilization on the frozen outline (0.5276 after F-6, against 0.54
   within 0.005), in the own check and in the floorplan check
-* The SLVT share at placement (0.327), which the post-route ECO brings to 0.132
 
 The SRAM macros have typical timing views only, so every timing and power figure
 that rests on them stays an estimate even after sign-off. The DRC deck ran on part of

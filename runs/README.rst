@@ -288,6 +288,26 @@ sit beside this file.
      - 0 (router)
      - 17,893
      - signoff_fourth.rst
+   * - Synthesis with SLVT, stopped at detailed route
+     - cbfc03f
+     - make signoff from a clean clone, stopped at detailed route
+     - -11.4 (global route, repaired)
+     - -11
+     - +10.4 (FF, global route)
+     - 0
+     -
+     -
+     - signoff_fifth.rst
+   * - Fifth whole sign-off run, synthesis in LVT and RVT
+     - 60d4c97
+     - make signoff, to GDS, views and signoff
+     - +4.2
+     - 0
+     - +0.9 (FF, extracted, after the ECO)
+     - 0
+     - 0 (router)
+     - 18,115
+     - signoff_fifth.rst
 
 The clock tree and routing runs used the placement of 03:36 (flow of commit
 4775495 before the supply fix of 8d79dc1). The first full layout run routed the

@@ -11,69 +11,64 @@ is exactly what the new entry would have produced had it run throughout. The
 transmit path's 256-bit bus crosses the block through two registers of its own. The
 block is hardened flat on ASAP7 at 1228.8 MHz (813.8 ps) with five SRAM macros.
 
-![Final layout of the fourth whole sign-off run, routing metals M2 to M7: history macros west, state banks in the middle, alignment macro south-east, transmit strips along the north and south edges](runs/signoff_fourth.png)
+![Final layout of the fifth whole sign-off run, routing metals M2 to M7: history macros west, state banks in the middle, alignment macro south-east, transmit strips along the north and south edges](runs/signoff_fifth.png)
 
-The block is **not signed off**. The RTL was frozen at commit 61d96e5 with a die of
-242.028 x 153.090 um (37,052 um2), and four changes after the freeze stand in the
-specification's RTL freeze section, each with the report that called for it. The
-latest whole sign-off run, signoff_fourth (runs/signoff_fourth.rst), built the RTL
-that main holds (changes F-1, F-2, F-3 and F-6) from a clean clone of c3f5022, with
-the flow of d2a1b2e from global route on, to a routed layout with no router
-violation, a GDS and the hand-off views, and ran `make signoff` on it. In that run
-signoff's slack, electrical, clocks, drc, lvs, ir and power checks pass, so setup,
-hold and slew are met at every corner in both modes. Its verdict is SIGNOFF FAIL,
-because the rtl check fails (below), and the narrow power ratio misses its limit.
+The latest whole sign-off run, signoff_fifth (runs/signoff_fifth.rst), has
+signoff's verdict **SIGNOFF PASS** (28 checks passed, none failed), but the block is
+**not signed off at every target of the specification**. Two targets that signoff
+does not measure, and that the project's own checks hold, are missed: the narrow
+power ratio and the start utilization (below). Release 1.0 is not declared. The RTL
+was frozen at commit 61d96e5 with a die of 242.028 x 153.090 um (37,052 um2), and
+four changes after the freeze stand in the specification's RTL freeze section, each
+with the report that called for it. Run signoff_fifth built the RTL that main holds
+(changes F-1, F-2, F-3 and F-6) with the flow of 60d4c97, which synthesizes to LVT
+and RVT only, to a routed layout with no router violation, a GDS and the hand-off
+views, and ran `make signoff` on it. Setup, hold and slew are met at every corner in
+both modes, and the project's scan shift, four-state, share, views and idle power
+checks pass.
 Each figure below names its run in [runs/](runs/README.rst).
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Main clock at SS, 0.63 V, 100 C, OCV 5% | 813.8 ps | +3.53 ps, TNS 0, at SS in both modes after the ECO; worst path in the time base's divider (met) | signoff_fourth |
-| Hold at SS, TT and FF, both modes | met | +12.4 ps at SS, +8.0 at TT, +3.3 at FF (met), without a hold buffer in the ECO | signoff_fourth |
+| Main clock at SS, 0.63 V, 100 C, OCV 5% | 813.8 ps | +4.17 ps, TNS 0, at SS in both modes after the ECO; worst path into the sequencer's `task_centre_index` (met) | signoff_fifth |
+| Hold at SS, TT and FF, both modes | met | +21.9 ps at SS, +12.4 at TT, +0.9 at FF (met), without a hold buffer in the ECO | signoff_fifth |
 | Input throughput | at most 2.0 cycles per sample | 2.0 | bench `workload` |
 | Output throughput | at most 10.0 cycles per sample at 122.88 Msps | 10.0 | bench `workload` |
-| Gated flops | at least 85% | 94.1% of 15,413 flops on the final database | signoff_fourth |
-| SLVT share | at most 25% of cells | 13.2% on the final database after the post-route ECO (32.7% placed) | signoff_fourth; CI dry run of 2e9f1f2 |
-| Idle power | at most 15% of full load | 13.6% (full load 34.00 mW of standard cells at TT, every pin annotated from the extracted SPEF) | signoff_fourth |
-| Narrow power (one antenna, 20 MHz) | at most 55% of full load | 70.6% (miss); at placement 67.5% with F-3 (in the RTL), 68.2% with F-4 and 66.7% with F-5 (neither taken) | signoff_fourth; power_attempt_operand_hold, power_attempt_align_gate, power_attempt_fold |
-| Start utilization | 54% | 52.69% on the frozen outline after F-6 (open), 54.05% when the outline was frozen | signoff_fourth; signoff_second |
-| Outline | 1.6:1, long side east-west | core 237.708 x 148.770 um (1.598), die 37,052 um2, frozen | signoff_fourth (goals) |
-| Scan | chains of at most 500 flops | 32 chains of up to 484 flops, 15,413 flops, each shifting its pattern on the final netlist | signoff_fourth |
-| Port registers | within 30 ps of the mean clock arrival | clk at most +25.3 ps at SS, +17.8 at TT and +14.0 at FF from the mean; signoff's clocks check passes | signoff_fourth |
-| Clock slew | at most 60 ps at TT | 41.5 ps at most, on every clock pin | signoff_fourth |
-| Data slew | at most 320 ps | no pin over at any corner, worst 312.2 ps at SS | signoff_fourth |
-| Cells | about 50,000 (estimate) | 124,685 after synthesis | signoff_fourth |
-| Detailed route | no violation | 0 after 7 iterations, 96 min, 38.0 GB | signoff_fourth |
-| Static IR drop | at most 2% per rail | 0.82% on VDD and 0.87% on VSS at 52.13 mW, with ideal supplies on the M9 pins | signoff_fourth |
-| DRC, LVS | clean | DRC deck of 258 rules clean; LVS by tracing the GDS metal to the cells' pins, 0 opens of 129,517 nets and 0 shorts (the kit has no LVS deck, the macros are black boxes) | signoff_fourth |
-| Mutants | 26 of 30, 14 of 20 in control logic | 26 of 30, 18 of 20, with the engine margin tested in `seam_down` | signoff_fourth |
+| Gated flops | at least 85% | 94.1% of 15,413 flops on the final database | signoff_fifth |
+| SLVT share | at most 25% of cells | 3.4% on the final database, 0.3% placed (synthesis maps to LVT and RVT only) | signoff_fifth; CI dry run of 60d4c97 |
+| Idle power | at most 15% of full load | 13.4% (full load 33.87 mW of standard cells at TT, every pin annotated from the extracted SPEF) | signoff_fifth |
+| Narrow power (one antenna, 20 MHz) | at most 55% of full load | 70.8% (miss); at placement 67.5% with F-3 (in the RTL), 68.2% with F-4 and 66.7% with F-5 (neither taken) | signoff_fifth; power_attempt_operand_hold, power_attempt_align_gate, power_attempt_fold |
+| Start utilization | 54% | 52.76% on the frozen outline after F-6 (open), 54.05% when the outline was frozen | signoff_fifth; signoff_second |
+| Outline | 1.6:1, long side east-west | core 237.708 x 148.770 um (1.598), die 37,052 um2, frozen | signoff_fifth (goals) |
+| Scan | chains of at most 500 flops | 32 chains of up to 484 flops, 15,413 flops, each shifting its pattern on the final netlist | signoff_fifth |
+| Port registers | within 30 ps of the mean clock arrival | clk at most 18.6 ps at SS, 13.9 at TT and 12.5 at FF from the mean; signoff's clocks check passes | signoff_fifth |
+| Clock slew | at most 60 ps at TT | 45.4 ps at most, on every clock pin | signoff_fifth |
+| Data slew | at most 320 ps | no pin over at any corner, worst 263.3 ps at SS | signoff_fifth |
+| Cells | about 50,000 (estimate) | 124,968 after synthesis | signoff_fifth |
+| Detailed route | no violation | 0 after 5 iterations, 87 min, 37.9 GB | signoff_fifth |
+| Static IR drop | at most 2% per rail | 0.82% on VDD and 0.88% on VSS at 52.00 mW, with ideal supplies on the M9 pins | signoff_fifth |
+| DRC, LVS | clean | DRC deck of 258 rules clean; LVS by tracing the GDS metal to the cells' pins, 0 opens of 131,969 nets and 0 shorts (the kit has no LVS deck, the macros are black boxes) | signoff_fifth |
+| Mutants | 26 of 30, 14 of 20 in control logic | 26 of 30, 18 of 20, with the engine margin tested in `seam_down` | signoff_fifth |
 
 ## What is closed and what is open
 
-In the latest whole run (signoff_fourth), 27 checks of signoff pass, among them
-bench, coverage, mutants, gatesim, equiv, crossings, slack, electrical, clocks,
-routing, drc, lvs, ir, power, faults and goals, and so do the own scan shift,
-four-state, gated-flop, SLVT, views and idle power checks. The specification, the
-review tables, the bit-exact model, the RTL with its testbench, the constraints by
-mode and the whole flow to GDS and hand-off views (`doc/integration.rst`) are in
-place.
+In the latest whole run (signoff_fifth), all 28 checks of signoff that apply pass,
+among them bench, coverage, mutants, gatesim, equiv, rtl, crossings, slack,
+electrical, clocks, routing, drc, lvs, ir, power, faults and goals, and so do the own
+scan shift, four-state, gated-flop, SLVT, views, idle power and annotation checks.
+The specification, the review tables, the bit-exact model, the RTL with its
+testbench, the constraints by mode and the whole flow to GDS and hand-off views
+(`doc/integration.rst`) are in place.
 
 Open, each listed in `signoff/pending` with its figure and cause:
 
-- the rtl check: 708 of 14,768 registers differ over the random runs. Since
-  change F-6 the decimators' delay line is read only at constant indices, and
-  synthesis collects it into one memory word, so its flops lose the RTL's names
-  (906 registers without a partner), as the coefficient array did before its fix
-  in `flow/synth.tcl`. equiv and gatesim pass on the same netlist. Synthesis now
-  maps the line to registers ahead of memory_share, and the rtl check passes on a
-  synthesized netlist of main, but no final netlist has the change yet;
-- the narrow power ratio (70.6% against 55%), after three attempts of the narrow
+- the narrow power ratio (70.8% against 55%), after three attempts of the narrow
   power plan;
-- the start utilization, 52.69% on the frozen outline after F-6 took 610 um2 of
+- the start utilization, 52.76% on the frozen outline after F-6 took 610 um2 of
   cells out of the decimators (the outline stays frozen and nothing is added), in
-  the own check and in the floorplan check;
-- the SLVT share at placement (32.7%), which the post-route ECO brings to 13.2%.
+  the own check and in the floorplan check.
 
 The cell count stays about 2.5 times the customer's estimate, because every
 two-stage multiplier maps to about 2,000 cells at this clock
@@ -126,12 +121,12 @@ is 0 by default, which skips the buffers and keeps the routed wiring, and
 `ECO_ROUTE=1` turns them on. The tree stage runs in two sessions, the tree with its
 constraints and then the timing repair on the saved database. Global route repairs
 hold to 12 ps and gives every scan link across clock leaves that is under 18 ps a
-delay buffer, and in run signoff_fourth the ECO then needed no hold buffer. The
-random comparison of the decimator with the module at the freeze
+delay buffer, and in runs signoff_fourth and signoff_fifth the ECO then needed no hold
+buffer. The random comparison of the decimator with the module at the freeze
 (`tests/decimator/compare.sh`, with `check_damage.sh` beside it) checks change F-6,
-as `tests/align/compare.sh` checks F-2. CI took 52 minutes on a clean clone of
-2e9f1f2 beside a detailed route, most of it in synthesis and placement (49 minutes),
-with the function checks beside them (18 minutes).
+as `tests/align/compare.sh` checks F-2. CI took 44 minutes on a clean clone of
+60d4c97 beside a detailed route, most of it in synthesis and placement (42 minutes,
+28 of them in global placement), with the function checks beside them (16 minutes).
 
 ## Layout of the repository
 

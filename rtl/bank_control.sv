@@ -153,8 +153,8 @@ module bank_control #(
   assign sample_written_end = smp_n[9:0] + 10'd1;
 
   // Stage outputs count as written when the set loads, so the next block may start while the
-  // set is still draining. That block reads its oldest inputs first and cannot read a word of
-  // this set earlier than three cycles after the word is written.
+  // set is still draining. Word j is written before that block's step j - 2 can read it, and
+  // the folded read orders read no set word earlier (scripts/gen_coeffs.py checks them).
   assign stage_written = finalize && !finish_to_result;
   assign stage_written_region = finish_stage + 2'd1;
   assign stage_written_end = finish_index + (finish_farrow ? 10'd3 : 10'(LANES));

@@ -3,7 +3,9 @@
 // still being read. A block is ready when its newest input is written and its outputs have room
 // in the next region. We run one block at a time, the active context first and the later stage
 // first, and issue one bank read per cycle with the step that selects the lane coefficients.
-module engine_sequencer #(
+module engine_sequencer
+  import dfe_coeff_pkg::FOLD_ORDER;
+#(
   parameter int LANES = 4,
   // Written counts are compared modulo 2^CW. Every difference that matters stays well inside
   // +-64 because the room check bounds the writers, so ten bits leave a wide margin.
@@ -98,9 +100,7 @@ module engine_sequencer #(
   logic [1:0]    task_region;
   logic [4:0]    task_step;
   logic [4:0]    task_final_step;
-  logic [4:0]    task_turn_step;
-  logic [5:0]    task_index;
-  logic [5:0]    task_centre_index;
+  logic [5:0]    task_base;
   logic [28:0]   task_block;
   logic [28:0]   task_r_base;
   logic          task_to_result;
@@ -430,37 +430,69 @@ module engine_sequencer #(
       case (select_kind)
         KIND_HB1: begin
           task_final_step <= 5'(HB1_STEPS - 1);
-          task_turn_step <= 5'(LANES + 12);
-          task_index <= select_twice - 6'd25;
-          task_centre_index <= select_twice - 6'd12;
+          task_base <= select_twice - 6'd25;
         end
         KIND_HB2: begin
           task_final_step <= 5'(HB2_STEPS - 1);
-          task_turn_step <= 5'(LANES + 6);
-          task_index <= select_twice - 6'd13;
-          task_centre_index <= select_twice - 6'd6;
+          task_base <= select_twice - 6'd13;
         end
         default: begin
           task_final_step <= 5'(FARROW_STEPS - 1);
-          task_turn_step <= 5'd31;
-          task_index <= select_block[5:0];
-          task_centre_index <= '0;
+          task_base <= select_block[5:0];
         end
       endcase
     end else if (issue) begin
       task_step <= task_step + 5'd1;
       at_final <= (task_step + 5'd1 == task_final_step);
-      if (task_kind == KIND_FARROW) begin
-        if (task_step != 5'd0) begin
-          task_index <= task_index + 6'd1;
+    end
+  end
+
+  // Read offsets from the block's oldest odd-offset sample. A halfband block takes its odd
+  // samples in the folded order and then the LANES centres, and a Farrow block reads its
+  // first sample twice.
+  localparam int OFFSET_STEPS = HB1_STEPS;
+
+  typedef logic [3*OFFSET_STEPS*6-1:0] offset_table_t;
+
+  function automatic offset_table_t build_offsets();
+    offset_table_t value;
+    int half;
+    logic [5:0] distance;
+    value = '0;
+    for (int kind = 0; kind < 3; kind++) begin
+      half = (kind == 0) ? 13 : 7;
+      for (int step = 0; step < OFFSET_STEPS; step++) begin
+        if (kind == 2) begin
+          distance = (step == 0) ? 6'd0 : 6'(step - 1);
+        end else if (step < half + LANES) begin
+          distance = {FOLD_ORDER[LANES-4][kind][step], 1'b0};
+        end else begin
+          distance = 6'(half + 2 * (step - half - LANES));
         end
-      end else if (task_step == task_turn_step) begin
-        task_index <= task_centre_index;
-      end else begin
-        task_index <= task_index + 6'd2;
+        value[(kind * OFFSET_STEPS + step)*6 +: 6] = distance;
+      end
+    end
+    return value;
+  endfunction
+
+  localparam offset_table_t OFFSETS = build_offsets();
+
+  logic [5:0] read_offset;
+
+  always_comb begin
+    read_offset = '0;
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int step = 0; step < OFFSET_STEPS; step++) begin
+        if (task_kind == 2'(kind) && task_step == 5'(step)) begin
+          read_offset = read_offset | OFFSETS[(kind * OFFSET_STEPS + step)*6 +: 6];
+        end
       end
     end
   end
+
+  logic [5:0] task_index;
+
+  assign task_index = task_base + read_offset;
 
   // Read step
   always_ff @(posedge clk) begin

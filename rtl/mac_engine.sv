@@ -267,6 +267,8 @@ module mac_engine #(
   // Lanes
   logic [17:0]      coeff [LANES];
   logic [LANES-1:0] coeff_active;
+  logic [LANES-1:0] coeff_hold;
+  logic [LANES-1:0] coeff_pair;
   logic [LANES-1:0] coeff_first;
   logic [63:0]      lane_result [LANES];
 
@@ -277,6 +279,8 @@ module mac_engine #(
     .read_step(data_step),
     .coeff    (coeff),
     .active   (coeff_active),
+    .hold     (coeff_hold),
+    .pair     (coeff_pair),
     .first    (coeff_first)
   );
 
@@ -287,6 +291,8 @@ module mac_engine #(
       .clk_ant1  (clk_ant1),
       .rst       (rst),
       .load      (data_valid && coeff_active[lane]),
+      .hold      (data_valid && coeff_hold[lane]),
+      .pair      (coeff_pair[lane]),
       .load_first(coeff_first[lane]),
       .coeff_in  (coeff[lane]),
       .sample_in (sample),

@@ -1,4 +1,6 @@
-// One MAC lane: a coefficient times the I and Q of both antennas into four 40-bit accumulators
+// One MAC lane: a coefficient times the I and Q of both antennas into four accumulators.
+// Each half can keep one sample in its hold register and later load the sum of that sample
+// and the next one into the multiplier operand, so a symmetric tap pair costs one product.
 module mac_lane (
   input  logic        clk,
   input  logic        clk_ant0,
@@ -6,12 +8,18 @@ module mac_lane (
   input  logic        rst,
 
   input  logic        load,
+  input  logic        hold,
+  input  logic        pair,
   input  logic        load_first,
   input  logic [17:0] coeff_in,
   input  logic [63:0] sample_in,
 
   output logic [63:0] result
 );
+
+  // Every sum of a filter stays below 2^33 in magnitude (HB1's taps add up to 190,520 in
+  // absolute value, times 2^15), so 35 bits hold it exactly, as in the decimator.
+  localparam int ACC_WIDTH = 35;
 
   // Step valid flags
   logic multiply_valid;
@@ -33,7 +41,9 @@ module mac_lane (
   // fold kept switching in single-antenna parts although their operands were held.
   for (genvar half = 0; half < 2; half++) begin : g_half
     logic        half_clk;
-    logic [31:0] operand;
+    logic [31:0] held;
+    logic [33:0] operand;
+    logic [33:0] pre_sum;
     logic [17:0] coeff;
     logic        multiply_first;
     logic        accumulate_first;
@@ -45,8 +55,24 @@ module mac_lane (
     end
 
     always_ff @(posedge half_clk) begin
+      if (hold) begin
+        held <= sample_in[32*half +: 32];
+      end
+    end
+
+    // Pre-add of a tap pair, 17 bits because two full-scale samples can add to -65536
+    for (genvar component = 0; component < 2; component++) begin : g_pre_add
+      logic signed [16:0] sample_value;
+      logic signed [16:0] held_value;
+
+      assign sample_value = 17'(signed'(sample_in[32*half + 16*component +: 16]));
+      assign held_value = pair ? 17'(signed'(held[16*component +: 16])) : 17'sd0;
+      assign pre_sum[17*component +: 17] = sample_value + held_value;
+    end
+
+    always_ff @(posedge half_clk) begin
       if (load) begin
-        operand <= sample_in[32*half +: 32];
+        operand <= pre_sum;
         coeff <= coeff_in;
         multiply_first <= load_first;
       end
@@ -61,20 +87,20 @@ module mac_lane (
     for (genvar component = 0; component < 2; component++) begin : g_component
       localparam int PART = 2 * half + component;
 
-      logic [39:0] accumulator;
-      logic [39:0] addend;
-      logic [39:0] sum;
+      logic [ACC_WIDTH-1:0] accumulator;
+      logic [ACC_WIDTH-1:0] addend;
+      logic [ACC_WIDTH-1:0] sum;
 
       assign addend = accumulate_first ? '0 : accumulator;
 
       mul_csa #(
-        .AW(16),
+        .AW(17),
         .BW(18),
-        .OW(40)
+        .OW(ACC_WIDTH)
       ) u_multiplier (
         .clk   (half_clk),
         .enable(multiply_valid),
-        .a     (operand[16*component +: 16]),
+        .a     (operand[17*component +: 17]),
         .b     (coeff),
         .addend(addend),
         .result(sum)
@@ -86,14 +112,14 @@ module mac_lane (
         end
       end
 
-      // Round half up and saturate: floor((acc + 2^16) / 2^17) is acc[39:17] + acc[16]
-      logic [22:0] scaled;
-      logic        overflow_high;
-      logic        overflow_low;
+      // Round half up and saturate: floor((acc + 2^16) / 2^17) is acc[34:17] + acc[16]
+      logic [ACC_WIDTH-18:0] scaled;
+      logic                  overflow_high;
+      logic                  overflow_low;
 
-      assign scaled = accumulator[39:17] + {22'd0, accumulator[16]};
-      assign overflow_high = !scaled[22] && (scaled[21:15] != '0);
-      assign overflow_low = scaled[22] && (scaled[21:15] != '1);
+      assign scaled = accumulator[ACC_WIDTH-1:17] + (ACC_WIDTH-17)'(accumulator[16]);
+      assign overflow_high = !scaled[ACC_WIDTH-18] && (scaled[ACC_WIDTH-19:15] != '0);
+      assign overflow_low = scaled[ACC_WIDTH-18] && (scaled[ACC_WIDTH-19:15] != '1);
 
       always_comb begin
         if (overflow_high) begin

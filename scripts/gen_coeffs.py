@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 """Generate the fixed filter coefficients and the sine table of Cahow-DFE.
 
-Writes rtl/gen/dfe_coeff_pkg.sv, model/coeffs.py and doc/gen/filter_responses.rst.
+Writes rtl/gen/dfe_coeff_pkg.sv, model/coeffs.py and doc/gen/filter_responses.rst, and
+checks the folded read orders of the engine's halfband blocks.
 Run from the repository root: python3 scripts/gen_coeffs.py
 """
 import math
@@ -107,6 +108,63 @@ def band_summary(taps, rate, passband, stopband):
     return max(pass_db) - min(pass_db), -max(stop_db)
 
 
+# Odd-offset read order of a halfband block for LANES = 4, 5 and 6. Read k is the sample
+# 2 m0 + 1 - (N_s - 1) + 2k, and lane b pairs read k with read N_s // 2 + 2b - k. Each lane half
+# holds one sample, so a pair is folded when its first read finds the hold free and the
+# lane holds nothing else when the partner comes. These orders leave the fewest pairs
+# unfolded (searched exhaustively at 4 lanes, best found at 5 and 6).
+FOLD_ORDERS = {
+    (13, 4): [0, 2, 15, 13, 4, 11, 6, 9, 8, 7, 10, 5, 12, 3, 1, 14, 16],
+    (13, 5): [0, 2, 17, 15, 4, 13, 6, 11, 8, 9, 10, 7, 12, 5, 1, 14, 3, 16],
+    (13, 6): [0, 1, 2, 15, 13, 4, 8, 14, 9, 6, 17, 11, 12, 7, 3, 10, 16, 5, 18],
+    (7, 4): [0, 2, 1, 9, 7, 4, 5, 6, 8, 3, 10],
+    (7, 5): [0, 2, 7, 1, 8, 9, 6, 3, 4, 11, 5, 10],
+    (7, 6): [0, 10, 7, 2, 5, 4, 3, 12, 11, 6, 1, 8, 9],
+}
+FOLD_WIDTH = 19
+
+
+def fold_roles(half, lanes, order):
+    """Role of every lane at every odd read: '.' none, 'H' hold, 'P' pair, 'S' single."""
+    roles = []
+    for lane in range(lanes):
+        held = None
+        seen = set()
+        row = []
+        for k in order:
+            tap = 2 * half + 2 * lane - 2 * k
+            partner = half + 2 * lane - k
+            if tap < 0 or tap > 2 * half:
+                row.append(".")
+            elif held == partner:
+                row.append("P")
+                held = None
+            elif partner in seen or held is not None:
+                row.append("S")
+            else:
+                row.append("H")
+                held = k
+            seen.add(k)
+        if held is not None:
+            sys.exit(f"fold order {order}: lane {lane} ends with a held sample")
+        roles.append("".join(row))
+    return roles
+
+
+def check_fold_orders():
+    for (half, lanes), order in FOLD_ORDERS.items():
+        if sorted(order) != list(range(half + lanes)):
+            sys.exit(f"fold order for {half}, {lanes} is not a permutation")
+        if half == 7:
+            # Set word j of the HB1 or HB2 block before is written three cycles before
+            # the earliest read at step j - 2, so the newest reads must not come too early.
+            for step, k in enumerate(order):
+                word = 1 - 2 * half + 2 * k - lanes
+                if word > step + 2:
+                    sys.exit(f"fold order for {half}, {lanes}: read {k} at step {step} is too early")
+        fold_roles(half, lanes, order)
+
+
 def check_range(name, taps):
     for c in taps:
         if c < COEFF_MIN or c > COEFF_MAX:
@@ -118,6 +176,20 @@ def sv_array(name, width, values):
     return f"  localparam logic signed [{width - 1}:0] {name} [{len(values)}] = '{{\n{body}\n  }};\n"
 
 
+def fold_array():
+    rows = []
+    for lanes in (4, 5, 6):
+        kinds = []
+        for half in (13, 7):
+            order = FOLD_ORDERS[(half, lanes)]
+            padded = order + [0] * (FOLD_WIDTH - len(order))
+            kinds.append("'{" + ", ".join(f"5'd{k}" for k in padded) + "}")
+        rows.append("    '{\n      " + ",\n      ".join(kinds) + "\n    }")
+    body = ",\n".join(rows)
+    return (f"  // Odd-offset read order of HB1 and HB2/HB3 blocks, by LANES - 4\n"
+            f"  localparam logic [4:0] FOLD_ORDER [3][2][{FOLD_WIDTH}] = '{{\n{body}\n  }};\n")
+
+
 def main():
     hd = decimator_taps()
     h1 = halfband_taps(27, 6.0)
@@ -125,6 +197,7 @@ def main():
     w13 = lagrange_weights(1 / 3)
     w23 = lagrange_weights(2 / 3)
     sinq = sine_quarter()
+    check_fold_orders()
 
     for name, taps in (("HD", hd), ("H1", h1), ("H2", h2), ("W13", w13), ("W23", w23)):
         check_range(name, taps)
@@ -146,6 +219,8 @@ def main():
           sv_array("W23", 18, w23),
           "\n",
           sv_array("SINQ", 16, sinq),
+          "\n",
+          fold_array(),
           "\nendpackage\n"]
     (ROOT / "rtl/gen").mkdir(parents=True, exist_ok=True)
     (ROOT / "rtl/gen/dfe_coeff_pkg.sv").write_text("".join(sv))

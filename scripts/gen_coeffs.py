@@ -110,13 +110,13 @@ def band_summary(taps, rate, passband, stopband):
 
 # Odd-offset read order of a halfband block for LANES = 4, 5 and 6. Read k is the sample
 # 2 m0 + 1 - (N_s - 1) + 2k, and lane b pairs read k with read N_s // 2 + 2b - k. Each lane half
-# holds one sample, so a pair is folded when its first read finds the hold free and the
-# lane holds nothing else when the partner comes. These orders leave the fewest pairs
-# unfolded (searched exhaustively at 4 lanes, best found at 5 and 6).
+# holds one sample, so a pair is folded when its first read finds the hold free. An
+# exhaustive search over the read orders found these, which leave the fewest pairs
+# unfolded under that rule.
 FOLD_ORDERS = {
     (13, 4): [0, 2, 15, 13, 4, 11, 6, 9, 8, 7, 10, 5, 12, 3, 1, 14, 16],
     (13, 5): [0, 2, 17, 15, 4, 13, 6, 11, 8, 9, 10, 7, 12, 5, 1, 14, 3, 16],
-    (13, 6): [0, 1, 2, 15, 13, 4, 8, 14, 9, 6, 17, 11, 12, 7, 3, 10, 16, 5, 18],
+    (13, 6): [0, 2, 6, 15, 17, 13, 4, 11, 8, 9, 10, 7, 3, 12, 1, 14, 16, 5, 18],
     (7, 4): [0, 2, 1, 9, 7, 4, 5, 6, 8, 3, 10],
     (7, 5): [0, 2, 7, 1, 8, 9, 6, 3, 4, 11, 5, 10],
     (7, 6): [0, 10, 7, 2, 5, 4, 3, 12, 11, 6, 1, 8, 9],

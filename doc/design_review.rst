@@ -254,6 +254,24 @@ Each change to the frozen RTL names the report or failing check that calls for i
      - all 16 bench items, coverage and mutants (26 of 30, 18 of 20 in control logic,
        the survivors as before); a random comparison with the frozen module
        (tests/decimator/compare.sh)
+   * - F-5
+     - The narrow power check misses 0.55 (0.706 on the final netlist of run
+       ``signoff_fourth``), and the plan's lever for the lanes is the fold of the
+       symmetric halfband pairs, which took narrow from 0.682 to 0.667 at placement
+       (record *Folding the symmetric halfband pairs*). Each lane half now holds the
+       first sample of a pair in a hold register and multiplies the 17-bit sum with
+       its partner once. The blocks read in a folded order that leaves 6 of 28 HB1 and
+       4 of 16 HB2 pairs unfolded, and the lane accumulators narrow from 40 to 35 bits.
+       Its cells took start utilization to 0.5575 on the RTL of 3fa40df. After F-6 it
+       is 0.5391, inside 0.54 within 0.005.
+     - Every output bit and output cycle is unchanged. Synthesis gives 129,227 cells
+       and 16,395.2 um2 (405 um2 over main), and the start
+       utilization is 0.5391. The worst setup slack at placement is +14.9 ps at SS
+       with ideal clocks (record *Folded halfband pairs on change F-6*).
+     - all 16 bench items, coverage and mutants (26 of 30, 18 of 20 in control logic,
+       the survivors as before); tests/engine/compare.sh (every engine result and
+       stage write of the twelve bench runs against the frozen RTL); the floorplan
+       check (56 of 56)
 
 Review of the narrow power plan
 ===============================
@@ -337,10 +355,10 @@ halves*, and the specification's own figures. Powers are standard-cell mW at TT.
        about 78 um2 before the start utilization leaves 0.54 within 0.005 (0.5428 now,
        and the 80 flops of F-3 took 81 um2), and the 31 ``clk`` chains have room for
        about 580 flops before 500.
-     - Open. The fold needs a window design whose flops and area fit, with every other
-       lever, in the frozen outline and the chain limit, and a task turnaround still at
-       2 cycles, since at 3 the catch-up takes all 960 periods. Otherwise the row's 0.89
-       mW must come from another part.
+     - Taken in part by change F-5. One hold register per lane half leaves 6 of 28
+       HB1 and 4 of 16 HB2 pairs unfolded, adds 24 flops net because the accumulators
+       narrow, and keeps the task turnaround at 2 cycles. After change F-6 its cells
+       fit the frozen outline (start utilization 0.5391).
      - synthesis and the floorplan check of the fold's RTL, ``seam_farrow``
    * - P-7
      - Moving unit gates nearer the root costs each gate its subtree's latency on the

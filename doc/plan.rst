@@ -47,7 +47,7 @@ Number formats and rounding
 
 Samples are 16-bit two's complement I and Q. Coefficients are 18-bit two's complement
 with value ``c / 2^17``, so they cover [-1, 1). Every filter stage forms the exact sum
-of products in a 40-bit accumulator, with no rounding inside, and then rounds half-up
+of products in a 35-bit accumulator, with no rounding inside, and then rounds half-up
 and saturates once:
 
 .. code-block:: text
@@ -211,7 +211,7 @@ MAC engine
 
 The engine has ``LANES`` lanes (default 4, range 4 to 6). A lane multiplies one 18-bit
 coefficient into the complex samples of both antennas and accumulates, so it holds
-four 16 x 18 multipliers and four 40-bit accumulators. A bank word holds one index of
+four 17 x 18 multipliers and four 35-bit accumulators. A bank word holds one index of
 one stage for both antennas (``{ant1 Q, ant1 I, ant0 Q, ant0 I}``), so one read per
 cycle feeds every lane. Every multiplier in the design is split into two stages:
 Booth radix-4 recoding with a carry-save tree to two vectors, then the final add with
@@ -250,14 +250,40 @@ and applies 2^16 each time. The sum is then exactly ``2^17 u`` and rounds back t
 
 **Block processing.** Lanes ``b = 0..LANES-1`` compute outputs ``m0 + b`` of one
 halfband, where ``m0`` is a global multiple of ``LANES``. A block reads the odd-offset
-samples ``2m0 + 1 - (N_s - 1)`` to ``2m0 + 2 LANES - 1`` in steps of 2 and the
-``LANES`` centre samples. Lane ``b`` applies ``h[2(m0 + b) + 1 - i]`` to read sample
-``i`` (0 outside the filter), and a zero coefficient holds the lane's operand
-registers, so it adds nothing and toggles nothing. A block costs ``13 + 2 LANES``
+samples ``2m0 + 1 - (N_s - 1)`` to ``2m0 + 2 LANES - 1``, in the folded order below,
+and then the ``LANES`` centre samples. Lane ``b`` applies ``h[2(m0 + b) + 1 - i]`` to
+read sample ``i`` (0 outside the filter), and a zero coefficient holds the lane's
+operand registers, so it adds nothing and toggles nothing. A block costs ``13 + 2 LANES``
 read cycles for HB1 and ``7 + 2 LANES`` for HB2 and HB3. A Farrow block ``j`` uses
 lanes 0 to 2 for ``k = 3j, 3j+1, 3j+2`` and reads ``u[4j-1]`` twice and then
 ``u[4j]`` to ``u[4j+3]``, six reads in all. Lane 1 applies ``w13[-1]`` to only one of
 the two reads of ``u[4j-1]``.
+
+**Folding.** The halfband taps are symmetric, so a lane can add the two samples of a
+tap pair and multiply the sum once. Each antenna half of a lane has one hold register.
+The first sample of a pair waits there, and when its partner is read the lane loads
+the 17-bit sum into its operand register. Two full-scale samples add to as little as
+-65,536, which is why the multipliers take 17 bits. A pair whose first sample finds
+the hold register taken is multiplied one sample at a time, and so is its partner.
+One read stream feeds every lane, and the pairs of lane ``b`` are centred one odd read
+later than those of lane ``b - 1``, so no order folds every pair with one register per
+half (that would take two in the outer lanes). Odd read ``k`` is sample
+``2m0 + 1 - (N_s - 1) + 2k``, and at ``LANES`` = 4 the blocks read in this order:
+
+===========  =========================================================  ==========
+Kind         Odd reads ``k``, in order                                  Unfolded
+===========  =========================================================  ==========
+HB1          0, 2, 15, 13, 4, 11, 6, 9, 8, 7, 10, 5, 12, 3, 1, 14, 16   6 of 28
+HB2, HB3     0, 2, 1, 9, 7, 4, 5, 6, 8, 3, 10                           4 of 16
+===========  =========================================================  ==========
+
+With one hold register per half no order leaves fewer pairs unfolded, so an HB1 block
+costs 38 products instead of 60 and an HB2 block 24 instead of 36. The orders for 5
+and 6 lanes are set in the coefficient generator. An HB2 or HB3 block can start while the set of the
+block before is still being written, and word ``j`` of that set can be read from
+step ``j - 2`` on, so the generator checks that no order reads a set word earlier.
+The fold changes the order of the reads, not their number or the step of the last
+one, so every output leaves the engine in the same cycle as without it.
 
 A block is ready when its newest input has been written. Its outputs go into the next
 stage's region of the same bank, or to the alignment buffer from the last stage. Every
@@ -480,8 +506,11 @@ The task and margin rows were estimates. In the engine's unit simulation the wor
 case, 3 HB, took 916 cycles from the stage-0 write of a sample to the engine output of
 the beat that represents it, against ``10 G = 1,100`` cycles, so the margin is 184
 cycles (161 at ``LANES`` = 5 and 174 at 6). A block took at most 53 cycles from ready
-to its last output. The ``kinds`` run checks every beat against its release time. The
-3 HB row dominates every ``LANES`` in range, so one ``G`` serves every kind.
+to its last output. The ``kinds`` run checks every beat against its release time.
+With the fold of change F-5 the engine gives every result and stage write in the same
+cycle and with the same value as the RTL at the freeze, in all twelve bench runs
+(37,692 events, ``tests/engine/compare.sh``), so these latencies and the margin of
+184 cycles stand. The 3 HB row dominates every ``LANES`` in range, so one ``G`` serves every kind.
 
 The margin must also cover the drain of held beats after a stall of ``out_ready``
 (section *Alignment buffer and framer*), because a beat that reaches the buffer during
@@ -531,8 +560,9 @@ period budget holds for ``T`` up to 4, and the catch-up below sets the tighter l
 In the unit simulation both contexts on 2 HB 3/4 used 7.75 cycles per period, and
 8.04 while one of them caught up. With three lanes a 3 HB context alone needs 4.79
 read cycles and the pair exceeds the period once turnaround is added, which is why
-``LANES`` starts at 4. The testbench asserts in every run that the demand never
-exceeds the period.
+``LANES`` starts at 4. The fold (section "MAC engine") changes the order of the reads
+but not their number, so this budget holds with it. The testbench asserts in every
+run that the demand never exceeds the period.
 
 Warm-up, notice and catch-up
 ----------------------------
@@ -1010,10 +1040,10 @@ named lever reaches, and "%" is the share of the full-load total at target
      - 1.40
      - 3.8
      - 0.07
-     - Fold the symmetric halfband pairs. A block then reads from both ends toward
-       its centre, and each lane half keeps the first sample of a pair until its
-       partner arrives, so narrow needs 10.5 products per period instead of 19.5.
-       The estimate includes the pair registers and pre-adders.
+     - Fold the symmetric halfband pairs (change F-5). Each lane half keeps the
+       first sample of a pair in one hold register until its partner arrives, so
+       narrow needs 12.5 products per period instead of 19.5 (10.5 if every pair
+       were folded). The estimate includes the pair registers and pre-adders.
    * - Lanes, antenna 1 halves
      - 1.49
      - 0.10
@@ -1135,15 +1165,17 @@ leave it above 0.55 on a final netlist, it stays listed with its best figure and
 cause, and the release goes on from the best routed database.
 
 The second and third attempts were measured at placement against the placement of
-commit 3fa40df (narrow 0.682 there) and neither is in the RTL. Opening
-``u_core_gate`` only in cycles where a register under it changes (F-4, record
-*Alignment buffer gate opened only for a change*) lowers its open share in every
-workload, and full load gains as much as narrow, so by our estimate the ratio stays
-at 0.729 on a final netlist. Folding the symmetric halfband pairs (F-5, record
-*Folding the symmetric halfband pairs*) takes narrow to 0.667 at placement, but its
-pre-adders and wider multipliers add 471 um2 of cells, and start utilization goes to
-0.5575, outside the band of the frozen outline. The narrow ratio therefore stays
-listed with the figure of F-3. At placement ``core_clk`` is one net from an ICGx1
+commit 3fa40df (narrow 0.682 there). Opening ``u_core_gate`` only in cycles where a
+register under it changes (F-4, record *Alignment buffer gate opened only for a
+change*) lowers its open share in every workload, and full load gains as much as
+narrow, so by our estimate the ratio stays at 0.729 on a final netlist, and F-4 is
+not in the RTL. Folding the symmetric halfband pairs (F-5, record *Folding the
+symmetric halfband pairs*) takes narrow to 0.667 at placement. Its pre-adders and
+wider multipliers add 471 um2 of cells, which took start utilization to 0.5575
+until change F-6 freed 610 um2 in the decimators. F-5 is now in the RTL, with a
+start utilization of 0.5391 (record *Folded halfband pairs on change F-6*).
+No final netlist has it yet, so the narrow ratio stays listed with the figure of run
+``signoff_fourth`` (0.706). At placement ``core_clk`` is one net from an ICGx1
 to 1,292 flops with a slew of 5.7 ns, and the power tool holds its activity to about
 0.21 transitions per cycle, so a change to that gate can be judged only on a final
 netlist.
@@ -1332,3 +1364,23 @@ Changes after the freeze
   Every output is unchanged, cycle by cycle. In run ``signoff_fourth`` no extracted
   setup miss ends on a pre-adder, and the decimators lost 610 um2 of cells, so the
   start utilization on the frozen outline is 0.5269.
+
+- **Symmetric halfband pairs folded (F-5).** The narrow power check misses its
+  limit of 0.55 of full load, at 0.729 in run ``signoff_second`` and 0.706 on the
+  final netlist of run ``signoff_fourth``, and the narrow power plan names the fold as
+  the lever of its row "Lanes, antenna 0 halves and shared lane registers". Each lane
+  half now has a 32-bit hold register, and halfband blocks read their odd-offset
+  samples in the folded order of section "MAC engine". The first sample of a tap pair
+  waits in the hold register, and its partner loads the 17-bit sum into the operand
+  register, so the pair costs one product and narrow needs 12.5 products per period
+  instead of 19.5. The lane multipliers take 17-bit operands, and the lane
+  accumulators and carry-save vectors are 35 bits wide instead of 40, which still
+  holds every sum exactly. The number of reads and the step of each task's last read
+  are unchanged, so the engine cycle budget holds, and every engine result comes in
+  the same cycle with the same value as before (section "Release delay"). On the RTL
+  of commit 3fa40df the fold took narrow from 0.682 to 0.667 of full load at placement
+  (record *Folding the symmetric halfband pairs*), but its 471 um2 of cells took the
+  start utilization to 0.5575, so it was kept out of the RTL. Change F-6 has since
+  taken 610 um2 out of the decimators. With both changes synthesis gives 16,395.2 um2
+  of standard cells and the start utilization is 0.5391, back inside 0.54 within
+  0.005 on the frozen outline (record *Folded halfband pairs on change F-6*).

@@ -14,10 +14,10 @@ block is hardened flat on ASAP7 at 1228.8 MHz (813.8 ps) with five SRAM macros.
 ![Final layout of the fourth whole sign-off run, routing metals M2 to M7: history macros west, state banks in the middle, alignment macro south-east, transmit strips along the north and south edges](runs/signoff_fourth.png)
 
 The block is **not signed off**. The RTL was frozen at commit 61d96e5 with a die of
-242.028 x 153.090 um (37,052 um2), and four changes after the freeze stand in the
+242.028 x 153.090 um (37,052 um2), and five changes after the freeze stand in the
 specification's RTL freeze section, each with the report that called for it. The
 latest whole sign-off run, signoff_fourth (runs/signoff_fourth.rst), built the RTL
-that main holds (changes F-1, F-2, F-3 and F-6) from a clean clone of c3f5022, with
+of changes F-1, F-2, F-3 and F-6 from a clean clone of c3f5022, with
 the flow of d2a1b2e from global route on, to a routed layout with no router
 violation, a GDS and the hand-off views, and ran `make signoff` on it. In that run
 signoff's slack, electrical, clocks, drc, lvs, ir and power checks pass, so setup,
@@ -36,8 +36,8 @@ Each figure below names its run in [runs/](runs/README.rst).
 | Gated flops | at least 85% | 94.1% of 15,413 flops on the final database | signoff_fourth |
 | SLVT share | at most 25% of cells | 13.2% on the final database after the post-route ECO (32.7% placed) | signoff_fourth; CI dry run of 2e9f1f2 |
 | Idle power | at most 15% of full load | 13.6% (full load 34.00 mW of standard cells at TT, every pin annotated from the extracted SPEF) | signoff_fourth |
-| Narrow power (one antenna, 20 MHz) | at most 55% of full load | 70.6% (miss); at placement 67.5% with F-3 (in the RTL), 68.2% with F-4 and 66.7% with F-5 (neither taken) | signoff_fourth; power_attempt_operand_hold, power_attempt_align_gate, power_attempt_fold |
-| Start utilization | 54% | 52.69% on the frozen outline after F-6 (open), 54.05% when the outline was frozen | signoff_fourth; signoff_second |
+| Narrow power (one antenna, 20 MHz) | at most 55% of full load | 70.6% (miss); at placement 67.5% with F-3, 68.2% with F-4 (not taken) and 66.7% with F-5 (in the RTL since it fits after F-6) | signoff_fourth; power_attempt_operand_hold, power_attempt_align_gate, power_attempt_fold |
+| Start utilization | 54% | 53.91% on the frozen outline with F-5 and F-6, 52.69% after F-6 alone, 54.05% when the outline was frozen | fold_on_f6; signoff_fourth; signoff_second |
 | Outline | 1.6:1, long side east-west | core 237.708 x 148.770 um (1.598), die 37,052 um2, frozen | signoff_fourth (goals) |
 | Scan | chains of at most 500 flops | 32 chains of up to 484 flops, 15,413 flops, each shifting its pattern on the final netlist | signoff_fourth |
 | Port registers | within 30 ps of the mean clock arrival | clk at most +25.3 ps at SS, +17.8 at TT and +14.0 at FF from the mean; signoff's clocks check passes | signoff_fourth |
@@ -70,9 +70,6 @@ Open, each listed in `signoff/pending` with its figure and cause:
   synthesized netlist of main, but no final netlist has the change yet;
 - the narrow power ratio (70.6% against 55%), after three attempts of the narrow
   power plan;
-- the start utilization, 52.69% on the frozen outline after F-6 took 610 um2 of
-  cells out of the decimators (the outline stays frozen and nothing is added), in
-  the own check and in the floorplan check;
 - the SLVT share at placement (32.7%), which the post-route ECO brings to 13.2%.
 
 The cell count stays about 2.5 times the customer's estimate, because every

@@ -267,11 +267,13 @@ Each change to the frozen RTL names the report or failing check that calls for i
      - Every output bit and output cycle is unchanged. Synthesis gives 129,227 cells
        and 16,395.2 um2 (405 um2 over main), and the start
        utilization is 0.5391. The worst setup slack at placement is +14.9 ps at SS
-       with ideal clocks (record *Folded halfband pairs on change F-6*).
+       with ideal clocks, and against the placement of main narrow falls from 0.695
+       to 0.677 of full load (30.03 to 29.37 mW) with full load and idle within
+       0.15 mW (record *Folded halfband pairs on change F-6*).
      - all 16 bench items, coverage and mutants (26 of 30, 18 of 20 in control logic,
        the survivors as before); tests/engine/compare.sh (every engine result and
        stage write of the twelve bench runs against the frozen RTL); the floorplan
-       check (56 of 56)
+       check (56 of 56); narrow power at placement against the placement of main
 
 Review of the narrow power plan
 ===============================

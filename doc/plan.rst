@@ -1173,7 +1173,8 @@ not in the RTL. Folding the symmetric halfband pairs (F-5, record *Folding the
 symmetric halfband pairs*) takes narrow to 0.667 at placement. Its pre-adders and
 wider multipliers add 471 um2 of cells, which took start utilization to 0.5575
 until change F-6 freed 610 um2 in the decimators. F-5 is now in the RTL, with a
-start utilization of 0.5391 (record *Folded halfband pairs on change F-6*).
+start utilization of 0.5391, and against the placement of main it takes narrow from
+0.695 to 0.677 at placement (record *Folded halfband pairs on change F-6*).
 No final netlist has it yet, so the narrow ratio stays listed with the figure of run
 ``signoff_fourth`` (0.706). At placement ``core_clk`` is one net from an ICGx1
 to 1,292 flops with a slew of 5.7 ns, and the power tool holds its activity to about
@@ -1383,4 +1384,5 @@ Changes after the freeze
   start utilization to 0.5575, so it was kept out of the RTL. Change F-6 has since
   taken 610 um2 out of the decimators. With both changes synthesis gives 16,395.2 um2
   of standard cells and the start utilization is 0.5391, back inside 0.54 within
-  0.005 on the frozen outline (record *Folded halfband pairs on change F-6*).
+  0.005 on the frozen outline. At placement narrow falls from 0.695 to 0.677 of full
+  load against the placement of main (record *Folded halfband pairs on change F-6*).

@@ -259,7 +259,7 @@ sit beside this file.
      - 17,925
      - power_attempt_align_gate.rst
    * - Folded halfband pairs, narrow 0.667 at placement
-     - fcf424d, branch power-fold (not taken)
+     - fcf424d, branch power-fold (taken later on F-6, fold_on_f6.rst)
      - placement, TT power of the three workloads
      - +0.9
      - 0
@@ -288,6 +288,16 @@ sit beside this file.
      - 0 (router)
      - 17,893
      - signoff_fourth.rst
+   * - Folded halfband pairs on F-6, start utilization 0.5391, narrow 0.677 at placement
+     - 5106833, branch fold-on-f6
+     - placement, TT power of the three workloads against the placement of main
+     - +14.9
+     - 0
+     - (ideal clocks)
+     -
+     -
+     - 17,882
+     - fold_on_f6.rst
 
 The clock tree and routing runs used the placement of 03:36 (flow of commit
 4775495 before the supply fix of 8d79dc1). The first full layout run routed the

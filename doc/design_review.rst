@@ -265,11 +265,11 @@ Each change to the frozen RTL names the report or failing check that calls for i
        Its cells took start utilization to 0.5575 on the RTL of 3fa40df. After F-6 it
        is 0.5391, inside 0.54 within 0.005.
      - Every output bit and output cycle is unchanged. Synthesis gives 129,227 cells
-       and 16,395.2 um2 (405 um2 over main), and the start
-       utilization is 0.5391. The worst setup slack at placement is +14.9 ps at SS
-       with ideal clocks, and against the placement of main narrow falls from 0.695
-       to 0.677 of full load (30.03 to 29.37 mW) with full load and idle within
-       0.15 mW (record *Folded halfband pairs on change F-6*).
+       and 16,395.2 um2 (405 um2 over main), and the start utilization is 0.5391. The
+       worst setup slack at placement is +14.9 ps at SS with ideal clocks, and against
+       the placement of main narrow falls from 0.695 to 0.677 of full load (30.03 to
+       29.37 mW) with full load and idle within 0.15 mW (record *Folded halfband
+       pairs on change F-6*).
      - all 16 bench items, coverage and mutants (26 of 30, 18 of 20 in control logic,
        the survivors as before); tests/engine/compare.sh (every engine result and
        stage write of the twelve bench runs against the frozen RTL); the floorplan

@@ -106,9 +106,15 @@ in ``rtl/mac_lane.sv``. Every engine result and stage write of the twelve bench 
 the same cycle and with the same value as with the RTL at the freeze, and both
 benches end with BENCH PASS in all 24 runs. The old record counted 37,228 events
 because ``seam_down`` was extended afterwards (5f31050). ``workload``, ``idle``,
-``resets`` and ``resets_clk`` have no engine events, so they compare nothing. The
-decimator is unchanged by F-5, and its comparison was run because the coefficient
-package it reads has the new table.
+``resets`` and ``resets_clk`` have no engine events, so they compare nothing. On a
+scratch copy of 135464b whose lanes drop the held sample from the pre-add
+(``held_value`` tied to 0 in ``rtl/mac_lane.sv``) the same comparison fails every
+one of the other eight runs, for example::
+
+    FAIL narrow: first difference < ENGINE result 2661000 0 184 00000000043503c0
+
+The decimator is unchanged by F-5, and its comparison was run because the
+coefficient package it reads has the new table.
 
 Power at placement
 ------------------
@@ -166,7 +172,5 @@ Not run or not checked
   ``signoff/pending`` with the figure of run ``signoff_fourth``.
 * Gate-level simulation, equivalence, the rtl check and the four-state simulation
   were not run on a netlist with the fold.
-* The damaged-lane run of ``tests/engine/compare.sh`` (a lane that drops the held
-  sample from the pre-add) was seen to fail in the old record and was not repeated.
 * The bench runs only at ``LANES`` = 4, so no simulation covers the fold orders for
   5 and 6 lanes, which the generator checks.

@@ -11,10 +11,11 @@ in *Cahow-DFE chip integration*.
 **Release 1.0 is not declared yet.** Only a ``SIGNOFF PASS`` verdict from ``signoff
 run signoff/cahow_dfe.toml`` signs the block off, and every target that signoff does
 not measure must pass the project's own check as well. The latest whole run, run
-``signoff_fifth``, holds every change on main (F-1, F-2, F-3 and F-6) and the flow of
-60d4c97. signoff's verdict on it is ``SIGNOFF PASS``, but the own checks of the narrow
-power ratio and the start utilization fail, and both stand in signoff/pending, so the
-release waits for the closing run of the closure work. This note gives the procedure and the views, and the values printed as
+``signoff_fifth``, holds changes F-1, F-2, F-3 and F-6 and the flow of 60d4c97.
+signoff's verdict on it is ``SIGNOFF PASS``, but the own checks of the narrow power
+ratio and the start utilization fail there. Main has since taken change F-5, which
+brings the start utilization back into its band at placement, so the release waits
+for a whole run of main. This note gives the procedure and the views, and the values printed as
 *(release run)* are filled in from the release run, and from nothing else.
 
 Source
@@ -23,8 +24,8 @@ Source
 ==================  ===========================================================
 Item                Value
 ==================  ===========================================================
-RTL                 Frozen at 61d96e5, with changes F-1, F-2, F-3 and F-6 after
-                    the freeze (the last in c3f5022)
+RTL                 Frozen at 61d96e5, with changes F-1, F-2, F-3, F-5 and F-6
+                    after the freeze
 Layout commit       |layout_commit|
 Views commit        |views_commit|
 Run                 |release_run|, ``make -j3 signoff RECORD=1 THREADS=8`` on a
@@ -114,7 +115,8 @@ list holds these items, each with its figure from that run:
 
 * The narrow power ratio (0.708 against 0.55), after three attempts
 * The start utilization on the frozen outline (0.5276 after F-6, against 0.54
-  within 0.005), in the own check and in the floorplan check
+  within 0.005), in the own check and in the floorplan check. With F-5 the placement
+  of main reaches 0.5391, and the item has left signoff/pending.
 
 The SRAM macros have typical timing views only, so every timing and power figure
 that rests on them stays an estimate even after sign-off. The DRC deck ran on part of

@@ -19,13 +19,15 @@ signoff's verdict **SIGNOFF PASS** (28 checks passed, none failed), but the bloc
 does not measure, and that the project's own checks hold, are missed: the narrow
 power ratio and the start utilization (below). Release 1.0 is not declared. The RTL
 was frozen at commit 61d96e5 with a die of 242.028 x 153.090 um (37,052 um2), and
-four changes after the freeze stand in the specification's RTL freeze section, each
-with the report that called for it. Run signoff_fifth built the RTL that main holds
-(changes F-1, F-2, F-3 and F-6) with the flow of 60d4c97, which synthesizes to LVT
+five changes after the freeze stand in the specification's RTL freeze section, each
+with the report that called for it. Run signoff_fifth built changes F-1, F-2, F-3
+and F-6 with the flow of 60d4c97, which synthesizes to LVT
 and RVT only, to a routed layout with no router violation, a GDS and the hand-off
 views, and ran `make signoff` on it. Setup, hold and slew are met at every corner in
 both modes, and the project's scan shift, four-state, share, views and idle power
-checks pass.
+checks pass. Main has since taken change F-5, the folded halfband pairs, whose cells
+bring the start utilization back into its band (53.91%) and which lowers narrow power
+at placement (runs/fold_on_f6.rst). No layout has F-5 yet.
 Each figure below names its run in [runs/](runs/README.rst).
 
 ## Targets and results
@@ -39,8 +41,8 @@ Each figure below names its run in [runs/](runs/README.rst).
 | Gated flops | at least 85% | 94.1% of 15,413 flops on the final database | signoff_fifth |
 | SLVT share | at most 25% of cells | 3.4% on the final database, 0.3% placed (synthesis maps to LVT and RVT only) | signoff_fifth; CI dry run of 60d4c97 |
 | Idle power | at most 15% of full load | 13.4% (full load 33.87 mW of standard cells at TT, every pin annotated from the extracted SPEF) | signoff_fifth |
-| Narrow power (one antenna, 20 MHz) | at most 55% of full load | 70.8% (miss); at placement 67.5% with F-3 (in the RTL), 68.2% with F-4 and 66.7% with F-5 (neither taken) | signoff_fifth; power_attempt_operand_hold, power_attempt_align_gate, power_attempt_fold |
-| Start utilization | 54% | 52.76% on the frozen outline after F-6 (open), 54.05% when the outline was frozen | signoff_fifth; signoff_second |
+| Narrow power (one antenna, 20 MHz) | at most 55% of full load | 70.8% (miss); at placement 67.5% with F-3, 68.2% with F-4 (not taken), 66.7% with F-5 on the RTL of 3fa40df, and 67.7% against 69.5% with F-5 on F-6 (in the RTL since, no layout yet) | signoff_fifth; power_attempt_operand_hold, power_attempt_align_gate, power_attempt_fold, fold_on_f6 |
+| Start utilization | 54% | 53.91% on the frozen outline with F-5 and F-6 (met at placement, no layout yet); 52.76% in signoff_fifth without F-5 (miss); 54.05% when the outline was frozen | fold_on_f6; signoff_fifth; signoff_second |
 | Outline | 1.6:1, long side east-west | core 237.708 x 148.770 um (1.598), die 37,052 um2, frozen | signoff_fifth (goals) |
 | Scan | chains of at most 500 flops | 32 chains of up to 484 flops, 15,413 flops, each shifting its pattern on the final netlist | signoff_fifth |
 | Port registers | within 30 ps of the mean clock arrival | clk at most 18.6 ps at SS, 13.9 at TT and 12.5 at FF from the mean; signoff's clocks check passes | signoff_fifth |
@@ -65,10 +67,13 @@ testbench, the constraints by mode and the whole flow to GDS and hand-off views
 Open, each listed in `signoff/pending` with its figure and cause:
 
 - the narrow power ratio (70.8% against 55%), after three attempts of the narrow
-  power plan;
-- the start utilization, 52.76% on the frozen outline after F-6 took 610 um2 of
-  cells out of the decimators (the outline stays frozen and nothing is added), in
-  the own check and in the floorplan check.
+  power plan. The third, F-5, is in the RTL since F-6 made room for its cells, and
+  its figure on a final netlist waits for the next whole run.
+
+In run signoff_fifth the start utilization missed as well (52.76%, after F-6 took
+610 um2 of cells out of the decimators). With F-5 the placement of main reaches
+53.91%, so the own check and the floorplan check pass in CI and the item has left
+`signoff/pending`. The next whole run must confirm it.
 
 The cell count stays about 2.5 times the customer's estimate, because every
 two-stage multiplier maps to about 2,000 cells at this clock

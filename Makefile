@@ -143,17 +143,20 @@ $(STAMPS)/route: $(PNR)/9_grt.odb FORCE
 $(PNR)/10_route.odb: $(STAMPS)/route
 	$(call pnr_stage,detail_route,10_route)
 
-# ECO_ROUTE=1 adds hold buffers where no Vt swap mends a miss and routes them.
-# In run signoff_third that route stopped with DRT-1231 (pins without access
-# points on nets it had not touched) after two iterations and 51 minutes, so
-# the default keeps the routed wiring and leaves such misses open.
-ECO_ROUTE ?= 0
+# ECO_ROUTE=1 (the default) adds hold buffers where no Vt swap mends a miss
+# and routes them. In run signoff_sixth no Vt swap could mend 18 hold misses
+# at FF (-4.02 ps), since every data cell on them was RVT already. In run
+# signoff_third the route stopped with DRT-1231 (pins without access points
+# on nets it had not touched), so flow/eco_route.sh strips the wires of the
+# nets that such a stop names and routes again, up to three attempts.
+# ECO_ROUTE=0 keeps the routed wiring and leaves such misses open.
+ECO_ROUTE ?= 1
 export ECO_ROUTE
 $(STAMPS)/eco: $(PNR)/10_route.odb FORCE
-	$(call stamp,$< $(wildcard flow/eco*.tcl) flow/clock_tree.tcl flow/settings.tcl $(SDC_FILES),ECO_ROUTE=$(ECO_ROUTE))
+	$(call stamp,$< $(wildcard flow/eco*.tcl) flow/eco_route.sh flow/clock_tree.tcl flow/settings.tcl $(SDC_FILES),ECO_ROUTE=$(ECO_ROUTE))
 $(PNR)/10_eco.odb: $(STAMPS)/eco
 	$(call pnr_stage,eco,10_eco)
-	$(call pnr_stage,eco_route,10_eco_route)
+	PNR=$(PNR) bash flow/eco_route.sh $(PNR_RUN)
 	$(call pnr_stage,eco_final,10_eco_final)
 
 # The ECO's result in both sign-off modes, one session a mode

@@ -7,6 +7,29 @@ set reports $pnr_dir/reports
 read_db $pnr_dir/10_eco_hold.odb
 set block [ord::get_db_block]
 
+# nets of the pins that stopped an earlier attempt with DRT-1231 lose their
+# wiring and keep their guides (flow/eco_route.sh)
+set stripped 0
+if {[info exists ::env(ECO_ROUTE_STRIP)] && [file exists $::env(ECO_ROUTE_STRIP)]} {
+  set in [open $::env(ECO_ROUTE_STRIP)]
+  set done {}
+  while {[gets $in line] >= 0} {
+    set line [string trim $line]
+    if {$line eq "" || [dict exists $done $line]} continue
+    dict set done $line 1
+    set slash [string last / $line]
+    set inst [$block findInst [string range $line 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} { error "eco_route: no instance for pin $line" }
+    set iterm [$inst findITerm [string range $line [expr {$slash + 1}] end]]
+    if {$iterm eq "NULL"} { error "eco_route: no pin $line" }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr stripped
+  }
+  close $in
+}
+
 set open_nets 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
@@ -26,8 +49,8 @@ if {$open_nets} {
   set drc [open $reports/eco_route_drc.rpt]
   set violations [regexp -all -line {^\s*violation type} [read $drc]]
   close $drc
-  puts $summary [format "ECO route: %d nets, %d detailed route violations, %.1f min" $open_nets $violations \
-    [expr {([clock seconds] - $start) / 60.0}]]
+  puts $summary [format "ECO route: %d nets, %d of them stripped after DRT-1231, %d detailed route violations, %.1f min" \
+    $open_nets $stripped $violations [expr {([clock seconds] - $start) / 60.0}]]
 } else {
   puts $summary "ECO route: no open net"
 }

@@ -143,14 +143,15 @@ $(STAMPS)/route: $(PNR)/9_grt.odb FORCE
 $(PNR)/10_route.odb: $(STAMPS)/route
 	$(call pnr_stage,detail_route,10_route)
 
-# ECO_ROUTE=1 (the default) adds hold buffers where no Vt swap mends a miss
-# and routes them. In run signoff_sixth no Vt swap could mend 18 hold misses
-# at FF (-4.02 ps), since every data cell on them was RVT already. In run
-# signoff_third the route stopped with DRT-1231 (pins without access points
-# on nets it had not touched), so flow/eco_route.sh strips the wires of the
-# nets that such a stop names and routes again, up to three attempts.
-# ECO_ROUTE=0 keeps the routed wiring and leaves such misses open.
-ECO_ROUTE ?= 1
+# ECO_ROUTE=1 adds hold buffers where no Vt swap mends a miss and routes them.
+# In run signoff_third the route stopped with DRT-1231 (pins without access
+# points on nets it had not touched), so flow/eco_route.sh strips the wires
+# of the nets that such a stop names and routes again, up to three attempts.
+# In run signoff_sixth the route of 63 buffers did not converge (1,293
+# violations after the first iteration, 1,278 at 70% of the second, 22
+# minutes an iteration), so the default keeps the routed wiring and leaves
+# such misses open.
+ECO_ROUTE ?= 0
 export ECO_ROUTE
 $(STAMPS)/eco: $(PNR)/10_route.odb FORCE
 	$(call stamp,$< $(wildcard flow/eco*.tcl) flow/eco_route.sh flow/clock_tree.tcl flow/settings.tcl $(SDC_FILES),ECO_ROUTE=$(ECO_ROUTE))

@@ -66,6 +66,7 @@ report_corners $summary "after Vt recovery" $corners
 # passes made SS TNS worse on this block.
 repair_setup_vt $setup_margin $hold_margin 4
 repair_hold_vt $setup_margin $hold_margin 8
+repair_hold_clock_vt $setup_margin $hold_margin 256 $summary
 lassign [restore_slew $start_masters $reports/eco_slew_scan.txt] slew_left slew_restored
 note $summary "slew: $slew_restored drivers back to their starting master, $slew_left pins over"
 lassign [speed_up_slew $reports/eco_slew_scan.txt $setup_margin $hold_margin] slew_left slew_faster

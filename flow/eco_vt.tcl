@@ -378,3 +378,119 @@ proc speed_up_slew {file setup_margin hold_margin} {
   }
   return [list [llength [slew_misses $file]] $total]
 }
+
+# hold by Vt on the capture clock
+# Where every data cell of a failing hold path is RVT already, the capture
+# clock can arrive earlier instead: the buffers, inverters and clock gates on
+# the clock path of the capturing register move one flavor faster (L to SL),
+# from the register upwards, one cell at a time. Only cells whose clock cone
+# holds at most max_sinks registers are tried, so the trunk and the port
+# registers' branches keep their masters. A swap stays if it raises the worst
+# hold slack at FF and leaves the worst hold slack of every corner no lower
+# and setup at SS no lower than the margin or its value before; otherwise it
+# goes back. The wiring is kept, as for every Vt swap.
+namespace eval eco_vt { variable sinks {} }
+
+proc clock_cone_registers {net} {
+  upvar #0 ::eco_vt::sinks sinks
+  set key [$net getName]
+  if {[dict exists $sinks $key]} { return [dict get $sinks $key] }
+  dict set sinks $key 0
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|INV|HB|ICG|CKINV)} $master]} {
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { incr count [clock_cone_registers [$out getNet]] }
+      }
+    } else {
+      incr count
+    }
+  }
+  dict set sinks $key $count
+  return $count
+}
+
+proc clock_driver_chain {inst} {
+  set chain {}
+  set iterm ""
+  foreach it [$inst getITerms] {
+    if {[$it isInputSignal] && [$it getNet] ne "NULL" && [[$it getNet] getSigType] eq "CLOCK"} { set iterm $it }
+  }
+  for {set level 0} {$iterm ne "" && $level < 40} {incr level} {
+    set net [$iterm getNet]
+    set driver ""
+    foreach it [$net getITerms] { if {[$it isOutputSignal]} { set driver $it } }
+    if {$driver eq ""} break
+    set cell [$driver getInst]
+    if {![regexp {^(BUF|INV|HB|ICG|CKINV)} [[$cell getMaster] getName]]} break
+    lappend chain [list $cell $net]
+    set iterm ""
+    foreach it [$cell getITerms] {
+      if {[$it isInputSignal] && [$it getNet] ne "NULL" && [[$it getNet] getSigType] eq "CLOCK"} { set iterm $it }
+    }
+  }
+  return $chain
+}
+
+proc hold_state {} {
+  set worst 1e6
+  foreach corner {ss tt ff} {
+    dict set state $corner [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] min]]
+  }
+  dict set state setup [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] max]]
+  return $state
+}
+
+proc repair_hold_clock_vt {setup_margin hold_margin max_sinks log} {
+  set block [ord::get_db_block]
+  set tried {}
+  set kept 0
+  set back 0
+  for {set round 0} {$round < 4} {incr round} {
+    set ends [lindex [failing_ends min $hold_margin] 0]
+    if {![dict size $ends]} break
+    set candidates {}
+    dict for {name slack} $ends {
+      set pin [get_pins -quiet $name]
+      if {$pin eq ""} continue
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {$inst eq "NULL"} continue
+      foreach entry [clock_driver_chain $inst] {
+        lassign $entry cell net
+        if {[dict exists $tried [$cell getName]]} continue
+        set out ""
+        foreach it [$cell getITerms] { if {[$it isOutputSignal]} { set out [$it getNet] } }
+        if {$out eq "" || $out eq "NULL" || [clock_cone_registers $out] > $max_sinks} break
+        if {[vt_flavor [[$cell getMaster] getName]] ne "L"} continue
+        if {[lsearch -exact $candidates $cell] < 0} { lappend candidates $cell }
+      }
+    }
+    if {![llength $candidates]} break
+    foreach cell $candidates {
+      dict set tried [$cell getName] 1
+      set twin [vt_twin [$cell getMaster] SL]
+      if {$twin eq "NULL"} continue
+      set before [hold_state]
+      set old [$cell getMaster]
+      $cell swapMaster $twin
+      set after [hold_state]
+      set ok [expr {[dict get $after ff] > [dict get $before ff] + 0.01
+                    && [dict get $after setup] >= min([dict get $before setup], $setup_margin)}]
+      foreach corner {ss tt ff} {
+        if {[dict get $after $corner] < min([dict get $before $corner], $hold_margin)} { set ok 0 }
+      }
+      if {$ok} {
+        incr kept
+        puts [format "clock vt: %s to SL, ff hold %.2f to %.2f, ss setup %.2f" [$cell getName] \
+          [dict get $before ff] [dict get $after ff] [dict get $after setup]]
+      } else {
+        $cell swapMaster $old
+        incr back
+      }
+    }
+  }
+  note $log "hold by Vt on the capture clock: $kept clock cells to SL, $back tried and put back"
+}

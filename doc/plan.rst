@@ -1175,8 +1175,8 @@ wider multipliers add 471 um2 of cells, which took start utilization to 0.5575
 until change F-6 freed 610 um2 in the decimators. F-5 is now in the RTL, with a
 start utilization of 0.5391, and against the placement of main it takes narrow from
 0.695 to 0.677 at placement (record *Folded halfband pairs on change F-6*).
-No final netlist has it yet, so the narrow ratio stays listed with the figure of run
-``signoff_fifth`` (0.708). At placement ``core_clk`` is one net from an ICGx1
+On the final netlist of run ``signoff_sixth`` it takes narrow from 0.708 (run
+``signoff_fifth``) to 0.688, and the narrow ratio stays listed with that figure. At placement ``core_clk`` is one net from an ICGx1
 to 1,292 flops with a slew of 5.7 ns, and the power tool holds its activity to about
 0.21 transitions per cycle, so a change to that gate can be judged only on a final
 netlist.

@@ -11,12 +11,17 @@ in *Cahow-DFE chip integration*.
 **Release 1.0 is not declared yet.** Only a ``SIGNOFF PASS`` verdict from ``signoff
 run signoff/cahow_dfe.toml`` signs the block off, and every target that signoff does
 not measure must pass the project's own check as well. The latest whole run, run
-``signoff_fifth``, holds changes F-1, F-2, F-3 and F-6 and the flow of 60d4c97.
-signoff's verdict on it is ``SIGNOFF PASS``, but the own checks of the narrow power
-ratio and the start utilization fail there. Main has since taken change F-5, which
-brings the start utilization back into its band at placement, so the release waits
-for a whole run of main. This note gives the procedure and the views, and the values printed as
-*(release run)* are filled in from the release run, and from nothing else.
+``signoff_sixth``, holds changes F-1, F-2, F-3, F-5 and F-6 and the flow of e12294b
+up to detailed route. signoff's verdict on it is ``SIGNOFF FAIL``: hold at FF misses
+by 4.02 ps on 18 endpoints. The detailed route of the ECO's hold buffers did not
+converge in that run; the ECO's clock step of aa81035, which moves cells on the
+capture clock to SLVT, took FF hold to +2.39 ps on the same routed database in the
+ECO's own timing, and signoff has not yet timed a database that has it. The narrow
+power ratio misses as well.
+The run before it, ``signoff_fifth``, without F-5, had ``SIGNOFF PASS`` and missed
+the narrow power ratio and the start utilization. This note gives the procedure and
+the views, and the values printed as *(release run)* are filled in from the release
+run, and from nothing else.
 
 Source
 ======
@@ -36,7 +41,7 @@ Verdict             |verdict|
 If the views stage or its check changes after the layout commit, the views are
 written at the views commit by ``make views KEEP_LAYOUT=1`` from the run's final
 database (``build/pnr/11_final.odb`` and ``11_final.gds``), and no stage before the
-views runs again. In run ``signoff_fifth`` the views came from the run itself, and
+views runs again. In runs ``signoff_fifth`` and ``signoff_sixth`` the views came from the run itself, and
 the views check passed.
 
 Hand-off views
@@ -110,13 +115,13 @@ What is open
 ============
 
 Every item that the release run fails and that stands in signoff/pending is open, and
-the release run's list is |pending_rows| rows long. After run ``signoff_fifth`` the
+the release run's list is |pending_rows| rows long. After run ``signoff_sixth`` the
 list holds these items, each with its figure from that run:
 
-* The narrow power ratio (0.708 against 0.55), after three attempts
-* The start utilization on the frozen outline (0.5276 after F-6, against 0.54
-  within 0.005), in the own check and in the floorplan check. With F-5 the placement
-  of main reaches 0.5391, and the item has left signoff/pending.
+* Hold at FF in both modes (-4.02 ps on 18 endpoints into the feeder's
+  ``mix_in_sample`` registers), for which the ECO's clock step of aa81035 awaits a
+  whole run
+* The narrow power ratio (0.688 against 0.55), after three attempts
 
 The SRAM macros have typical timing views only, so every timing and power figure
 that rests on them stays an estimate even after sign-off. The DRC deck ran on part of

@@ -318,6 +318,36 @@ sit beside this file.
      -
      - 17,882
      - fold_on_f6.rst
+   * - Sixth whole sign-off run with F-5, first ECO (SIGNOFF FAIL on FF hold)
+     - e12294b
+     - make signoff, to GDS, views and signoff
+     - +2.6
+     - 0
+     - -4.0 (FF, extracted, after the ECO)
+     - 0
+     - 0 (router)
+     - 18,640
+     - signoff_sixth.rst
+   * - Sixth run, ECO with 63 hold buffers, ECO route stopped
+     - 46047ad
+     - ECO route, stopped in its second iteration (1,278 violations)
+     - +2.6
+     - 0
+     - +3.1 (FF, new nets estimated)
+     - 0
+     -
+     -
+     - signoff_sixth.rst
+   * - Sixth run, ECO with hold by Vt on the capture clock
+     - aa81035
+     - make signoff from the ECO to the views; signoff cut off
+     - +2.6
+     - 0
+     - +2.4 (FF, extracted, after the ECO)
+     - 0
+     - 0 (router)
+     - 
+     - signoff_sixth.rst
 
 The clock tree and routing runs used the placement of 03:36 (flow of commit
 4775495 before the supply fix of 8d79dc1). The first full layout run routed the

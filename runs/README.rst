@@ -348,6 +348,16 @@ sit beside this file.
      - 0 (router)
      - 
      - signoff_sixth.rst
+   * - Seventh whole sign-off run, clean clone, stopped in signoff
+     - aa81035
+     - make signoff to GDS and the views; stopped in signoff
+     - +2.6
+     - 0
+     - +2.4 (FF, extracted, after the ECO, ECO's own timing)
+     - 0
+     - 0 (router)
+     -
+     - signoff_seventh.rst
 
 The clock tree and routing runs used the placement of 03:36 (flow of commit
 4775495 before the supply fix of 8d79dc1). The first full layout run routed the

@@ -21,8 +21,11 @@ feeder's `mix_in_sample` registers. No Vt swap of a data cell mends them, and th
 route of the ECO's 63 hold buffers did not converge, so it was stopped. The ECO of
 aa81035 moves cells on their capture clock to SLVT instead, which took FF hold to
 +2.39 ps in the ECO's own timing of that database, but the machine that held the run
-was replaced before signoff ended on it, so that database has no verdict; a whole
-run of aa81035 from a clean clone is the next step. The other 27 checks of
+was replaced before signoff ended on it, so that database has no verdict. The whole
+run of aa81035 from a clean clone, signoff_seventh (runs/signoff_seventh.rst),
+repeats signoff_sixth's figures to the last digit through detailed route, repeats
+the clock step's ECO swap for swap (FF hold +2.39 ps), and was stopped while signoff
+ran, so it has no verdict yet. The other 27 checks of
 signoff pass there, among them rtl, equiv, gatesim, lvs, drc, ir, clocks and
 electrical, and setup is met (+2.60 ps at SS). The run before it, signoff_fifth
 (runs/signoff_fifth.rst), without F-5, had signoff's verdict **SIGNOFF PASS**. In
@@ -122,8 +125,10 @@ project (`[[fault]]` in the configuration, scripts in `tests/faults/` and
 `tests/gate/`), which signoff's faults check shows failing. `make -j3 signoff` writes
 the three corner views in parallel, and `make integration RUN=name` writes the pin and
 clock tables of the integration notes from the views (`KEEP_LAYOUT=1` takes the final
-database as it stands). Detailed routing needs about 40 GB, and the whole
-run from a clean clone takes about four and a half hours at 8 threads. When the ECO
+database as it stands). Detailed routing needs about 40 GB. The whole run
+from a clean clone took about four and a half hours at 8 threads in run
+signoff_sixth, but detailed route alone took three hours of run signoff_seventh on
+another machine of the same kind. When the ECO
 stage places hold buffers, its detailed route routes every net again, which on the
 routed database of signoff_second reached 20% of its first iteration in 9.4 minutes
 at 4 threads and 28.7 GB (runs/eco_second.rst). In run signoff_third that route of

@@ -270,7 +270,8 @@ Each change to the frozen RTL names the report or failing check that calls for i
        the placement of main narrow falls from 0.695 to 0.677 of full load (30.03 to
        29.37 mW) with full load and idle within 0.15 mW (record *Folded halfband
        pairs on change F-6*). On the final netlist of run ``signoff_sixth`` narrow is
-       0.688 against 0.708 in run ``signoff_fifth``, and signoff's rtl, equiv and
+       0.688 against 0.708 in run ``signoff_fifth`` (0.688 again in run
+       ``signoff_seventh``), and signoff's rtl, equiv and
        gatesim checks pass there.
      - all 16 bench items, coverage and mutants (26 of 30, 18 of 20 in control logic,
        the survivors as before); tests/engine/compare.sh (every engine result and

@@ -52,11 +52,11 @@ it stops at the block edge and the M9 straps carry the supply over the block. M9
 no obstruction, so the top can place further M9 power straps between the pins.
 
 The static drop limit of 2% per rail is shared between the levels, because the drop
-in the top's grid and the drop inside the block add. In run ``signoff_fifth`` the block
-dropped 0.82% on VDD and 0.88% on VSS at 0.70 V (TT), at signoff's workload power of
-52.00 mW. That analysis feeds each net with an ideal supply at every M9 pin and
+in the top's grid and the drop inside the block add. In run ``signoff_seventh`` the block
+dropped 0.82% on VDD and 0.87% on VSS at 0.70 V (TT), at signoff's workload power of
+52.11 mW. That analysis feeds each net with an ideal supply at every M9 pin and
 counts 3.0 mW per ``fakeram_256x64`` and 2.5 mW per ``fakeregfile_128x64``. The
-top's grid therefore has 1.12% (7.8 mV) left from its supply to the block's M9 pins,
+top's grid therefore has 1.13% (7.9 mV) left from its supply to the block's M9 pins,
 measured at the same power.
 
 Clocks
@@ -94,6 +94,15 @@ because the views are written without input drivers. A slower edge at ``clk`` ad
 latency that the model does not show, so the top must deliver each clock with an
 edge no slower than the slew at the pin in the table. The signoff limit on clock pin
 slew inside the block is 60 ps at TT.
+
+Inside the block, run ``signoff_seventh`` left +2.60 ps of setup at SS and +2.39 ps
+of hold at FF (+8.36 ps at TT, +10.51 ps at SS), with seven hold endpoints at FF
+under 3 ps, all into the feeder's ``mix_in_sample`` registers. Those figures hold
+for the clock edge and drive that the block's constraints assume at its pins. A
+chip that times the block flat, with its own tree and parasitics around it, can
+read hold inside the block a few picoseconds worse than the block alone, which this
+margin may not cover, so the top must time hold at FF through the block's netlist
+and SPEF and not only through its Liberty view.
 
 Resets
 ======
@@ -214,7 +223,7 @@ corner or mode.
      - The full layout with the standard cells merged. ``fakeram_256x64`` and
        ``fakeregfile_128x64`` have no layout in the PDK, so their cells are empty and
        the top's DRC and LVS must take them as black boxes. The kit has no LVS deck,
-       and the block's DRC deck of 258 rules ran clean in run ``signoff_fifth``.
+       and the block's DRC deck of 258 rules ran clean in run ``signoff_seventh``.
    * - LEF
      - Abstract with the pins on their layers and edges, M1 to M7 blocked whole, M8
        blocked on the block's own straps and the supply pins on M9. It carries no

@@ -919,7 +919,9 @@ clock tree and global route the picture is worse. On the second tree the global 
 (run ``grt_first``) has no overflow, but setup WNS at SS is -228 ps and hold WNS at FF
 -103 ps. The worst setup paths are clock gate enables in the alignment path and the
 address pins of ``u_align`` and ``u_bank_a``, whose clocks arrive late (runs
-``cts_first`` and ``grt_first``). The block is not closed and not signed off. Paths
+``cts_first`` and ``grt_first``). The block was not closed then. It was signed off on
+run ``signoff_seventh``, with setup +2.60 ps at SS and hold +2.39 ps at FF after the
+post-route ECO (record *Seventh whole sign-off run*). Paths
 through the macros rest on their typical-only timing views, so every timing figure
 here is an estimate.
 
@@ -1176,7 +1178,8 @@ until change F-6 freed 610 um2 in the decimators. F-5 is now in the RTL, with a
 start utilization of 0.5391, and against the placement of main it takes narrow from
 0.695 to 0.677 at placement (record *Folded halfband pairs on change F-6*).
 On the final netlist of run ``signoff_sixth`` it takes narrow from 0.708 (run
-``signoff_fifth``) to 0.688, and the narrow ratio stays listed with that figure. At placement ``core_clk`` is one net from an ICGx1
+``signoff_fifth``) to 0.688, run ``signoff_seventh`` reads 0.688 again, and the
+narrow ratio stays listed with that figure. At placement ``core_clk`` is one net from an ICGx1
 to 1,292 flops with a slew of 5.7 ns, and the power tool holds its activity to about
 0.21 transitions per cycle, so a change to that gate can be judged only on a final
 netlist.

@@ -348,15 +348,15 @@ sit beside this file.
      - 0 (router)
      - 
      - signoff_sixth.rst
-   * - Seventh whole sign-off run, clean clone, stopped in signoff
+   * - Seventh whole sign-off run, clean clone, release run of release 1.0 (SIGNOFF PASS)
      - aa81035
-     - make signoff to GDS and the views; stopped in signoff
+     - make signoff, to GDS, views and signoff (stopped once in signoff and resumed from its stamps)
      - +2.6
      - 0
-     - +2.4 (FF, extracted, after the ECO, ECO's own timing)
+     - +2.4 (FF, extracted, after the ECO)
      - 0
-     - 0 (router)
-     -
+     - 0 (router and signoff's deck)
+     - 18,640
      - signoff_seventh.rst
 
 The clock tree and routing runs used the placement of 03:36 (flow of commit

@@ -9,8 +9,9 @@ pair, on the same ``clk``. The function, ports and registers are given in
 *Cahow-DFE specification* and *Cahow-DFE interface*. This note gives what the top
 level needs to place, power, clock and time the two instances.
 
-The block is not signed off yet. What is closed and what is open is listed in
-*Cahow-DFE release 1.0*. The generated tables below name the run that made them, and
+This note describes release 1.0, the layout of run ``signoff_seventh``, which
+signoff signed off (``SIGNOFF PASS``) with one own target open, the narrow power
+ratio. What is closed and what is open is listed in *Cahow-DFE release 1.0*. The generated tables below name the run that made them, and
 they are written again from every release run by ``make integration RUN=name``
 (``scripts/gen_integration.py``).
 

@@ -66,7 +66,9 @@ endpoint is below 0 and seven are under the 3 ps margin, so the ECO placed no ho
 buffer and routed nothing again. The cells are 60,194 LVT, 72,283 RVT and 4,823
 SLVT (share 0.035). The final layout has the placement and wiring of run
 ``signoff_sixth``, whose pictures (``signoff_sixth.png`` and
-``signoff_sixth_units.png``) therefore show it too.
+``signoff_sixth_units.png``) therefore show it too: the pictures that this run's
+finish stage wrote (``11_final.png`` and ``11_final_units.png``) are the same files
+byte for byte, so they are not committed again.
 
 Signoff
 -------

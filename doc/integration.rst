@@ -201,8 +201,8 @@ R90, R270       no        M9 pins would run east to west, across the top's M9
 The abstract blocks M1 to M7 over the whole outline, so no top cell, wire or fill
 can enter it on those layers. The block has a core margin of 2.16 um inside its
 outline, with its own tap and end cells, so the top needs no halo for the block's
-rows. The pins are dense on short stretches of edge (see the pin table), so we
-recommend a placement halo of 4.32 um in front of each pin group, the same keep-out
+rows. The pins are dense on short stretches of edge (see the pin table), so a
+placement halo of 4.32 um in front of each pin group, the same keep-out
 that the block leaves on the pin side of its own macros. It gives the top's router
 room to fan the pins out on M4 to M7. This halo is a recommendation and has not
 been checked on a top level. Every edge carries pins, so the two instances should

@@ -82,7 +82,7 @@ ignored.
 
 ``K`` wraps at ``M = 5 x 2^29 = 2,684,354,560``, which fits 32 bits. The decimated
 index is ``n = K div 5`` and wraps at 2^29. Every index comparison in this document
-is taken modulo these counts. We chose the wrap so that every phase in the chain is
+is taken modulo these counts. The wrap is chosen so that every phase in the chain is
 kept across it. 5 divides ``M``, which keeps the decimation phase, and 2^24 divides
 2^29, which keeps the NCO phase. The halfband, Farrow and slot phases repeat every 2,
 4, 8, 16 or 256 decimated samples, and all of these divide 2^29. A plain 32-bit count
@@ -890,8 +890,8 @@ Logic and wire                                  about 630
 The scan flop figures are read from the SS Liberty tables of the kit's LVT scan flop
 at moderate slew and load. The two-stage multipliers fit this budget, and SRAM outputs
 and clock gate enables are registered. The NCO accumulator is the one loop that cannot
-be pipelined: a 24-bit add of ``fcw`` and a load multiplexer in one cycle, which we
-expect to take well under half the budget. At the ports the register must sit at the
+be pipelined: a 24-bit add of ``fcw`` and a load multiplexer in one cycle, which is
+expected to take well under half the budget. At the ports the register must sit at the
 pin:
 
 ==============  ==============  ========================================
@@ -993,8 +993,8 @@ Narrow power plan
 
 The final netlist of the first whole sign-off run (run ``signoff_first``) gives
 narrow 0.727 of full load, with every pin annotated, and its power by unit is in
-the record *Power by unit on the first whole sign-off run*. We set the targets
-below from that breakdown, so they apply to a final netlist with its clock tree and
+the record *Power by unit on the first whole sign-off run*. The targets below
+are set from that breakdown, so they apply to a final netlist with its clock tree and
 routing. Their narrow sum must stay at or under 0.52 of the full-load sum, with hold
 buffers left out of both. Hold buffers (0.31 mW in narrow, 0.38 mW in full load) add
 about 0.003 to the ratio, and the rest of the 0.03 below the 0.55 limit is kept for
@@ -1006,7 +1006,7 @@ clock trunk, the time base, the crossings and the feeder run the same way in ful
 load, and a mW that leaves both workloads is worth only 0.48 mW of a saving in
 narrow alone. The table therefore carries the full-load figure that each lever
 leaves, and the rule is that the narrow total stays at or under 0.52 of the
-full-load total. Figures are in mW at TT. "With lever" is our estimate of what the
+full-load total. Figures are in mW at TT. "With lever" is the estimate of what the
 named lever reaches, and "%" is the share of the full-load total at target
 (36.84 mW).
 
@@ -1138,11 +1138,11 @@ named lever reaches, and "%" is the share of the full-load total at target
      -
 
 Without hold buffers narrow is 0.726 of full load now, and the named levers take it
-to about 0.63 (23.20 mW against 37.09 mW of full load). The targets need 4.09 mW more, which no lever we
-know of funds yet: 1.40 mW in the lanes, 0.80 mW in the engine's fixed cost,
+to about 0.63 (23.20 mW against 37.09 mW of full load). The targets need 4.09 mW more, which no known
+lever funds yet: 1.40 mW in the lanes, 0.80 mW in the engine's fixed cost,
 0.60 mW in the mixer and feeder, 0.30 mW each in the alignment buffer and
 ``u_front``, 0.25 mW each in the trunk and the crossings row, 0.15 mW in the chain
-contexts and 0.04 mW at the top. We will look first in the engine's fixed cost, the
+contexts and 0.04 mW at the top. The search starts in the engine's fixed cost, the
 mixer and feeder, the alignment buffer's open gate and the clock trunk, because
 each of them runs far longer than its work needs.
 
@@ -1153,7 +1153,7 @@ while the engine alone needs about 2.5 mW even when folded, at the decimator's c
 of 0.24 mW per product. The 0.52 target therefore needs the idle floor cut by about
 half on top of every workload lever, and the idle ratio will fall with it.
 
-We checked the zero taps of the halfbands against the RTL. A lane loads only when
+The zero taps of the halfbands were checked against the RTL. A lane loads only when
 its coefficient is active, and a block reads no even tap except the centre, so the
 zero taps cost nothing now and are left out of the table. Every change is judged at
 placement against the baseline at placement, with the workload activity, before a
@@ -1170,7 +1170,7 @@ The second and third attempts were measured at placement against the placement o
 commit 3fa40df (narrow 0.682 there). Opening ``u_core_gate`` only in cycles where a
 register under it changes (F-4, record *Alignment buffer gate opened only for a
 change*) lowers its open share in every workload, and full load gains as much as
-narrow, so by our estimate the ratio stays at 0.729 on a final netlist, and F-4 is
+narrow, so by this estimate the ratio stays at 0.729 on a final netlist, and F-4 is
 not in the RTL. Folding the symmetric halfband pairs (F-5, record *Folding the
 symmetric halfband pairs*) takes narrow to 0.667 at placement. Its pre-adders and
 wider multipliers add 471 um2 of cells, which took start utilization to 0.5575

@@ -14,8 +14,8 @@ Cause and fix
 
 On the first full layout the resizer judged hold on global route parasitics. It saw
 1,867 misses where extraction showed 225, added 1,910 buffers, and the incremental
-global route stopped on congestion. We now make the placement estimate first and
-read the SPEF over it, so every net the resizer leaves alone keeps its extracted
+global route stopped on congestion. The ECO now makes the placement estimate first and
+reads the SPEF over it, so every net the resizer leaves alone keeps its extracted
 parasitics and only the nets it cuts or adds are estimated. The tree's 1,805
 buffers and inverters are held, the new cells are legalized with every other cell
 locked, and the incremental global router, started before the repair, gives the

@@ -4,7 +4,7 @@ First full layout run
 This run took the block from RTL to a detailed route with no router violation, a
 post-route ECO and a GDS, from a clean clone with an empty build folder. It did not
 reach the whole sign-off run: the GDS step of the finish stage stopped, and the
-session ended before the views and ``make signoff`` could run on the result.
+run was stopped before the views and ``make signoff`` could run on the result.
 
 Inputs
 ------

@@ -18,8 +18,8 @@ lane widths and did not change.
 Area and timing
 ---------------
 
-Both placements ran at 4 threads, ours with ``make place THREADS=4``. The baseline is the placement of
-the release run ``signoff_fifth`` (main at 4e9917b), whose reports we read in its
+Both placements ran at 4 threads, the attempt's with ``make place THREADS=4``. The baseline is the placement of
+the release run ``signoff_fifth`` (main at 4e9917b), whose reports were read in its
 build folder. The attempt is this clone at 5106833.
 
 ======================================  ==================  ==================

@@ -75,7 +75,7 @@ Narrow      0.294     0.194
 Inputs and method
 -----------------
 
-We measured both placements the same way as the first attempt (record *Operand
+Both placements were measured the same way as in the first attempt (record *Operand
 holding in the idle antenna's lane halves*)::
 
     openroad: read_db build/<name>_place/7_place.odb
@@ -144,7 +144,7 @@ With the activity of that flop's clock pin set by hand it reads 2.48 uW for any
 value from about 0.21 to 2 transitions per cycle, and 1.21 uW at 0.1. The other
 unit gates have slews under 0.5 ns at placement, and their clock nets carry the
 activity of the dump (``u_hist_gate`` 4.91e8 per second with its enable high in
-0.200 of the cycles), so we take the limit to come from the slew. The figures at
+0.200 of the cycles), so the limit is taken to come from the slew. The figures at
 placement therefore neither confirm nor refute the lever, and the plan credits a
 gated clock with its final-netlist figure.
 
@@ -187,9 +187,9 @@ clone at ``THREADS=2`` gives exactly the release run's 131,507 cells and
 16,576.4 um2, so the thread count does not explain the difference. Most of it sits
 in units whose RTL did not change (the Booth trees of every multiplier have 1,529
 more cells, and the sequencer and coefficient ROM about 200 more), and the
-alignment buffer and framer have 230 more. We take this to be the mapping's
-sensitivity to the order of its input, which shifts with any RTL change, but we did
-not prove it. The start utilization is 0.5493 (0.5442 before), outside 0.54 within
+alignment buffer and framer have 230 more. This is taken to be the mapping's
+sensitivity to the order of its input, which shifts with any RTL change, but it was
+not proved. The start utilization is 0.5493 (0.5442 before), outside 0.54 within
 0.005, so the floorplan check would fail on this synthesis. The placed core holds
 17,924.7 um2 (17,706.9 before).
 

@@ -25,7 +25,7 @@ wherever its result is used. Every output bit is unchanged.
 Inputs and method
 -----------------
 
-We placed the changed RTL with the project's flow and compared it with the baseline
+The changed RTL was placed with the project's flow and compared with the baseline
 placement of the current RTL, measured the same way:
 
 =================  ==================================  ==================================

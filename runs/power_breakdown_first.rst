@@ -2,8 +2,8 @@ Power by unit on the first whole sign-off run
 =============================================
 
 The narrow workload of run ``signoff_first`` (flow of commit fab89d2) came to 0.727
-of full-load standard-cell power against the limit of 0.55. We split its power by
-unit to see where narrow spends beyond its one running decimator. The figures come
+of full-load standard-cell power against the limit of 0.55. Its power is split by
+unit here to see where narrow spends beyond its one running decimator. The figures come
 from the same final netlist, database, TT SPEF and gate-level dumps as that run's
 own power check, so the totals are the same to the last digit (38.14, 4.55 and
 27.73 mW).

@@ -1,9 +1,9 @@
 Power and share checks on the first placement
 =============================================
 
-We ran the three power workloads of the testbench (``workload``, ``idle`` and
-``narrow``) on the synthesized netlist and took their power at TT on the placed
-database. The same database gave the gated-flop share and the SLVT share, and
+The three power workloads of the testbench (``workload``, ``idle`` and
+``narrow``) ran on the synthesized netlist, and their power was taken at TT on the
+placed database. The same database gave the gated-flop share and the SLVT share, and
 the floorplan database gave the start utilization.
 
 Inputs

@@ -3,7 +3,7 @@ The rtl check's register differences
 
 The rtl check of the first whole sign-off run (run ``signoff_first``) found 148
 registers whose next states differ from the RTL, while equiv and gatesim passed.
-We repeated the check on a fresh synthesis of the same RTL (``make synth`` at commit
+The check was repeated on a fresh synthesis of the same RTL (``make synth`` at commit
 b4f427f, loaded into a database without placement), where it took 11 minutes
 instead of 54. It gave the same 148 registers, so the cause lies in synthesis and
 not in the layout.
@@ -31,8 +31,8 @@ Three steps of synthesis left such registers:
   registers) read it.
 
 Checked alone, the sequencer and the decimator pass with the same netlists, so the
-check pairs these registers on a single module but not on the whole design. We
-changed synthesis instead of listing anything. The flow does not retime (ABC runs
+check pairs these registers on a single module but not on the whole design. Synthesis
+was changed instead of listing anything. The flow does not retime (ABC runs
 without ``-dff``), so ``[[retimed]]`` stays empty. Listing ``task_final_step[2]``
 there was tried and left ``at_final`` failing.
 

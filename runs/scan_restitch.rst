@@ -102,7 +102,7 @@ Setup
 -----
 
 Setup at SS before repair reads worse than on the release run (-119.48 ps and
--14,220.80 ps against -94.53 ps and -7,915.81 ps). The worst cases we traced sit at
+-14,220.80 ps against -94.53 ps and -7,915.81 ps). The worst cases traced sit at
 the two ends of the chains. The first link runs from the ``scan_in`` buffer
 (HB3xp67) to the chain's region, up to 349 um away. In a session on the release
 run's ``8_2_tree_sdc.odb`` with the same re-stitch, its 1,080 ps slew gave -130 ps

@@ -14,7 +14,7 @@ Two clean clones of cbfc03f started side by side. The first ran
 ``make -j3 signoff RECORD=1 THREADS=8`` as committed, with ``ASAP7_USE_VT = LVT RVT
 SLVT`` for synthesis. The second had that line changed to ``LVT RVT`` and ran
 ``make grt`` (synthesis and placement at 4 threads, the tree and global route at the
-pinned 8). Both reached global route within an hour, and we compared them there:
+pinned 8). Both reached global route within an hour, and were compared there:
 
 =========================  =====================  =====================
 At SS                      LVT, RVT and SLVT      LVT and RVT
@@ -33,9 +33,9 @@ hold buffers, tree + GRT   2,365 + 1,218          2,423 + 1,371
 
 The SLVT cells of synthesis bought 5.5 ps at placement and nothing after global
 route, and placement's repair needed only 399 Vt swaps to reach +11 ps without them.
-We stopped the first clone at the start of detailed routing, committed the change
-(60d4c97, with the SLVT row at placement taken out of signoff/pending) and pulled it
-into the second clone, whose files then equalled 60d4c97 byte for byte, so that no
+The first clone was stopped at the start of detailed routing, and the change was
+committed (60d4c97, with the SLVT row at placement taken out of signoff/pending) and
+pulled into the second clone, whose files then equalled 60d4c97 byte for byte, so that no
 stage ran again. Its ``make -j3 signoff RECORD=1 THREADS=4`` went on from detailed
 route. The stamps are content hashes, so this is the run that a clean clone of
 60d4c97 makes. Synthesis and placement do not depend on the thread count: the CI dry

@@ -17,7 +17,7 @@ under the margin, against 1,484 at 12 ps in run signoff_third::
 
     [INFO RSZ-0046] Found 10827 endpoints with hold violations.
 
-We stopped it in its first iteration. Both hold misses of signoff_third were scan
+It was stopped in its first iteration. Both hold misses of signoff_third were scan
 links whose two flops hang on different clock leaves, where no common clock path
 takes the estimate's error out, and buffering every short path for them would have
 cost far more power than the two misses. Commit d2a1b2e keeps the margin at 12 ps

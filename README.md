@@ -147,7 +147,22 @@ signoff_seventh, where signoff read the same +2.39 ps). The random comparison of
 as `tests/align/compare.sh` checks F-2. CI took 43 minutes on a clean clone of
 e12294b with an empty HOME on an idle machine, most of it in synthesis and placement
 (41 minutes, 28 of them in global placement), with the function checks beside them
-(14 minutes).
+(14 minutes). On the machine of run signoff_seventh, a clean clone of a3aadf9 with
+an empty HOME passed in 95 minutes (10 passed, 0 failed, 0 open): generated files 4
+s, model 2 s, documents 4 s, synthesis to placement 5,417 s (synthesis 7.5 minutes,
+floorplan to scan 1.5 minutes, placement 71 minutes), then side by side the
+floorplan check 10 s, `signoff run --early` 246 s, the gated-flop share 14 s, the
+placed SLVT share 54 s and the start utilization 48 s, with the function checks
+beside the flow (1,249 s). The aim of 20 minutes is not met. The placement stage
+used 86 minutes of CPU in its 71 minutes at 8 threads, so more threads do not
+shorten it. A second run of the stage on the same inputs, with each log line timed,
+shows where the time goes: in the first of the two timing-driven iterations of
+global placement the resizer repaired the design in half a minute, paused for 7
+minutes and then rebuffered 119,502 pins on one thread for 50 minutes, while the
+Nesterov iterations and the four routability iterations took seconds each. That
+run was slower than the stage inside CI, so times on this machine vary between runs
+of the same stage. A cheaper timing-driven setting would change the placement that
+release 1.0 rests on, so it waits for a later whole run.
 
 ## Layout of the repository
 

@@ -76,6 +76,8 @@ Weaknesses that are known and not closed:
 - signoff's DRC deck runs on 80 of the die's 400 windows, equiv and rtl compare with
   `scan_en` at 0, and the SRAM timing and power figures are estimates (typical-only
   views and the specification's fixed figures).
+- CI takes 43 to 95 minutes by machine against an aim of 20, most of it in the
+  placement stage (see Building and testing).
 
 The cell count stays about 2.5 times the customer's estimate, because every
 two-stage multiplier maps to about 2,000 cells at this clock

@@ -20,7 +20,7 @@ three attempts of the narrow power plan. The block is therefore signed off with 
 listed open item. ``signoff run --release`` applies the release bars, under which
 an open item fails, so it was not run while that item stays open.
 
-The release commit is the commit on main that holds this note as it stands. From
+The release commit is the commit on main that the tag ``release-1.0`` marks. From
 aa81035 to it only the documents, the run records, runs/signoff.csv, the generated
 integration tables and signoff/pending change, and signoff/pending no longer lists
 the two FF hold rows that run ``signoff_sixth`` had missed. Every input of the flow

@@ -14,22 +14,31 @@ signoff/cahow_dfe.toml`` signs the block off, and every target that signoff does
 measure must pass the project's own check as well. The release run, a clean clone
 of aa81035, holds changes F-1, F-2, F-3, F-5 and F-6 and the flow whose ECO mends
 hold at FF by moving cells on the capture clock to SLVT. signoff's verdict on it is
-``SIGNOFF PASS`` with all 28 checks that apply passing. Of the project's own checks
+``SIGNOFF PASS`` with all 28 checks that apply passing (with ``RECORD=1``; see below). Of the project's own checks
 one target misses and is open: the narrow power ratio (0.688 against 0.55), after
 three attempts of the narrow power plan. The block is therefore signed off with one
 listed open item. ``signoff run --release`` applies the release bars, under which
 an open item fails, so it was not run while that item stays open.
 
-The release commit is the commit on main that the tag ``release-1.0`` marks. From
-aa81035 to it only the documents, the run records, runs/signoff.csv, the generated
-integration tables and signoff/pending change, and signoff/pending no longer lists
-the two FF hold rows that run ``signoff_sixth`` had missed. Every input of the flow
-and of the checks (RTL, testbench, constraints, flow, scripts, Makefile and the
-signoff configuration) is that of aa81035, so ``make signoff`` on a clean checkout
-of the release commit builds the same layout, whose stages are repeatable at their
-pinned thread counts (runs ``signoff_sixth`` and ``signoff_seventh`` agree to the
-last digit up to the ECO). The values below come from the release run, and from
-nothing else.
+Release 1.0's commit is **1d38bf8** on main. A commit cannot hold its own hash, so
+each release is named by its hash in the commit that follows it. An earlier text of
+this note named a tag as the release commit, but the tag never reached main, so a
+clone could not find it; the hash replaces it. From aa81035 to 1d38bf8 only the
+documents, the run records, runs/signoff.csv, the generated integration tables and
+signoff/pending change, and signoff/pending no longer lists the two FF hold rows
+that run ``signoff_sixth`` had missed. Every input of the flow and of the checks
+(RTL, testbench, constraints, flow, scripts, Makefile and the signoff
+configuration) is that of aa81035, so ``make signoff`` on a clean checkout of
+1d38bf8 builds the same layout, whose stages are repeatable at their pinned thread
+counts (runs ``signoff_sixth`` and ``signoff_seventh`` agree to the last digit up to
+the ECO). The values below come from the release run, and from nothing else.
+
+The check count depends on how the run is made. The release run used ``RECORD=1``,
+with which signoff writes the run's main figures to runs/signoff.csv instead of
+comparing them, and counts the record check as not applicable, so its verdict
+reads 28 passed. A clean run of the same commit without ``RECORD`` also runs the
+record check, which compares the run's figures with runs/signoff.csv, so its verdict
+reads 29 passed when the layout repeats.
 
 Source
 ======

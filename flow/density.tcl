@@ -51,16 +51,48 @@ foreach region [$block getRegions] {
 }
 
 # density map, 10 um bins, north at the top
+# Each cell adds its area to the few bins it overlaps, so the map costs one pass
+# over the cells (a pass over every cell for each bin took 10 minutes at
+# 130,000 cells).
 set bin 10.0
+set rows 0
+for {set y [expr {$core_y1 - $bin}]} {$y > $core_y0 - $bin} {set y [expr {$y - $bin}]} { incr rows }
+set columns 0
+for {set x $core_x0} {$x < $core_x1} {set x [expr {$x + $bin}]} { incr columns }
+proc bin_rect {row column} {
+  set y [expr {$::core_y1 - ($row + 1) * $::bin}]
+  set x [expr {$::core_x0 + $column * $::bin}]
+  return [list $x [expr {max($y, $::core_y0)}] [expr {min($x + $::bin, $::core_x1)}] [expr {$y + $::bin}]]
+}
+set used_map [lrepeat [expr {$rows * $columns}] 0.0]
+foreach rect $cells {
+  lassign $rect a0 b0 a1 b1
+  set c0 [expr {max(0, int(floor(($a0 - $core_x0) / $bin)))}]
+  set c1 [expr {min($columns - 1, int(floor(($a1 - $core_x0) / $bin)))}]
+  set r0 [expr {max(0, int(floor(($core_y1 - $b1) / $bin)))}]
+  set r1 [expr {min($rows - 1, int(floor(($core_y1 - $b0) / $bin)))}]
+  for {set row $r0} {$row <= $r1} {incr row} {
+    for {set column $c0} {$column <= $c1} {incr column} {
+      lassign [bin_rect $row $column] x0 y0 x1 y1
+      set index [expr {$row * $columns + $column}]
+      lset used_map $index [expr {[lindex $used_map $index] + [overlap $x0 $x1 $a0 $a1] * [overlap $y0 $y1 $b0 $b1]}]
+    }
+  }
+}
 puts $report "\ndensity map (percent of free area, ${bin} um bins, north at the top)"
-for {set y [expr {$core_y1 - $bin}]} {$y > $core_y0 - $bin} {set y [expr {$y - $bin}]} {
+for {set row 0} {$row < $rows} {incr row} {
   set line ""
-  for {set x $core_x0} {$x < $core_x1} {set x [expr {$x + $bin}]} {
-    lassign [utilization $x [expr {max($y, $core_y0)}] [expr {min($x + $bin, $core_x1)}] [expr {$y + $bin}]] used free ratio
+  for {set column 0} {$column < $columns} {incr column} {
+    lassign [bin_rect $row $column] x0 y0 x1 y1
+    set free [expr {($x1 - $x0) * ($y1 - $y0)}]
+    foreach rect $macros {
+      lassign $rect a0 b0 a1 b1
+      set free [expr {$free - [overlap $x0 $x1 $a0 $a1] * [overlap $y0 $y1 $b0 $b1]}]
+    }
     if {$free < 1.0} {
       append line "   M"
     } else {
-      append line [format "%4.0f" [expr {100 * $ratio}]]
+      append line [format "%4.0f" [expr {100 * [lindex $used_map [expr {$row * $columns + $column}]] / $free}]]
     }
   }
   puts $report $line

@@ -1,0 +1,62 @@
+=======================
+CI time against its aim
+=======================
+
+The test command is ``make ci`` (README, section Test). Its aim is 20 minutes on a
+clean clone with an empty HOME. This record holds the time of each CI step on the
+clean clones that were timed, and what decides it.
+
+Clean clones of release 1.0's flow
+==================================
+
+Clean clone of e12294b
+----------------------
+
+With an empty HOME on an idle machine: 43 minutes, most of it in synthesis and
+placement (41 minutes, 28 of them in global placement), with the function checks
+beside them (14 minutes).
+
+Clean clone of a3aadf9
+----------------------
+
+With an empty HOME, on the machine of run ``signoff_seventh``: 95 minutes, 10 passed,
+0 failed, 0 open.
+
+=====================================================  ============
+Step                                                   Time
+=====================================================  ============
+Generated files                                        4 s
+Model self-test                                        2 s
+Documents                                              4 s
+Synthesis to placement                                 5,417 s
+  synthesis                                            7.5 min
+  floorplan to scan                                    1.5 min
+  placement                                            71 min
+Floorplan check                                        10 s
+``signoff run --early``                                246 s
+Gated-flop share                                       14 s
+Placed SLVT share                                      54 s
+Start utilization                                      48 s
+Function checks (beside the flow)                      1,249 s
+=====================================================  ============
+
+The placement stage used 86 minutes of CPU in its 71 minutes at 8 threads, so more
+threads do not shorten it.
+
+Where placement spends its time
+-------------------------------
+
+A second run of the placement stage on the same inputs, with each log line timed,
+showed where the time goes. Global placement runs ``global_placement -timing_driven
+-routability_driven``. It made two timing-driven iterations, at overflow 0.632 and
+0.193. In each the resizer first repairs the design (half a minute in the first),
+and then rebuffers every driver pin of the block (119,502) on one thread: in the
+first iteration that took 50 minutes, after a pause of 7 minutes. The Nesterov
+iterations and the four routability iterations took seconds each. That run was
+slower than the stage inside CI, so times on this machine vary between runs of the
+same stage.
+
+The log of the placement stage of run ``signoff_seventh`` shows what the two
+rebuffers bought: the first removed 9,225 buffers and inserted 5,715, the second
+removed 5,775 and inserted 6,952, and after each the placer's worst slack stood at
+the same -2 ns.

@@ -143,14 +143,13 @@ $(STAMPS)/route: $(PNR)/9_grt.odb FORCE
 $(PNR)/10_route.odb: $(STAMPS)/route
 	$(call pnr_stage,detail_route,10_route)
 
-# ECO_ROUTE=1 adds hold buffers where no Vt swap mends a miss and routes them.
-# In run signoff_third the route stopped with DRT-1231 (pins without access
-# points on nets it had not touched), so flow/eco_route.sh strips the wires
-# of the nets that such a stop names and routes again, up to three attempts.
-# In run signoff_sixth the route of 63 buffers did not converge (1,293
-# violations after the first iteration, 1,278 at 70% of the second, 22
-# minutes an iteration), so the default keeps the routed wiring and leaves
-# such misses open.
+# ECO_ROUTE=1 adds hold buffers where no Vt swap mends a miss and routes their
+# nets alone (flow/eco_route.tcl); flow/eco_route.sh retries with the wiring
+# of more nets stripped and stops the stage with an error if the route does
+# not converge, so buffers are never left unrouted. The router routes every
+# net with a non-default rule again on a routed database, and the route has
+# not yet converged on this block (record runs/eco_route.rst), so the default
+# keeps the routed wiring and leaves such misses open, as in release 1.0.
 ECO_ROUTE ?= 0
 export ECO_ROUTE
 $(STAMPS)/eco: $(PNR)/10_route.odb FORCE

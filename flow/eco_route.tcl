@@ -1,14 +1,35 @@
-# ECO route: detailed routing of the nets that the hold buffers left without wires
+# ECO route: detailed routing of the nets that the ECO left without wires, and
+# of nothing else
+#
+# On the routed database of run signoff_seventh with 7 hold buffers, the
+# router's own run (detailed_route) routed the 14 new nets, but also every one
+# of the 454 nets with a non-default rule (the clock tree's, double spacing),
+# most of them far from any buffer: it wrote them without most of their taper
+# marks at the pins (5,689 marks before, 1,759 after), and their pin
+# connections on M1 and M2 then broke the double spacing, mostly to the supply
+# rails: 1,265 markers after the first iteration and 1,258 after the second,
+# over the whole die, 93 minutes and 39 GB (record *ECO route*). Here the
+# rules are relaxed to default spacing during the route, the router is stepped
+# in its incremental mode, which routes only nets without wiring, and the result is
+# judged on three things: no marker that touches the ECO's nets or cells, no
+# new marker in windows around them, and no net outside the ECO whose wiring
+# changed, in a comparison of the whole wiring before and after. The nets with
+# a non-default rule get their own wiring back after the route.
 source [file join [file dirname [info script]] settings.tcl]
 set_thread_count $::env(THREADS)
 set pnr_dir $::env(PNR_DIR)
 set reports $pnr_dir/reports
+set in_db [expr {[info exists ::env(ECO_ROUTE_IN)] ? $::env(ECO_ROUTE_IN) : "$pnr_dir/10_eco_hold.odb"}]
+set out_db [expr {[info exists ::env(ECO_ROUTE_OUT)] ? $::env(ECO_ROUTE_OUT) : "$pnr_dir/10_eco_route.odb"}]
 
-read_db $pnr_dir/10_eco_hold.odb
+read_db $in_db
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc plain {name} { string map {\\ {}} $name }
 
-# nets of the pins that stopped an earlier attempt with DRT-1231 lose their
-# wiring and keep their guides (flow/eco_route.sh)
+# nets of the pins that stopped an earlier attempt (DRT-1231, or a marker on
+# an ECO net) lose their wiring and are routed with the ECO's nets
+# (flow/eco_route.sh)
 set stripped 0
 if {[info exists ::env(ECO_ROUTE_STRIP)] && [file exists $::env(ECO_ROUTE_STRIP)]} {
   set in [open $::env(ECO_ROUTE_STRIP)]
@@ -17,12 +38,19 @@ if {[info exists ::env(ECO_ROUTE_STRIP)] && [file exists $::env(ECO_ROUTE_STRIP)
     set line [string trim $line]
     if {$line eq "" || [dict exists $done $line]} continue
     dict set done $line 1
-    set slash [string last / $line]
-    set inst [$block findInst [string range $line 0 [expr {$slash - 1}]]]
-    if {$inst eq "NULL"} { error "eco_route: no instance for pin $line" }
-    set iterm [$inst findITerm [string range $line [expr {$slash + 1}] end]]
-    if {$iterm eq "NULL"} { error "eco_route: no pin $line" }
-    set net [$iterm getNet]
+    if {[string match "net:*" $line]} {
+      set name [string range $line 4 end]
+      set net [$block findNet $name]
+      if {$net eq "NULL"} { set net [$block findNet [plain $name]] }
+      if {$net eq "NULL"} { error "eco_route: no net $name" }
+    } else {
+      set slash [string last / $line]
+      set inst [$block findInst [string range $line 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} { error "eco_route: no instance for pin $line" }
+      set iterm [$inst findITerm [string range $line [expr {$slash + 1}] end]]
+      if {$iterm eq "NULL"} { error "eco_route: no pin $line" }
+      set net [$iterm getNet]
+    }
     if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
     odb::dbWire_destroy [$net getWire]
     incr stripped
@@ -30,30 +58,246 @@ if {[info exists ::env(ECO_ROUTE_STRIP)] && [file exists $::env(ECO_ROUTE_STRIP)
   close $in
 }
 
-set open_nets 0
+# the ECO's nets and cells
+# Nets without wiring are the ones to route; the cells that the ECO added
+# stand in reports/eco_added_cells.txt (flow/eco.tcl).
+set eco_nets {}
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
   if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-  if {[$net getWire] eq "NULL"} { incr open_nets }
+  if {[$net getWire] eq "NULL"} { dict set eco_nets [plain [$net getName]] [$net getName] }
+}
+set eco_cells {}
+if {[file exists $reports/eco_added_cells.txt]} {
+  set in [open $reports/eco_added_cells.txt]
+  while {[gets $in line] >= 0} {
+    set line [string trim $line]
+    if {$line eq ""} continue
+    if {[$block findInst $line] eq "NULL"} { error "eco_route: added cell $line is not in the database" }
+    dict set eco_cells [plain $line] 1
+  }
+  close $in
 }
 
-# The router has no incremental mode. Its first iteration rips up and routes
-# every net again, routed or not, so this takes about as long as the route
-# stage and as much memory. The saved guides keep the untouched nets on their
-# old paths.
 set summary [open $reports/eco_summary.txt a]
-if {$open_nets} {
-  set start [clock seconds]
-  set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_routing_layer-$max_routing_layer
-  detailed_route -output_drc $reports/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
-  set drc [open $reports/eco_route_drc.rpt]
-  set violations [regexp -all -line {^\s*violation type} [read $drc]]
-  close $drc
-  puts $summary [format "ECO route: %d nets, %d of them stripped after DRT-1231, %d detailed route violations, %.1f min" \
-    $open_nets $stripped $violations [expr {([clock seconds] - $start) / 60.0}]]
-} else {
+if {![dict size $eco_nets]} {
   puts $summary "ECO route: no open net"
+  close $summary
+  file delete $pnr_dir/eco_route_before.def $pnr_dir/eco_route_after.def
+write_db $out_db
+  return
 }
+
+# windows: each ECO net's pins and guides, 2 um wider, and each added cell,
+# 5 um wider
+set margin [expr {2 * $dbu}]
+set windows {}
+dict for {name raw} $eco_nets {
+  set net [$block findNet $raw]
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    set box [[$iterm getInst] getBBox]
+    lappend xs [$box xMin] [$box xMax]
+    lappend ys [$box yMin] [$box yMax]
+  }
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend xs [$box xMin] [$box xMax]
+    lappend ys [$box yMin] [$box yMax]
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend xs [$box xMin] [$box xMax]
+    lappend ys [$box yMin] [$box yMax]
+  }
+  lappend windows [list [expr {[tcl::mathfunc::min {*}$xs] - $margin}] [expr {[tcl::mathfunc::min {*}$ys] - $margin}] \
+    [expr {[tcl::mathfunc::max {*}$xs] + $margin}] [expr {[tcl::mathfunc::max {*}$ys] + $margin}]]
+}
+dict for {name flag} $eco_cells {
+  set box [[$block findInst $name] getBBox]
+  set m [expr {5 * $dbu}]
+  lappend windows [list [expr {[$box xMin] - $m}] [expr {[$box yMin] - $m}] [expr {[$box xMax] + $m}] [expr {[$box yMax] + $m}]]
+}
+# overlapping windows are merged, so that a marker is counted once
+set merged 1
+while {$merged} {
+  set merged 0
+  set out {}
+  foreach w $windows {
+    set placed 0
+    for {set i 0} {$i < [llength $out]} {incr i} {
+      lassign [lindex $out $i] a0 b0 a1 b1
+      lassign $w c0 d0 c1 d1
+      if {$c0 <= $a1 && $a0 <= $c1 && $d0 <= $b1 && $b0 <= $d1} {
+        lset out $i [list [expr {min($a0, $c0)}] [expr {min($b0, $d0)}] [expr {max($a1, $c1)}] [expr {max($b1, $d1)}]]
+        set placed 1
+        set merged 1
+        break
+      }
+    }
+    if {!$placed} { lappend out $w }
+  }
+  set windows $out
+}
+
+# markers in the windows, sorted into those that touch an ECO net or cell and
+# the rest (an unparsed line of the checker's report is an error)
+proc window_markers {tag} {
+  global windows reports eco_nets eco_cells
+  set eco {}
+  set other {}
+  set index 0
+  foreach w $windows {
+    set file $reports/eco_route_${tag}_$index.rpt
+    file delete $file
+    drt::check_drc -box $w -output_file $file
+    if {![file exists $file]} { error "eco_route: the checker wrote no report for window $w" }
+    set in [open $file]
+    set kind ""
+    set srcs ""
+    while {[gets $in line] >= 0} {
+      set line [string trim $line]
+      if {$line eq ""} continue
+      if {[regexp {^violation type: (.+)$} $line -> kind]} continue
+      if {[regexp {^srcs: (.*)$} $line -> srcs]} continue
+      if {[regexp {^comment} $line]} continue
+      if {![regexp {^bbox = (.+) on Layer (\S+)$} $line -> box layer]} {
+        error "eco_route: unparsed line in $file: $line"
+      }
+      set touches 0
+      foreach src $srcs {
+        lassign [split $src :] type name
+        set name [string map {\\ {}} [join [lrange [split $src :] 1 end] :]]
+        if {($type eq "net" && [dict exists $eco_nets $name]) || ($type eq "inst" && [dict exists $eco_cells $name])} {
+          set touches 1
+        }
+      }
+      set key [list $kind $layer $box [lsort $srcs]]
+      if {$touches} { dict set eco $key 1 } else { dict set other $key 1 }
+    }
+    close $in
+    incr index
+  }
+  return [list $eco $other]
+}
+
+set start [clock seconds]
+lassign [window_markers before] eco_before other_before
+
+# non-default rules
+# Read back from disk, every net with a non-default rule (the clock tree's:
+# the layers' default widths at double spacing, tapered to the default rule at
+# the pins) is routed again by the router, even in its incremental mode: on
+# this block the plain route of run signoff_seventh's ECO did so with all 454
+# such nets, and their pin connections then broke the double spacing, mostly
+# to the supply rails (1,258 markers after two iterations). Taking the rule
+# off the nets alone changed nothing (442 markers at 30% of the first step, as
+# in the plain route), since each wire segment names its rule. So for the
+# route only, each rule's spacing is set to the layer's default spacing, which
+# is what the tapered pin connections were routed to, and put back
+# afterwards. The rule's widths are the layers' default widths, so no shape
+# changes; a rule with another width stops the stage.
+set tech [ord::get_db_tech]
+set hidden {}
+foreach rule [$block getNonDefaultRules] {
+  foreach layer [$tech getLayers] {
+    set layer_rule [$rule getLayerRule $layer]
+    if {$layer_rule eq "NULL"} continue
+    if {[$layer_rule getWidth] != [$layer getWidth]} {
+      error "eco_route: rule [$rule getName] on [$layer getName] has width [$layer_rule getWidth], the layer [$layer getWidth]"
+    }
+    lappend hidden [list [$rule getName] [$layer getName] [$layer_rule getSpacing]]
+    $layer_rule setSpacing [$layer getSpacing]
+  }
+}
+set out [open $reports/eco_route_nets.txt w]
+dict for {name raw} $eco_nets { puts $out $raw }
+close $out
+write_def $pnr_dir/eco_route_before.def
+
+# The router writes every net with a non-default rule out again, without most
+# of the taper marks at its pins, even where it left the shapes alone. So each
+# such net outside the ECO keeps a copy of its wiring in its global wire, which
+# the router does not read, and gets it back after the route.
+set kept {}
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] eq "NULL" || [$net getWire] eq "NULL"} continue
+  if {[dict exists $eco_nets [plain [$net getName]]]} continue
+  if {[$net getGlobalWire] ne "NULL"} { error "eco_route: net [$net getName] has a global wire already" }
+  [odb::dbWire_create $net 1] append [$net getWire]
+  lappend kept [$net getName]
+}
+
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_routing_layer-$max_routing_layer
+detailed_route -single_step_dr -output_drc $reports/eco_route_drc.rpt -verbose 1
+# incremental mode (3): only nets without wiring are routed; up to three steps
+# with the worker grid shifted, as in the router's own first iterations.
+# ECO_ROUTE_OFFSETS replaces the list (tests/eco_route: an empty list routes
+# nothing, which the stage must fail).
+set offsets {0 -2 -5}
+if {[info exists ::env(ECO_ROUTE_OFFSETS)]} { set offsets $::env(ECO_ROUTE_OFFSETS) }
+# The steps end as soon as the router counts no violation, or no fewer than
+# after the step before.
+set steps {}
+foreach offset $offsets {
+  drt::step_dr 7 $offset 3 8 32 8 0.95 3 true
+  lappend steps [drt::detailed_route_num_drvs]
+  if {[lindex $steps end] == 0 || ([llength $steps] > 1 && [lindex $steps end] >= [lindex $steps end-1])} break
+}
+drt::step_end
+set route_min [expr {([clock seconds] - $start) / 60.0}]
+foreach name $kept {
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  [odb::dbWire_create $net] append [$net getGlobalWire]
+  odb::dbWire_destroy [$net getGlobalWire]
+}
+foreach item $hidden {
+  lassign $item rule_name layer_name spacing
+  set rule [$block findNonDefaultRule $rule_name]
+  set layer [$tech findLayer $layer_name]
+  if {$rule eq "NULL" || $layer eq "NULL"} { error "eco_route: no rule $rule_name on $layer_name to put back" }
+  [$rule getLayerRule $layer] setSpacing $spacing
+}
+
+# wiring of every net outside the ECO, before and after, taper marks
+# included: none may change
+write_def $pnr_dir/eco_route_after.def
+set compare_status [catch {exec python3 [file join [file dirname [info script]] .. scripts eco_route_compare.py] \
+  $pnr_dir/eco_route_before.def $pnr_dir/eco_route_after.def --eco $reports/eco_route_nets.txt \
+  --changed $reports/eco_route_changed_nets.txt --only-eco} compare]
+set out [open $reports/eco_route_compare.txt w]
+puts $out $compare
+close $out
+puts $compare
+if {![regexp {whose wiring changed, was lost or gained, or that are new or removed: (\d+)} $compare -> outside_changed]} {
+  error "eco_route: the wiring comparison printed no result"
+}
+lassign [window_markers after] eco_after other_after
+
+set unrouted 0
+dict for {name raw} $eco_nets {
+  if {[[$block findNet $raw] getWire] eq "NULL"} { incr unrouted }
+}
+set new_other 0
+dict for {key flag} $other_after {
+  if {![dict exists $other_before $key]} { incr new_other }
+}
+puts $summary [format "ECO route: %d nets (%d stripped after an earlier attempt), %d rule layers at default spacing, %d nets with a rule kept, %d windows, steps with violations after each: %s, %.1f min; markers touching the ECO: %d before, %d after; other markers in the windows: %d before, %d after, %d of them new; %d nets still without wiring; %d nets outside the ECO with changed wiring" \
+  [dict size $eco_nets] $stripped [llength $hidden] [llength $kept] [llength $windows] [join $steps /] $route_min [dict size $eco_before] [dict size $eco_after] \
+  [dict size $other_before] [dict size $other_after] $new_other $unrouted $outside_changed]
 close $summary
 
-write_db $pnr_dir/10_eco_route.odb
+# pins for the next attempt: every net of a marker that touches the ECO
+set out [open $reports/eco_route_markers.txt w]
+dict for {key flag} $eco_after {
+  lassign $key kind layer box srcs
+  puts $out "$kind on $layer at $box: $srcs"
+}
+close $out
+if {$unrouted || [dict size $eco_after] || $new_other || $outside_changed} {
+  error "eco_route: not converged: [dict size $eco_after] markers touch the ECO, $new_other other markers are new, $unrouted nets have no wiring, $outside_changed nets outside the ECO changed"
+}
+file delete $pnr_dir/eco_route_before.def $pnr_dir/eco_route_after.def
+write_db $out_db

@@ -358,6 +358,56 @@ sit beside this file.
      - 0 (router and signoff's deck)
      - 18,640
      - signoff_seventh.rst
+   * - Placement, one timing-driven iteration at overflow 0.64 (variant A)
+     - 1d38bf8
+     - placement
+     - -15.8
+     - -299.8
+     - (ideal clocks)
+     -
+     -
+     -
+     - placement_td.rst
+   * - Placement, one timing-driven iteration at overflow 0.20 (variant B)
+     - 1d38bf8
+     - placement
+     - +6.9
+     - 0
+     - (ideal clocks)
+     -
+     -
+     -
+     - placement_td.rst
+   * - Placement without timing-driven iterations (variant D)
+     - 1d38bf8
+     - placement
+     - -52.8
+     - -7,329.8
+     - (ideal clocks)
+     - 0
+     -
+     -
+     - placement_td.rst
+   * - ECO route of 7 hold buffers on the routed database of signoff_seventh, plain detailed_route
+     - 1d38bf8
+     - ECO route, two iterations (1,265 and 1,258 violations, all on the 454 nets with a non-default rule)
+     - +2.6
+     - 0
+     - +3.0 (FF, new nets estimated)
+     -
+     - 1,258 (router)
+     -
+     - eco_route.rst
+   * - Eighth whole sign-off run, clean clone (in progress)
+     - 1a115f8
+     - detailed route (tree and global route equal to signoff_seventh's)
+     - +14.9 (placed)
+     - 0
+     -
+     - 0
+     -
+     - 
+     - signoff_eighth.rst
 
 The clock tree and routing runs used the placement of 03:36 (flow of commit
 4775495 before the supply fix of 8d79dc1). The first full layout run routed the

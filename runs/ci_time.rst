@@ -60,3 +60,19 @@ The log of the placement stage of run ``signoff_seventh`` shows what the two
 rebuffers bought: the first removed 9,225 buffers and inserted 5,715, the second
 removed 5,775 and inserted 6,952, and after each the placer's worst slack stood at
 the same -2 ns.
+
+What was changed and what was not
+=================================
+
+Three cheaper settings of the timing-driven placement were judged at placement
+against release 1.0's (record *Timing-driven global placement against its cost*):
+one iteration early, one iteration late, and none. Each placed worse (the best,
+one late iteration, +6.92 ps against +14.91), so the setting stays, and with it
+about three quarters of the CI time.
+
+The placement stage's report also spent about 10 minutes on its density map, which
+measured every cell against every bin. ``flow/density.tcl`` now adds each cell to
+the bins it overlaps in one pass and writes the same report in 18 seconds from the
+placed database of run ``signoff_seventh``. The placement itself does not change,
+and run ``signoff_eighth``, a clean clone of 1a115f8, placed to the same timing
+and utilization reports as run ``signoff_seventh`` (+14.91 ps).

@@ -7,8 +7,9 @@
 # report (-output_drc), NEW_CELLS a file with the name of each added cell, one
 # a line. The die is drawn dark with the macros dark red; each added cell is a
 # white ring of 3 um radius, and each violation a dot whose colour gives its type
-# (legend printed to stdout with the count of each type and the distance of each
-# violation to the nearest added cell). An unparsed report line, a report
+# and whether it touches a net with a non-default rule or a supply net (legend
+# printed to stdout with the count of each and the distances of the violations
+# to the nearest added cell). An unparsed report line, a report
 # without violations where the log said there were some, or a cell name that
 # is not in the database is an error.
 import math
@@ -54,7 +55,10 @@ with open(cells_path) as handle:
         box = inst.getBBox()
         cells.append(((box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2))
 
+rule_nets = {net.getName().replace("\\", "") for net in block.getNets() if net.getNonDefaultRule() is not None}
+supply_nets = {net.getName().replace("\\", "") for net in block.getNets() if net.getSigType() in ("POWER", "GROUND")}
 violations = []
+srcs = []
 with open(report_path) as handle:
     lines = handle.read().splitlines()
 kind = None
@@ -66,12 +70,19 @@ for line in lines:
     if match:
         kind = match.group(1)
         continue
-    if text.startswith("srcs:") or text.startswith("comment"):
+    if text.startswith("srcs:"):
+        srcs = text.split()[1:]
+        continue
+    if text.startswith("comment"):
         continue
     match = re.match(r"bbox = \(\s*([-\d.]+),\s*([-\d.]+)\s*\) - \(\s*([-\d.]+),\s*([-\d.]+)\s*\) on Layer (\S+)", text)
     if match and kind is not None:
         x0, y0, x1, y1 = (float(match.group(i)) * dbu for i in range(1, 5))
-        violations.append((kind, match.group(5), (x0 + x1) / 2, (y0 + y1) / 2))
+        names = [src[4:].replace("\\", "") for src in srcs if src.startswith("net:")]
+        ndr = any(name in rule_nets for name in names)
+        supply = any(name in supply_nets for name in names)
+        label = kind + (", net with a non-default rule" if ndr else "") + (", to a supply net" if supply else "")
+        violations.append((label, match.group(5), (x0 + x1) / 2, (y0 + y1) / 2))
         kind = None
         continue
     raise SystemExit(f"unparsed line in {report_path}: {text}")

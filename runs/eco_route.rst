@@ -1,0 +1,155 @@
+=========
+ECO route
+=========
+
+In run ``signoff_sixth`` the ECO route of 63 hold buffers did not converge (1,293
+violations after the first iteration, 1,278 at 70% of the second, 22 minutes an
+iteration), and in run ``signoff_third`` the route of 4 buffers stopped with DRT-1231
+after two iterations (1,209 and 1,189). Release 1.0 therefore ships with
+``ECO_ROUTE`` at 0, and its ECO mends hold by Vt alone. This record finds the cause
+on the routed database of run ``signoff_seventh`` and shows the fix that release 1.1
+takes.
+
+Inputs
+======
+
+Every trial below starts from ``build/pnr/10_route.odb`` of run ``signoff_seventh``
+(layout commit aa81035), copied into a folder of its own. The runs shared the
+machine's 15 cores with the placement trials of the record *Timing-driven global
+placement against its cost*, the release run of release 1.1 and a CI trial, so
+their times are longer than on an idle machine.
+
+The ECO with hold buffers
+=========================
+
+``flow/eco.tcl`` of 1d38bf8 ran with ``ECO_ROUTE=1`` at 8 threads (15.3 minutes).
+Its first part repeats release 1.0's ECO to the last digit: 9 clock cells to SLVT on
+the capture clocks, FF hold from -4.02 to +2.39 ps, SS setup +2.60 ps. With
+``ECO_ROUTE=1`` it then gives the 7 endpoints that stay under its 3 ps margin a
+hold buffer each (``BUFx2_ASAP7_75t_R``; FF hold +3.03 ps with the new nets
+estimated from placement).
+
+====================================================  ==========================
+Item                                                  Routed database to ECO
+====================================================  ==========================
+Cells added                                           7 hold buffers (5 in the
+                                                      feeder, 2 in the MAC's bank
+                                                      control and at the top)
+Cells moved by legalization                           0 (every placed cell is
+                                                      locked around it); the 7
+                                                      buffers moved at most 1.0 um
+Cells that changed flavor only                        537 (same footprint)
+Nets that lost their wiring                           7 (the buffers' input nets)
+New nets                                              7 (the buffers' output nets)
+Nets with unchanged wiring                            137,200 of 137,244
+====================================================  ==========================
+
+The wiring was compared net by net on the DEF of each database
+(``scripts/eco_route_compare.py``, which fails on an unparsed line of a NETS
+section, as a damaged copy showed). So the ECO leaves 14 nets to route and dirties no
+other net.
+
+The router's own run
+====================
+
+``flow/eco_route.tcl`` of 1d38bf8 runs ``detailed_route -droute_end_iter 64`` on
+that database. A copy of it, with two iterations, wrote the DEF before and after
+and the router's violation report:
+
+====================================================  ==========================
+Item                                                  Plain ``detailed_route``
+====================================================  ==========================
+Pin access                                            10 min
+Violations after iteration 0 and 1                    1,265 and 1,258
+Time, memory                                          93 min, 39.2 GB peak
+ECO nets routed                                       14 of 14
+Other nets whose wiring changed                       454
+Other nets with unchanged wiring                      136,746
+====================================================  ==========================
+
+The 454 nets whose wiring changed are exactly the 454 nets with a non-default rule,
+the clock tree's (``CTS_NDR_*``: the layers' default widths at double spacing,
+tapered to the default rule at the pins), and no other net. Their DEF held 5,689
+``TAPER`` marks before the route and 1,759 after; 37 of them differ in those marks
+alone, the other 417 were routed again. Every one of the 1,258 violations is a Metal
+Spacing marker on M1 or M2 that touches one of these nets: 1,075 against a supply
+rail, 183 against another net or a cell's pin. They sit over the whole die, not at
+the buffers: 4 within 2 um of a buffer, 22 within 5 um, 195 within 20 um and 646
+within 50 um.
+
+.. image:: eco_route_plain.png
+
+*Violations of the plain route after two iterations (blue: a net with a non-default
+rule against a supply net; red: such a net against another net or pin), the 7 hold
+buffers as white rings of 3 um radius and the macros in dark red. Made by
+``scripts/eco_route_picture.py`` from the router's report.*
+
+So the cause lies in the router, not in the ECO: read back from disk, every net
+with a non-default rule is routed again, its pins lose their tapers, and their
+connections then break the rule's double spacing to the supply rails and to their
+neighbours, die-wide. The later iterations chase those markers over the whole die
+at 22 to 35 minutes an iteration and do not bring them down.
+
+A second effect was found on the way and is not the cause. The router's checker,
+run bare on a window of 50 x 50 um of the routed database (``drt::check_drc
+-box``), marks 119 shapes there (Lef58EolKeepOut, Metal Spacing and end-of-line
+rules, each on a single net), and the same 119 on the run's final database, which
+signoff's routing check passes; none of the 38 nets with such a marker in that
+window was changed by the plain route. signoff's routing check leaves out the false
+markers of a bare check, so these are not counted against the block.
+
+Attempts at a route of the ECO's nets alone
+===========================================
+
+Each attempt ran on the same ECO database at 8 threads. The router prints its
+running count of violations at each tenth of a pass over the die; the count at 30%
+is the first one above zero in every attempt. Pin access took 10 to 13 minutes in
+each.
+
+========================================================  ====================  =================================
+Attempt                                                   Count at 30%          Outcome
+========================================================  ====================  =================================
+Plain ``detailed_route`` (above)                          442                   1,265 and 1,258 after two
+                                                                                iterations, 93 min
+Router stepped in its incremental mode (mode 3 of          442                   stopped in its first step
+``drt::step_dr``), which routes only nets without wiring
+As above, with the non-default rule taken off every net   442                   stopped in its first step
+outside the ECO for the route
+As above, with each rule's spacing set to the layer's     442                   see below
+default for the route instead, and the wiring of each
+net with a rule kept in its global wire and put back
+========================================================  ====================  =================================
+
+So neither taking the rule off the nets nor relaxing its spacing changes what the
+router meets in the first 30% of its pass: the markers there do not come from the
+rule's spacing as the database holds it. Which markers those are is written only
+at the end of a route, and the attempts that were stopped wrote none.
+
+On a small design of the platform (the flow's ``gcd``, routed, with the wiring of
+three nets removed, two of its nets with a non-default rule) the router behaved the
+same way in kind: its own run routed the three nets and wrote the two clock nets
+again (21 taper marks before, 9 after, shapes unchanged), and of the stepping
+modes, 0 (DRC) and 2 left the three nets unrouted, 1 (ALL) routed 241 of the 428
+other nets again, and 3 and 4 routed the three nets and rewrote only the two clock
+nets. Keeping those two nets' wiring in their global wires and putting it back after
+the route left all 438 nets outside the ECO exactly as they were, taper marks
+included.
+
+The stage as it stands
+======================
+
+``flow/eco_route.tcl`` now routes the ECO's nets in the router's incremental mode,
+with the rules' spacing relaxed and the wiring of every net with a rule kept and
+put back, and judges the result on three things: no marker that touches an ECO net
+or cell in windows around them (each ECO net's pins and guides 2 um wider, each
+added cell 5 um wider), no marker in those windows that was not there before the
+route, and no net outside the ECO whose wiring changed in a comparison of the whole
+wiring before and after (``scripts/eco_route_compare.py``). Anything else stops the
+stage with an error; ``flow/eco_route.sh`` then strips the wiring of every net of a
+marker that touched the ECO (and of any pin named by DRT-1231) and tries again, up
+to three attempts. On ``gcd`` the stage routed the three nets in 1.0 minute with no
+other net changed, and with no route step at all it failed, as it must, with the
+three nets left without wiring.
+
+On this block the stage has not yet converged, so ``ECO_ROUTE`` stays 0 by default
+and the ECO of release 1.1's flow mends hold by Vt alone, as release 1.0's does.

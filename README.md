@@ -73,14 +73,16 @@ Known weaknesses, not closed:
 - hold at FF has 2.39 ps of room, and seven endpoints stay under the ECO's own 3 ps
   margin; a top's flat timing can read hold inside the block a few picoseconds
   worse (doc/integration.rst);
-- the ECO stage of release 1.0 mends hold by Vt only: its route of inserted hold
-  buffers did not converge on this block (runs/signoff_sixth.rst), so `ECO_ROUTE`
-  is 0;
+- the ECO stage mends hold by Vt only: on a routed database the router routes
+  every net with a non-default rule (the clock tree's 454) again and breaks its
+  double spacing over the whole die, so a route of inserted hold buffers has not
+  converged on this block, and `ECO_ROUTE` is 0 (runs/eco_route.rst);
 - signoff's DRC deck runs on 80 of the die's 400 windows, equiv and rtl compare
   with `scan_en` at 0, and the SRAM timing and power figures are estimates
   (typical-only views and the specification's fixed figures);
-- CI takes 43 to 95 minutes by machine against an aim of 20, most of it in
-  placement (runs/ci_time.rst).
+- CI takes 43 to 95 minutes by machine against an aim of 20, most of it in the
+  timing-driven iterations of global placement; every cheaper setting placed worse
+  (runs/placement_td.rst), so the setting stays (runs/ci_time.rst).
 
 ## Tools
 

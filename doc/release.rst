@@ -166,3 +166,23 @@ the GDS metal to the cells' pins, because the kit has no LVS deck.
 .. |power| replace:: 33.98 mW (52.11 mW in signoff's power check, with the SRAM estimates)
 .. |checks| replace:: signoff 28, 0, 0; own 9, 0, 1
 .. |pending_rows| replace:: one
+
+Release 1.1: not yet made
+=========================
+
+Release 1.1 is meant to add an ECO stage that inserts and routes hold buffers,
+taking FF hold to the ECO's own 3 ps margin on every endpoint, and nothing else:
+the RTL, the testbench, the constraints' figures and the limits stay those of
+release 1.0. It is not made yet, and release 1.0 stays the release.
+
+* The ECO route of hold buffers has not converged on this block. On a routed
+  database the router routes every net with a non-default rule (the clock tree's
+  454) again, and its markers do not come down (record *ECO route*). The stage now
+  fails instead of leaving buffers unrouted, and ``ECO_ROUTE`` stays 0.
+* Placement keeps release 1.0's setting: every cheaper timing-driven setting placed
+  worse (record *Timing-driven global placement against its cost*). Only the
+  placement report's density map changed, which does not change the placement.
+* Run ``signoff_eighth``, a clean clone of 1a115f8, repeated run ``signoff_seventh``
+  through global route, byte for byte in its reports, and its routed database is
+  the start for the ECO once the route converges (record *Eighth whole sign-off
+  run*).

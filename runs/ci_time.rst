@@ -76,3 +76,37 @@ the bins it overlaps in one pass and writes the same report in 18 seconds from t
 placed database of run ``signoff_seventh``. The placement itself does not change,
 and run ``signoff_eighth``, a clean clone of 1a115f8, placed to the same timing
 and utilization reports as run ``signoff_seventh`` (+14.91 ps).
+
+Clean clone of 1a115f8
+======================
+
+``.ci/run`` on a clean clone of 1a115f8 with an empty environment and HOME passed
+in 102 minutes (``ci: 10 passed, 0 failed, 0 open, 6130 s`` after the package
+install). The machine was loaded the whole time: run ``signoff_eighth``'s tree,
+global route and detailed route, and two ECO route trials of 8 threads each, on
+15 cores. The times therefore show the share of each step, not what an idle
+machine gives.
+
+=====================================================  ============
+Step                                                   Time
+=====================================================  ============
+Generated files                                        7 s
+Model self-test                                        5 s
+Documents                                              6 s
+Synthesis to placement                                 5,876 s
+  synthesis                                            12.8 min
+  floorplan to scan                                    2 min
+  placement                                            83 min
+Floorplan check                                        10 s
+``signoff run --early``                                236 s
+Gated-flop share                                       14 s
+Placed SLVT share                                      67 s
+Start utilization                                      62 s
+Function checks (beside the flow)                      1,766 s
+Total                                                  6,130 s against an aim of 1,200 s
+=====================================================  ============
+
+The aim of 20 minutes is not met. The function checks alone, which run beside the
+flow, took 29 minutes under this load (21 on the machine of run
+``signoff_seventh``), so even without placement CI would not reach its aim on a
+loaded machine.

@@ -80,7 +80,7 @@ Known weaknesses, not closed:
 - signoff's DRC deck runs on 80 of the die's 400 windows, equiv and rtl compare
   with `scan_en` at 0, and the SRAM timing and power figures are estimates
   (typical-only views and the specification's fixed figures);
-- CI takes 43 to 95 minutes by machine against an aim of 20, most of it in the
+- CI takes 43 to 102 minutes by machine and load against an aim of 20, most of it in the
   timing-driven iterations of global placement; every cheaper setting placed worse
   (runs/placement_td.rst), so the setting stays (runs/ci_time.rst).
 

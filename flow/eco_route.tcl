@@ -197,7 +197,9 @@ lassign [window_markers before] eco_before other_before
 # route only, each rule's spacing is set to the layer's default spacing, which
 # is what the tapered pin connections were routed to, and put back
 # afterwards. The rule's widths are the layers' default widths, so no shape
-# changes; a rule with another width stops the stage.
+# changes; a rule with another width stops the stage. On this block that did
+# not bring the count down either (1,258 after two steps, as in the plain
+# route), so the markers' source is still open and ECO_ROUTE stays 0.
 set tech [ord::get_db_tech]
 set hidden {}
 foreach rule [$block getNonDefaultRules] {
@@ -237,13 +239,13 @@ detailed_route -single_step_dr -output_drc $reports/eco_route_drc.rpt -verbose 1
 # nothing, which the stage must fail).
 set offsets {0 -2 -5}
 if {[info exists ::env(ECO_ROUTE_OFFSETS)]} { set offsets $::env(ECO_ROUTE_OFFSETS) }
-# The steps end as soon as the router counts no violation, or no fewer than
-# after the step before.
+# The steps end as soon as the router counts no violation, or not a tenth
+# fewer than after the step before.
 set steps {}
 foreach offset $offsets {
   drt::step_dr 7 $offset 3 8 32 8 0.95 3 true
   lappend steps [drt::detailed_route_num_drvs]
-  if {[lindex $steps end] == 0 || ([llength $steps] > 1 && [lindex $steps end] >= [lindex $steps end-1])} break
+  if {[lindex $steps end] == 0 || ([llength $steps] > 1 && [lindex $steps end] > 0.9 * [lindex $steps end-1])} break
 }
 drt::step_end
 set route_min [expr {([clock seconds] - $start) / 60.0}]

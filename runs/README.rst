@@ -398,6 +398,16 @@ sit beside this file.
      - 1,258 (router)
      -
      - eco_route.rst
+   * - ECO route of the same 7 buffers, router stepped in its incremental mode, rules relaxed, rule nets' wiring kept
+     - e86372c
+     - ECO route, two steps (1,261 and 1,258), DRT-1231 in the third; stage stopped with an error
+     - +2.6
+     - 0
+     - +3.0 (FF, new nets estimated)
+     -
+     - 1,258 (router)
+     -
+     - eco_route.rst
    * - Eighth whole sign-off run, clean clone (in progress)
      - 1a115f8
      - detailed route (tree and global route equal to signoff_seventh's)

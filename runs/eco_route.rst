@@ -115,15 +115,34 @@ Router stepped in its incremental mode (mode 3 of          442                  
 ``drt::step_dr``), which routes only nets without wiring
 As above, with the non-default rule taken off every net   442                   stopped in its first step
 outside the ECO for the route
-As above, with each rule's spacing set to the layer's     442                   see below
-default for the route instead, and the wiring of each
-net with a rule kept in its global wire and put back
+As above, with each rule's spacing set to the layer's     442                   1,261 after the first step and
+default for the route instead, and the wiring of each                           1,258 after the second (M1 469,
+net with a rule kept in its global wire and put back                            M2 789); DRT-1231 in the third
+                                                                                step; 91 min, 38.9 GB
 ========================================================  ====================  =================================
 
-So neither taking the rule off the nets nor relaxing its spacing changes what the
-router meets in the first 30% of its pass: the markers there do not come from the
-rule's spacing as the database holds it. Which markers those are is written only
-at the end of a route, and the attempts that were stopped wrote none.
+So neither the router's mode, nor taking the rule off the nets, nor relaxing its
+spacing changes what the router counts: the last attempt ended its second step
+with 1,258 Metal Spacing markers, 469 on M1 and 789 on M2, the same count and the
+same split by layer as the plain route's 1,258, whose report ties every one of
+them to a net with a non-default rule. The markers therefore do not come from the
+rule's spacing as the database holds it, nor from what the router does with the
+ECO's nets, but from something in the database as the router reads it back that
+the pass meets in the same places every time; what that is has not been found.
+The router writes its report only when a route ends, and the last attempt ended in
+its third step with DRT-1231 on two pins of nets it had not been asked to touch
+(``u_front/u_dec1/g_component[1].line[25][4]_reg/D`` and
+``u_engine/u_mac/g_lane[1].u_lane/g_half[0].g_component[0].u_multiplier/sum_reg[18]_reg/SI``),
+as the ECO route of run ``signoff_third`` did, so it wrote none. Its third step ran
+only because the rule that ended the steps then asked for any fall in the count,
+and 1,258 after 1,261 is one (the rule now asks for a tenth); the stage stopped with an error and wrote no database, as it
+must.
+
+The next trial needs the router's markers from such a route: a route of one step
+that ends (``drt::step_end``) and writes its report, read against the shapes of the
+database before the route at the same places (pin access of the cells whose flavor
+the ECO changed, the 537 of the table above, is one candidate, since the routed
+database gave no such markers to a bare check in the window above).
 
 On a small design of the platform (the flow's ``gcd``, routed, with the wiring of
 three nets removed, two of its nets with a non-default rule) the router behaved the

@@ -24,8 +24,11 @@ Placement                79 min               +14.91 ps, TNS 0; timing and utili
 Tree                     32 min (two          summary report equal byte for byte
                          sessions)
 Global route             37 min               summary report equal byte for byte
-Detailed route           started 02:35        paused at 02:39 while an ECO route trial
-                                              used the memory, then continued
+Detailed route           started 02:35        paused from 02:39 to 03:45 while an ECO
+                                              route trial used the memory, then
+                                              continued
 =======================  ===================  ============================================
 
-Where the run stood when the work landed is written below.
+When the work landed, the run was in its detailed route. The build folder is kept
+outside the checkout, and the same command in the same folder goes on from its
+content-hash stamps.

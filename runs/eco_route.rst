@@ -127,8 +127,12 @@ with 1,258 Metal Spacing markers, 469 on M1 and 789 on M2, the same count and th
 same split by layer as the plain route's 1,258, whose report ties every one of
 them to a net with a non-default rule. The markers therefore do not come from the
 rule's spacing as the database holds it, nor from what the router does with the
-ECO's nets, but from something in the database as the router reads it back that
-the pass meets in the same places every time; what that is has not been found.
+ECO's nets. Nor are they in the database as a bare check reads it: the bare check
+of the ECO's database (flavor swaps and buffers in place) in the 50 x 50 um window
+above gives the same 119 markers as the routed database, none of them on a net with
+a rule against a supply net, where the plain route's report holds 83 in that
+window. They arise in the router's pass over a database read back from disk, in
+the same places every time; why has not been found.
 The router writes its report only when a route ends, and the last attempt ended in
 its third step with DRT-1231 on two pins of nets it had not been asked to touch
 (``u_front/u_dec1/g_component[1].line[25][4]_reg/D`` and
@@ -140,9 +144,9 @@ must.
 
 The next trial needs the router's markers from such a route: a route of one step
 that ends (``drt::step_end``) and writes its report, read against the shapes of the
-database before the route at the same places (pin access of the cells whose flavor
-the ECO changed, the 537 of the table above, is one candidate, since the routed
-database gave no such markers to a bare check in the window above).
+database before the route at the same places, and the same trial on the routed
+database without any ECO change, which tells whether the ECO's flavor swaps (537
+cells, the table above) play a part.
 
 On a small design of the platform (the flow's ``gcd``, routed, with the wiring of
 three nets removed, two of its nets with a non-default rule) the router behaved the

@@ -153,7 +153,7 @@ $(PNR)/10_route.odb: $(STAMPS)/route
 ECO_ROUTE ?= 0
 export ECO_ROUTE
 $(STAMPS)/eco: $(PNR)/10_route.odb FORCE
-	$(call stamp,$< $(wildcard flow/eco*.tcl) flow/eco_route.sh flow/clock_tree.tcl flow/settings.tcl $(SDC_FILES),ECO_ROUTE=$(ECO_ROUTE))
+	$(call stamp,$< $(wildcard flow/eco*.tcl) flow/eco_route.sh scripts/eco_route_compare.py flow/clock_tree.tcl flow/settings.tcl $(SDC_FILES),ECO_ROUTE=$(ECO_ROUTE))
 $(PNR)/10_eco.odb: $(STAMPS)/eco
 	$(call pnr_stage,eco,10_eco)
 	PNR=$(PNR) bash flow/eco_route.sh $(PNR_RUN)

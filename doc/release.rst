@@ -178,7 +178,9 @@ release 1.0. It is not made yet, and release 1.0 stays the release.
 * The ECO route of hold buffers has not converged on this block. On a routed
   database the router routes every net with a non-default rule (the clock tree's
   454) again, and its markers do not come down (record *ECO route*). The stage now
-  fails instead of leaving buffers unrouted, and ``ECO_ROUTE`` stays 0.
+  takes those rules off for the route, keeps and restores those nets' wiring, and
+  fails instead of leaving buffers unrouted; it routed a small design of the
+  platform cleanly but has not yet run on this block, so ``ECO_ROUTE`` stays 0.
 * Placement keeps release 1.0's setting: every cheaper timing-driven setting placed
   worse (record *Timing-driven global placement against its cost*). Only the
   placement report's density map changed, which does not change the placement.

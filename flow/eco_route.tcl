@@ -9,12 +9,12 @@
 # connections on M1 and M2 then broke the double spacing, mostly to the supply
 # rails: 1,265 markers after the first iteration and 1,258 after the second,
 # over the whole die, 93 minutes and 39 GB (record *ECO route*). Here the
-# rules are relaxed to default spacing during the route, the router is stepped
-# in its incremental mode, which routes only nets without wiring, and the result is
-# judged on three things: no marker that touches the ECO's nets or cells, no
-# new marker in windows around them, and no net outside the ECO whose wiring
-# changed, in a comparison of the whole wiring before and after. The nets with
-# a non-default rule get their own wiring back after the route.
+# rules are taken off those nets during the route and their wiring is kept and
+# put back, the router is stepped in its incremental mode, which routes only
+# nets without wiring, and the result is judged on three things: no marker
+# that touches the ECO's nets or cells, no new marker in windows around them,
+# and no net outside the ECO whose wiring changed, in a comparison of the whole
+# wiring before and after.
 source [file join [file dirname [info script]] settings.tcl]
 set_thread_count $::env(THREADS)
 set pnr_dir $::env(PNR_DIR)
@@ -83,9 +83,8 @@ set summary [open $reports/eco_summary.txt a]
 if {![dict size $eco_nets]} {
   puts $summary "ECO route: no open net"
   close $summary
-  file delete $pnr_dir/eco_route_before.def $pnr_dir/eco_route_after.def
-write_db $out_db
-  return
+  write_db $out_db
+  exit 0
 }
 
 # windows: each ECO net's pins and guides, 2 um wider, and each added cell,
@@ -143,6 +142,19 @@ while {$merged} {
 
 # markers in the windows, sorted into those that touch an ECO net or cell and
 # the rest (an unparsed line of the checker's report is an error)
+# the checker runs in a session of its own (flow/eco_route_check.tcl)
+proc run_check {db tag} {
+  global windows reports
+  set out [open $reports/eco_route_windows.txt w]
+  foreach w $windows { puts $out $w }
+  close $out
+  foreach w $windows { file delete $reports/eco_route_${tag}_[lsearch -exact $windows $w].rpt }
+  set ::env(ECO_CHECK_DB) $db
+  set ::env(ECO_CHECK_WINDOWS) $reports/eco_route_windows.txt
+  set ::env(ECO_CHECK_OUT) $reports/eco_route_$tag
+  exec openroad -no_init -exit -threads $::env(THREADS) [file join $::script_dir eco_route_check.tcl] \
+    > $reports/eco_route_check_$tag.log 2>@ stderr
+}
 proc window_markers {tag} {
   global windows reports eco_nets eco_cells
   set eco {}
@@ -150,8 +162,6 @@ proc window_markers {tag} {
   set index 0
   foreach w $windows {
     set file $reports/eco_route_${tag}_$index.rpt
-    file delete $file
-    drt::check_drc -box $w -output_file $file
     if {![file exists $file]} { error "eco_route: the checker wrote no report for window $w" }
     set in [open $file]
     set kind ""
@@ -183,36 +193,10 @@ proc window_markers {tag} {
 }
 
 set start [clock seconds]
+set script_dir [file dirname [info script]]
+run_check $in_db before
 lassign [window_markers before] eco_before other_before
 
-# non-default rules
-# Read back from disk, every net with a non-default rule (the clock tree's:
-# the layers' default widths at double spacing, tapered to the default rule at
-# the pins) is routed again by the router, even in its incremental mode: on
-# this block the plain route of run signoff_seventh's ECO did so with all 454
-# such nets, and their pin connections then broke the double spacing, mostly
-# to the supply rails (1,258 markers after two iterations). Taking the rule
-# off the nets alone changed nothing (442 markers at 30% of the first step, as
-# in the plain route), since each wire segment names its rule. So for the
-# route only, each rule's spacing is set to the layer's default spacing, which
-# is what the tapered pin connections were routed to, and put back
-# afterwards. The rule's widths are the layers' default widths, so no shape
-# changes; a rule with another width stops the stage. On this block that did
-# not bring the count down either (1,258 after two steps, as in the plain
-# route), so the markers' source is still open and ECO_ROUTE stays 0.
-set tech [ord::get_db_tech]
-set hidden {}
-foreach rule [$block getNonDefaultRules] {
-  foreach layer [$tech getLayers] {
-    set layer_rule [$rule getLayerRule $layer]
-    if {$layer_rule eq "NULL"} continue
-    if {[$layer_rule getWidth] != [$layer getWidth]} {
-      error "eco_route: rule [$rule getName] on [$layer getName] has width [$layer_rule getWidth], the layer [$layer getWidth]"
-    }
-    lappend hidden [list [$rule getName] [$layer getName] [$layer_rule getSpacing]]
-    $layer_rule setSpacing [$layer getSpacing]
-  }
-}
 set out [open $reports/eco_route_nets.txt w]
 dict for {name raw} $eco_nets { puts $out $raw }
 close $out
@@ -220,23 +204,47 @@ write_def $pnr_dir/eco_route_before.def
 
 # The router writes every net with a non-default rule out again, without most
 # of the taper marks at its pins, even where it left the shapes alone. So each
-# such net outside the ECO keeps a copy of its wiring in its global wire, which
-# the router does not read, and gets it back after the route.
+# such net outside the ECO keeps a copy of its wiring on a net of the same name
+# in a child block, which the router does not read, and gets it back after the
+# route. (A copy in the net's own global wire is read by the router: on gcd it
+# left 7, 4 and 4 markers where the route without it came to 2 and 0.)
+set keep [odb::dbBlock_create $block eco_route_keep]
 set kept {}
 foreach net [$block getNets] {
   if {[$net getNonDefaultRule] eq "NULL" || [$net getWire] eq "NULL"} continue
   if {[dict exists $eco_nets [plain [$net getName]]]} continue
-  if {[$net getGlobalWire] ne "NULL"} { error "eco_route: net [$net getName] has a global wire already" }
-  [odb::dbWire_create $net 1] append [$net getWire]
+  [odb::dbWire_create [odb::dbNet_create $keep [$net getName]]] append [$net getWire]
   lappend kept [$net getName]
+}
+
+# non-default rules
+# Read back from disk, every net with a non-default rule (the clock tree's:
+# the layers' default widths at double spacing, tapered to the default rule at
+# the pins) is routed again by the router: on this block the plain route of
+# run signoff_seventh's ECO did so with all 454 such nets, with 1,258 spacing
+# markers on M1 and M2 after two iterations, and on the flow's small design
+# gcd the stepped route left spacing markers at the clock net's pins (7, 4 and
+# 4 after three steps). With the rule taken off those nets for the route, gcd
+# came to 2 and then 0. So the rule is taken off every net outside the ECO for
+# the route and put back afterwards, with the nets' own wiring (kept above).
+# The router reads the database once per session, so no router command may
+# run in this session before the rules are off (the checks run in sessions of
+# their own). On this block this form of the stage has not yet been run, so
+# ECO_ROUTE stays 0.
+set off_nets {}
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule eq "NULL" || [dict exists $eco_nets [plain [$net getName]]]} continue
+  lappend off_nets [list [$net getName] [$rule getName]]
+  $net setNonDefaultRule NULL
 }
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_routing_layer-$max_routing_layer
 detailed_route -single_step_dr -output_drc $reports/eco_route_drc.rpt -verbose 1
 # incremental mode (3): only nets without wiring are routed; up to three steps
 # with the worker grid shifted, as in the router's own first iterations.
-# ECO_ROUTE_OFFSETS replaces the list (tests/eco_route: an empty list routes
-# nothing, which the stage must fail).
+# ECO_ROUTE_OFFSETS replaces the list (an empty list routes nothing, which
+# the stage must fail, as a trial on the small design gcd showed).
 set offsets {0 -2 -5}
 if {[info exists ::env(ECO_ROUTE_OFFSETS)]} { set offsets $::env(ECO_ROUTE_OFFSETS) }
 # The steps end as soon as the router counts no violation, or not a tenth
@@ -252,15 +260,14 @@ set route_min [expr {([clock seconds] - $start) / 60.0}]
 foreach name $kept {
   set net [$block findNet $name]
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-  [odb::dbWire_create $net] append [$net getGlobalWire]
-  odb::dbWire_destroy [$net getGlobalWire]
+  [odb::dbWire_create $net] append [[$keep findNet $name] getWire]
 }
-foreach item $hidden {
-  lassign $item rule_name layer_name spacing
+odb::dbBlock_destroy $keep
+foreach item $off_nets {
+  lassign $item name rule_name
   set rule [$block findNonDefaultRule $rule_name]
-  set layer [$tech findLayer $layer_name]
-  if {$rule eq "NULL" || $layer eq "NULL"} { error "eco_route: no rule $rule_name on $layer_name to put back" }
-  [$rule getLayerRule $layer] setSpacing $spacing
+  if {$rule eq "NULL"} { error "eco_route: no rule $rule_name to put back on $name" }
+  [$block findNet $name] setNonDefaultRule $rule
 }
 
 # wiring of every net outside the ECO, before and after, taper marks
@@ -276,6 +283,9 @@ puts $compare
 if {![regexp {whose wiring changed, was lost or gained, or that are new or removed: (\d+)} $compare -> outside_changed]} {
   error "eco_route: the wiring comparison printed no result"
 }
+write_db $pnr_dir/eco_route_check.odb
+run_check $pnr_dir/eco_route_check.odb after
+file delete $pnr_dir/eco_route_check.odb
 lassign [window_markers after] eco_after other_after
 
 set unrouted 0
@@ -286,8 +296,8 @@ set new_other 0
 dict for {key flag} $other_after {
   if {![dict exists $other_before $key]} { incr new_other }
 }
-puts $summary [format "ECO route: %d nets (%d stripped after an earlier attempt), %d rule layers at default spacing, %d nets with a rule kept, %d windows, steps with violations after each: %s, %.1f min; markers touching the ECO: %d before, %d after; other markers in the windows: %d before, %d after, %d of them new; %d nets still without wiring; %d nets outside the ECO with changed wiring" \
-  [dict size $eco_nets] $stripped [llength $hidden] [llength $kept] [llength $windows] [join $steps /] $route_min [dict size $eco_before] [dict size $eco_after] \
+puts $summary [format "ECO route: %d nets (%d stripped after an earlier attempt), %d nets with their rule taken off and their wiring kept, %d windows, steps with violations after each: %s, %.1f min; markers touching the ECO: %d before, %d after; other markers in the windows: %d before, %d after, %d of them new; %d nets still without wiring; %d nets outside the ECO with changed wiring" \
+  [dict size $eco_nets] $stripped [llength $kept] [llength $windows] [join $steps /] $route_min [dict size $eco_before] [dict size $eco_after] \
   [dict size $other_before] [dict size $other_after] $new_other $unrouted $outside_changed]
 close $summary
 

@@ -398,7 +398,7 @@ sit beside this file.
      - 1,258 (router)
      -
      - eco_route.rst
-   * - ECO route of the same 7 buffers, router stepped in its incremental mode, rules relaxed, rule nets' wiring kept
+   * - ECO route of the same 7 buffers, router stepped in its incremental mode, rules relaxed after a check in the same session (so unseen by the router), rule nets' wiring kept
      - e86372c
      - ECO route, two steps (1,261 and 1,258), DRT-1231 in the third; stage stopped with an error
      - +2.6

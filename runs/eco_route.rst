@@ -114,65 +114,78 @@ Plain ``detailed_route`` (above)                          442                   
 Router stepped in its incremental mode (mode 3 of          442                   stopped in its first step
 ``drt::step_dr``), which routes only nets without wiring
 As above, with the non-default rule taken off every net   442                   stopped in its first step
-outside the ECO for the route
+outside the ECO, after a check in the same session
 As above, with each rule's spacing set to the layer's     442                   1,261 after the first step and
-default for the route instead, and the wiring of each                           1,258 after the second (M1 469,
-net with a rule kept in its global wire and put back                            M2 789); DRT-1231 in the third
-                                                                                step; 91 min, 38.9 GB
+default instead, after a check in the same session,                             1,258 after the second (M1 469,
+and the wiring of each net with a rule kept and put                             M2 789); DRT-1231 in the third
+back                                                                            step; 91 min, 38.9 GB
 ========================================================  ====================  =================================
 
-So neither the router's mode, nor taking the rule off the nets, nor relaxing its
-spacing changes what the router counts: the last attempt ended its second step
-with 1,258 Metal Spacing markers, 469 on M1 and 789 on M2, the same count and the
-same split by layer as the plain route's 1,258, whose report ties every one of
-them to a net with a non-default rule. The markers therefore do not come from the
-rule's spacing as the database holds it, nor from what the router does with the
-ECO's nets. Nor are they in the database as a bare check reads it: the bare check
-of the ECO's database (flavor swaps and buffers in place) in the 50 x 50 um window
-above gives the same 119 markers as the routed database, none of them on a net with
-a rule against a supply net, where the plain route's report holds 83 in that
-window. They arise in the router's pass over a database read back from disk, in
-the same places every time; why has not been found.
-The router writes its report only when a route ends, and the last attempt ended in
-its third step with DRT-1231 on two pins of nets it had not been asked to touch
-(``u_front/u_dec1/g_component[1].line[25][4]_reg/D`` and
+The last two attempts did not test what they were meant to. The stage checked the
+windows around the ECO with the router's checker (``drt::check_drc``) in the same
+session before it changed the rules, and the router reads the database once per
+session: it routed with the rules as they were at that check. That is why all four
+attempts met the same 442 markers at 30% and why the last one ended at the same
+1,258 markers, split by layer exactly as in the plain route. The last attempt
+ended its third step with DRT-1231 on two pins of nets it had not been asked to
+touch (``u_front/u_dec1/g_component[1].line[25][4]_reg/D`` and
 ``u_engine/u_mac/g_lane[1].u_lane/g_half[0].g_component[0].u_multiplier/sum_reg[18]_reg/SI``),
-as the ECO route of run ``signoff_third`` did, so it wrote none. Its third step ran
-only because the rule that ended the steps then asked for any fall in the count,
-and 1,258 after 1,261 is one (the rule now asks for a tenth); the stage stopped with an error and wrote no database, as it
-must.
+as the ECO route of run ``signoff_third`` did, and the stage stopped with an error
+and wrote no database, as it must. Its third step ran only because the rule that
+ended the steps then asked for any fall in the count (1,258 after 1,261); it now
+asks for a tenth.
 
-The next trial needs the router's markers from such a route: a route of one step
-that ends (``drt::step_end``) and writes its report, read against the shapes of the
-database before the route at the same places, and the same trial on the routed
-database without any ECO change, which tells whether the ECO's flavor swaps (537
-cells, the table above) play a part.
+A bare check of the ECO's database (flavor swaps and buffers in place) in the
+50 x 50 um window above gives the same 119 markers as the routed database, none of
+them on a net with a rule against a supply net, where the plain route's report
+holds 83 in that window. So the plain route's markers arise in the router's pass,
+on the nets with a rule, and not in the database as read.
 
-On a small design of the platform (the flow's ``gcd``, routed, with the wiring of
-three nets removed, two of its nets with a non-default rule) the router behaved the
-same way in kind: its own run routed the three nets and wrote the two clock nets
-again (21 taper marks before, 9 after, shapes unchanged), and of the stepping
-modes, 0 (DRC) and 2 left the three nets unrouted, 1 (ALL) routed 241 of the 428
-other nets again, and 3 and 4 routed the three nets and rewrote only the two clock
-nets. Keeping those two nets' wiring in their global wires and putting it back after
-the route left all 438 nets outside the ECO exactly as they were, taper marks
-included.
+The small design of the platform shows the same in kind and is quick to try (the
+flow's ``gcd``, routed, with the wiring of three nets removed; two of its nets,
+the clock's, have a non-default rule):
+
+======================================================  ==================================
+Route of the three nets                                 Result
+======================================================  ==================================
+Router's own run                                        11, 4 and 4 violations, then 0 in
+                                                        its guide pass; both clock nets
+                                                        written again (21 taper marks,
+                                                        9 after), shapes unchanged
+Stepped, mode 0 (DRC) or 2                              the three nets left unrouted
+Stepped, mode 1 (ALL)                                   241 of the other 428 nets routed
+                                                        again, 69 violations
+Stepped, mode 3 or 4                                    the three nets routed, the two
+                                                        clock nets written again; 7, 4
+                                                        and 4 violations after three steps
+Mode 3, rule taken off the clock nets before any        2 and then 0 violations
+router command
+Mode 3, rule off, wiring of the clock nets kept in a    2 and then 0; every other net's
+child block and put back, checks in their own sessions  wiring equal, taper marks included
+(the stage as it stands)
+======================================================  ==================================
 
 The stage as it stands
 ======================
 
-``flow/eco_route.tcl`` now routes the ECO's nets in the router's incremental mode,
-with the rules' spacing relaxed and the wiring of every net with a rule kept and
-put back, and judges the result on three things: no marker that touches an ECO net
-or cell in windows around them (each ECO net's pins and guides 2 um wider, each
-added cell 5 um wider), no marker in those windows that was not there before the
-route, and no net outside the ECO whose wiring changed in a comparison of the whole
-wiring before and after (``scripts/eco_route_compare.py``). Anything else stops the
-stage with an error; ``flow/eco_route.sh`` then strips the wiring of every net of a
-marker that touched the ECO (and of any pin named by DRT-1231) and tries again, up
-to three attempts. On ``gcd`` the stage routed the three nets in 1.0 minute with no
-other net changed, and with no route step at all it failed, as it must, with the
-three nets left without wiring.
+``flow/eco_route.tcl`` now takes the non-default rule off every net outside the ECO
+before any router command in its session, keeps those nets' wiring on nets of the
+same names in a child block, steps the router in its incremental mode until it
+counts no violation or not a tenth fewer than after the step before (at most three
+steps), puts the wiring and the rules back, and judges the result on three things:
+no marker that touches an ECO net or cell in windows around them (each ECO net's
+pins and guides 2 um wider, each added cell 5 um wider), no marker in those windows
+that was not there before the route, both checked in sessions of their own
+(``flow/eco_route_check.tcl``), and no net outside the ECO whose wiring changed, taper
+marks included, in a comparison of the whole wiring before and after
+(``scripts/eco_route_compare.py``). Anything else stops the stage with an error;
+``flow/eco_route.sh`` then strips the wiring of every net of a marker that touched
+the ECO (and of any pin named by DRT-1231) and tries again, up to three attempts.
+On ``gcd`` the stage routed the three nets in 0.6 minutes with no other net's
+wiring changed, and with no route step at all it failed, as it must, with the three
+nets left without wiring.
 
-On this block the stage has not yet converged, so ``ECO_ROUTE`` stays 0 by default
-and the ECO of release 1.1's flow mends hold by Vt alone, as release 1.0's does.
+This form of the stage has not been run on this block yet: the release run's
+detailed route needed the machine's memory when it was ready. So ``ECO_ROUTE``
+stays 0 by default, and the ECO of the current flow mends hold by Vt alone, as
+release 1.0's does. The next step is this stage on the ECO database above.

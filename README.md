@@ -76,7 +76,8 @@ Known weaknesses, not closed:
 - the ECO stage mends hold by Vt only: on a routed database the router routes
   every net with a non-default rule (the clock tree's 454) again and breaks its
   double spacing over the whole die, so a route of inserted hold buffers has not
-  converged on this block, and `ECO_ROUTE` is 0 (runs/eco_route.rst);
+  converged on this block; the stage that routes the new nets alone has run on a
+  small design only, and `ECO_ROUTE` is 0 (runs/eco_route.rst);
 - signoff's DRC deck runs on 80 of the die's 400 windows, equiv and rtl compare
   with `scan_en` at 0, and the SRAM timing and power figures are estimates
   (typical-only views and the specification's fixed figures);

@@ -143,14 +143,15 @@ $(STAMPS)/route: $(PNR)/9_grt.odb FORCE
 $(PNR)/10_route.odb: $(STAMPS)/route
 	$(call pnr_stage,detail_route,10_route)
 
-# ECO_ROUTE=1 adds hold buffers where no Vt swap mends a miss and routes their
-# nets alone (flow/eco_route.tcl); flow/eco_route.sh retries with the wiring
-# of more nets stripped and stops the stage with an error if the route does
-# not converge, so buffers are never left unrouted. The router routes every
-# net with a non-default rule again on a routed database, and the route has
-# not yet converged on this block (record runs/eco_route.rst), so the default
-# keeps the routed wiring and leaves such misses open, as in release 1.0.
-ECO_ROUTE ?= 0
+# ECO_ROUTE=1 (the default) adds hold buffers where no Vt swap mends a miss
+# and routes their nets alone (flow/eco_route.tcl); flow/eco_route.sh retries
+# with the wiring of more nets stripped and stops the stage with an error if
+# the route does not converge, so buffers are never left unrouted. In run
+# signoff_eighth the stage routed the 7 buffers' 14 nets to 0 violations in two
+# router steps with no other net's wiring changed (record runs/eco_route.rst).
+# ECO_ROUTE=0 keeps the routed wiring and mends hold by Vt alone, as release
+# 1.0 did.
+ECO_ROUTE ?= 1
 export ECO_ROUTE
 $(STAMPS)/eco: $(PNR)/10_route.odb FORCE
 	$(call stamp,$< $(wildcard flow/eco*.tcl) flow/eco_route.sh scripts/eco_route_compare.py flow/clock_tree.tcl flow/settings.tcl $(SDC_FILES),ECO_ROUTE=$(ECO_ROUTE))

@@ -170,21 +170,28 @@ the GDS metal to the cells' pins, because the kit has no LVS deck.
 Release 1.1: not yet made
 =========================
 
-Release 1.1 is meant to add an ECO stage that inserts and routes hold buffers,
-taking FF hold to the ECO's own 3 ps margin on every endpoint, and nothing else:
-the RTL, the testbench, the constraints' figures and the limits stay those of
-release 1.0. It is not made yet, and release 1.0 stays the release.
+Release 1.1 adds an ECO stage that inserts and routes hold buffers, taking FF hold
+to the ECO's own 3 ps margin on every endpoint, and nothing else: the RTL, the
+testbench, the constraints' figures and the limits stay those of release 1.0. It is
+not made yet, and release 1.0 stays the release.
 
-* The ECO route of hold buffers has not converged on this block. On a routed
-  database the router routes every net with a non-default rule (the clock tree's
-  454) again, and its markers do not come down (record *ECO route*). The stage now
-  takes those rules off for the route, keeps and restores those nets' wiring, and
-  fails instead of leaving buffers unrouted; it routed a small design of the
-  platform cleanly but has not yet run on this block, so ``ECO_ROUTE`` stays 0.
+* The ECO route converged on this block. In run ``signoff_eighth`` the stage of
+  7dfe9b2 routed the 7 hold buffers' 14 nets to 0 violations in two router steps
+  (3, then 0), with the non-default rule taken off the clock tree's 454 nets for
+  the route and their wiring kept, and no other net's wiring changed, in 67
+  minutes at a 38.4 GB peak; the ECO's own timing then read FF hold +3.03 ps, SS
+  setup +2.60 ps (record *ECO route*). ``ECO_ROUTE`` is now 1 by default.
+* That run's finish, views and sign-off had not run when the work landed; release
+  1.1 is made from its ``SIGNOFF PASS`` once it has, and named here by its layout
+  commit in the commit that follows.
+* Two comments in the ECO's scripts (``flow/eco.tcl`` and ``flow/eco_route.tcl``)
+  still say that ``ECO_ROUTE`` is 0 by default. They are stage inputs, whose
+  content the ECO's stamp hashes, so they are corrected after the release run,
+  not during it.
 * Placement keeps release 1.0's setting: every cheaper timing-driven setting placed
   worse (record *Timing-driven global placement against its cost*). Only the
   placement report's density map changed, which does not change the placement.
 * Run ``signoff_eighth``, a clean clone of 1a115f8, repeated run ``signoff_seventh``
-  through global route, byte for byte in its reports, and its routed database is
-  the start for the ECO once the route converges (record *Eighth whole sign-off
-  run*).
+  through detailed route: its reports to global route are equal byte for byte, and
+  its detailed route gave the same violation counts and wire length (record
+  *Eighth whole sign-off run*).

@@ -408,15 +408,25 @@ sit beside this file.
      - 1,258 (router)
      -
      - eco_route.rst
-   * - Eighth whole sign-off run, clean clone (in progress)
-     - 1a115f8
-     - detailed route (tree and global route equal to signoff_seventh's)
-     - +14.9 (placed)
+   * - ECO route of 7 hold buffers in the eighth whole sign-off run, stage of 7dfe9b2 (rules off, rule nets' wiring kept, incremental steps)
+     - 7dfe9b2
+     - ECO route, two steps (3 and 0 violations), no other net's wiring changed, extracted
+     - +2.6
      - 0
+     - +3.0 (FF, extracted)
      -
+     - 0 (router)
+     -
+     - eco_route.rst
+   * - Eighth whole sign-off run, clean clone of 1a115f8 continued at 7dfe9b2 with ECO_ROUTE=1 (in progress)
+     - 7dfe9b2
+     - ECO; finish, views and sign-off not yet run
+     - +2.6
      - 0
+     - +3.0 (FF)
+     - 0
+     - 0 (router)
      -
-     - 
      - signoff_eighth.rst
 
 The clock tree and routing runs used the placement of 03:36 (flow of commit

@@ -185,7 +185,77 @@ On ``gcd`` the stage routed the three nets in 0.6 minutes with no other net's
 wiring changed, and with no route step at all it failed, as it must, with the three
 nets left without wiring.
 
-This form of the stage has not been run on this block yet: the release run's
-detailed route needed the machine's memory when it was ready. So ``ECO_ROUTE``
-stays 0 by default, and the ECO of the current flow mends hold by Vt alone, as
-release 1.0's does. The next step is this stage on the ECO database above.
+The stage on this block
+=======================
+
+Run ``signoff_eighth`` (record *Eighth whole sign-off run*) ran the stage of
+7dfe9b2 with ``ECO_ROUTE=1`` on its own routed database, which equals that of run
+``signoff_seventh`` (the same router counts and 662,446 um of wire). The machine ran
+nothing else. The ECO repeated the trial above: 9 clock cells to SLVT, then 7 hold
+buffers for the 7 endpoints under 3 ps at FF, every placed cell locked around their
+legalization (total displacement 2.5 um, at most 1.0 um, buffers only), 14 nets to
+route. ``flow/eco_route.sh`` then ran once, with no retry:
+
+=================================  ==========================  =======================
+Item                               Plain ``detailed_route``     Stage of 7dfe9b2 (run
+                                   (trial above)                ``signoff_eighth``)
+=================================  ==========================  =======================
+Cells added                        7 hold buffers               7 hold buffers
+Placed cells moved                 0                            0
+Nets routed                        14 of the ECO and all        14 of the ECO; 454 nets
+                                   454 with a non-default       with a rule had it
+                                   rule                         taken off and their
+                                                                wiring kept
+Other nets whose wiring changed    454                          0 (137,200 equal, taper
+                                                                marks included; 37
+                                                                without wiring in both)
+Router steps, violations after     2 iterations: 1,265,         2 steps: 3 (shorts, 2
+each                               1,258                        on M3, 1 on M4), 0
+Markers in the windows touching    not checked                  0 before, 0 after
+the ECO
+Other markers in the windows       not checked                  32 before, the same 32
+                                                                after (the bare
+                                                                check's single-net
+                                                                markers), 0 new
+Time                               93 min                       67 min (window checks
+                                                                1 to 2 min each, pin
+                                                                access 18 min, two
+                                                                steps of 23 min)
+Memory, peak                       39.2 GB                      38.4 GB
+Result                             not converged, no            converged, database
+                                   database written             written
+=================================  ==========================  =======================
+
+The router's peak is that of its data for the whole die, which the incremental
+mode builds as the full route does; it routes only the open nets.
+
+Timing at each stage of the ECO, from its own reports (``reports/eco_summary.txt``,
+the three corners in one session with each corner's SPEF read for it, ps):
+
+==================================  ========  ========  ========  ========  ========  ========
+ECO stage (run ``signoff_eighth``)  SS setup  SS hold   TT setup  TT hold   FF setup  FF hold
+==================================  ========  ========  ========  ========  ========  ========
+routed, extracted, before the ECO   -38.52    +10.51    +105.94   +8.23     +186.09   -4.02
+after the Vt steps (release 1.0's   +2.60     +10.51    +134.38   +8.36     +195.23   +2.39
+ECO ends here)
+hold buffers, new nets estimated    +2.60     +10.51    +134.38   +8.36     +195.23   +3.03
+from placement
+ECO route, extracted again          +2.60     +10.51    +134.43   +8.36     +195.19   +3.03
+==================================  ========  ========  ========  ========  ========  ========
+
+So the route took FF hold to the ECO's 3 ps margin on every endpoint, in the ECO's
+own timing, and left setup where the Vt steps put it. The figures by mode and
+signoff's own timing of the final database follow in the record *Eighth whole
+sign-off run*. With this result ``ECO_ROUTE`` became 1 by default.
+
+What the stage does not show:
+
+* The windows cover each ECO net's pins and guides 2 um wider and each added cell 5
+  um wider; the rest of the die is covered by the wiring comparison alone, which
+  shows every other net unchanged, and by signoff's routing and DRC checks of the
+  final database.
+* The retries of ``flow/eco_route.sh`` (stripping nets after DRT-1231 or after a
+  marker on the ECO) did not run on this block, since the first attempt converged;
+  they have run only on the small design.
+* The steps' 3 violations after the first step were not located; the router's
+  report is written only at the end of the stepped route, where it was empty.

@@ -70,14 +70,14 @@ Open, listed in `signoff/pending` with its figure and cause: the narrow power ra
 
 Known weaknesses, not closed:
 
-- hold at FF has 2.39 ps of room, and seven endpoints stay under the ECO's own 3 ps
-  margin; a top's flat timing can read hold inside the block a few picoseconds
-  worse (doc/integration.rst);
-- the ECO stage mends hold by Vt only: on a routed database the router routes
-  every net with a non-default rule (the clock tree's 454) again and breaks its
-  double spacing over the whole die, so a route of inserted hold buffers has not
-  converged on this block; the stage that routes the new nets alone has run on a
-  small design only, and `ECO_ROUTE` is 0 (runs/eco_route.rst);
+- hold at FF has 2.39 ps of room in release 1.0, and seven endpoints stay under the
+  ECO's own 3 ps margin; a top's flat timing can read hold inside the block a few
+  picoseconds worse (doc/integration.rst);
+- the ECO stage of main inserts hold buffers and routes their nets alone
+  (`ECO_ROUTE` 1): in run signoff_eighth it routed 7 buffers' 14 nets to 0
+  violations with no other net's wiring changed, and its own timing read FF hold
+  +3.03 ps (runs/eco_route.rst); that run's sign-off, and so release 1.1, is not
+  yet made (doc/release.rst);
 - signoff's DRC deck runs on 80 of the die's 400 windows, equiv and rtl compare
   with `scan_en` at 0, and the SRAM timing and power figures are estimates
   (typical-only views and the specification's fixed figures);

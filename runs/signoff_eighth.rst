@@ -48,11 +48,27 @@ ECO, last part           9 min                extracted again: SS setup +2.60, S
                                               no Vt step needed
 =======================  ===================  ============================================
 
+The ECO's report of both modes on its final database (``reports/eco_modes.txt``, one
+session a mode, the three corners loaded with each corner's SPEF; ``scan_en`` free
+in shift mode), in ps, against the figures of signoff for run ``signoff_seventh``:
+
+==========  ==========  ==========  ==========  ==========  ==========  ==========
+Mode        SS setup    SS hold     TT setup    TT hold     FF setup    FF hold
+==========  ==========  ==========  ==========  ==========  ==========  ==========
+func        +2.60       +10.51      +134.43     +8.36       +195.19     +3.03
+shift       +596.83     +10.51      +663.39     +8.36       +698.91     +3.03
+func, 1.0   +2.60       +10.51      +134.50     +8.36       +196.53     +2.39
+shift, 1.0  +596.83     +10.51      +663.39     +8.36       +698.91     +2.39
+==========  ==========  ==========  ==========  ==========  ==========  ==========
+
+No endpoint is below 0 in either mode, and no register clock pin is without a
+clock. signoff's own timing of this database is still to come.
+
 The detailed route took longer than in run ``signoff_seventh`` (39, 55, 41, 21 and 2
 minutes an iteration there) although the machine ran nothing else; this machine is
 slower. A whole run from a clean clone takes about ten hours on it, longer than a
 working session, so the run is carried on by the same command in the same folder.
 
-When the work landed, the run was in its ECO's report of both modes, with finish,
-views and sign-off still to come. The build folder is kept outside the checkout,
+When the work landed, the run was writing its hand-off views, with the power
+run and sign-off still to come. The build folder is kept outside the checkout,
 and the same command in the same folder goes on from its content-hash stamps.

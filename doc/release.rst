@@ -181,9 +181,9 @@ not made yet, and release 1.0 stays the release.
   the route and their wiring kept, and no other net's wiring changed, in 67
   minutes at a 38.4 GB peak; the ECO's own timing then read FF hold +3.03 ps, SS
   setup +2.60 ps (record *ECO route*). ``ECO_ROUTE`` is now 1 by default.
-* That run's finish, views and sign-off had not run when the work landed; release
-  1.1 is made from its ``SIGNOFF PASS`` once it has, and named here by its layout
-  commit in the commit that follows.
+* That run's finish and views ran, and its sign-off had only begun when the work
+  landed; release 1.1 is made from its ``SIGNOFF PASS`` once it has run, and
+  named here by its layout commit in the commit that follows.
 * Two comments in the ECO's scripts (``flow/eco.tcl`` and ``flow/eco_route.tcl``)
   still say that ``ECO_ROUTE`` is 0 by default. They are stage inputs, whose
   content the ECO's stamp hashes, so they are corrected after the release run,

@@ -420,7 +420,7 @@ sit beside this file.
      - eco_route.rst
    * - Eighth whole sign-off run, clean clone of 1a115f8 continued at 7dfe9b2 with ECO_ROUTE=1 (in progress)
      - 7dfe9b2
-     - ECO; finish, views and sign-off not yet run
+     - ECO; finish and views done, sign-off not yet run
      - +2.6
      - 0
      - +3.0 (FF)

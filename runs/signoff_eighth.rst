@@ -69,6 +69,6 @@ minutes an iteration there) although the machine ran nothing else; this machine 
 slower. A whole run from a clean clone takes about ten hours on it, longer than a
 working session, so the run is carried on by the same command in the same folder.
 
-When the work landed, the run was writing its hand-off views, with the power
-run and sign-off still to come. The build folder is kept outside the checkout,
+When the work landed, the finish and views stages had run and the sign-off stage
+(``scripts/signoff.sh``) had just begun. The build folder is kept outside the checkout,
 and the same command in the same folder goes on from its content-hash stamps.

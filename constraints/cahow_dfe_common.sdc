@@ -21,15 +21,6 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 
-# scan enable
-# The placement flow sets flow_scan_en_free, so that design repair buffers
-# the scan_en net, which reaches every flop and clock gate.
-if {![info exists ::flow_scan_en_free]} {
-  # scan_en selects the scan path and opens every clock gate, so each mode
-  # holds it at its own value.
-  set_case_analysis $scan_enable [get_ports scan_en]
-}
-
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]

@@ -2,7 +2,6 @@
 set clk_period 813.8
 set pclk_period 5000
 set crossing_bound 813.8
-set scan_enable 0
 source [file join [file dirname [info script]] cahow_dfe_common.sdc]
 
 # ADC and reset
@@ -43,4 +42,17 @@ set_output_delay {*}$pclk_at 0 $pclk_scan_out
 if {![info exists ::flow_scan_en_free]} {
   set_false_path -from [get_ports scan_in*]
   set_false_path -to [get_ports scan_out*]
+}
+
+# scan enable
+# The flow sets flow_scan_en_free, so that design repair buffers the scan_en
+# net to every flop and clock gate, and hold repair pads it at the shift
+# mode's zero minimum delay against both clocks.
+if {[info exists ::flow_scan_en_free]} {
+  set_input_delay {*}$clk_at 0 [get_ports scan_en]
+  set_input_delay {*}$pclk_at 0 -add_delay [get_ports scan_en]
+} else {
+  # scan_en is low in functional operation, so the scan path and the gates'
+  # test enable are held out of this mode.
+  set_case_analysis 0 [get_ports scan_en]
 }

@@ -1,8 +1,7 @@
-# Scan shift mode: both clocks at 100 MHz, scan_en held high (ps, fF)
+# Scan shift mode: both clocks at 100 MHz (ps, fF)
 set clk_period 10000
 set pclk_period 10000
 set crossing_bound 813.8
-set scan_enable 1
 source [file join [file dirname [info script]] cahow_dfe_common.sdc]
 
 # clk ports
@@ -20,3 +19,17 @@ set_input_delay {*}$pclk_at -min 0 $pclk_inputs
 set_input_delay {*}$pclk_at -max 3000 $pclk_inputs
 set_output_delay {*}$pclk_at -min 0 $pclk_outputs
 set_output_delay {*}$pclk_at -max 3000 $pclk_outputs
+
+# scan enable
+# scan_en reaches the SE pins and clock-gate test enables of both domains,
+# so it takes the shift budget against each clock. Its clk-timed arrival at
+# the pclk registers, and the reverse, is one tester signal seen from the
+# other clock, so each such pair is held to one shift period instead of the
+# crossing bound.
+set scan_enable [get_ports scan_en]
+set_input_delay {*}$clk_at -min 0 $scan_enable
+set_input_delay {*}$clk_at -max 3000 $scan_enable
+set_input_delay {*}$pclk_at -min 0 -add_delay $scan_enable
+set_input_delay {*}$pclk_at -max 3000 -add_delay $scan_enable
+set_max_delay -ignore_clock_latency -from [get_clocks clk] -through $scan_enable -to [get_clocks pclk] $clk_period
+set_max_delay -ignore_clock_latency -from [get_clocks pclk] -through $scan_enable -to [get_clocks clk] $clk_period

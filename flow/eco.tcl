@@ -81,9 +81,9 @@ report_corners $summary "after setup and hold repair by Vt" $corners
 # resizer worked on global route parasitics instead, saw 1,867 hold misses
 # where extraction showed 225, and added 1,910 buffers. The tree's buffers
 # are held, and setup keeps its margin.
-# ECO_ROUTE=0 (the default) skips this step and leaves the wiring as routed.
-# ECO_ROUTE=1 adds the buffers, and flow/eco_route.tcl routes their nets alone
-# afterwards or stops the stage.
+# ECO_ROUTE=1 (the default) adds the buffers, and flow/eco_route.tcl routes
+# their nets alone afterwards or stops the stage. ECO_ROUTE=0 skips this step
+# and leaves the wiring as routed.
 set hold_ends [dict size [lindex [failing_ends min $hold_margin] 0]]
 set eco_route [expr {![info exists ::env(ECO_ROUTE)] || $::env(ECO_ROUTE) ne "0"}]
 set added {}

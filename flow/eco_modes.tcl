@@ -8,17 +8,12 @@ set pnr_dir $::env(PNR_DIR)
 set reports $pnr_dir/reports
 set mode $::env(MODE)
 
-# The mode's own SDC. OpenSTA times no path into SI once scan_en is held at
-# 1 (a trial found none from scan_in), so the shift mode is read with scan_en
-# free, which times the D and SI paths both.
+# The mode's own SDC. The shift mode leaves scan_en free with its own budget,
+# so it times the D, SI and scan_en paths.
 set corners {ss tt ff}
 read_corner_libraries $corners
 set ::clock_tree_built 1
 set title $mode
-if {$mode eq "shift"} {
-  set ::flow_scan_en_free 1
-  set title "shift, scan_en free"
-}
 read_db $pnr_dir/10_eco.odb
 read_corner_spef $corners $pnr_dir/10_eco.spef
 read_sdc constraints/cahow_dfe_$mode.sdc

@@ -229,8 +229,7 @@ foreach net [$block getNets] {
 # the route and put back afterwards, with the nets' own wiring (kept above).
 # The router reads the database once per session, so no router command may
 # run in this session before the rules are off (the checks run in sessions of
-# their own). On this block this form of the stage has not yet been run, so
-# ECO_ROUTE stays 0.
+# their own).
 set off_nets {}
 foreach net [$block getNets] {
   set rule [$net getNonDefaultRule]

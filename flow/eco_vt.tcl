@@ -57,8 +57,10 @@ proc slvt_share {} {
 }
 
 # clock network
-# Cells on a clock net keep their master, so the tree's latencies and the
-# port budgets read with the SDC stay as they are.
+# The recovery and the hold and setup swaps leave every cell on a clock net
+# at its master, so the tree's latencies and the port budgets read with the
+# SDC stay as they are. Only the capture-clock step below moves clock cells,
+# and only on small branches of the tree.
 proc clock_tree_instances {} {
   set found {}
   foreach net [[ord::get_db_block] getNets] {

@@ -24,8 +24,11 @@ module align_buffer #(
 
   input  logic        tick,
   input  logic [28:0] tick_n,
+  input  logic [1:0]  tick_epoch,
   input  logic        strobe_valid,
   input  logic [28:0] strobe_n,
+  input  logic [1:0]  strobe_epoch,
+  input  logic [1:0]  count_epoch_next,
 
   input  logic        beat_valid,
   input  logic [28:0] beat_r,
@@ -57,22 +60,38 @@ module align_buffer #(
   logic        strobe_q;
   logic [28:0] strobe_n_q;
   logic        clear_q;
+  logic [1:0]  tick_epoch_q;
+  logic [1:0]  strobe_epoch_q;
+  logic        strobe_flush_q;
+  logic [1:0]  count_epoch_q;
+  logic        epoch_change;
+
+  // A change of the strobe side's epoch marks the first strobe slot of a new
+  // numbering, which comes after every strobe of the old one.
+  assign epoch_change = strobe_epoch != strobe_epoch_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       tick_q <= 1'b0;
       strobe_q <= 1'b0;
       clear_q <= 1'b0;
+      strobe_epoch_q <= '0;
+      strobe_flush_q <= 1'b0;
+      count_epoch_q <= '0;
     end else begin
       tick_q <= tick;
       strobe_q <= strobe_valid;
       clear_q <= clear_drops;
+      strobe_epoch_q <= strobe_epoch;
+      strobe_flush_q <= epoch_change;
+      count_epoch_q <= count_epoch_next;
     end
   end
 
   always_ff @(posedge clk) begin
     if (tick) begin
       tick_n_q <= tick_n;
+      tick_epoch_q <= tick_epoch;
     end
     if (strobe_valid) begin
       strobe_n_q <= strobe_n;
@@ -155,8 +174,8 @@ module align_buffer #(
   logic core_clk;
 
   always_ff @(posedge clk) begin
-    core_enable <= rst | tick | strobe_valid | clear_drops | beat_valid | fifo_valid | tick_q
-                 | strobe_q | clear_q | core_busy;
+    core_enable <= rst | tick | strobe_valid | epoch_change | clear_drops | beat_valid | fifo_valid
+                 | tick_q | strobe_q | strobe_flush_q | clear_q | core_busy;
   end
 
   clock_gate u_core_gate (
@@ -487,6 +506,26 @@ module align_buffer #(
     .rdata (ram_rdata)
   );
 
+  // symbol marks across a count write
+  // The framer drops its marks when the first strobe of a new numbering
+  // arrives, after the last strobe of the old one. Until the first tick of the
+  // new numbering, the walker still releases old indices, so marks are not
+  // taken from the count load to that tick.
+  logic marks_armed;
+  logic marks_open;
+
+  always_ff @(posedge core_clk) begin
+    if (rst) begin
+      marks_armed <= 1'b1;
+    end else if (strobe_flush_q) begin
+      marks_armed <= 1'b0;
+    end else if (tick_q && tick_epoch_q == strobe_epoch_q) begin
+      marks_armed <= 1'b1;
+    end
+  end
+
+  assign marks_open = marks_armed & ~strobe_flush_q & (count_epoch_q == strobe_epoch_q);
+
   // framer
   logic framer_busy;
 
@@ -500,7 +539,8 @@ module align_buffer #(
     .read_credit  (read_credit),
     .strobe_valid (strobe_q),
     .strobe_n     (strobe_n_q),
-    .strobe_flush (resync),
+    .strobe_flush (strobe_flush_q),
+    .marks_open   (marks_open),
     .busy         (framer_busy),
     .held         (framer_held),
     .held_oldest  (framer_oldest),

@@ -103,8 +103,11 @@ module cahow_dfe #(
   logic [31:0] count;
   logic        tick;
   logic [28:0] tick_n;
+  logic [1:0]  tick_epoch;
   logic        strobe_valid;
   logic [28:0] strobe_n;
+  logic [1:0]  strobe_epoch;
+  logic [1:0]  count_epoch_next;
   logic [28:0] hist_limit;
   logic [1:0]  ant_enable;
   logic        set_count;
@@ -126,8 +129,11 @@ module cahow_dfe #(
     .count           (count),
     .tick            (tick),
     .tick_n          (tick_n),
+    .tick_epoch      (tick_epoch),
     .strobe_valid    (strobe_valid),
     .strobe_n        (strobe_n),
+    .strobe_epoch    (strobe_epoch),
+    .count_epoch_next(count_epoch_next),
     .hist_limit      (hist_limit),
     .ant_enable      (ant_enable),
     .set_count       (set_count),
@@ -271,8 +277,11 @@ module cahow_dfe #(
     .scan_en      (scan_en),
     .tick         (tick),
     .tick_n       (tick_n),
+    .tick_epoch   (tick_epoch),
     .strobe_valid (strobe_valid),
     .strobe_n     (strobe_n),
+    .strobe_epoch (strobe_epoch),
+    .count_epoch_next(count_epoch_next),
     .beat_valid   (beat_valid),
     .beat_r       (beat_r),
     .beat_entry   (beat_entry),

@@ -17,8 +17,11 @@ module dfe_front #(
   output logic [31:0] count,
   output logic        tick,
   output logic [28:0] tick_n,
+  output logic [1:0]  tick_epoch,
   output logic        strobe_valid,
   output logic [28:0] strobe_n,
+  output logic [1:0]  strobe_epoch,
+  output logic [1:0]  count_epoch_next,
   output logic [28:0] hist_limit,
   input  logic        hist_rd_req,
   input  logic [27:0] hist_rd_word,
@@ -103,8 +106,11 @@ module dfe_front #(
     .group_last     (group_last),
     .tick           (tick),
     .tick_n         (tick_n),
+    .tick_epoch     (tick_epoch),
     .strobe_valid   (strobe_valid),
-    .strobe_n       (strobe_n)
+    .strobe_n       (strobe_n),
+    .strobe_epoch   (strobe_epoch),
+    .count_epoch_next(count_epoch_next)
   );
 
   // Antenna enables

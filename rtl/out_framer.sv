@@ -19,6 +19,7 @@ module out_framer (
   input  logic        strobe_valid,
   input  logic [28:0] strobe_n,
   input  logic        strobe_flush,
+  input  logic        marks_open,
 
   output logic        busy,
   output logic        held,
@@ -33,7 +34,9 @@ module out_framer (
 
   // pending symbol marks
   // Strobes are at least 256 periods apart and the window is 256 slots, so
-  // two marks in waiting are enough. A third replaces the newer one.
+  // two marks in waiting are enough. A third replaces the newer one. A flush
+  // drops the waiting marks and keeps a strobe of its own cycle, which is the
+  // first of the new numbering.
   logic        mark_valid [2];
   logic [28:0] mark_n [2];
   logic [28:0] mark_age [2];
@@ -42,13 +45,19 @@ module out_framer (
 
   assign mark_age[0] = read_r - mark_n[0];
   assign mark_age[1] = read_r - mark_n[1];
-  assign take_first = read_issue & mark_valid[0] & ~mark_age[0][28];
+  assign take_first = read_issue & marks_open & mark_valid[0] & ~mark_age[0][28];
   assign take_second = take_first & mark_valid[1] & ~mark_age[1][28];
 
   always_ff @(posedge clk) begin
-    if (rst || strobe_flush) begin
+    if (rst) begin
       mark_valid[0] <= 1'b0;
       mark_valid[1] <= 1'b0;
+    end else if (strobe_flush) begin
+      mark_valid[0] <= strobe_valid;
+      mark_valid[1] <= 1'b0;
+      if (strobe_valid) begin
+        mark_n[0] <= strobe_n;
+      end
     end else begin
       if (take_second) begin
         mark_valid[0] <= strobe_valid;

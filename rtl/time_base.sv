@@ -16,8 +16,11 @@ module time_base #(
   output logic        group_last,
   output logic        tick,
   output logic [28:0] tick_n,
+  output logic [1:0]  tick_epoch,
   output logic        strobe_valid,
-  output logic [28:0] strobe_n
+  output logic [28:0] strobe_n,
+  output logic [1:0]  strobe_epoch,
+  output logic [1:0]  count_epoch_next
 );
 
   localparam logic [31:0] COUNT_WRAP = 32'd5 << 29;
@@ -67,6 +70,23 @@ module time_base #(
   assign count = count_reg;
   assign group_last = (phase == 3'd4);
 
+  // Count epoch
+  // Each load starts a new numbering. The epoch of a sample travels beside it,
+  // so the alignment buffer can tell the strobes and ticks of the old numbering
+  // from those of the new one. Accepted loads are at least two pclk cycles
+  // apart and a tick spends about 20 cycles in here, so two bits never alias.
+  logic [1:0] epoch;
+
+  assign count_epoch_next = epoch + {1'b0, set_pending[SET_DELAY]};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      epoch <= '0;
+    end else begin
+      epoch <= count_epoch_next;
+    end
+  end
+
   // Group start and division by five
   logic        entry_valid;
   logic        base_valid;
@@ -84,6 +104,9 @@ module time_base #(
   logic        index_tick;
   logic        index_strobe;
   logic        index_round;
+  logic [1:0]  base_epoch;
+  logic [1:0]  product_epoch;
+  logic [1:0]  index_epoch;
 
   assign entry_valid = sample_valid & (group_last | sample_strobe);
 
@@ -92,10 +115,16 @@ module time_base #(
       base_valid <= 1'b0;
       product_valid <= 1'b0;
       index_valid <= 1'b0;
+      base_epoch <= '0;
+      product_epoch <= '0;
+      index_epoch <= '0;
     end else begin
       base_valid <= entry_valid;
       product_valid <= base_valid;
       index_valid <= product_valid;
+      base_epoch <= epoch;
+      product_epoch <= base_epoch;
+      index_epoch <= product_epoch;
     end
   end
 
@@ -142,8 +171,10 @@ module time_base #(
   always_ff @(posedge clk) begin
     if (rst) begin
       strobe_valid <= 1'b0;
+      strobe_epoch <= '0;
     end else begin
       strobe_valid <= index_valid & index_strobe;
+      strobe_epoch <= index_epoch;
     end
   end
 
@@ -155,6 +186,7 @@ module time_base #(
 
   // Index queue
   logic [28:0] queue [2];
+  logic [1:0]  queue_epoch [2];
   logic        write_slot;
   logic        read_slot;
   logic [TICK_DELAY:1] token;
@@ -162,6 +194,7 @@ module time_base #(
   always_ff @(posedge clk) begin
     if (index_valid && index_tick) begin
       queue[write_slot] <= index;
+      queue_epoch[write_slot] <= index_epoch;
     end
   end
 
@@ -170,6 +203,7 @@ module time_base #(
       write_slot <= 1'b0;
       read_slot <= 1'b0;
       tick_n <= '0;
+      tick_epoch <= '0;
     end else begin
       if (index_valid && index_tick) begin
         write_slot <= ~write_slot;
@@ -177,6 +211,7 @@ module time_base #(
       if (token[TICK_DELAY-1]) begin
         read_slot <= ~read_slot;
         tick_n <= queue[read_slot];
+        tick_epoch <= queue_epoch[read_slot];
       end
     end
   end

@@ -15,7 +15,7 @@ DESIGN = "cahow_dfe"
 ROOT = Path(__file__).resolve().parent.parent
 CORNERS = {"ss": ("SS", 0.63, 100.0), "tt": ("TT", 0.70, 25.0), "ff": ("FF", 0.77, 0.0)}
 MODES = {"func": {"clk": 813.8, "pclk": 5000.0, "scan_en": "0"},
-         "shift": {"clk": 10000.0, "pclk": 10000.0, "scan_en": "1"}}
+         "shift": {"clk": 10000.0, "pclk": 10000.0, "scan_en": None}}
 MACROS = ["fakeram_256x64", "fakeregfile_128x64"]
 SIGNAL_LAYERS = {"M4", "M5", "M6", "M7"}
 EDGE_LAYERS = {"west": {"M4", "M6"}, "east": {"M4", "M6"}, "north": {"M5", "M7"}, "south": {"M5", "M7"}}
@@ -241,12 +241,13 @@ def check_sdc(path, mode, ports):
         if abs(float(match.group(1)) - MODES[mode][clock]) > 0.01:
             return f"{clock} period {match.group(1)}, expected {MODES[mode][clock]} in {mode}"
     case = re.search(r"^set_case_analysis\s+(\S+)\s+\[get_ports \{?scan_en\}?\]", text, re.MULTILINE)
-    if not case or case.group(1) != MODES[mode]["scan_en"]:
+    if (case.group(1) if case else None) != MODES[mode]["scan_en"]:
         return f"scan_en case {case.group(1) if case else None}, expected {MODES[mode]['scan_en']}"
     if "set_driving_cell" not in text:
         return "no set_driving_cell"
     delayed = set(re.findall(r"^set_(?:input|output)_delay\s.*\[get_ports \{([^}]*)\}\]\s*$", text, re.MULTILINE))
-    undelayed = [pin for pin in ports if pin not in CLOCKS and pin != "scan_en" and pin not in delayed]
+    held = {"scan_en"} if MODES[mode]["scan_en"] is not None else set()
+    undelayed = [pin for pin in ports if pin not in CLOCKS and pin not in held and pin not in delayed]
     if undelayed:
         return f"{len(undelayed)} ports without a delay ({', '.join(undelayed[:4])})"
     return None

@@ -35,7 +35,9 @@ def delays(sdc):
         match = re.match(r"set_(input|output)_delay\s+([-\d.]+)\s+-clock\s+\[get_clocks \{(\w+)\}\]\s+(.*)"
                          r"\[get_ports \{([^}]*)\}\]\s*$", line)
         if match and "-max" in match.group(4).split():
-            found[match.group(5)] = (float(match.group(2)), match.group(3))
+            value, clocks = found.get(match.group(5), (float(match.group(2)), ""))
+            clocks = f"{clocks}, {match.group(3)}" if clocks else match.group(3)
+            found[match.group(5)] = (max(value, float(match.group(2))), clocks)
         load = re.match(r"set_load\s+-pin_load\s+([\d.]+)\s+\[get_ports \{([^}]*)\}\]", line)
         if load:
             loads[load.group(2)] = float(load.group(1))
@@ -76,7 +78,7 @@ def budget_text(row, key="budget"):
         if row["pin"] in ("clk", "pclk"):
             return "clock"
         if row["pin"] == "scan_en":
-            return "constant in each mode"
+            return "held at 0"
         return "false path" if key == "budget" else "none"
     value, clock = row[key]
     return f"{value:g} ps {'in' if row['direction'] == 'input' else 'out'} ({clock})"

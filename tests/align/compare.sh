@@ -8,14 +8,22 @@ build=${BUILD:-build/align_compare}
 seeds=${SEEDS:-16}
 cycles=${CYCLES:-1000000}
 frozen=61d96e5
+# The frozen buffer keeps the framer that it was compared with before the
+# count epoch reached the framer's ports.
+framer_frozen=cd5a08b
 
 mkdir -p "$build"
 git show "$frozen:rtl/align_buffer.sv" \
-  | sed 's/^module align_buffer /module align_buffer_frozen /' > "$build/align_buffer_frozen.sv"
+  | sed 's/^module align_buffer /module align_buffer_frozen /; s/^  out_framer u_framer /  out_framer_frozen u_framer /' \
+  > "$build/align_buffer_frozen.sv"
 grep -q "^module align_buffer_frozen " "$build/align_buffer_frozen.sv"
+grep -q "^  out_framer_frozen u_framer " "$build/align_buffer_frozen.sv"
+git show "$framer_frozen:rtl/out_framer.sv" \
+  | sed 's/^module out_framer /module out_framer_frozen /' > "$build/out_framer_frozen.sv"
+grep -q "^module out_framer_frozen " "$build/out_framer_frozen.sv"
 
 verilator --binary --timing -j 1 -Wno-fatal -Wno-lint -Wno-style --top-module align_compare_tb \
-  -Mdir "$build/obj" -o align_compare tests/align/compare_tb.sv "$build/align_buffer_frozen.sv" \
+  -Mdir "$build/obj" -o align_compare tests/align/compare_tb.sv "$build/align_buffer_frozen.sv" "$build/out_framer_frozen.sv" \
   "$rtl" rtl/out_framer.sv rtl/clock_gate.sv rtl/sram_256x64.sv rtl/models/fakeram_256x64.v \
   > "$build/build.log" 2>&1 || { tail -20 "$build/build.log"; exit 1; }
 

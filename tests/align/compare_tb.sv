@@ -9,6 +9,7 @@ module align_compare_tb;
   logic [28:0] tick_n;
   logic        strobe_valid;
   logic [28:0] strobe_n;
+  logic [1:0]  epoch;
   logic        beat_valid;
   logic [28:0] beat_r;
   logic [1:0]  beat_entry;
@@ -31,8 +32,9 @@ module align_compare_tb;
   outputs_t frozen_out;
 
   align_buffer #(.LANES(4)) u_buffer (
-    .clk(clk), .rst(rst), .scan_en(1'b0), .tick(tick), .tick_n(tick_n),
-    .strobe_valid(strobe_valid), .strobe_n(strobe_n), .beat_valid(beat_valid),
+    .clk(clk), .rst(rst), .scan_en(1'b0), .tick(tick), .tick_n(tick_n), .tick_epoch(epoch),
+    .strobe_valid(strobe_valid), .strobe_n(strobe_n), .strobe_epoch(epoch),
+    .count_epoch_next(epoch), .beat_valid(beat_valid),
     .beat_r(beat_r), .beat_entry(beat_entry), .beat_data(beat_data),
     .beat_ready(now_out.beat_ready), .clear_drops(clear_drops),
     .out_data(now_out.out_data), .out_valid(now_out.out_valid),
@@ -105,6 +107,7 @@ module align_compare_tb;
     tick_n = '0;
     strobe_valid = 1'b0;
     strobe_n = '0;
+    epoch = '0;
     beat_valid = 1'b0;
     beat_r = '0;
     beat_entry = '0;
@@ -121,6 +124,15 @@ module align_compare_tb;
       @(posedge clk);
       #0.1;
       rst = (next_random() % 20000) == 0 || (rst && (next_random() % 3) != 0);
+
+      // The frozen buffer drops its symbol marks on a restart of the tick
+      // index. The count epoch follows each restart one cycle later, as a
+      // count write would, so both drop the same marks.
+      if (rst) begin
+        epoch = '0;
+      end else if (u_frozen.resync) begin
+        epoch = epoch + 2'd1;
+      end
 
       tick = 1'b0;
       if (tick_wait == 0) begin

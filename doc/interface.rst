@@ -191,9 +191,10 @@ mode both clocks run at 10 ns.
 ADC input
 =========
 
-A sample is presented when ``adc_valid`` is high at a rising edge of ``clk``. Samples
-must be at least two cycles apart. There is no ready, so the block takes every sample
-while its ``clk`` side is out of reset. A sample presented in cycle ``c`` is counted,
+Cycle ``c`` is the ``clk`` cycle that starts at rising edge ``c``. A sample presented
+in cycle ``c`` has ``adc_valid`` high during cycle ``c`` and is taken at edge
+``c + 1``. Samples must be at least two cycles apart. There is no ready, so the block
+takes every sample while its ``clk`` side is out of reset. A sample presented in cycle ``c`` is counted,
 and becomes input sample ``K``, only if ``rst_n`` was high in cycles ``c - 3`` to
 ``c``. Earlier samples are ignored. ``adc_strobe`` is read only together with
 ``adc_valid`` and marks that sample.
@@ -251,6 +252,10 @@ overlap.
   0.
 * A crossing access while ``STATUS[0]`` is 0 (the ``clk`` side is in reset or not yet
   ready) completes with no wait state and ``pslverr = 1``, and has no effect.
+* Only reads of ``SAMPLE_COUNT``, ``CLK_STATUS`` and ``DROP_COUNT`` and writes of
+  ``SCHED_CTRL``, ``SAMPLE_COUNT`` and ``DROP_COUNT`` cross. A write to ``CLK_STATUS``
+  and a read of ``SCHED_CTRL`` are local and complete with no wait state and no error,
+  whatever ``CLK_READY`` is.
 * While the ``pclk`` side is in reset, the block accepts no access and drives
   ``pready``, ``pslverr``, ``prdata`` and ``irq`` low. Its reset tree is one register
   deep, so this starts one cycle after ``presetn`` falls and ends one cycle after it
@@ -362,7 +367,7 @@ on the ``clk`` side and reset by ``rst_n``.
      - [2:1]
      - ACTIVE_ENTRY
      - RO, crossing, clk
-     - Entry of the active part
+     - Entry of the active part. 0 while ACTIVE is 0
    * -
      -
      - [3]
@@ -374,13 +379,13 @@ on the ``clk`` side and reset by ``rst_n``.
      - [5:4]
      - PENDING_ENTRY
      - RO, crossing, clk
-     - Entry of the pending schedule
+     - Entry of the pending schedule. 0 while PENDING is 0
    * -
      -
      - [6]
      - PENDING_IDLE
      - RO, crossing, clk
-     - The pending schedule is a switch to idle
+     - The pending schedule is a switch to idle. 0 while PENDING is 0
    * -
      -
      - [7]
@@ -482,7 +487,9 @@ cycle 5, and the first sample presented in cycle 6 or later has ``K`` equal to t
 value written. Every earlier sample keeps the old numbering. When the request misses
 edge 1, everything moves one cycle later. For example, with ``adc_valid`` in every
 second cycle, the new value goes to the sample presented in cycle 6 or 7, or in
-cycle 7 or 8 when edge 1 is missed.
+cycle 7 or 8 when edge 1 is missed. A crossing read is numbered the same way from its
+own request and returns the ``clk``-side value of cycle 3, or of cycle 4 when edge 1
+is missed.
 
 A schedule is complete when the roles flip, which raises ``IRQ_STATUS.SWITCH``. A
 schedule of the entry that is already active is accepted like any other and runs the

@@ -565,13 +565,17 @@ Overflow
    ``IRQ_STATUS.OVERFLOW``. It does so when the beat reaches the buffer, which for an
    entry with a halfband or the Farrow can be long after the tick that refused its
    index. Indices that carry no beat at the entry's rate are refused without a count.
+   An index counts for ``o`` until the walker passes it, refused or not, and the
+   walker passes one index a cycle. So after a stall of ``L`` cycles past the reserve,
+   indices are still refused for about ``L / 9`` cycles after ``out_ready`` returns.
    A ``DROP_COUNT`` write in the same cycle as a drop leaves a count of 0 or 1 (order
    free).
 
 ``SAMPLE_COUNT`` write while beats wait for release
    The write is accepted only with no part active or pending, but the last beats of a
-   part that has just been switched to idle can still wait in the buffer. They are
-   discarded and never presented, and ``DROP_COUNT`` does not count them.
+   part that has just been switched to idle can still wait in the buffer. Beats
+   already read into the framer, the presented one and up to three behind it, still
+   leave in order. The others are discarded without a count.
 
 Two strobes closer than 1,280 input samples
    Outside the rule, so the order is free. The framer holds up to two waiting marks,

@@ -625,10 +625,10 @@ next beat.
 
 A ``SAMPLE_COUNT`` write is accepted only while no part is active and none is pending,
 so no beat is on its way when it lands. The next tick then does not follow the
-previous one, and the buffer restarts its window at the new index. Beats still held
-for release, such as the last beats of a part that has just been switched to idle,
-are discarded without a count. A refused write reaches neither the count nor the
-buffer, so the stream goes on with its release times unchanged.
+previous one, and the buffer restarts its window at the new index. Which of the beats
+still held for release then leave is given in *Cahow-DFE interface* (section
+*Requests that meet*). A refused write reaches neither the count nor the buffer, so
+the stream goes on with its release times unchanged.
 
 The refusal test is on the index, not on an empty slot. When a stall spans a rate
 change, an old 15.36 Msps entry leaves empty slots that a new 122.88 Msps entry could

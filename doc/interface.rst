@@ -224,8 +224,10 @@ example timing above, beat ``r`` is presented in cycle
 Beats held back by ``out_ready`` leave at up to one per cycle once it returns, and
 the stream then falls back to its release times. ``out_entry`` names the entry that
 made the beat, and ``out_symbol`` is 1 on the first beat with ``r >= n_s`` after a
-strobe on input sample ``k``, where ``n_s = ceil(k / 5)``. While the ``clk`` side is
-in reset, ``out_valid`` is low.
+strobe on input sample ``k``, where ``n_s = ceil(k / 5)``. A ``SAMPLE_COUNT`` write
+drops the marks of strobes on samples counted before it. A strobe on a sample counted
+with the new value marks its beat as usual. While the ``clk`` side is in reset,
+``out_valid`` is low.
 
 Transmit feed-through
 =====================

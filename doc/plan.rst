@@ -664,6 +664,21 @@ mark waits about ``G`` periods plus one output spacing, so with that rule no two
 wait together. The framer has room for two, which covers a stall of ``out_ready``.
 The outcome for closer strobes is given in *Cahow-DFE interface*.
 
+A ``SAMPLE_COUNT`` write must not let a beat of one numbering take the mark of a strobe
+counted in the other. The time base keeps a two-bit epoch, which each load of the
+count advances, and carries the epoch of every sample through its pipeline. Its
+strobe output carries a flush pulse in the cycle of the first strobe slot counted
+with the new value, and each tick carries the epoch of its sample. On the flush the
+framer drops its waiting marks. These are the marks of strobes on samples counted
+before the write, including strobes that were still inside the time base at the
+write. A strobe in the flush cycle is counted with the new value and kept. From the
+flush until the first tick of the new epoch reaches the alignment buffer, the framer
+takes no waiting mark, so no beat of the old numbering takes a mark of the new one.
+The resync at that tick restarts the window and leaves the marks as they are. Two bits
+are enough, because a tick spends about 20 cycles in the time base and two accepted
+``SAMPLE_COUNT`` writes are at least two ``pclk`` cycles (about 12 ``clk`` cycles)
+apart, so at most two loads lie between the strobe side and the tick side.
+
 Resets
 ======
 

@@ -920,13 +920,29 @@ Transmit        405 ps each     384 ps into R1 and out of R2, one full
 APB             2.0 ns          about 2.9 ns of the 5.0 ns period
 ==============  ==============  ========================================
 
-Port registers land within 30 ps of the mean clock arrival. Flops and clock buffers
-are LVT, most logic RVT or LVT, and SLVT must stay at or under 25% of cells.
-Synthesis maps to LVT and RVT only, and SLVT comes in where a repair or the post-route
-ECO swaps a cell for slack. Mapped with SLVT as well, synthesis left 38.9% of cells
-SLVT and the placed database 0.35, above the target until the ECO's Vt recovery. With
-LVT and RVT only, the placement of run ``signoff_fifth`` has 0.003 and its global
-route 0.034.
+Port registers land within 30 ps of the mean clock arrival. Most logic is RVT or LVT,
+and SLVT must stay at or under 25% of cells. Synthesis maps to LVT and RVT only, and
+SLVT comes in where a repair or the post-route ECO swaps a cell for slack. Mapped with
+SLVT as well, synthesis left 38.9% of cells SLVT and the placed database 0.35, above
+the target until the ECO's Vt recovery. With LVT and RVT only, the placement of run
+``signoff_fifth`` has 0.003 and its global route 0.034.
+
+Flops and clock cells are LVT, except nine clock cells that the ECO's capture-clock
+step moved to SLVT in release 1.0 to mend hold at FF (run ``signoff_seventh``):
+
+=============================  ====================================================
+Cell                           Place in the clock tree
+=============================  ====================================================
+``clkbuf_3_3__f``              leaf buffer of the feeder's gated branch
+``clkbuf_0``                   root buffer of the feeder's gated branch
+``_2613_``                     clock gate of the feeder's gated branch
+``delaybuf_107_clk``           delay buffer ahead of that gate
+``clkbuf_leaf_28_clk_regs``    register leaf
+``clkbuf_leaf_15_clk_regs``    register leaf
+``clkbuf_leaf_25_clk_regs``    register leaf
+``clkbuf_2_2__f``              buffer of lane 2's gated branch ``_1616_``
+``clkbuf_3_6__f``              buffer of lane 2's gated branch ``_1615_``
+=============================  ====================================================
 
 On the first placement, without a clock tree, setup at SS came to a WNS of -17.1 ps
 and a TNS of -19.4 ps, inside the -41 ps allowed for the placed trial netlist. With a

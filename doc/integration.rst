@@ -132,10 +132,10 @@ it. Neither reset touches the transmit registers.
 Scan
 ====
 
-The block has full scan with 32 chains. Chain 31 holds the 424 ``pclk`` flops and
-chains 0 to 30 the ``clk`` flops, 478 or 479 each, so no chain mixes domains and
-there is no lockup latch. ASAP7 scan flops have only QN, so every chain inverts,
-and the pattern tool must be given the inversion of each chain.
+The block has full scan with 32 chains. Chain 31 holds the ``pclk`` flops and chains
+0 to 30 the ``clk`` flops, so no chain mixes domains and there is no lockup latch.
+ASAP7 scan flops have only QN, so every chain inverts, and the pattern tool must be
+given the inversion of each chain.
 
 ================  ====  =====================================================
 Port              Dir   Use
@@ -147,9 +147,23 @@ Port              Dir   Use
 ``scan_out[i]``   out   Output of chain ``i``
 ================  ====  =====================================================
 
-The ``shift`` mode runs both clocks at 10 ns with ``scan_en`` held at 1 and a
-3.0 ns budget on every port, in and out. In the ``func`` mode ``scan_en`` is held at 0
-and the chain ends are false paths.
+The chain lengths of release 1.0 (run ``signoff_seventh``, 15,437 flops) are:
+
+==========  ========  ==========
+Chains      Clock     Flops each
+==========  ========  ==========
+0 to 30     ``clk``   484 or 485
+31          ``pclk``  424
+==========  ========  ==========
+
+The ``shift`` mode runs both clocks at 10 ns with a 3.0 ns budget on every port, in
+and out. It does not hold ``scan_en`` at a constant, so it times the scan and the
+functional paths at 100 MHz. ``scan_en`` reaches the scan flops and clock gates of
+both domains, so its input delay of 0 to 3.0 ns is given against ``clk`` and against
+``pclk``. Its ``clk``-timed arrival at ``pclk`` registers and its ``pclk``-timed
+arrival at ``clk`` registers are held to one shift period (10 ns, without clock
+latency) instead of the crossing bound of one ``clk`` period. In the ``func`` mode
+``scan_en`` is held at 0 and the chain ends are false paths.
 
 Transmit crossing
 =================

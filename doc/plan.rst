@@ -747,11 +747,19 @@ synchronizers (``sync_2ff``), with its data held stable in the sender until it i
 acknowledged. The crossing paths carry a maximum delay of one ``clk`` period, because
 the data must settle before the toggle is seen.
 
+In the ``func`` mode ``scan_en`` is held at 0 by case analysis. The ``shift`` mode
+does not hold it, so it times the scan and the functional paths at 100 MHz.
+``scan_en`` has the shift budget of every port there, an input delay of 0 to 3.0 ns,
+given against ``clk`` and added against ``pclk``, because it reaches the SE pins and
+the clock gate test enables of both domains. Its ``clk``-timed arrival at ``pclk``
+registers and its ``pclk``-timed arrival at ``clk`` registers are bounded by one shift
+period (10 ns, without clock latency) instead of the crossing bound.
+
 Scan is full, with 32 chains (``scan_in[31:0]``, ``scan_out[31:0]``, ``scan_en``) of
 at most 500 flops. The ``pclk`` flops form chain 31 of their own, so no chain mixes
-clock domains and no lockup latch is needed. On the placed database the 15,261 flops
-are stitched into 31 ``clk`` chains of 478 or 479 flops and the ``pclk`` chain of
-424. ASAP7 scan flops have only QN, so the chains invert. Flops are swapped to scan flops after
+clock domains and no lockup latch is needed. The chain lengths of the released netlist
+are given in *Cahow-DFE chip integration* (section *Scan*). ASAP7 scan flops have only
+QN, so the chains invert. Flops are swapped to scan flops after
 the floorplan and stitched by location after global placement. Once the clock tree is
 built, the chains are stitched again with the same ports, lengths and domains, so that
 consecutive flops share a clock leaf wherever they can. Where a chain passes from one

@@ -589,4 +589,11 @@ Two strobes closer than 1,280 input samples
 Event and clear together
    An ``IRQ_STATUS`` write of 1 in the same ``pclk`` cycle as an event sets the bit
    leaves the bit set. Events that occur while an earlier event is crossing are merged,
-   so none is lost while both sides are ready.
+   so none is lost while both sides are ready. A ``SWITCH`` or ``OVERFLOW`` event sets
+   its ``IRQ_STATUS`` bit, and ``irq`` if it is enabled, within 5 ``pclk`` cycles of
+   its ``clk`` cycle, or within 10 when an earlier event is still crossing. The bound
+   rests on the event crossing: two ``clk`` cycles to send, at most one ``pclk`` cycle
+   to the synchronizer's capture, and three ``pclk`` edges through the synchronizer and
+   the receive register into ``IRQ_STATUS``. A waiting event is sent about four ``clk``
+   cycles after the acknowledge of the earlier one returns, and that acknowledge leaves
+   with the earlier event's bit.

@@ -505,25 +505,33 @@ Total                                                  110
 The task and margin rows were estimates. In the engine's unit simulation the worst
 case, 3 HB, took 916 cycles from the stage-0 write of a sample to the engine output of
 the beat that represents it, against ``10 G = 1,100`` cycles, so the margin is 184
-cycles (161 at ``LANES`` = 5 and 174 at 6). A block took at most 53 cycles from ready
-to its last output. The ``kinds`` run checks every beat against its release time.
-With the fold of change F-5 the engine gives every result and stage write in the same
+cycles (161 at ``LANES`` = 5 and 174 at 6). That case has both contexts in the
+engine, because one context alone does not come near it. In the bench runs ``kinds``,
+``seam_up``, ``seam_down``, ``seam_farrow``, ``backpressure`` and ``wrap`` at
+``LANES`` = 4, probed at the engine's sample, result and beat ports, the same latency
+is at most 860 cycles while one context uses the engine and at most 911 while both
+do. A block took at most 53 cycles from ready to its last output. The ``kinds`` run
+checks every beat against its release time. With the fold of change F-5 the engine gives every result and stage write in the same
 cycle and with the same value as the RTL at the freeze, in all twelve bench runs
 (37,692 events, ``tests/engine/compare.sh``), so these latencies and the margin of
-184 cycles stand. The 3 HB row dominates every ``LANES`` in range, so one ``G`` serves every kind.
+184 cycles stand. The 3 HB row dominates every ``LANES`` in range, so one ``G`` serves
+every kind.
 
 The margin must also cover the drain of held beats after a stall of ``out_ready``
 (section *Alignment buffer and framer*), because a beat that reaches the buffer during
 the drain waits for its end. While only one context uses the engine, that is, while
 the other one is idle or on the bypass, every beat must therefore reach the alignment
 buffer at least ``ENGINE_MARGIN = 19`` periods (190 cycles) before ``tick(r + G)``.
-This is counted at the buffer against the tick, so unlike the unit simulation's
-figure it includes the history pairing, the feeder and the mixer. A stall within the
-reserve leaves at most about 145 due beats, which drain at one per cycle while a new
-index falls due every ten cycles, so the drain takes about 160 cycles and the figure
-covers it with three periods to spare. In 3 HB, lane 0 of each HB3 block waits
-longest for its inputs, so its beats come closest to the figure. While both contexts
-use the engine, the standby context's tasks come second and the margin is smaller,
+This is counted at the buffer against the tick, so unlike the engine latency above it
+includes the history pairing, the feeder and the mixer. In the probed bench runs,
+while only one context used the engine, every engine beat reached the buffer at least
+213 cycles before its tick. Lane 0 of each HB3 block waits longest for its inputs, so
+its beats come closest, at 213 or 214 cycles, and so does the first 3 HB beat after a
+seam from the bypass (214 cycles in ``seam_down``). A stall within the reserve leaves
+at most about 145 due beats, which drain at one per cycle while a new index falls due
+every ten cycles, so the drain takes about 160 cycles and the figure covers it with
+three periods to spare. While both contexts use the engine, the standby context's
+tasks come second and the margin is smaller (at least 160 cycles in the probed runs),
 but no long drain can happen then. Only the bypass fills every slot, and each empty
 slot in a held run is skipped without a read, which leaves the port free for a write.
 

@@ -194,9 +194,9 @@ ADC input
 Cycle ``c`` is the ``clk`` cycle that starts at rising edge ``c``. A sample presented
 in cycle ``c`` has ``adc_valid`` high during cycle ``c`` and is taken at edge
 ``c + 1``. Samples must be at least two cycles apart. There is no ready, so the block
-takes every sample while its ``clk`` side is out of reset. A sample presented in cycle ``c`` is counted,
-and becomes input sample ``K``, only if ``rst_n`` was high in cycles ``c - 3`` to
-``c``. Earlier samples are ignored. ``adc_strobe`` is read only together with
+takes every sample while its ``clk`` side is out of reset. A sample presented in cycle
+``c`` is counted, and becomes input sample ``K``, only if ``rst_n`` was high in cycles
+``c - 3`` to ``c``. Earlier samples are ignored. ``adc_strobe`` is read only together with
 ``adc_valid`` and marks that sample.
 
 For example, with ``rst_n`` released before cycle 0 and ``adc_valid`` high in cycles

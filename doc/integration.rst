@@ -157,12 +157,10 @@ Chains      Clock     Flops each
 ==========  ========  ==========
 
 The ``shift`` mode runs both clocks at 10 ns with a 3.0 ns budget on every port, in
-and out. It does not hold ``scan_en`` at a constant, so it times the scan and the
-functional paths at 100 MHz. ``scan_en`` reaches the scan flops and clock gates of
-both domains, so its input delay of 0 to 3.0 ns is given against ``clk`` and against
-``pclk``. Its ``clk``-timed arrival at ``pclk`` registers and its ``pclk``-timed
-arrival at ``clk`` registers are held to one shift period (10 ns, without clock
-latency) instead of the crossing bound of one ``clk`` period. In the ``func`` mode
+and out. ``scan_en`` reaches the scan flops and clock gates of both domains, so its
+budget counts from either clock. The ``shift`` mode does not hold ``scan_en`` at a
+constant, so it times the functional paths at 100 MHz as well (*Cahow-DFE
+specification*, section *Clocks, modes, scan and clock gating*). In the ``func`` mode
 ``scan_en`` is held at 0 and the chain ends are false paths.
 
 Transmit crossing

@@ -505,17 +505,17 @@ Total                                                  110
 The task and margin rows were estimates. In the engine's unit simulation the worst
 case, 3 HB, took 916 cycles from the stage-0 write of a sample to the engine output of
 the beat that represents it, against ``10 G = 1,100`` cycles, so the margin is 184
-cycles (161 at ``LANES`` = 5 and 174 at 6). That case has both contexts in the
-engine, because one context alone does not come near it. In the bench runs ``kinds``,
+cycles (161 at ``LANES`` = 5 and 174 at 6). That case has both contexts in the engine,
+because one context alone does not come near it. In the bench runs ``kinds``,
 ``seam_up``, ``seam_down``, ``seam_farrow``, ``backpressure`` and ``wrap`` at
 ``LANES`` = 4, probed at the engine's sample, result and beat ports, the same latency
-is at most 860 cycles while one context uses the engine and at most 911 while both
-do. A block took at most 53 cycles from ready to its last output. The ``kinds`` run
-checks every beat against its release time. With the fold of change F-5 the engine gives every result and stage write in the same
-cycle and with the same value as the RTL at the freeze, in all twelve bench runs
-(37,692 events, ``tests/engine/compare.sh``), so these latencies and the margin of
-184 cycles stand. The 3 HB row dominates every ``LANES`` in range, so one ``G`` serves
-every kind.
+is at most 860 cycles while one context uses the engine and at most 911 while both do.
+A block took at most 53 cycles from ready to its last output. The ``kinds`` run checks
+every beat against its release time. With the fold of change F-5 the engine gives
+every result and stage write in the same cycle and with the same value as the RTL at
+the freeze, in all twelve bench runs (37,692 events, ``tests/engine/compare.sh``), so
+these latencies and the margin of 184 cycles stand. The 3 HB row dominates every
+``LANES`` in range, so one ``G`` serves every kind.
 
 The margin must also cover the drain of held beats after a stall of ``out_ready``
 (section *Alignment buffer and framer*), because a beat that reaches the buffer during
@@ -758,10 +758,10 @@ the data must settle before the toggle is seen.
 In the ``func`` mode ``scan_en`` is held at 0 by case analysis. The ``shift`` mode
 does not hold it, so it times the scan and the functional paths at 100 MHz.
 ``scan_en`` has the shift budget of every port there, an input delay of 0 to 3.0 ns,
-given against ``clk`` and added against ``pclk``, because it reaches the SE pins and
-the clock gate test enables of both domains. Its ``clk``-timed arrival at ``pclk``
-registers and its ``pclk``-timed arrival at ``clk`` registers are bounded by one shift
-period (10 ns, without clock latency) instead of the crossing bound.
+given against ``clk`` and as a second delay against ``pclk``, because it reaches the
+SE pins and the clock gate test enables of both domains. Its ``clk``-timed arrival at
+``pclk`` registers and its ``pclk``-timed arrival at ``clk`` registers are bounded by
+one shift period (10 ns, without clock latency) instead of the crossing bound.
 
 Scan is full, with 32 chains (``scan_in[31:0]``, ``scan_out[31:0]``, ``scan_en``) of
 at most 500 flops. The ``pclk`` flops form chain 31 of their own, so no chain mixes

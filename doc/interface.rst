@@ -191,11 +191,12 @@ mode both clocks run at 10 ns.
 ADC input
 =========
 
-A sample is presented when ``adc_valid`` is high at a rising edge of ``clk``. Samples
-must be at least two cycles apart. There is no ready, so the block takes every sample
-while its ``clk`` side is out of reset. A sample presented in cycle ``c`` is counted,
-and becomes input sample ``K``, only if ``rst_n`` was high in cycles ``c - 3`` to
-``c``. Earlier samples are ignored. ``adc_strobe`` is read only together with
+Cycle ``c`` is the ``clk`` cycle that starts at rising edge ``c``. A sample presented
+in cycle ``c`` has ``adc_valid`` high during cycle ``c`` and is taken at edge
+``c + 1``. Samples must be at least two cycles apart. There is no ready, so the block
+takes every sample while its ``clk`` side is out of reset. A sample presented in cycle
+``c`` is counted, and becomes input sample ``K``, only if ``rst_n`` was high in cycles
+``c - 3`` to ``c``. Earlier samples are ignored. ``adc_strobe`` is read only together with
 ``adc_valid`` and marks that sample.
 
 For example, with ``rst_n`` released before cycle 0 and ``adc_valid`` high in cycles
@@ -223,8 +224,10 @@ example timing above, beat ``r`` is presented in cycle
 Beats held back by ``out_ready`` leave at up to one per cycle once it returns, and
 the stream then falls back to its release times. ``out_entry`` names the entry that
 made the beat, and ``out_symbol`` is 1 on the first beat with ``r >= n_s`` after a
-strobe on input sample ``k``, where ``n_s = ceil(k / 5)``. While the ``clk`` side is
-in reset, ``out_valid`` is low.
+strobe on input sample ``k``, where ``n_s = ceil(k / 5)``. A ``SAMPLE_COUNT`` write
+drops the marks of strobes on samples counted before it. A strobe on a sample counted
+with the new value marks its beat as usual. While the ``clk`` side is in reset,
+``out_valid`` is low.
 
 Transmit feed-through
 =====================
@@ -251,6 +254,10 @@ overlap.
   0.
 * A crossing access while ``STATUS[0]`` is 0 (the ``clk`` side is in reset or not yet
   ready) completes with no wait state and ``pslverr = 1``, and has no effect.
+* Only reads of ``SAMPLE_COUNT``, ``CLK_STATUS`` and ``DROP_COUNT`` and writes of
+  ``SCHED_CTRL``, ``SAMPLE_COUNT`` and ``DROP_COUNT`` cross. A write to ``CLK_STATUS``
+  and a read of ``SCHED_CTRL`` are local and complete with no wait state and no error,
+  whatever ``CLK_READY`` is.
 * While the ``pclk`` side is in reset, the block accepts no access and drives
   ``pready``, ``pslverr``, ``prdata`` and ``irq`` low. Its reset tree is one register
   deep, so this starts one cycle after ``presetn`` falls and ends one cycle after it
@@ -362,7 +369,7 @@ on the ``clk`` side and reset by ``rst_n``.
      - [2:1]
      - ACTIVE_ENTRY
      - RO, crossing, clk
-     - Entry of the active part
+     - Entry of the active part. 0 while ACTIVE is 0
    * -
      -
      - [3]
@@ -374,13 +381,13 @@ on the ``clk`` side and reset by ``rst_n``.
      - [5:4]
      - PENDING_ENTRY
      - RO, crossing, clk
-     - Entry of the pending schedule
+     - Entry of the pending schedule. 0 while PENDING is 0
    * -
      -
      - [6]
      - PENDING_IDLE
      - RO, crossing, clk
-     - The pending schedule is a switch to idle
+     - The pending schedule is a switch to idle. 0 while PENDING is 0
    * -
      -
      - [7]
@@ -482,7 +489,9 @@ cycle 5, and the first sample presented in cycle 6 or later has ``K`` equal to t
 value written. Every earlier sample keeps the old numbering. When the request misses
 edge 1, everything moves one cycle later. For example, with ``adc_valid`` in every
 second cycle, the new value goes to the sample presented in cycle 6 or 7, or in
-cycle 7 or 8 when edge 1 is missed.
+cycle 7 or 8 when edge 1 is missed. A crossing read is numbered the same way from its
+own request and returns the ``clk``-side value of cycle 3, or of cycle 4 when edge 1
+is missed.
 
 A schedule is complete when the roles flip, which raises ``IRQ_STATUS.SWITCH``. A
 schedule of the entry that is already active is accepted like any other and runs the
@@ -558,13 +567,17 @@ Overflow
    ``IRQ_STATUS.OVERFLOW``. It does so when the beat reaches the buffer, which for an
    entry with a halfband or the Farrow can be long after the tick that refused its
    index. Indices that carry no beat at the entry's rate are refused without a count.
+   An index counts for ``o`` until the walker passes it, refused or not, and the
+   walker passes one index a cycle. So after a stall of ``L`` cycles past the reserve,
+   indices are still refused for about ``L / 9`` cycles after ``out_ready`` returns.
    A ``DROP_COUNT`` write in the same cycle as a drop leaves a count of 0 or 1 (order
    free).
 
 ``SAMPLE_COUNT`` write while beats wait for release
    The write is accepted only with no part active or pending, but the last beats of a
-   part that has just been switched to idle can still wait in the buffer. They are
-   discarded and never presented, and ``DROP_COUNT`` does not count them.
+   part that has just been switched to idle can still wait in the buffer. Beats
+   already read into the framer, the presented one and up to three behind it, still
+   leave in order. The others are discarded without a count.
 
 Two strobes closer than 1,280 input samples
    Outside the rule, so the order is free. The framer holds up to two waiting marks,
@@ -576,4 +589,11 @@ Two strobes closer than 1,280 input samples
 Event and clear together
    An ``IRQ_STATUS`` write of 1 in the same ``pclk`` cycle as an event sets the bit
    leaves the bit set. Events that occur while an earlier event is crossing are merged,
-   so none is lost while both sides are ready.
+   so none is lost while both sides are ready. A ``SWITCH`` or ``OVERFLOW`` event sets
+   its ``IRQ_STATUS`` bit, and ``irq`` if it is enabled, within 5 ``pclk`` cycles of
+   its ``clk`` cycle, or within 10 when an earlier event is still crossing. The bound
+   rests on the event crossing: two ``clk`` cycles to send, at most one ``pclk`` cycle
+   to the synchronizer's capture, and three ``pclk`` edges through the synchronizer and
+   the receive register into ``IRQ_STATUS``. A waiting event is sent about four ``clk``
+   cycles after the acknowledge of the earlier one returns, and that acknowledge leaves
+   with the earlier event's bit.

@@ -505,25 +505,33 @@ Total                                                  110
 The task and margin rows were estimates. In the engine's unit simulation the worst
 case, 3 HB, took 916 cycles from the stage-0 write of a sample to the engine output of
 the beat that represents it, against ``10 G = 1,100`` cycles, so the margin is 184
-cycles (161 at ``LANES`` = 5 and 174 at 6). A block took at most 53 cycles from ready
-to its last output. The ``kinds`` run checks every beat against its release time.
-With the fold of change F-5 the engine gives every result and stage write in the same
-cycle and with the same value as the RTL at the freeze, in all twelve bench runs
-(37,692 events, ``tests/engine/compare.sh``), so these latencies and the margin of
-184 cycles stand. The 3 HB row dominates every ``LANES`` in range, so one ``G`` serves every kind.
+cycles (161 at ``LANES`` = 5 and 174 at 6). That case has both contexts in the engine,
+because one context alone does not come near it. In the bench runs ``kinds``,
+``seam_up``, ``seam_down``, ``seam_farrow``, ``backpressure`` and ``wrap`` at
+``LANES`` = 4, probed at the engine's sample, result and beat ports, the same latency
+is at most 860 cycles while one context uses the engine and at most 911 while both do.
+A block took at most 53 cycles from ready to its last output. The ``kinds`` run checks
+every beat against its release time. With the fold of change F-5 the engine gives
+every result and stage write in the same cycle and with the same value as the RTL at
+the freeze, in all twelve bench runs (37,692 events, ``tests/engine/compare.sh``), so
+these latencies and the margin of 184 cycles stand. The 3 HB row dominates every
+``LANES`` in range, so one ``G`` serves every kind.
 
 The margin must also cover the drain of held beats after a stall of ``out_ready``
 (section *Alignment buffer and framer*), because a beat that reaches the buffer during
 the drain waits for its end. While only one context uses the engine, that is, while
 the other one is idle or on the bypass, every beat must therefore reach the alignment
 buffer at least ``ENGINE_MARGIN = 19`` periods (190 cycles) before ``tick(r + G)``.
-This is counted at the buffer against the tick, so unlike the unit simulation's
-figure it includes the history pairing, the feeder and the mixer. A stall within the
-reserve leaves at most about 145 due beats, which drain at one per cycle while a new
-index falls due every ten cycles, so the drain takes about 160 cycles and the figure
-covers it with three periods to spare. In 3 HB, lane 0 of each HB3 block waits
-longest for its inputs, so its beats come closest to the figure. While both contexts
-use the engine, the standby context's tasks come second and the margin is smaller,
+This is counted at the buffer against the tick, so unlike the engine latency above it
+includes the history pairing, the feeder and the mixer. In the probed bench runs,
+while only one context used the engine, every engine beat reached the buffer at least
+213 cycles before its tick. Lane 0 of each HB3 block waits longest for its inputs, so
+its beats come closest, at 213 or 214 cycles, and so does the first 3 HB beat after a
+seam from the bypass (214 cycles in ``seam_down``). A stall within the reserve leaves
+at most about 145 due beats, which drain at one per cycle while a new index falls due
+every ten cycles, so the drain takes about 160 cycles and the figure covers it with
+three periods to spare. While both contexts use the engine, the standby context's
+tasks come second and the margin is smaller (at least 160 cycles in the probed runs),
 but no long drain can happen then. Only the bypass fills every slot, and each empty
 slot in a held run is skipped without a read, which leaves the port free for a write.
 
@@ -625,10 +633,10 @@ next beat.
 
 A ``SAMPLE_COUNT`` write is accepted only while no part is active and none is pending,
 so no beat is on its way when it lands. The next tick then does not follow the
-previous one, and the buffer restarts its window at the new index. Beats still held
-for release, such as the last beats of a part that has just been switched to idle,
-are discarded without a count. A refused write reaches neither the count nor the
-buffer, so the stream goes on with its release times unchanged.
+previous one, and the buffer restarts its window at the new index. Which of the beats
+still held for release then leave is given in *Cahow-DFE interface* (section
+*Requests that meet*). A refused write reaches neither the count nor the buffer, so
+the stream goes on with its release times unchanged.
 
 The refusal test is on the index, not on an empty slot. When a stall spans a rate
 change, an old 15.36 Msps entry leaves empty slots that a new 122.88 Msps entry could
@@ -663,6 +671,21 @@ must be at least 1,280 input samples (256 decimated samples) apart. Without a st
 mark waits about ``G`` periods plus one output spacing, so with that rule no two marks
 wait together. The framer has room for two, which covers a stall of ``out_ready``.
 The outcome for closer strobes is given in *Cahow-DFE interface*.
+
+A ``SAMPLE_COUNT`` write must not let a beat of one numbering take the mark of a strobe
+counted in the other. The time base keeps a two-bit epoch, which each load of the
+count advances, and carries the epoch of every sample through its pipeline. Its
+strobe output carries a flush pulse in the cycle of the first strobe slot counted
+with the new value, and each tick carries the epoch of its sample. On the flush the
+framer drops its waiting marks. These are the marks of strobes on samples counted
+before the write, including strobes that were still inside the time base at the
+write. A strobe in the flush cycle is counted with the new value and kept. From the
+flush until the first tick of the new epoch reaches the alignment buffer, the framer
+takes no waiting mark, so no beat of the old numbering takes a mark of the new one.
+The resync at that tick restarts the window and leaves the marks as they are. Two bits
+are enough, because a tick spends about 20 cycles in the time base and two accepted
+``SAMPLE_COUNT`` writes are at least two ``pclk`` cycles (about 12 ``clk`` cycles)
+apart, so at most two loads lie between the strobe side and the tick side.
 
 Resets
 ======
@@ -732,11 +755,19 @@ synchronizers (``sync_2ff``), with its data held stable in the sender until it i
 acknowledged. The crossing paths carry a maximum delay of one ``clk`` period, because
 the data must settle before the toggle is seen.
 
+In the ``func`` mode ``scan_en`` is held at 0 by case analysis. The ``shift`` mode
+does not hold it, so it times the scan and the functional paths at 100 MHz.
+``scan_en`` has the shift budget of every port there, an input delay of 0 to 3.0 ns,
+given against ``clk`` and as a second delay against ``pclk``, because it reaches the
+SE pins and the clock gate test enables of both domains. Its ``clk``-timed arrival at
+``pclk`` registers and its ``pclk``-timed arrival at ``clk`` registers are bounded by
+one shift period (10 ns, without clock latency) instead of the crossing bound.
+
 Scan is full, with 32 chains (``scan_in[31:0]``, ``scan_out[31:0]``, ``scan_en``) of
 at most 500 flops. The ``pclk`` flops form chain 31 of their own, so no chain mixes
-clock domains and no lockup latch is needed. On the placed database the 15,261 flops
-are stitched into 31 ``clk`` chains of 478 or 479 flops and the ``pclk`` chain of
-424. ASAP7 scan flops have only QN, so the chains invert. Flops are swapped to scan flops after
+clock domains and no lockup latch is needed. The chain lengths of the released netlist
+are given in *Cahow-DFE chip integration* (section *Scan*). ASAP7 scan flops have only
+QN, so the chains invert. Flops are swapped to scan flops after
 the floorplan and stitched by location after global placement. Once the clock tree is
 built, the chains are stitched again with the same ports, lengths and domains, so that
 consecutive flops share a clock leaf wherever they can. Where a chain passes from one
@@ -905,13 +936,29 @@ Transmit        405 ps each     384 ps into R1 and out of R2, one full
 APB             2.0 ns          about 2.9 ns of the 5.0 ns period
 ==============  ==============  ========================================
 
-Port registers land within 30 ps of the mean clock arrival. Flops and clock buffers
-are LVT, most logic RVT or LVT, and SLVT must stay at or under 25% of cells.
-Synthesis maps to LVT and RVT only, and SLVT comes in where a repair or the post-route
-ECO swaps a cell for slack. Mapped with SLVT as well, synthesis left 38.9% of cells
-SLVT and the placed database 0.35, above the target until the ECO's Vt recovery. With
-LVT and RVT only, the placement of run ``signoff_fifth`` has 0.003 and its global
-route 0.034.
+Port registers land within 30 ps of the mean clock arrival. Most logic is RVT or LVT,
+and SLVT must stay at or under 25% of cells. Synthesis maps to LVT and RVT only, and
+SLVT comes in where a repair or the post-route ECO swaps a cell for slack. Mapped with
+SLVT as well, synthesis left 38.9% of cells SLVT and the placed database 0.35, above
+the target until the ECO's Vt recovery. With LVT and RVT only, the placement of run
+``signoff_fifth`` has 0.003 and its global route 0.034.
+
+Flops and clock cells are LVT, except nine clock cells that the ECO's capture-clock
+step moved to SLVT in release 1.0 to mend hold at FF (run ``signoff_seventh``):
+
+=============================  ====================================================
+Cell                           Place in the clock tree
+=============================  ====================================================
+``clkbuf_3_3__f``              leaf buffer of the feeder's gated branch
+``clkbuf_0``                   root buffer of the feeder's gated branch
+``_2613_``                     clock gate of the feeder's gated branch
+``delaybuf_107_clk``           delay buffer ahead of that gate
+``clkbuf_leaf_28_clk_regs``    register leaf
+``clkbuf_leaf_15_clk_regs``    register leaf
+``clkbuf_leaf_25_clk_regs``    register leaf
+``clkbuf_2_2__f``              buffer of lane 2's gated branch ``_1616_``
+``clkbuf_3_6__f``              buffer of lane 2's gated branch ``_1615_``
+=============================  ====================================================
 
 On the first placement, without a clock tree, setup at SS came to a WNS of -17.1 ps
 and a TNS of -19.4 ps, inside the -41 ps allowed for the placed trial netlist. With a

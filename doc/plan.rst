@@ -680,8 +680,9 @@ with the new value, and each tick carries the epoch of its sample. On the flush 
 framer drops its waiting marks. These are the marks of strobes on samples counted
 before the write, including strobes that were still inside the time base at the
 write. A strobe in the flush cycle is counted with the new value and kept. From the
-flush until the first tick of the new epoch reaches the alignment buffer, the framer
-takes no waiting mark, so no beat of the old numbering takes a mark of the new one.
+count load until the first tick of the new epoch reaches the alignment buffer, the
+framer takes no waiting mark, so no beat of the old numbering takes a mark of the new
+one.
 The resync at that tick restarts the window and leaves the marks as they are. Two bits
 are enough, because a tick spends about 20 cycles in the time base and two accepted
 ``SAMPLE_COUNT`` writes are at least two ``pclk`` cycles (about 12 ``clk`` cycles)

@@ -138,10 +138,18 @@ $(STAMPS)/grt: $(PNR)/8_cts.odb FORCE
 $(PNR)/9_grt.odb: $(STAMPS)/grt
 	$(call pnr_stage,global_route,9_grt)
 
+# Detailed route runs at its own pinned 12 threads, because at 8 it took three
+# and a half hours on this block. Its peak of about 39 GB, which the ECO
+# route of 14 nets reaches as well, is mostly the design and its pin access,
+# so it grows little with the thread count.
+ROUTE_THREADS := 12
 $(STAMPS)/route: $(PNR)/9_grt.odb FORCE
-	$(call stamp,$< flow/detail_route.tcl flow/settings.tcl,)
+	$(call stamp,$< flow/detail_route.tcl flow/settings.tcl,threads $(ROUTE_THREADS))
 $(PNR)/10_route.odb: $(STAMPS)/route
-	$(call pnr_stage,detail_route,10_route)
+	@mkdir -p $(PNR)/logs
+	THREADS=$(ROUTE_THREADS) PNR_DIR=$(PNR) BUILD_DIR=$(BUILD) SDC=$(SDC_FUNC) FLOW_HOME=$(FLOW_HOME) \
+	  openroad -no_init -exit -threads $(ROUTE_THREADS) flow/detail_route.tcl > $(PNR)/logs/10_route.log 2>&1 \
+	  || { tail -20 $(PNR)/logs/10_route.log; exit 1; }
 
 # ECO_ROUTE=1 (the default) adds hold buffers where no Vt swap mends a miss
 # and routes their nets alone (flow/eco_route.tcl); flow/eco_route.sh retries

@@ -109,7 +109,7 @@ stands in `signoff/pending` may fail and is reported as open.
 | Command | Result |
 |---|---|
 | `make synth`, `floorplan`, `place` | the flow stage by stage at `THREADS` (default 4), pinned for repeatable results |
-| `make cts`, `grt`, `route`, `eco`, `finish`, `views` | the final layout and its hand-off views, at 8 threads |
+| `make cts`, `grt`, `route`, `eco`, `finish`, `views` | the final layout and its hand-off views, at 8 threads (detailed route at 12) |
 | `make -j3 signoff` | everything above, then `signoff run signoff/cahow_dfe.toml` and the own checks (`scripts/signoff.sh`); `RECORD=1` renews runs/signoff.csv |
 | `make power` | workload power by unit at TT, and the idle, narrow, gated-flop and annotation checks |
 | `make integration KEEP_LAYOUT=1 RUN=name` | the tables of the integration notes from the views |

@@ -30,10 +30,14 @@ PERIOD_CYCLES = 10
 # buffer at least this many periods before tick(r + G).
 ENGINE_MARGIN = 19
 
-# From the SAMPLE_COUNT write to the first sample counted from the new value.
-# This is an estimate of the crossing, and the data after a count write depends on it,
-# so it must be set to the figure measured on the RTL.
-SET_COUNT_LATENCY = 20
+# Bench clocks in ps. The clk half period of 406.9 ps rounds to 407 at the bench's 1 ps
+# precision, and over a long run that rounding moves the pclk phase by whole cycles.
+CLK_FIRST_PS = 407
+CLK_PERIOD_PS = 814
+PCLK_FIRST_PS = 1370
+PCLK_PERIOD_PS = 5000
+DRIVE_SKEW_PS = 100
+RST_N_CYCLES = 64
 
 # Crossing timing that the specification leaves open. Every expectation must hold for any
 # arrival inside these windows, otherwise the scenario is refused.
@@ -41,6 +45,7 @@ LOCAL_WINDOW = 32
 CROSS_WINDOW = 160
 EVENT_WINDOW = 100
 COMPLETE_MARGIN = 20
+MARK_WINDOW = 32
 
 # Register map
 ID_VALUE = 0xCA4DF001
@@ -293,11 +298,14 @@ def pack(row):
 # Time base
 
 class TimeBase:
-    """Input sample count of every presented sample, with at most one count write."""
+    """Input sample count of every presented sample, across any number of count writes.
+
+    Counts are kept unwrapped: a write whose value is not above the running count adds
+    whole wraps, so counts and indices rise through the run and each epoch has its own range.
+    """
 
     def __init__(self):
-        self.jump_sample = None
-        self.jump_count = None
+        self.jumps = []
 
     def sample_at(self, cycle):
         return max(0, -(-(cycle - ADC_START) // SAMPLE_PERIOD))
@@ -305,26 +313,37 @@ class TimeBase:
     def sample_cycle(self, sample):
         return ADC_START + SAMPLE_PERIOD * sample
 
+    def epoch_of(self, sample):
+        """0 before the first count write, e after the e-th."""
+        return sum(1 for first, _ in self.jumps if first <= sample)
+
+    def epoch_of_count(self, count):
+        return sum(1 for _, start in self.jumps if start <= count)
+
     def count_of(self, sample):
-        if self.jump_sample is not None and sample >= self.jump_sample:
-            return self.jump_count + sample - self.jump_sample
-        return sample
+        epoch = self.epoch_of(sample)
+        if epoch == 0:
+            return sample
+        first, count = self.jumps[epoch - 1]
+        return count + sample - first
 
     def count_at(self, cycle):
         return self.count_of(self.sample_at(cycle))
 
     def sample_of(self, count):
-        if self.jump_sample is not None and count >= self.jump_count:
-            return self.jump_sample + count - self.jump_count
-        return count
+        epoch = self.epoch_of_count(count)
+        if epoch == 0:
+            return count
+        first, start = self.jumps[epoch - 1]
+        return first + count - start
 
     def set_count(self, cycle, value):
-        if self.jump_sample is not None:
-            raise ScenarioError("the model takes one SAMPLE_COUNT write per run")
         sample = self.sample_at(cycle)
+        if self.jumps and sample <= self.jumps[-1][0]:
+            raise ScenarioError(f"count write at cycle {cycle} before the previous one took effect")
         old = self.count_of(sample)
-        self.jump_sample = sample
-        self.jump_count = value if value > old else value + COUNT_WRAP
+        wraps = 0 if value > old else (old - value) // COUNT_WRAP + 1
+        self.jumps.append((sample, value + wraps * COUNT_WRAP))
 
     def tick_cycle(self, n):
         return self.sample_cycle(self.sample_of(5 * n + 4)) + DEC_LATENCY
@@ -332,25 +351,58 @@ class TimeBase:
     def release_cycle(self, r):
         return self.tick_cycle(r + G) + RELEASE_LATENCY
 
+    def epochs(self, samples_total):
+        """(first sample, first count, end sample) of every epoch, the last up to samples_total."""
+        starts = [(0, 0)] + self.jumps
+        ends = [first for first, _ in self.jumps] + [samples_total]
+        return [(first, count, end) for (first, count), end in zip(starts, ends)]
+
     def ticks(self, end_cycle):
         """(cycle, n) of every tick before end_cycle."""
         result = []
         last_sample = self.sample_at(end_cycle - DEC_LATENCY)
-        for sample in range(last_sample):
-            count = self.count_of(sample)
-            if count % 5 == 4:
+        for first, count, end in self.epochs(last_sample):
+            for sample in range(first + 4, min(end, last_sample), 5):
                 cycle = self.sample_cycle(sample) + DEC_LATENCY
                 if cycle < end_cycle:
-                    result.append((cycle, count // 5))
+                    result.append((cycle, (count + sample - first) // 5))
         return result
+
+    def decimated_epochs(self, samples):
+        """Decimator stream of each epoch over the presented samples."""
+        streams = []
+        for first, count, end in self.epochs(len(samples)):
+            newest = np.arange(first + 4, end, 5)
+            streams.append(Stream(count // 5, decimate(samples, newest),
+                                  count // 5 + np.arange(len(newest))))
+        return streams
 
     def decimated(self, samples):
         """Decimator stream of the last epoch over the presented samples."""
-        first_count = 0 if self.jump_sample is None else self.jump_count
-        first_sample = self.sample_of(first_count)
-        newest = np.arange(first_sample + 4, len(samples), 5)
-        return Stream(first_count // 5, decimate(samples, newest),
-                      first_count // 5 + np.arange(len(newest)))
+        return self.decimated_epochs(samples)[-1]
+
+
+def count_load_cycle(write_cycle):
+    """First cycle whose sample takes the value of a SAMPLE_COUNT write that the bench starts
+    after write_cycle.
+
+    The bench starts an access at the first pclk edge past write_cycle, and the request crosses
+    at the edge that ends its first access cycle, two pclk periods later. With the clk edges
+    after it numbered from 1, the first sample in cycle 6 or later takes the value, or in cycle
+    7 or later when the synchronizer misses edge 1. A write whose two outcomes fall on different
+    samples is refused.
+    """
+    def edges(ps):
+        return 0 if ps < CLK_FIRST_PS else (ps - CLK_FIRST_PS) // CLK_PERIOD_PS + 1
+
+    pclk = PCLK_FIRST_PS
+    while edges(pclk + DRIVE_SKEW_PS) - RST_N_CYCLES <= write_cycle:
+        pclk += PCLK_PERIOD_PS
+    first_edge = edges(pclk + 2 * PCLK_PERIOD_PS) - RST_N_CYCLES
+    if (first_edge + 5 - ADC_START) % SAMPLE_PERIOD == 0:
+        raise ScenarioError(f"count write at cycle {write_cycle}: its first sample depends on "
+                            f"the synchronizer")
+    return first_edge + 5
 
 
 # Retune controller
@@ -459,14 +511,30 @@ class RetuneController:
         return [(s.seam, s.target, s.offsets) for s in self.accepted]
 
 
-def merge_segments(segments, decimated):
-    """Beats (r, entry index, data row) of the seamed output stream."""
+def mark_epochs(time, strobes):
+    """Count epoch whose beats can take each strobe's mark.
+
+    A SAMPLE_COUNT write drops the marks of strobes on samples counted before it, also those
+    still waiting for their beat, so a mark belongs to the epoch of its own sample.
+    """
+    return [time.epoch_of(sample) for sample in strobes]
+
+
+def merge_segments(segments, epochs):
+    """Beats (r, entry index, data row) of the seamed output stream.
+
+    epochs holds the decimated stream of each count epoch, and every part runs on the one
+    that holds its seam.
+    """
     beats = []
     for position, (seam, target, offsets) in enumerate(segments):
         if target is None:
             continue
         stop = segments[position + 1][0] if position + 1 < len(segments) else None
-        stream = entry_stream(decimated, target, offsets)
+        decimated = [e for e in epochs if e.first <= seam < e.first + len(e.data)]
+        if not decimated:
+            raise ScenarioError(f"seam at r {seam % INDEX_WRAP} lies in no count epoch")
+        stream = entry_stream(decimated[0], target, offsets)
         keep = stream.r >= seam
         if stop is not None:
             keep &= stream.r < stop
@@ -677,6 +745,7 @@ class Run:
         registers = {name: 0 for name in WRITE_MASKS}
         clears = []
         events = []
+        count_writes = []
 
         # commands in APB order
         for access in self.accesses:
@@ -712,19 +781,21 @@ class Run:
             elif name == "SAMPLE_COUNT":
                 if not self.control.set_count_allowed(access.cycle, access.data):
                     raise ScenarioError(f"{self.name}: count write at {access.cycle} is refused")
-                self.time.set_count(access.cycle + SET_COUNT_LATENCY, access.data)
+                load = count_load_cycle(access.cycle)
+                self.time.set_count(load, access.data)
+                count_writes.append((access.cycle, load))
             elif name == "DROP_COUNT":
                 clears.append(access.cycle)
 
         # data path
         samples_needed = self.time.sample_at(self.end_cycle + 64) + 1
         self.samples = adc_samples(self.seed, self.amp_shift, samples_needed, self.squares)
-        decimated = self.time.decimated(self.samples)
-        if self.time.jump_sample is not None:
-            jump_cycle = self.time.sample_cycle(self.time.jump_sample)
-            if any(s.arrive_lo <= jump_cycle for s in self.control.accepted):
-                raise ScenarioError(f"{self.name}: schedules must follow the count write")
-        self.stream_beats = merge_segments(self.control.segments(), decimated)
+        epoch_streams = self.time.decimated_epochs(self.samples)
+        for write_cycle, load in count_writes:
+            if any(s.arrive_lo <= load and s.done_hi >= write_cycle for s in self.control.accepted):
+                raise ScenarioError(f"{self.name}: a schedule meets the count write at "
+                                    f"{write_cycle}")
+        self.stream_beats = merge_segments(self.control.segments(), epoch_streams)
         horizon = self.end_cycle + 64
         ticks = self.time.ticks(horizon)
         if self.stream_beats and self.control.accepted[-1].target is not None:
@@ -748,8 +819,12 @@ class Run:
             end += 1
         self.end_cycle = end
 
-        # beats up to the end
-        marks = sorted(-(-self.time.count_of(sample) // 5) for sample in self.strobes)
+        # beats up to the end, each mark taken by the first beat of its epoch at or past n_s
+        strobes = sorted(self.strobes)
+        owners = mark_epochs(self.time, strobes)
+        marks = [(-(-self.time.count_of(sample) // 5), owners[position], position)
+                 for position, sample in enumerate(strobes)]
+        freed = {}
         self.beats = []
         for r, entry, row in self.stream_beats:
             if r in dropped:
@@ -759,10 +834,13 @@ class Run:
                 if any(c is not None and c < end for c in cycles):
                     raise ScenarioError(f"{self.name}: beat {r} near the end differs by variant")
                 continue
+            epoch = self.time.epoch_of_count(5 * r)
+            while marks and marks[0][1] < epoch:
+                _, dropped_in, position = marks.pop(0)
+                freed[position] = count_writes[dropped_in][1]
             symbol = 0
-            while marks and marks[0] <= r:
-                if r - marks.pop(0) > 64:
-                    raise ScenarioError(f"{self.name}: strobe with no beat soon after it")
+            while marks and marks[0][1] == epoch and marks[0][0] <= r:
+                freed[marks.pop(0)[2]] = max(cycles)
                 symbol = 1
             nominal_cycle = self.time.release_cycle(r)
             timed = nominal_cycle if cycles == {nominal_cycle} else -1
@@ -770,6 +848,17 @@ class Run:
         timed_cycles = [b.cycle for b in self.beats if b.cycle >= 0]
         if timed_cycles != sorted(timed_cycles):
             raise AssertionError("release times out of order")
+
+        # The framer holds two waiting marks, and a third strobe would replace the newer one
+        for _, epoch, position in marks:
+            if epoch < len(count_writes):
+                freed[position] = count_writes[epoch][1]
+        for position, sample in enumerate(strobes):
+            arrival = self.time.sample_cycle(sample)
+            waiting = [p for p in range(position) if freed.get(p, end) >= arrival - MARK_WINDOW]
+            if len(waiting) >= 2:
+                raise ScenarioError(f"{self.name}: strobe on sample {sample} meets two waiting "
+                                    f"marks")
 
         # overflow events and drop counts
         # A refused beat is counted when it reaches the buffer. A bypass beat comes right after

@@ -467,6 +467,73 @@ def test_refused_engine_beat():
           after.accesses[-1].data == len(late.drops))
 
 
+def count_edge(write_cycle):
+    """First clk edge after the request of a count write, from the bench's clocks in ns.
+
+    The bench starts the access at the first pclk edge past write_cycle, and the request crosses
+    at the edge that ends its first access cycle, two pclk periods later. The interface gives
+    the value to the first sample presented in cycle 6 or later after this edge, or in cycle 7
+    or later when the synchronizer misses it.
+    """
+    period, pclk = 0.814, 1.37
+    while math.floor((pclk + 0.1 - 0.407) / period) + 1 - 64 <= write_cycle:
+        pclk += 5.0
+    return math.ceil((pclk + 10.0 - 0.407) / period) - 64
+
+
+def count_write_run(offset=None, before=None):
+    run = model.Run("self-test count write", 6, 1)
+    run.write(200, "ENTRY_FCW0", 4_000_037)
+    run.write(232, "ENTRY_CFG0", 3 << 8)
+    run.write(264, "SCHED_COUNT", 6400)
+    run.write(296, "SCHED_CTRL", 0)
+    run.write(13000, "SCHED_COUNT", 12800)
+    run.write(13032, "SCHED_CTRL", 0x100)
+
+    # Last beat r = 2559 leaves in cycle 16 + 2 (5 (2559 + G) + 4) + 24 = 26738
+    write = 27400
+    while count_edge(write) % 2:
+        write += 1
+    if before == "waiting":
+        run.strobe(13500)
+    first = (count_edge(write) + 6 - 16) // 2
+    if before == "in flight":
+        run.strobe(first - 1)
+    value = 5 * 20_000
+    if offset is not None:
+        run.strobe(first + offset)
+    count = value + (offset or 0) + 6200
+    run.write(write, "SAMPLE_COUNT", value)
+    run.write(write + 160, "SCHED_COUNT", count)
+    run.write(write + 192, "SCHED_CTRL", 0)
+    seam = -(-count // 5)
+    release = 16 + 2 * (first + 5 * (seam + SPEC_G) + 4 - value) + 24
+    run.end(release + 400)
+    run.evaluate()
+    return run, seam, release
+
+
+def test_count_write_marks():
+    for offset in (0, 4, 11, 12, 15):
+        run, seam, release = count_write_run(offset)
+        first = [b for b in run.beats if b.r >= seam]
+        marked = [b.r for b in run.beats if b.symbol]
+        check(f"strobe on K = V + {offset} after a count write marks the first beat of the part",
+              first and first[0].r == seam and first[0].cycle == release and marked == [seam],
+              f"marked {marked}, part from {first[0].r if first else None}")
+    for before in ("waiting", "in flight"):
+        run, seam, _ = count_write_run(before=before)
+        marked = [b.r for b in run.beats if b.symbol]
+        check(f"count write drops the mark of a strobe {before} before it", marked == [],
+              f"marked {marked}")
+    time = model.TimeBase()
+    time.set_count(100, 350)
+    time.set_count(300, 15)
+    check("second count write below the running count keeps counts rising",
+          time.count_of(41) == 41 and time.count_of(42) == 350 and time.count_of(141) == 449
+          and time.count_of(142) == 15 + SPEC_COUNT_WRAP, str(time.jumps))
+
+
 # Deliberate faults, to see each check fail
 
 def mutate(name):
@@ -494,12 +561,22 @@ def mutate(name):
         model.RetuneController.set_count_allowed = lambda self, cycle, value: value % 5 == 0
     elif name == "engine_margin":
         model.ENGINE_MARGIN = model.G + 100
+    elif name == "marks_kept":
+        model.mark_epochs = lambda time, strobes: [len(time.jumps)] * len(strobes)
+    elif name == "marks_lost":
+        original = model.mark_epochs
+
+        def lost(time, strobes):
+            epochs = original(time, strobes)
+            return [epoch - 1 if epoch and strobe - time.jumps[epoch - 1][0] < 12 else epoch
+                    for strobe, epoch in zip(strobes, epochs)]
+        model.mark_epochs = lost
     else:
         sys.exit(f"unknown mutation {name}")
 
 
 MUTATIONS = ("mixer_sign", "floor_rounding", "centre_tap", "release_latency", "slot_count",
-             "count_refusal", "engine_margin")
+             "count_refusal", "engine_margin", "marks_kept", "marks_lost")
 
 
 def main():
@@ -514,7 +591,7 @@ def main():
                  test_halfband_direct, test_represented_index, test_farrow, test_sine_table,
                  test_tone_to_dc, test_seam, test_first_beat_scalar, test_acceptance,
                  test_backpressure, test_symbol, test_wrap_indices, test_refused_count,
-                 test_refused_engine_beat):
+                 test_refused_engine_beat, test_count_write_marks):
         test()
     if FAILURES:
         print(f"FAILED {len(FAILURES)} checks")

@@ -107,7 +107,7 @@ class Case(model.Run):
     def put(self, name, data):
         self.write(self.cursor, name, data)
         if name == "SAMPLE_COUNT":
-            self.plan.set_count(self.cursor + model.SET_COUNT_LATENCY, data)
+            self.plan.set_count(model.count_load_cycle(self.cursor), data)
         self.advance(name)
 
     def get(self, name):
@@ -178,9 +178,7 @@ class Case(model.Run):
 
     def sample_of_index(self, n):
         """Presented sample that carries count 5n, after any count write."""
-        if self.plan.jump_sample is None:
-            return 5 * n
-        return self.plan.jump_sample + (5 * n - self.plan.jump_count) % model.COUNT_WRAP
+        return self.plan.sample_of(5 * n)
 
 
 # Cases

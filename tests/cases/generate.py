@@ -67,6 +67,21 @@ DRAIN_HELD = 230
 
 APB_START = 200
 
+# Count writes with strobes. The schedule after a write can arrive about 165 samples into the
+# new count, so S = K + 6,200 keeps its notice above 6,000 wherever it arrives.
+NOTICE_MARKED = 6_200
+MARK_OFFSETS = 16
+
+# Write values step through the index range, so some go below the running count, and stay
+# far enough below the wrap that S < M
+COUNT_SPREAD = 160_000_007
+COUNT_INDICES = model.INDEX_WRAP - 2_000
+
+# Before an old strobe's part the count goes this many indices up, so a mark kept across the
+# write would fall on the part's first beat
+OLD_COUNT_STEP = 2_000
+OLD_STROBE_LEAD = 400
+
 # The standby feeder starts at tick(N - 1024) and a halfband or Farrow entry takes at least
 # 85 periods to catch up, so WARMUP is read 10 periods after the start
 WARMUP_SEEN = 1014
@@ -175,6 +190,15 @@ class Case(model.Run):
 
     def release(self, r):
         return self.plan.release_cycle(r)
+
+    def settle_count_write(self):
+        """Cursor on the next cycle from which a count write has one first sample."""
+        while True:
+            try:
+                model.count_load_cycle(self.cursor)
+                return self
+            except model.ScenarioError:
+                self.cursor += 1
 
     def sample_of_index(self, n):
         """Presented sample that carries count 5n, after any count write."""
@@ -471,7 +495,8 @@ def backpressure():
 def apb():
     case = Case("apb", SEEDS["apb"], AMP_QUARTER,
                 "Register reset values, rejections, the acceptance bound, table writes "
-                "while pending, interrupts and a switch to idle.")
+                "while pending, interrupts and a switch to idle, then count writes with strobes "
+                "just after them and before them.")
     case.label("reset values")
     for name in ("ID", "STATUS", "IRQ_STATUS", "IRQ_ENABLE", "SCHED_COUNT", "SCHED_CTRL",
                  "CLK_STATUS", "DROP_COUNT", "PHASE_OFFSET0", "PHASE_OFFSET1"):
@@ -554,8 +579,46 @@ def apb():
     case.get("STATUS")
     case.put("DROP_COUNT", 0)
     case.get("DROP_COUNT")
+    count_marks(case)
     case.end(case.cursor + 200)
     return case
+
+
+def count_part(case, value, offset=None, before=None):
+    """Count write of value while idle with every beat gone, a strobe on K = value + offset,
+    then a start of entry 1 with S = K + NOTICE_MARKED and a switch to idle once it runs.
+
+    before puts the strobe on a sample of the old count instead: "waiting" well before the
+    write, so that its mark waits in the framer, and "in flight" on the last sample.
+    """
+    if before == "waiting":
+        case.strobe(case.plan.sample_at(case.cursor))
+        case.at(case.cursor + OLD_STROBE_LEAD)
+    case.settle_count_write()
+    case.put("SAMPLE_COUNT", value)
+    first = case.plan.jumps[-1][0]
+    if before == "in flight":
+        case.strobe(first - 1)
+    if offset is not None:
+        case.strobe(first + offset)
+    seam = case.schedule(1, count=(value + (offset or 0) + NOTICE_MARKED) % model.COUNT_WRAP)
+    case.after_start(seam)
+    idle = case.schedule(IDLE_TARGET, notice=NOTICE_CHAIN)
+    case.after_switch(idle)
+    return seam
+
+
+def count_marks(case):
+    case.label("count writes with strobes, entry 1 bypass")
+    case.entry(1, FCW_WIDE, 0, 0, 3)
+    for before in ("waiting", "in flight"):
+        case.label(f"strobe {before} before a count write, no beat of the next part marked")
+        value = 5 * (-(-case.count_at(case.cursor) // 5) + OLD_COUNT_STEP)
+        count_part(case, value, before=before)
+    for offset in range(MARK_OFFSETS):
+        value = 5 * (COUNT_SPREAD * offset % COUNT_INDICES)
+        case.label(f"count write of {value}, strobe on K = V + {offset}")
+        count_part(case, value, offset)
 
 
 def wrap():

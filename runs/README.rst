@@ -428,6 +428,16 @@ sit beside this file.
      - 0 (router)
      -
      - signoff_eighth.rst
+   * - Bench with count writes and strobes in run apb, on the RTL of cd5a08b
+     - 6d11179
+     - bench on the RTL, apb fails on 12 of its 18 count-write parts
+     -
+     -
+     -
+     -
+     -
+     -
+     - count_write_marks.rst
 
 The clock tree and routing runs used the placement of 03:36 (flow of commit
 4775495 before the supply fix of 8d79dc1). The first full layout run routed the

@@ -1,0 +1,106 @@
+Symbol marks across SAMPLE_COUNT writes
+=======================================
+
+A strobe on one of the first twelve samples counted after a ``SAMPLE_COUNT`` write
+lost its mark on the RTL of cd5a08b, so the first beat of the next part came out with
+``out_symbol`` at 0. The rule of *Cahow-DFE interface*, section *Output stream*, asks
+for ``out_symbol`` on the first beat with ``r >= n_s``. A write drops only the marks of
+strobes on samples counted before it.
+
+Test
+----
+
+Bench run ``apb`` now goes on after its switch to idle with 18 parts. Each starts with
+a ``SAMPLE_COUNT`` write of ``V`` while no part is active or pending and every beat has
+left. A bypass entry is then started from idle with ``S = K + 6,200`` at
+``N = ceil(S / 5)`` and switched back to idle once it runs. Every beat of every part is
+checked for data, time, entry and ``out_symbol``.
+
+* 16 parts put the only strobe on ``K = V + j`` for ``j`` from 0 to 15 and expect
+  ``out_symbol`` on beat ``N`` alone. The values of ``V`` step through the index range,
+  so some writes go below the running count.
+* One part puts a strobe on a sample about 200 samples before the write, so its mark
+  waits in the framer when the write arrives. The other puts it on the last sample of
+  the old count. The count goes 2,000 indices up at these writes, so a mark kept across
+  the write would fall on beat ``N``. No beat of either part may be marked.
+
+With ``S = K + 6,100`` the notice would depend on when the schedule arrives. The model
+allows 160 cycles for every crossing access, so the schedule can arrive up to about 165
+samples into the new count, and 6,200 keeps its notice above 6,000 wherever it
+arrives. Each write is placed so that the synchronizer gives the value to
+the same sample whether it captures the request at ``clk`` edge 1 or misses it. The
+model takes the loading sample from the bench's own clocks, and the three older writes
+of ``seam_down``, ``seam_farrow`` and ``wrap`` keep their samples.
+
+The parts extend ``apb`` instead of adding a run. signoff's design check allows 12
+bench runs (``bench/runs: 12 runs (at most 12)``), and design.json already lists 12.
+``apb`` grows from 44,058 to 515,866 cycles, and Verilator's wall time for it from
+0.4 s (bench check of cd5a08b) to 3.5 s (the ``+keep_going`` run below).
+
+The model (model/dfe_model.py) keeps one count epoch per write, and a mark can only be
+taken by a beat of its own strobe's epoch. Its self-test ``test_count_write_marks``
+checks marks for ``j`` = 0, 4, 11, 12 and 15 and drops both kinds of old mark. It fails
+under ``--mutate marks_kept`` and ``--mutate marks_lost``.
+
+Results on the RTL of cd5a08b
+-----------------------------
+
+From ``signoff run signoff/cahow_dfe.toml --only design,bench -j 2`` on commit
+6d11179::
+
+    PASS  design       14 of 14 items passed, 8 s
+    FAIL  bench        15 of 16 items passed, 440 s
+            fail run/test=apb: BENCH FAIL cycle 110196 time 89752047: beat 4443 (r = 1240) symbol 0, expected 1; see /var/cache/cahow_dfe/tb_build/so_bench_cd5a08b_tests/bench/run.test=apb.log
+
+The other eleven runs pass. The bench stops at its first failure, which is the part
+with ``j = 0``. The same binary run with ``+test=apb +keep_going`` gives one line for
+every part from ``j = 0`` to ``j = 11``::
+
+    BENCH FAIL cycle 110196 time 89752047: beat 4443 (r = 1240) symbol 0, expected 1
+    BENCH FAIL cycle 136354 time 111044659: beat 5686 (r = 160001248) symbol 0, expected 1
+    BENCH FAIL cycle 162534 time 132355179: beat 6929 (r = 320001255) symbol 0, expected 1
+    BENCH FAIL cycle 188738 time 153685235: beat 8172 (r = 480001262) symbol 0, expected 1
+    BENCH FAIL cycle 214898 time 174979475: beat 9415 (r = 103132357) symbol 0, expected 1
+    BENCH FAIL cycle 241066 time 196280227: beat 10658 (r = 263132364) symbol 0, expected 1
+    BENCH FAIL cycle 267236 time 217582607: beat 11901 (r = 423132372) symbol 0, expected 1
+    BENCH FAIL cycle 293404 time 238883359: beat 13144 (r = 46263467) symbol 0, expected 1
+    BENCH FAIL cycle 319614 time 260218299: beat 14387 (r = 206263474) symbol 0, expected 1
+    BENCH FAIL cycle 345818 time 281548355: beat 15630 (r = 366263481) symbol 0, expected 1
+    BENCH FAIL cycle 372028 time 302883295: beat 16873 (r = 526263488) symbol 0, expected 1
+    BENCH FAIL cycle 398242 time 324221491: beat 18116 (r = 149394584) symbol 0, expected 1
+
+=========================  ======================  ======================
+Part of ``apb``            cd5a08b as committed    With the new parts
+=========================  ======================  ======================
+``j`` = 0 to 11            not run                 12 fail, beat ``N`` unmarked
+``j`` = 12 to 15           not run                 4 pass
+Old strobe, waiting        not run                 pass
+Old strobe, last sample    not run                 pass
+Bench runs                 12 of 12 pass           11 of 12 pass
+=========================  ======================  ======================
+
+Every data word and release time of the 18 parts matched, so only the marks differ.
+
+In a copy of the RTL with the framer's ``strobe_flush`` input tied to 0, built in
+build/ only, all 16 strobes after the writes were marked, and the two parts with old
+strobes failed instead (``beat 1957 (r = 7631) symbol 1, expected 0`` and
+``beat 3200 (r = 12244) symbol 1, expected 0``). A repair that keeps every mark
+across the write is therefore caught too.
+
+Not checked
+-----------
+
+* gatesim, coverage and mutants were not run. Each of their repeats of ``apb`` now
+  has about 12 times the cycles.
+* The bench builds only ``LANES = 4``, the default of ``cahow_dfe``, since it may not
+  override the design's parameters. LANES = 6 is not tested.
+* Each write is placed where both synchronizer outcomes give the same sample, so the
+  bench does not tell them apart.
+* An old mark kept across a write that sets a lower count would fall on a beat far
+  past ``N`` or on none, so the old strobes are only tried with writes that raise the
+  count.
+
+On the mended RTL
+-----------------
+
+The result of these runs on the mended RTL follows.

@@ -418,9 +418,9 @@ sit beside this file.
      - 0 (router)
      -
      - eco_route.rst
-   * - Eighth whole sign-off run, clean clone of 1a115f8 continued at 7dfe9b2 with ECO_ROUTE=1 (in progress)
+   * - Eighth whole sign-off run, clean clone of 1a115f8 continued at 7dfe9b2 with ECO_ROUTE=1 (not finished)
      - 7dfe9b2
-     - ECO; finish and views done, sign-off not yet run
+     - ECO; finish and views done, build folder lost before sign-off
      - +2.6
      - 0
      - +3.0 (FF)

@@ -69,15 +69,16 @@ every part from ``j = 0`` to ``j = 11``::
     BENCH FAIL cycle 372028 time 302883295: beat 16873 (r = 526263488) symbol 0, expected 1
     BENCH FAIL cycle 398242 time 324221491: beat 18116 (r = 149394584) symbol 0, expected 1
 
-=========================  ======================  ======================
-Part of ``apb``            cd5a08b as committed    With the new parts
-=========================  ======================  ======================
-``j`` = 0 to 11            not run                 12 fail, beat ``N`` unmarked
-``j`` = 12 to 15           not run                 4 pass
-Old strobe, waiting        not run                 pass
-Old strobe, last sample    not run                 pass
-Bench runs                 12 of 12 pass           11 of 12 pass
-=========================  ======================  ======================
+=========================  ================  ============================  ================
+Part of ``apb``            cd5a08b bench     cd5a08b RTL, new parts        e1696f6 RTL,
+                                                                           new parts
+=========================  ================  ============================  ================
+``j`` = 0 to 11            not run           12 fail, beat ``N`` unmarked  12 pass
+``j`` = 12 to 15           not run           4 pass                        4 pass
+Old strobe, waiting        not run           pass                          pass
+Old strobe, last sample    not run           pass                          pass
+Bench runs                 12 of 12 pass     11 of 12 pass                 12 of 12 pass
+=========================  ================  ============================  ================
 
 Every data word and release time of the 18 parts matched, so only the marks differ.
 
@@ -103,4 +104,15 @@ Not checked
 On the mended RTL
 -----------------
 
-The result of these runs on the mended RTL follows.
+On e1696f6, whose time base carries a count epoch to the framer (the flush comes with
+the first strobe slot of the new value, and no mark is taken from the count load to
+the first tick of the new numbering), the same bench passes every part. From
+``signoff run signoff/cahow_dfe.toml --only design,bench -j 2`` on 7e6b5d8 (the
+tests merged onto that RTL)::
+
+    PASS  design       14 of 14 items passed, 10 s
+    PASS  bench        16 of 16 items passed, 446 s
+
+Run ``apb`` ends in ``BENCH PASS`` after 515,866 cycles and 24,331 beats, in 3.7 s of
+Verilator wall time. Every one of the 18 count-write parts has ``out_symbol`` on beat
+``N`` alone (``j`` = 0 to 15) or on no beat (the two old strobes).

@@ -1,5 +1,5 @@
-Eighth whole sign-off run (in progress)
-=======================================
+Eighth whole sign-off run (not finished)
+========================================
 
 Run ``signoff_eighth`` is release 1.1's run. It began as a clean clone of 1a115f8
 with an empty build folder, ``make -j3 signoff RECORD=1`` (synthesis and placement
@@ -62,7 +62,7 @@ shift, 1.0  +596.83     +10.51      +663.39     +8.36       +698.91     +2.39
 ==========  ==========  ==========  ==========  ==========  ==========  ==========
 
 No endpoint is below 0 in either mode, and no register clock pin is without a
-clock. signoff's own timing of this database is still to come.
+clock. signoff never timed this database (see below).
 
 The detailed route took longer than in run ``signoff_seventh`` (39, 55, 41, 21 and 2
 minutes an iteration there) although the machine ran nothing else; this machine is
@@ -70,5 +70,8 @@ slower. A whole run from a clean clone takes about ten hours on it, longer than 
 working session, so the run is carried on by the same command in the same folder.
 
 When the work landed, the finish and views stages had run and the sign-off stage
-(``scripts/signoff.sh``) had just begun. The build folder is kept outside the checkout,
-and the same command in the same folder goes on from its content-hash stamps.
+(``scripts/signoff.sh``) had just begun. The build folder, kept outside the checkout,
+did not survive to the next session, so the run ended there: signoff gave no verdict
+on it, and no release was made from it. Its figures are the ECO's own, after
+extraction. The layout that followed carries the RTL and constraint repair of
+e1696f6 as well (record *Ninth whole sign-off run*).

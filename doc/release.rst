@@ -170,28 +170,25 @@ the GDS metal to the cells' pins, because the kit has no LVS deck.
 Release 1.1: not yet made
 =========================
 
-Release 1.1 adds an ECO stage that inserts and routes hold buffers, taking FF hold
-to the ECO's own 3 ps margin on every endpoint, and nothing else: the RTL, the
-testbench, the constraints' figures and the limits stay those of release 1.0. It is
-not made yet, and release 1.0 stays the release.
+Release 1.1 will be the layout of run ``signoff_ninth`` once signoff passes it. It
+differs from release 1.0 in three ways, and the limits stay those of release 1.0:
 
-* The ECO route converged on this block. In run ``signoff_eighth`` the stage of
-  7dfe9b2 routed the 7 hold buffers' 14 nets to 0 violations in two router steps
-  (3, then 0), with the non-default rule taken off the clock tree's 454 nets for
-  the route and their wiring kept, and no other net's wiring changed, in 67
-  minutes at a 38.4 GB peak; the ECO's own timing then read FF hold +3.03 ps, SS
-  setup +2.60 ps (record *ECO route*). ``ECO_ROUTE`` is now 1 by default.
-* That run's finish and views ran, and its sign-off had only begun when the work
-  landed; release 1.1 is made from its ``SIGNOFF PASS`` once it has run, and
-  named here by its layout commit in the commit that follows.
-* Two comments in the ECO's scripts (``flow/eco.tcl`` and ``flow/eco_route.tcl``)
-  still say that ``ECO_ROUTE`` is 0 by default. They are stage inputs, whose
-  content the ECO's stamp hashes, so they are corrected after the release run,
-  not during it.
-* Placement keeps release 1.0's setting: every cheaper timing-driven setting placed
-  worse (record *Timing-driven global placement against its cost*). Only the
-  placement report's density map changed, which does not change the placement.
-* Run ``signoff_eighth``, a clean clone of 1a115f8, repeated run ``signoff_seventh``
-  through detailed route: its reports to global route are equal byte for byte, and
-  its detailed route gave the same violation counts and wire length (record
-  *Eighth whole sign-off run*).
+* The ECO stage inserts and routes hold buffers (``ECO_ROUTE`` 1), taking FF hold to
+  the ECO's own 3 ps margin on every endpoint. In run ``signoff_eighth`` the stage
+  routed the 7 hold buffers' 14 nets to 0 violations with no other net's wiring
+  changed, and the ECO's extracted timing read FF hold +3.03 ps (record *ECO
+  route*). That run's build folder was lost before its sign-off, so signoff never
+  judged it.
+* The RTL of e1696f6 keeps the symbol mark of a strobe on a sample counted after a
+  ``SAMPLE_COUNT`` write. In release 1.0 a strobe on one of the first twelve samples
+  after an accepted write lost its mark (record *Symbol marks across SAMPLE_COUNT
+  writes*).
+* The ``shift`` mode times ``scan_en`` with its 3.0 ns budget from the pin to every
+  SE and test-enable pin. In release 1.0 ``scan_en`` was held by case analysis in
+  both modes, so no mode timed it, and the hand-off ``shift`` constraints carry no
+  figure for it.
+
+Detailed route runs at 12 threads from 07a96a2 (8 before), so the layout of
+release 1.1 is not expected to repeat release 1.0's wiring. Run ``signoff_ninth``
+was still running when this note was written (record *Ninth whole sign-off run*),
+and release 1.0 stays the release until it passes.

@@ -32,6 +32,14 @@ run; a clean run without it also runs the record check, 29 checks). One target t
 only the project's own check measures misses and stays open: the narrow power ratio.
 doc/release.rst holds the release notes.
 
+Main is ahead of release 1.0 and is **not signed off**. Its RTL keeps the symbol
+mark of a strobe on one of the first samples counted after a `SAMPLE_COUNT` write,
+which release 1.0 loses, its shift-mode constraints time `scan_en` from the pin to
+every SE and test-enable pin, which release 1.0 leaves untimed, and its ECO stage
+routes the hold buffers it inserts. `make signoff` on main builds that design. Its
+whole run, signoff_ninth (runs/signoff_ninth.rst), had not finished when this
+commit was made, so the figures below are release 1.0's.
+
 ## Targets and results
 
 Figures from run signoff_seventh unless another run is named.
@@ -73,11 +81,14 @@ Known weaknesses, not closed:
 - hold at FF has 2.39 ps of room in release 1.0, and seven endpoints stay under the
   ECO's own 3 ps margin; a top's flat timing can read hold inside the block a few
   picoseconds worse (doc/integration.rst);
+- release 1.0 drops the symbol mark of a strobe on one of the first twelve samples
+  counted after an accepted `SAMPLE_COUNT` write (runs/count_write_marks.rst), and
+  none of its modes times `scan_en`; main mends both, but no layout of main has
+  been signed off yet;
 - the ECO stage of main inserts hold buffers and routes their nets alone
   (`ECO_ROUTE` 1): in run signoff_eighth it routed 7 buffers' 14 nets to 0
   violations with no other net's wiring changed, and its own timing read FF hold
-  +3.03 ps (runs/eco_route.rst); that run's sign-off, and so release 1.1, is not
-  yet made (doc/release.rst);
+  +3.03 ps (runs/eco_route.rst); that run ended before its sign-off;
 - signoff's DRC deck runs on 80 of the die's 400 windows, equiv and rtl compare
   with `scan_en` at 0, and the SRAM timing and power figures are estimates
   (typical-only views and the specification's fixed figures);

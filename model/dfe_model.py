@@ -223,6 +223,9 @@ class Entry:
     def refused(self):
         return (self.hb == 3 and self.ratio34 == 1) or self.mask == 0
 
+    def bypass(self):
+        return self.hb == 0 and self.ratio34 == 0
+
 
 def mixer_stream(decimated, entry, offsets):
     n = decimated.index()
@@ -475,7 +478,9 @@ class RetuneController:
         schedule.source = self.active_over(lo, hi)
         seam_tick = self.time.tick_cycle(schedule.seam)
         schedule.done_lo = seam_tick
-        if schedule.source is None:
+        # A bypass part gives its beat N right after tick(N), and the roles flip two cycles
+        # after that beat, so the switch from it is as quick as a start from idle.
+        if schedule.source is None or schedule.source.bypass():
             schedule.done_hi = seam_tick + COMPLETE_MARGIN
         else:
             schedule.done_hi = self.time.tick_cycle(schedule.seam + G) + COMPLETE_MARGIN
@@ -518,6 +523,17 @@ def mark_epochs(time, strobes):
     still waiting for their beat, so a mark belongs to the epoch of its own sample.
     """
     return [time.epoch_of(sample) for sample in strobes]
+
+
+def takes_mark(r, epoch, cycle, mark):
+    """A waiting mark goes to the first beat of its strobe's own count epoch with r >= n_s.
+
+    cycle is the beat's presentation cycle and mark holds n_s, the epoch, the strobe's position
+    and its presentation cycle. Every index here is unwrapped, so an epoch's indices lie above
+    those of the epoch before it.
+    """
+    n_s, mark_epoch, _, _ = mark
+    return mark_epoch == epoch and n_s <= r
 
 
 def merge_segments(segments, epochs):
@@ -576,6 +592,7 @@ class FramerResult:
     presented: dict = field(default_factory=dict)
     sent: dict = field(default_factory=dict)
     drops: list = field(default_factory=list)
+    discarded: list = field(default_factory=list)
 
 
 def run_framer(beat_indices, ticks, ready_changes, end_cycle, variant):
@@ -587,6 +604,7 @@ def run_framer(beat_indices, ticks, ready_changes, end_cycle, variant):
     examinable = {}
     queue = []
     walk = None
+    restart = None
     last_tick = None
     tick_position = 0
     level = 1
@@ -615,11 +633,19 @@ def run_framer(beat_indices, ticks, ready_changes, end_cycle, variant):
             t = ticks[tick_position][1]
             tick_position += 1
             if last_tick is None or t != last_tick + 1:
-                if queue or (last_tick is not None and any(walk <= b <= last_tick for b in beats)):
-                    raise ScenarioError(f"count jump at cycle {cycle} with beats in the buffer")
+                # A count jump restarts the window at t. Beats already read into the framer
+                # still leave in order, and the other beats of the old numbering are discarded
+                # without a count.
+                if walk is not None:
+                    waiting = sorted(b for b in beats if walk <= b < t)
+                    result.discarded.extend(waiting)
+                    beats.difference_update(waiting)
                 walk = t - G
+                restart = walk
                 oldest = walk
                 examinable.clear()
+            elif queue and queue[0][0] < restart and t in beats:
+                raise ScenarioError(f"beat {t} of a new count meets held beats of the old one")
             if t - oldest >= SLOTS:
                 refused.add(t)
                 if t in beats:
@@ -822,24 +848,38 @@ class Run:
         # beats up to the end, each mark taken by the first beat of its epoch at or past n_s
         strobes = sorted(self.strobes)
         owners = mark_epochs(self.time, strobes)
-        marks = [(-(-self.time.count_of(sample) // 5), owners[position], position)
-                 for position, sample in enumerate(strobes)]
+        marks = [(-(-self.time.count_of(sample) // 5), owners[position], position,
+                  self.time.sample_cycle(sample)) for position, sample in enumerate(strobes)]
         freed = {}
         self.beats = []
+        self.discarded = nominal.discarded
         for r, entry, row in self.stream_beats:
             if r in dropped:
                 continue
             cycles = {run.presented.get(r) for run in runs}
             if None in cycles or max(cycles) >= end:
                 if any(c is not None and c < end for c in cycles):
-                    raise ScenarioError(f"{self.name}: beat {r} near the end differs by variant")
+                    raise ScenarioError(f"{self.name}: beat {r} is kept by some framer variants "
+                                        f"only")
                 continue
             epoch = self.time.epoch_of_count(5 * r)
             while marks and marks[0][1] < epoch:
-                _, dropped_in, position = marks.pop(0)
+                _, dropped_in, position, _ = marks.pop(0)
                 freed[position] = count_writes[dropped_in][1]
+
+            # A beat of an old count that leaves after the write finds the marks of its own
+            # count dropped, and one that leaves close to the write is refused.
+            if epoch < len(count_writes):
+                load = count_writes[epoch][1]
+                if min(cycles) >= load + MARK_WINDOW:
+                    while marks and marks[0][1] == epoch:
+                        freed[marks.pop(0)[2]] = load
+                elif (max(cycles) >= load - MARK_WINDOW and marks and marks[0][1] == epoch
+                      and takes_mark(r, epoch, max(cycles), marks[0])):
+                    raise ScenarioError(f"{self.name}: beat {r} leaves close to the count write "
+                                        f"that drops its mark")
             symbol = 0
-            while marks and marks[0][1] == epoch and marks[0][0] <= r:
+            while marks and takes_mark(r, epoch, max(cycles), marks[0]):
                 freed[marks.pop(0)[2]] = max(cycles)
                 symbol = 1
             nominal_cycle = self.time.release_cycle(r)
@@ -850,7 +890,7 @@ class Run:
             raise AssertionError("release times out of order")
 
         # The framer holds two waiting marks, and a third strobe would replace the newer one
-        for _, epoch, position in marks:
+        for _, epoch, position, _ in marks:
             if epoch < len(count_writes):
                 freed[position] = count_writes[epoch][1]
         for position, sample in enumerate(strobes):

@@ -534,6 +534,59 @@ def test_count_write_marks():
           and time.count_of(142) == 15 + SPEC_COUNT_WRAP, str(time.jumps))
 
 
+def waiting_run(value, offset):
+    run = model.Run("self-test count write while beats wait", 7, 1)
+    run.write(200, "ENTRY_FCW0", 4_000_037)
+    run.write(232, "ENTRY_CFG0", 3 << 8)
+    run.write(264, "ENTRY_FCW1", 5_000_011)
+    run.write(296, "ENTRY_CFG1", 3 << 8)
+    run.write(328, "SCHED_COUNT", 6400)
+    run.write(360, "SCHED_CTRL", 0)
+    run.write(13000, "SCHED_COUNT", 12800)
+    run.write(13032, "SCHED_CTRL", 0x100)
+
+    # The bypass part flips to idle just after tick(2560) in cycle
+    # 16 + 2 (5 x 2560 + 4) + 20 = 25644, and its beat 2559 would leave in cycle 26738
+    write = 25700
+    while count_edge(write) % 2:
+        write += 1
+    first = (count_edge(write) + 6 - 16) // 2
+    run.strobe(first + offset)
+    count = value + offset + 6200
+    run.write(write, "SAMPLE_COUNT", value)
+    run.write(write + 160, "SCHED_COUNT", count)
+    run.write(write + 192, "SCHED_CTRL", 1)
+    seam = -(-count // 5)
+    release = 16 + 2 * (first + 5 * (seam + SPEC_G) + 4 - value) + 24
+    run.end(release + 400)
+    run.evaluate()
+    return run, write, first, seam, release
+
+
+def test_count_write_waiting():
+    for value, offset in ((0, 0), (5, 1)):
+        run, write, first, seam, release = waiting_run(value, offset)
+        old = [b for b in run.beats if b.entry == 0]
+        new = [b for b in run.beats if b.entry == 1]
+
+        # Old beat r leaves at the tick of sample 5 (r + G) + 4, which comes before the first
+        # tick of the new count only for a sample counted before the write
+        kept = [r for r in range(1280, 2560) if 5 * (r + SPEC_G) + 4 < first]
+        late = [b.r for b in old if b.cycle > count_edge(write) + 6]
+        check(f"count write of {value} after a switch to idle: old beats leave up to the "
+              f"first tick of the new count",
+              [b.r for b in old] == kept and kept[-1] < 2559 and len(late) >= 2
+              and all(b.cycle == 10 * b.r + SPEC_RELEASE_OFFSET for b in old),
+              f"{len(old)} old beats, last {old[-1].r if old else None}, {len(late)} after the write")
+        check(f"count write of {value}: the other waiting beats are discarded without a count",
+              run.final_drops == 0 and run.discarded == list(range(kept[-1] + 1, 2560)),
+              f"{len(run.discarded)} discarded, drop count {run.final_drops}")
+        marked = [(b.entry, b.r) for b in run.beats if b.symbol]
+        check(f"strobe on K = {value} + {offset} marks beat N, and no old beat after the write",
+              marked == [(1, seam)] and new and new[0].r == seam and new[0].cycle == release,
+              f"marked {marked}")
+
+
 # Deliberate faults, to see each check fail
 
 def mutate(name):
@@ -571,12 +624,23 @@ def mutate(name):
             return [epoch - 1 if epoch and strobe - time.jumps[epoch - 1][0] < 12 else epoch
                     for strobe, epoch in zip(strobes, epochs)]
         model.mark_epochs = lost
+    elif name == "old_beats_marked":
+        original = model.takes_mark
+
+        # what an always-armed framer does: an old beat read after a new strobe arrives
+        # compares its index with n_s modulo 2^29
+        def armed(r, epoch, cycle, mark):
+            n_s, mark_epoch, _, strobe_cycle = mark
+            if mark_epoch == epoch + 1 and cycle > strobe_cycle:
+                return (r - n_s) % model.INDEX_WRAP < model.INDEX_WRAP // 2
+            return original(r, epoch, cycle, mark)
+        model.takes_mark = armed
     else:
         sys.exit(f"unknown mutation {name}")
 
 
 MUTATIONS = ("mixer_sign", "floor_rounding", "centre_tap", "release_latency", "slot_count",
-             "count_refusal", "engine_margin", "marks_kept", "marks_lost")
+             "count_refusal", "engine_margin", "marks_kept", "marks_lost", "old_beats_marked")
 
 
 def main():
@@ -591,7 +655,7 @@ def main():
                  test_halfband_direct, test_represented_index, test_farrow, test_sine_table,
                  test_tone_to_dc, test_seam, test_first_beat_scalar, test_acceptance,
                  test_backpressure, test_symbol, test_wrap_indices, test_refused_count,
-                 test_refused_engine_beat, test_count_write_marks):
+                 test_refused_engine_beat, test_count_write_marks, test_count_write_waiting):
         test()
     if FAILURES:
         print(f"FAILED {len(FAILURES)} checks")

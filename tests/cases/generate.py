@@ -82,6 +82,12 @@ COUNT_INDICES = model.INDEX_WRAP - 2_000
 OLD_COUNT_STEP = 2_000
 OLD_STROBE_LEAD = 400
 
+# The last part is switched to idle and the count written down to 0 at once, while its last G
+# beats wait for release. The old indices lie below 2^28, so an old beat read after the strobe
+# on K = 0 would be at or after n_s modulo 2^29.
+WAITING_COUNT = 0
+WAITING_TAIL = 20
+
 # The standby feeder starts at tick(N - 1024) and a halfband or Farrow entry takes at least
 # 85 periods to catch up, so WARMUP is read 10 periods after the start
 WARMUP_SEEN = 1014
@@ -187,6 +193,11 @@ class Case(model.Run):
         """Cursor past the completion of a switch, whatever the old entry."""
         return self.at(max(self.cursor, self.plan.tick_cycle(seam + model.G)
                            + model.COMPLETE_MARGIN + model.EVENT_WINDOW + SETTLE))
+
+    def after_flip(self, seam):
+        """Cursor past the completion of a switch from a bypass entry, with its last beats
+        still waiting for release."""
+        return self.at(max(self.cursor, self.plan.tick_cycle(seam) + model.COMPLETE_MARGIN + 1))
 
     def release(self, r):
         return self.plan.release_cycle(r)
@@ -496,7 +507,7 @@ def apb():
     case = Case("apb", SEEDS["apb"], AMP_QUARTER,
                 "Register reset values, rejections, the acceptance bound, table writes "
                 "while pending, interrupts and a switch to idle, then count writes with strobes "
-                "just after them and before them.")
+                "just after them and before them, the last while beats wait for release.")
     case.label("reset values")
     for name in ("ID", "STATUS", "IRQ_STATUS", "IRQ_ENABLE", "SCHED_COUNT", "SCHED_CTRL",
                  "CLK_STATUS", "DROP_COUNT", "PHASE_OFFSET0", "PHASE_OFFSET1"):
@@ -584,12 +595,13 @@ def apb():
     return case
 
 
-def count_part(case, value, offset=None, before=None):
+def count_part(case, value, offset=None, before=None, drain=True):
     """Count write of value while idle with every beat gone, a strobe on K = value + offset,
     then a start of entry 1 with S = K + NOTICE_MARKED and a switch to idle once it runs.
 
     before puts the strobe on a sample of the old count instead: "waiting" well before the
-    write, so that its mark waits in the framer, and "in flight" on the last sample.
+    write, so that its mark waits in the framer, and "in flight" on the last sample. Without
+    drain the cursor stops at the flip to idle, before the part's last beats have left.
     """
     if before == "waiting":
         case.strobe(case.plan.sample_at(case.cursor))
@@ -604,7 +616,10 @@ def count_part(case, value, offset=None, before=None):
     seam = case.schedule(1, count=(value + (offset or 0) + NOTICE_MARKED) % model.COUNT_WRAP)
     case.after_start(seam)
     idle = case.schedule(IDLE_TARGET, notice=NOTICE_CHAIN)
-    case.after_switch(idle)
+    if drain:
+        case.after_switch(idle)
+    else:
+        case.after_flip(idle)
     return seam
 
 
@@ -618,7 +633,15 @@ def count_marks(case):
     for offset in range(MARK_OFFSETS):
         value = 5 * (COUNT_SPREAD * offset % COUNT_INDICES)
         case.label(f"count write of {value}, strobe on K = V + {offset}")
-        count_part(case, value, offset)
+        count_part(case, value, offset, drain=offset < MARK_OFFSETS - 1)
+
+    case.label(f"count write of {WAITING_COUNT} while the last beats wait for release, strobe "
+               f"on K = V")
+    case.settle_count_write()
+    case.put("SAMPLE_COUNT", WAITING_COUNT)
+    case.strobe(case.plan.jumps[-1][0])
+    seam = case.schedule(1, count=WAITING_COUNT + NOTICE_MARKED)
+    case.at(max(case.cursor, case.release(seam + WAITING_TAIL)))
 
 
 def wrap():

@@ -103,4 +103,76 @@ Not checked
 On the mended RTL
 -----------------
 
-The result of these runs on the mended RTL follows.
+The result of these runs on the mended RTL follows. On the RTL of 7e6b5d8 all 18 parts
+of ``apb`` pass, together with the part of the next section, and so do the other eleven
+runs (``signoff run signoff/cahow_dfe.toml --only design,bench -j 2``, 16 of 16 items,
+467 s).
+
+Count write while beats wait for release
+----------------------------------------
+
+From the count load to the first tick of the new numbering the framer takes no waiting
+mark, because the walker still releases old indices then (*Cahow-DFE specification*,
+section *Alignment buffer and framer*). In ``align_buffer`` this is the register
+``marks_armed``, which the strobe flush clears and that first tick sets again. signoff's
+mutants check reports this survivor on the mended RTL::
+
+    rtl/align_buffer.sv:519: u_clk_reset_tree.g_copy[2].rst_reg inverted in
+    'marks_armed <= 1'b1;', in the logic of u_align_buffer.marks_armed
+
+It keeps the marks open at all times. An old beat read after the first strobe of the new
+count then compares its index with ``n_s`` modulo 2^29 and takes the mark. No part of
+the bench could show this, since every count write came after the last beat had left.
+
+The model used to refuse a count jump with beats in the buffer. It now keeps the beats
+already read into the framer and discards the others without a count, as *Cahow-DFE
+interface* (section *Requests that meet*) gives. A switch from a bypass entry is
+complete within 20 cycles of ``tick(N)``, because that entry gives beat ``N`` right
+after its tick and the roles flip two cycles later. Before, the model waited until
+``tick(N + G)`` for every old entry. The self-test ``test_count_write_waiting`` checks
+writes of 0 and 5 just after such a switch: the old beats up to the first tick of the
+new count leave at their release times, the 100 after them are discarded with a drop
+count of 0, and only beat ``N`` of the next part is marked. It fails under
+``--mutate old_beats_marked``, which lets an old beat take a new mark as the mutant does.
+
+The last count-mark part of ``apb`` (``j = 15``) now stops at its flip to idle, and the
+count is written down to 0 at once, with a strobe on the first sample of the new count.
+The next part starts entry 1 (bypass) with ``S = 6,200``. The old indices lie below
+2^28, so with ``n_s = 0`` every old beat is at or after the mark modulo 2^29.
+
+==============================================  ================  ====================
+Event                                           Cycle             Beats
+==============================================  ================  ====================
+``tick(N)`` of the switch to idle               514,396           seam at 252,526,943
+``SAMPLE_COUNT`` write of 0                     514,417
+Count load, sample 257,212 with the strobe      514,440
+Old beats presented after the load              514,450, 514,460  252,526,838 and 839
+First tick of the new count                     514,468
+Old beats discarded, not counted                                  252,526,840 to 942
+Beat ``N`` of the next part, ``out_symbol`` 1   527,972           1240
+==============================================  ================  ====================
+
+``apb`` grows from 515,866 to 528,438 cycles (2.4%), and its Verilator wall time is
+3.2 s (the bench check above).
+
+Mutant copy
+-----------
+
+A copy of the RTL in build/ sets ``marks_armed`` to 1 in every cycle outside reset. It
+was built with the Verilator command of the bench check (its build.log.cmd) pointed at
+the copy. ``+test=apb +keep_going`` on it gives::
+
+    BENCH FAIL cycle 514460 time 418822943: beat 24227 (r = 252526839) symbol 1, expected 0
+    BENCH FAIL cycle 527972 time 429821711: beat 24228 (r = 1240) symbol 0, expected 1
+
+Beat 252,526,838 is read before the strobe's mark reaches the framer and stays unmarked.
+The 18 older parts pass on the copy.
+
+======================  ====================  ====================
+Bench run               RTL of 7e6b5d8        Mutant copy
+======================  ====================  ====================
+``apb`` of 7e6b5d8      pass                  pass
+``apb`` with the part   pass                  fail, the two lines
+Other eleven runs       pass                  pass
+======================  ====================  ====================
+

@@ -103,10 +103,11 @@ Not checked
 On the mended RTL
 -----------------
 
-The result of these runs on the mended RTL follows. On the RTL of 7e6b5d8 all 18 parts
-of ``apb`` pass, together with the part of the next section, and so do the other eleven
-runs (``signoff run signoff/cahow_dfe.toml --only design,bench -j 2``, 16 of 16 items,
-467 s).
+On the RTL of 7e6b5d8 all 18 parts of ``apb`` pass, together with the part of the next
+section, and so do the other eleven runs. signoff's bench check
+(``signoff run signoff/cahow_dfe.toml --only design,bench -j 2``) passed 16 of 16 items
+in 467 s on the cases of commit 6981904, and its binary, run once more for each of the
+12 runs after that commit, ended every run with BENCH PASS.
 
 Count write while beats wait for release
 ----------------------------------------
@@ -156,7 +157,7 @@ Beat ``N`` of the next part, ``out_symbol`` 1   527,972           1240
 3.2 s (the bench check above).
 
 Mutant copy
------------
+~~~~~~~~~~~
 
 A copy of the RTL in build/ sets ``marks_armed`` to 1 in every cycle outside reset. It
 was built with the Verilator command of the bench check (its build.log.cmd) pointed at
@@ -176,3 +177,52 @@ Bench run               RTL of 7e6b5d8        Mutant copy
 Other eleven runs       pass                  pass
 ======================  ====================  ====================
 
+Gate-level runs
+~~~~~~~~~~~~~~~
+
+``signoff run signoff/cahow_dfe.toml --only gatesim -j 2`` on commit 6981904 ran every
+bench run on build/flow/synth.v from three random starts and from all ones. All 48
+passed, and none hit a time-out. The check took 1,008 s, most of it the build of the
+flattened netlist, and ended in an error for the final netlist::
+
+    ERROR gatesim      12 of 13 items passed, 1008 s
+            error final/build: files.odb: there is no file build/pnr/11_final.odb
+
+Verilator wall times from the run logs, with the layout flow running on the same machine:
+
+================  ============  ============  ==================
+Run               Fastest (s)   Slowest (s)   Four starts (s)
+================  ============  ============  ==================
+``apb``           34.9          38.9          148.6
+``seam_farrow``   19.4          24.6          87.1
+``seam_up``       15.3          18.3          68.4
+``kinds``         10.8          16.7          55.7
+``wrap``          10.9          14.2          51.9
+``seam_down``     5.4           7.3           25.7
+``backpressure``  4.9           6.7           24.4
+``resets``        5.5           5.9           22.7
+``workload``      2.8           3.7           12.9
+``resets_clk``    2.5           2.7           10.3
+``narrow``        1.7           2.7           8.7
+``idle``          0.2           0.4           1.2
+All 12                                        517.8
+================  ============  ============  ==================
+
+``apb`` is by far the longest run at gate level, at about 12 us of simulated time per
+second. The new part is 2.4% of its cycles, or about 0.9 s per start.
+
+Not checked
+~~~~~~~~~~~
+
+* ``out_ready`` stays high across the write, so the framer holds no beat when the first
+  tick of the new count arrives, and the rule that the presented beat and up to three
+  behind it still leave is not exercised. Under a stall the number of kept beats would
+  depend on the framer's read-ahead, which the model leaves open (its variants hold 2 to
+  8 beats), so the model refuses such a part.
+* The mutant shows through one beat (r = 252,526,839). How many old beats are read
+  after the strobe's mark depends on where the old ticks fall against the count load,
+  and only this one phase is run.
+* The completion window of a switch from the bypass rests on the specification's step
+  table. The RTL accepted the write 21 cycles after ``tick(N)``, which is its only test.
+* gatesim on the final netlist failed, as above, because no final layout exists.
+  coverage and mutants were not run, so no signoff run yet shows the survivor caught.

@@ -116,3 +116,125 @@ tests merged onto that RTL)::
 Run ``apb`` ends in ``BENCH PASS`` after 515,866 cycles and 24,331 beats, in 3.7 s of
 Verilator wall time. Every one of the 18 count-write parts has ``out_symbol`` on beat
 ``N`` alone (``j`` = 0 to 15) or on no beat (the two old strobes).
+
+With the part of the next section added (commit 6981904), signoff's bench check
+passed 16 of 16 items in 467 s, and its binary, run once more for each of the 12 runs
+after that commit, ended every run with BENCH PASS.
+
+Count write while beats wait for release
+----------------------------------------
+
+From the count load to the first tick of the new numbering the framer takes no waiting
+mark, because the walker still releases old indices then (*Cahow-DFE specification*,
+section *Alignment buffer and framer*). In ``align_buffer`` this is the register
+``marks_armed``, which the strobe flush clears and that first tick sets again. signoff's
+mutants check reports this survivor on the mended RTL::
+
+    rtl/align_buffer.sv:519: u_clk_reset_tree.g_copy[2].rst_reg inverted in
+    'marks_armed <= 1'b1;', in the logic of u_align_buffer.marks_armed
+
+It keeps the marks open at all times. An old beat read after the first strobe of the new
+count then compares its index with ``n_s`` modulo 2^29 and takes the mark. No part of
+the bench could show this, since every count write came after the last beat had left.
+
+The model used to refuse a count jump with beats in the buffer. It now keeps the beats
+already read into the framer and discards the others without a count, as *Cahow-DFE
+interface* (section *Requests that meet*) gives. A switch from a bypass entry is
+complete within 20 cycles of ``tick(N)``, because that entry gives beat ``N`` right
+after its tick and the roles flip two cycles later. Before, the model waited until
+``tick(N + G)`` for every old entry. The self-test ``test_count_write_waiting`` checks
+writes of 0 and 5 just after such a switch: the old beats up to the first tick of the
+new count leave at their release times, the 100 after them are discarded with a drop
+count of 0, and only beat ``N`` of the next part is marked. It fails under
+``--mutate old_beats_marked``, which lets an old beat take a new mark as the mutant does.
+
+The last count-mark part of ``apb`` (``j = 15``) now stops at its flip to idle, and the
+count is written down to 0 at once, with a strobe on the first sample of the new count.
+The next part starts entry 1 (bypass) with ``S = 6,200``. The old indices lie below
+2^28, so with ``n_s = 0`` every old beat is at or after the mark modulo 2^29.
+
+==============================================  ================  ====================
+Event                                           Cycle             Beats
+==============================================  ================  ====================
+``tick(N)`` of the switch to idle               514,396           seam at 252,526,943
+``SAMPLE_COUNT`` write of 0                     514,417
+Count load, sample 257,212 with the strobe      514,440
+Old beats presented after the load              514,450, 514,460  252,526,838 and 839
+First tick of the new count                     514,468
+Old beats discarded, not counted                                  252,526,840 to 942
+Beat ``N`` of the next part, ``out_symbol`` 1   527,972           1240
+==============================================  ================  ====================
+
+``apb`` grows from 515,866 to 528,438 cycles (2.4%), and its Verilator wall time is
+3.2 s (the bench check above).
+
+Mutant copy
+~~~~~~~~~~~
+
+A copy of the RTL in build/ sets ``marks_armed`` to 1 in every cycle outside reset. It
+was built with the Verilator command of the bench check (its build.log.cmd) pointed at
+the copy. ``+test=apb +keep_going`` on it gives::
+
+    BENCH FAIL cycle 514460 time 418822943: beat 24227 (r = 252526839) symbol 1, expected 0
+    BENCH FAIL cycle 527972 time 429821711: beat 24228 (r = 1240) symbol 0, expected 1
+
+Beat 252,526,838 is read before the strobe's mark reaches the framer and stays unmarked.
+The 18 older parts pass on the copy.
+
+======================  ====================  ====================
+Bench run               RTL of 7e6b5d8        Mutant copy
+======================  ====================  ====================
+``apb`` of 7e6b5d8      pass                  pass
+``apb`` with the part   pass                  fail, the two lines
+Other eleven runs       pass                  pass
+======================  ====================  ====================
+
+Gate-level runs
+~~~~~~~~~~~~~~~
+
+``signoff run signoff/cahow_dfe.toml --only gatesim -j 2`` on commit 6981904 ran every
+bench run on build/flow/synth.v from three random starts and from all ones. All 48
+passed, and none hit a time-out. The check took 1,008 s, most of it the build of the
+flattened netlist, and ended in an error for the final netlist::
+
+    ERROR gatesim      12 of 13 items passed, 1008 s
+            error final/build: files.odb: there is no file build/pnr/11_final.odb
+
+Verilator wall times from the run logs, with the layout flow running on the same machine:
+
+================  ============  ============  ==================
+Run               Fastest (s)   Slowest (s)   Four starts (s)
+================  ============  ============  ==================
+``apb``           34.9          38.9          148.6
+``seam_farrow``   19.4          24.6          87.1
+``seam_up``       15.3          18.3          68.4
+``kinds``         10.8          16.7          55.7
+``wrap``          10.9          14.2          51.9
+``seam_down``     5.4           7.3           25.7
+``backpressure``  4.9           6.7           24.4
+``resets``        5.5           5.9           22.7
+``workload``      2.8           3.7           12.9
+``resets_clk``    2.5           2.7           10.3
+``narrow``        1.7           2.7           8.7
+``idle``          0.2           0.4           1.2
+All 12                                        517.8
+================  ============  ============  ==================
+
+``apb`` is by far the longest run at gate level, at about 12 us of simulated time per
+second. The new part is 2.4% of its cycles, or about 0.9 s per start.
+
+Not checked
+~~~~~~~~~~~
+
+* ``out_ready`` stays high across the write, so the framer holds no beat when the first
+  tick of the new count arrives, and the rule that the presented beat and up to three
+  behind it still leave is not exercised. Under a stall the number of kept beats would
+  depend on the framer's read-ahead, which the model leaves open (its variants hold 2 to
+  8 beats), so the model refuses such a part.
+* The mutant shows through one beat (r = 252,526,839). How many old beats are read
+  after the strobe's mark depends on where the old ticks fall against the count load,
+  and only this one phase is run.
+* The completion window of a switch from the bypass rests on the specification's step
+  table. The RTL accepted the write 21 cycles after ``tick(N)``, which is its only test.
+* gatesim on the final netlist failed, as above, because no final layout exists.
+  coverage and mutants were not run, so no signoff run yet shows the survivor caught.

@@ -21,15 +21,12 @@ set_output_delay {*}$pclk_at -min 0 $pclk_outputs
 set_output_delay {*}$pclk_at -max 3000 $pclk_outputs
 
 # scan enable
-# scan_en reaches the SE pins and clock-gate test enables of both domains,
-# so it takes the shift budget against each clock. Its clk-timed arrival at
-# the pclk registers, and the reverse, is one tester signal seen from the
-# other clock, so each such pair is held to one shift period instead of the
-# crossing bound.
-set scan_enable [get_ports scan_en]
-set_input_delay {*}$clk_at -min 0 $scan_enable
-set_input_delay {*}$clk_at -max 3000 $scan_enable
-set_input_delay {*}$pclk_at -min 0 -add_delay $scan_enable
-set_input_delay {*}$pclk_at -max 3000 -add_delay $scan_enable
-set_max_delay -ignore_clock_latency -from [get_clocks clk] -through $scan_enable -to [get_clocks pclk] $clk_period
-set_max_delay -ignore_clock_latency -from [get_clocks pclk] -through $scan_enable -to [get_clocks clk] $clk_period
+# scan_en takes the shift budget against clk, whose registers it times with
+# setup and hold.
+set_input_delay {*}$clk_at -min 0 [get_ports scan_en]
+set_input_delay {*}$clk_at -max 3000 [get_ports scan_en]
+# scan_en also reaches the SE pins and test enables of the pclk domain, where
+# its clk-timed arrival is a crossing. It changes only between shift and
+# capture and settles within its budget of the tester's shift cycle, so that
+# crossing is held to one shift period instead of the crossing bound.
+set_max_delay -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks pclk] $clk_period

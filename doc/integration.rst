@@ -157,11 +157,11 @@ Chains      Clock     Flops each
 ==========  ========  ==========
 
 The ``shift`` mode runs both clocks at 10 ns with a 3.0 ns budget on every port, in
-and out. ``scan_en`` reaches the scan flops and clock gates of both domains, so its
-budget counts from either clock. The ``shift`` mode does not hold ``scan_en`` at a
-constant, so it times the functional paths at 100 MHz as well (*Cahow-DFE
-specification*, section *Clocks, modes, scan and clock gating*). In the ``func`` mode
-``scan_en`` is held at 0 and the chain ends are false paths.
+and out, with ``scan_en`` timed against ``clk``. At the ``pclk`` scan flops and clock
+gates its arrival is held to one shift period. The ``shift`` mode does not hold
+``scan_en`` at a constant, so it times the functional paths at 100 MHz as well
+(*Cahow-DFE specification*, section *Clocks, modes, scan and clock gating*). In the
+``func`` mode ``scan_en`` is held at 0 and the chain ends are false paths.
 
 Transmit crossing
 =================

@@ -758,11 +758,15 @@ the data must settle before the toggle is seen.
 
 In the ``func`` mode ``scan_en`` is held at 0 by case analysis. The ``shift`` mode
 does not hold it, so it times the scan and the functional paths at 100 MHz.
-``scan_en`` has the shift budget of every port there, an input delay of 0 to 3.0 ns,
-given against ``clk`` and as a second delay against ``pclk``, because it reaches the
-SE pins and the clock gate test enables of both domains. Its ``clk``-timed arrival at
-``pclk`` registers and its ``pclk``-timed arrival at ``clk`` registers are bounded by
-one shift period (10 ns, without clock latency) instead of the crossing bound.
+``scan_en`` has the shift budget of every port there, an input delay of 0 to 3.0 ns
+against ``clk``, with setup and hold at every ``clk`` register and clock gate. It
+also reaches the SE pins and clock gate test enables of the ``pclk`` domain, where
+its arrival is a crossing. That crossing is bounded by one shift period (10 ns,
+without clock latency) instead of the crossing bound, because ``scan_en`` changes
+only between shift and capture and settles within its budget of the tester's
+shift cycle. Like every crossing it has no hold check. The flow times ``scan_en`` at
+a zero minimum delay against both clocks, so its hold repair pads the tree for both
+domains.
 
 Scan is full, with 32 chains (``scan_in[31:0]``, ``scan_out[31:0]``, ``scan_en``) of
 at most 500 flops. The ``pclk`` flops form chain 31 of their own, so no chain mixes

@@ -438,10 +438,6 @@ sit beside this file.
      -
      -
      - count_write_marks.rst
-
-The clock tree and routing runs used the placement of 03:36 (flow of commit
-4775495 before the supply fix of 8d79dc1). The first full layout run routed the
-block in detail after the beat queue was reworked (first_full_run.rst).
    * - Ninth whole sign-off run, clean clone of e1696f6 moved to 07a96a2 one minute into placement (in progress)
      - 07a96a2
      - placement
@@ -452,3 +448,7 @@ block in detail after the beat queue was reworked (first_full_run.rst).
      -
      - 20,268
      - signoff_ninth.rst
+
+The clock tree and routing runs used the placement of 03:36 (flow of commit
+4775495 before the supply fix of 8d79dc1). The first full layout run routed the
+block in detail after the beat queue was reworked (first_full_run.rst).

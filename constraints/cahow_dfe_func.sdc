@@ -46,11 +46,15 @@ if {![info exists ::flow_scan_en_free]} {
 
 # scan enable
 # The flow sets flow_scan_en_free, so that design repair buffers the scan_en
-# net to every flop and clock gate, and hold repair pads it at the shift
-# mode's zero minimum delay against both clocks.
+# net to every flop and clock gate. There scan_en gets only the shift mode's
+# zero minimum delay, against both clocks, so hold repair pads its tree. A
+# maximum delay would time it against the functional period: counted from the
+# mean register arrival, it cannot reach the early clock gates or the pclk
+# registers within 813.8 ps (134 ps short after the tree repair of run
+# signoff_ninth).
 if {[info exists ::flow_scan_en_free]} {
-  set_input_delay {*}$clk_at 0 [get_ports scan_en]
-  set_input_delay {*}$pclk_at 0 -add_delay [get_ports scan_en]
+  set_input_delay {*}$clk_at -min 0 [get_ports scan_en]
+  set_input_delay {*}$pclk_at -min 0 -add_delay [get_ports scan_en]
 } else {
   # scan_en is low in functional operation, so the scan path and the gates'
   # test enable are held out of this mode.

@@ -170,7 +170,7 @@ the GDS metal to the cells' pins, because the kit has no LVS deck.
 Release 1.1: not yet made
 =========================
 
-Release 1.1 will be the layout of run ``signoff_ninth`` once signoff passes it. It
+Release 1.1 will be the layout of run ``signoff_tenth`` once signoff passes it. It
 differs from release 1.0 in three ways, and the limits stay those of release 1.0:
 
 * The ECO stage inserts and routes hold buffers (``ECO_ROUTE`` 1), taking FF hold to
@@ -189,6 +189,6 @@ differs from release 1.0 in three ways, and the limits stay those of release 1.0
   figure for it.
 
 Detailed route runs at 12 threads from 07a96a2 (8 before), so the layout of
-release 1.1 is not expected to repeat release 1.0's wiring. Run ``signoff_ninth``
-was still running when this note was written (record *Ninth whole sign-off run*),
+release 1.1 is not expected to repeat release 1.0's wiring. Run ``signoff_tenth``
+was still running when this note was written (record *Tenth whole sign-off run*),
 and release 1.0 stays the release until it passes.

@@ -438,16 +438,26 @@ sit beside this file.
      -
      -
      - count_write_marks.rst
-   * - Ninth whole sign-off run, clean clone of e1696f6 moved to 07a96a2 one minute into placement (in progress)
+   * - Ninth whole sign-off run, clean clone of e1696f6 moved to 07a96a2 one minute into placement (stopped)
      - 07a96a2
-     - placement
-     - +13.5
-     - 0
-     - (ideal)
+     - global route, stopped: the flow's scan_en constraints spoiled the tree repair
+     - -134.3 (tree)
+     - -75,672
+     - +4.8
      -
      -
-     - 20,268
+     - 20,268 (placed)
      - signoff_ninth.rst
+   * - Tenth whole sign-off run, clean clone of 44f09a1 (in progress)
+     - 44f09a1
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     -
+     - signoff_tenth.rst
 
 The clock tree and routing runs used the placement of 03:36 (flow of commit
 4775495 before the supply fix of 8d79dc1). The first full layout run routed the

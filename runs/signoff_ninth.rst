@@ -1,11 +1,13 @@
-Ninth whole sign-off run (in progress)
-======================================
+Ninth whole sign-off run (stopped at global route)
+==================================================
 
-Run ``signoff_ninth`` lays out the repair of e1696f6: the count epoch that keeps
+Run ``signoff_ninth`` laid out the repair of e1696f6: the count epoch that keeps
 symbol marks across a ``SAMPLE_COUNT`` write (record *Symbol marks across
 SAMPLE_COUNT writes*), ``scan_en`` timed in the ``shift`` mode with its 3.0 ns
 budget, and the ECO stage with ``ECO_ROUTE`` 1 that run ``signoff_eighth`` ran but
-signoff never judged. It is to be the release run of release 1.1.
+signoff never judged. It was stopped during global route, because the flow's own
+constraints of ``scan_en`` had spoiled the clock tree repair (section *Clock
+tree*), and run ``signoff_tenth`` followed on 44f09a1.
 
 Inputs
 ------
@@ -35,6 +37,11 @@ synthesis                                               127,920 cells (129,227 i
 placement           +13.5       0           (ideal)     start utilization 0.5371,
                                                         SLVT share 0.005; 03:17
                                                         to 04:01 (8 threads)
+tree, repaired      -134.3      -75,672     +4.8        ``scan_en`` paths of the
+                                                        flow's constraints; 04:02
+                                                        to 04:39
+global route,       -180.7      -140,224    -6.7        stopped at 04:40, before
+before repair                                           its repair
 ==================  ==========  ==========  ==========  ==========================
 
 The synthesized netlist has 20 flops more than release 1.0's, the epoch registers
@@ -88,12 +95,51 @@ passes::
     PASS  sdc          21 of 21 items passed, 151 s
 
 Only the shift SDC changed. No stage up to the ECO reads it, and the ECO reads it
-for its mode report alone, so this run's layout is the one that de6ec72 builds. The
-run's own clone stays at 07a96a2, because its stamps hash every SDC file, and the
-views and sign-off of the final commit are written from its database.
+for its mode report alone.
 
 The views check's ``scan_en`` rule was tried on SDC files written for the purpose: it
 fails a ``shift`` file that holds ``scan_en`` at 1 (``scan_en case 1, expected
 None``), one that gives it no delay (``1 ports without a delay (scan_en)``) and a
 ``func`` file without the case analysis (``scan_en case None, expected 0``), and
 passes the two correct files.
+
+Clock tree
+----------
+
+The flow reads the ``func`` constraints with ``scan_en`` free of its case analysis.
+In e1696f6 they gave ``scan_en`` a delay of 0 against both clocks, minimum and
+maximum, so that hold repair would pad its tree. Counted from the mean register
+arrival, which is 549.8 ps at SS once the tree exists, the maximum side cannot be
+met: the tree of about 330 ps reaches neither the test enables of the clock gates,
+whose clock arrives early, nor the ``pclk`` SE pins under the 813.8 ps crossing
+bound. ``reports/cts_summary.txt`` after the tree repair::
+
+    == after repair
+    ss max wns -134.31 tns -75671.79
+    ss min wns 9.56 tns 0.00
+    ff max wns 195.77 tns 0.00
+    ff min wns 4.79 tns 0.00
+
+and ``reports/cts_setup_ss.txt``::
+
+    u_apb/answer_data[16]_reg/SE (SDFHx2_ASAP7_75t_R)  749.65  883.96 -134.31 (VIOLATED)
+    u_engine/u_feeder/u_clock_gate/u_icg/SE (ICGx4_ASAP7_75t_L)  934.25 1049.24 -114.99 (VIOLATED)
+    u_align_buffer/slot_open[36]_reg/D (SDFHx1_ASAP7_75t_L) 1241.85 1327.65  -85.80 (VIOLATED)
+
+against -22.0 ps and a TNS of -35 ps after the same repair in release 1.0 (run
+``signoff_seventh``). None of the ``scan_en`` paths exists in the functional mode,
+where ``scan_en`` is held at 0. Global route read -180.7 ps before its repair, and
+the run was stopped there. 44f09a1 gives ``scan_en`` only its minimum delay in the
+flow. Read that way on this run's tree database, with placement parasitics, no
+setup path starts at ``scan_en``, the worst setup slack at SS is -11.0 ps (TNS
+-11.0 ps), and the worst ``scan_en`` hold at FF is -8.2 ps on an SE pin of the
+command channel, which the flow's hold repair pads.
+
+========================  =========================  =========================
+After the tree repair     Release 1.0                This run
+========================  =========================  =========================
+SS setup WNS, TNS (ps)    -22.0, -35                 -134.3, -75,672
+FF hold WNS (ps)          +4.2                       +4.8
+Worst path                functional                 ``scan_en`` to a ``pclk``
+                                                     SE pin
+========================  =========================  =========================

@@ -37,7 +37,7 @@ mark of a strobe on one of the first samples counted after a `SAMPLE_COUNT` writ
 which release 1.0 loses, its shift-mode constraints time `scan_en` from the pin to
 every SE and test-enable pin, which release 1.0 leaves untimed, and its ECO stage
 routes the hold buffers it inserts. `make signoff` on main builds that design. Its
-whole run, signoff_ninth (runs/signoff_ninth.rst), had not finished when this
+whole run, signoff_tenth (runs/signoff_tenth.rst), had not finished when this
 commit was made, so the figures below are release 1.0's.
 
 ## Targets and results

@@ -237,4 +237,23 @@ Not checked
 * The completion window of a switch from the bypass rests on the specification's step
   table. The RTL accepted the write 21 cycles after ``tick(N)``, which is its only test.
 * gatesim on the final netlist failed, as above, because no final layout exists.
-  coverage and mutants were not run, so no signoff run yet shows the survivor caught.
+
+Coverage and mutants
+~~~~~~~~~~~~~~~~~~~~
+
+On the RTL of e1696f6 with the bench of 7e6b5d8 (the 18 parts, without the part
+above), signoff's mutants check failed, and the ``marks_armed`` survivor was one of
+five::
+
+    PASS  coverage     3 of 3 items passed, 524 s
+    FAIL  mutants      1 of 2 items passed, 682 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (3 others proved equivalent)
+
+With the part above (72ecba6)::
+
+    PASS  coverage     3 of 3 items passed, 589 s
+    PASS  mutants      2 of 2 items passed, 1485 s
+
+26 of 30 are caught over all modules and 18 of 20 in control logic. The survivors
+are the six of the earlier draws (2, 4, 12, 27, 96 and 102), which no specified
+output shows (record *Mutants with the engine margin tested*).

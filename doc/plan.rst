@@ -508,8 +508,9 @@ the beat that represents it, against ``10 G = 1,100`` cycles, so the margin is 1
 cycles (161 at ``LANES`` = 5 and 174 at 6). That case has both contexts in the engine,
 because one context alone does not come near it. In the bench runs ``kinds``,
 ``seam_up``, ``seam_down``, ``seam_farrow``, ``backpressure`` and ``wrap`` at
-``LANES`` = 4, probed at the engine's sample, result and beat ports, the same latency
-is at most 860 cycles while one context uses the engine and at most 911 while both do.
+``LANES`` = 4, probed at the engine's sample, result and beat ports
+(``tests/engine/latency.sh``), the same latency is at most 860 cycles while one
+context uses the engine and at most 911 while both do.
 A block took at most 53 cycles from ready to its last output. The ``kinds`` run checks
 every beat against its release time. With the fold of change F-5 the engine gives
 every result and stage write in the same cycle and with the same value as the RTL at

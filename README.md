@@ -76,6 +76,12 @@ gated-flop, SLVT, views, idle power and annotation checks.
 Open, listed in `signoff/pending` with its figure and cause: the narrow power ratio,
 68.8% against 55%. The running decimator alone is 12.3 of the 23.4 mW of narrow.
 
+On main, before its layout is signed off: the bench passes 16 of 16 items, coverage
+and mutants (26 of 30, 18 of 20 in control logic) pass on 72ecba6, and a CI dry run
+of 44f09a1 from a clean clone with an empty HOME gave 10 passed, 0 failed, 0 open in
+53 minutes beside a layout run. Every check that needs the final layout waits for
+run signoff_tenth.
+
 Known weaknesses, not closed:
 
 - hold at FF has 2.39 ps of room in release 1.0, and seven endpoints stay under the

@@ -110,3 +110,37 @@ The aim of 20 minutes is not met. The function checks alone, which run beside th
 flow, took 29 minutes under this load (21 on the machine of run
 ``signoff_seventh``), so even without placement CI would not reach its aim on a
 loaded machine.
+
+Clean clone of 44f09a1
+======================
+
+``make ci THREADS=4`` on a clean clone of 44f09a1 with an empty environment and
+HOME passed in 53 minutes (``ci: 10 passed, 0 failed, 0 open, 3151 s``). It ran
+beside the synthesis and placement of run ``signoff_tenth`` at 8 threads, whose
+placement also spends most of its time on one thread. ``.ci/run`` itself gives
+``THREADS=8``, and its package install was not part of this run. signoff's lock
+check was not applicable in the clone, which has no locked limits beside it.
+
+=====================================================  ============
+Step                                                   Time
+=====================================================  ============
+Generated files                                        10 s
+Model self-test                                        5 s
+Documents                                              3 s
+Synthesis to placement                                 2,988 s
+  synthesis                                            6 min
+  floorplan to scan                                    1 min
+  placement                                            42 min
+Floorplan check                                        5 s
+``signoff run --early``                                145 s
+Gated-flop share                                       8 s
+Placed SLVT share                                      31 s
+Start utilization                                      29 s
+Function checks (beside the flow)                      1,660 s
+Total                                                  3,151 s against an aim of 1,200 s
+=====================================================  ============
+
+The function checks took 28 minutes (21 on the clone of a3aadf9). Bench run ``apb``
+now holds 528,438 cycles instead of 44,058, and every coverage and mutant run repeats
+it. How much of the difference that explains, and how much the load, was not
+measured.

@@ -28,6 +28,12 @@ synthesis                                               127,920 cells, 15,457 fl
                                                         04:47
 placement           +12.4       0           (ideal)     start utilization 0.5371;
                                                         04:48 to 05:28
+tree, repaired      -9.4        -194        +3.4        05:29 to 05:42 (-22.0, -35
+                                                        and +4.2 in release 1.0)
+global route        -44.4       -7,519      -3.6        overflow 0
+global route,       -19.8       -41         +11.1       332 hold buffers (1,244 in
+repaired                                                release 1.0), 05:43 to
+                                                        06:05
 ==================  ==========  ==========  ==========  ==========================
 
 The synthesized netlist equals run ``signoff_ninth``'s but for the source paths in

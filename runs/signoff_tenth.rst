@@ -34,7 +34,57 @@ global route        -44.4       -7,519      -3.6        overflow 0
 global route,       -19.8       -41         +11.1       332 hold buffers (1,244 in
 repaired                                                release 1.0), 05:43 to
                                                         06:05
+detailed route,     -11.4       -43         +1.6        0 violations after 5
+extracted                                               iterations, 06:05 to
+                                                        07:24 at 12 threads; no
+                                                        hold endpoint below 0
+ECO, Vt steps       +4.0        0           +1.8        56 cells faster for setup,
+                                                        2 slower for hold
+ECO, clock Vt       +4.0        0           +3.1        7 clock cells to SLVT, 22
+                                                        put back; 0 hold buffers,
+                                                        so no ECO route; SLVT
+                                                        share 0.034; 07:25 to
+                                                        07:31
 ==================  ==========  ==========  ==========  ==========================
+
+Detailed route at 12 threads took 1 hour 18 minutes, with pin access 4 minutes and
+iterations of 21.5, 27.7, 18.6, 8.9 and 1.0 minutes (40,429, 6,194, 4,453, 181, 3
+and then 0 violations), against 3 hours 35 minutes at 8 threads in run
+``signoff_eighth``. Its peak was 39.9 GB. The wire is 644,314 um (662,446 um in
+release 1.0).
+
+The ECO's own report (``reports/eco_summary.txt``), three corners on the extracted
+parasitics::
+
+    == routed and extracted, before the ECO
+    ss max wns -11.35 tns -43.27
+    ss min wns 18.13 tns 0.00
+    tt max wns 127.54 tns 0.00
+    tt min wns 10.09 tns 0.00
+    ff max wns 198.52 tns 0.00
+    ff min wns 1.61 tns 0.00
+    hold endpoints below 0 ps: 0
+    ...
+    == after setup and hold repair by Vt
+    ss max wns 4.00 tns 0.00
+    ss min wns 15.35 tns 0.00
+    tt max wns 125.96 tns 0.00
+    tt min wns 9.27 tns 0.00
+    ff max wns 190.32 tns 0.00
+    ff min wns 3.10 tns 0.00
+    hold endpoints below 0 ps: 0
+    cells L 54824 R 75498 SL 4631, SLVT share 0.034
+    hold buffers (ECO_ROUTE 1): 0 cells added for 0 endpoints, 0 nets to route again, 0 of them without guides
+    ECO route: no open net
+
+The clock step reached the ECO's 3 ps hold margin at FF on every endpoint with seven
+clock cells on SLVT, so the stage inserted no hold buffer and its route had nothing
+to do. The clock cells moved, each with FF hold after the move: the feeder's
+``clkbuf_3_1__f`` (+2.13 ps) and ``clkbuf_1_0_0`` (+2.37) on the branch of gate
+``_1429_``, register leaves ``clkbuf_leaf_8_clk_regs`` (+2.38) and
+``clkbuf_leaf_2_clk_regs`` (+2.57), ``clkbuf_3_0__f`` of a lane-3 multiplier's gate
+``_0586_`` (+2.56), ``clkbuf_3_1_0`` of context 1's gate ``_1516_`` (+2.93) and
+``clkbuf_macro_134593`` (+3.10).
 
 The synthesized netlist equals run ``signoff_ninth``'s but for the source paths in
 its attributes, since synthesis reads the ``func`` constraints without the flow's

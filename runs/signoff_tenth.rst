@@ -92,3 +92,32 @@ branch. Placement differs slightly (+12.4 ps against +13.5 ps there), because th
 flow's constraints no longer give ``scan_en`` a maximum delay. The placed database
 holds the floorplan and scan targets (``check_floorplan: 56 passed, 0 failed, 0
 open``, 32 chains of 424 to 485 flops, 15,457 scan flops).
+
+The ECO's report of both modes on its final database (``reports/eco_modes.txt``, one
+session a mode, three corners with the extracted SPEF), in ps:
+
+==========  ==========  ==========  ==========  ==========  ==========  ==========
+Mode        SS setup    SS hold     TT setup    TT hold     FF setup    FF hold
+==========  ==========  ==========  ==========  ==========  ==========  ==========
+func        +4.00       +15.35      +125.96     +9.27       +190.32     +3.10
+shift       +614.16     +15.35      +677.97     +9.27       +713.45     +3.10
+==========  ==========  ==========  ==========  ==========  ==========  ==========
+
+No endpoint is below 0 and no register clock pin is without a clock in either mode.
+The shift mode now times ``scan_en``. A session of its own on the same database,
+SDC and SPEF (``find_timing_paths -from [get_ports scan_en]`` at each corner) gives,
+in ps:
+
+============  ==========================  ==========================
+Corner        Setup, 15,636 endpoints     Hold, 15,204 endpoints
+============  ==========================  ==========================
+SS            +3,665.6                    +70.9
+TT            +4,561.4                    +41.6
+FF            +4,996.2                    +26.7
+============  ==========================  ==========================
+
+The 15,636 endpoints are the SE pins of the 15,457 scan flops and the test enables
+of the 179 clock gates. The worst setup path ends at ``u_apb/answer_data[16]_reg/SE``
+under the one-period bound of the ``pclk`` domain, and the worst hold path at an SE
+pin of a lane-3 accumulator. The 432 ``pclk`` endpoints have no hold check, as for
+every crossing.

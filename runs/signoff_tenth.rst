@@ -121,3 +121,9 @@ of the 179 clock gates. The worst setup path ends at ``u_apb/answer_data[16]_reg
 under the one-period bound of the ``pclk`` domain, and the worst hold path at an SE
 pin of a lane-3 accumulator. The 432 ``pclk`` endpoints have no hold check, as for
 every crossing.
+
+.. figure:: signoff_tenth_units.png
+
+   Final layout of run ``signoff_tenth`` (``make`` target
+   ``build/pnr/reports/11_final_units.png``, written by ``flow/picture.py``), cells
+   coloured by unit as in the README's picture of release 1.0.

@@ -448,15 +448,15 @@ sit beside this file.
      -
      - 20,268 (placed)
      - signoff_ninth.rst
-   * - Tenth whole sign-off run, clean clone of 44f09a1 (in progress)
+   * - Tenth whole sign-off run, clean clone of 44f09a1 (sign-off running when the work landed)
      - 44f09a1
-     - synthesis
-     -
-     -
-     -
-     -
-     -
-     -
+     - sign-off begun; the own four-state check fails on the final netlist
+     - +4.0 (ECO, extracted)
+     - 0
+     - +3.1
+     - 0
+     - 0 (router)
+     - 21,127 (design area after global route)
      - signoff_tenth.rst
 
 The clock tree and routing runs used the placement of 03:36 (flow of commit

@@ -1,5 +1,5 @@
-Tenth whole sign-off run (in progress)
-======================================
+Tenth whole sign-off run (sign-off running when the work landed)
+================================================================
 
 Run ``signoff_tenth`` lays out main at 44f09a1: the count
 epoch that keeps symbol marks across a ``SAMPLE_COUNT`` write (record *Symbol marks
@@ -121,6 +121,44 @@ of the 179 clock gates. The worst setup path ends at ``u_apb/answer_data[16]_reg
 under the one-period bound of the ``pclk`` domain, and the worst hold path at an SE
 pin of a lane-3 accumulator. The 432 ``pclk`` endpoints have no hold check, as for
 every crossing.
+
+Finish and sign-off
+-------------------
+
+The ECO's last part, both mode reports, finish (GDS merge and pictures) and the five
+view sessions ran from 07:31 to 07:52, and ``scripts/signoff.sh`` began at 07:53.
+When the work landed, signoff had printed::
+
+    PASS  size         2 of 2 items passed, 52 s
+    PASS  placement    4 of 4 items passed, 79 s
+    PASS  structure    7 of 7 items passed, 94 s
+    PASS  design       14 of 14 items passed, 104 s
+    PASS  grid         7 of 7 items passed, 130 s
+    PASS  equiv        6 of 6 items passed, 573 s
+
+The project's own gate-level checks beside it gave:
+
+* Scan shift: ``PASS: 32 chains shift their pattern through 15457 flops in
+  build/pnr/11_final.v`` (longest chain 485, chain 31 of 424 ``pclk`` flops).
+* Four-state reset simulation: **fail**, ``FAIL: 3 control outputs unknown after reset
+  in build/pnr/11_final.v``. ``out_valid``, ``out_symbol`` and ``out_entry`` are
+  unknown in 393 to 394 of about 400 samples after reset, from 57,794 ps on.
+
+The four-state failure was traced in a copy of the check's Icarus bench with probes
+on the alignment buffer. Every new register of the count epoch is known after reset.
+The first unknown is ``u_align_buffer/due_count[26]_reg``, which stays unknown through
+the whole reset: synthesis folded its synchronous reset into reconvergent logic of
+the other ``due_count`` bits (``OA31x2 _12842_``, whose inputs include ``OAI22x1
+_12841_`` and the XOR of bits 25 and 26), so that the reset forces the flop's input
+to 0 only when the values are known. Two cycles after reset the walker's due test
+reads that bit, the core clock gate's enable turns unknown, and every register of
+the framer on the gated clock follows. The RTL of ``due_count`` did not change, and
+the release 1.0 netlist passed the same check, so the mapping of this synthesis is
+the cause. The check stays as it is, and the failure is listed in signoff/pending.
+The fix to try is a synthesis step that keeps every synchronous reset as its own
+gate at the flop input after the logic mapping, which costs area and start
+utilization (0.5371 now, at most 0.545 allowed), so it needs its own placement
+before a new whole run.
 
 .. figure:: signoff_tenth_units.png
 

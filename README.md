@@ -37,8 +37,12 @@ mark of a strobe on one of the first samples counted after a `SAMPLE_COUNT` writ
 which release 1.0 loses, its shift-mode constraints time `scan_en` from the pin to
 every SE and test-enable pin, which release 1.0 leaves untimed, and its ECO stage
 routes the hold buffers it inserts. `make signoff` on main builds that design. Its
-whole run, signoff_tenth (runs/signoff_tenth.rst), had not finished when this
-commit was made, so the figures below are release 1.0's.
+whole run, signoff_tenth (runs/signoff_tenth.rst), reached the sign-off stage but
+had not finished it when this commit was made, so the figures below are release
+1.0's. The ECO's own timing of that layout reads +4.00 ps of setup at SS and +3.10
+ps of hold at FF in both modes, and the shift mode times `scan_en` at every corner
+(worst +26.7 ps of hold at FF). The project's four-state reset check fails on its
+netlist (listed in `signoff/pending`).
 
 ## Targets and results
 
@@ -75,6 +79,10 @@ gated-flop, SLVT, views, idle power and annotation checks.
 
 Open, listed in `signoff/pending` with its figure and cause: the narrow power ratio,
 68.8% against 55%. The running decimator alone is 12.3 of the 23.4 mW of narrow.
+On main's layout (run signoff_tenth) the four-state reset check fails as well:
+synthesis folded the synchronous reset of one bit of the alignment buffer's due
+count into logic that a four-state simulation cannot resolve, so three control
+outputs stay unknown after reset although the netlist is equivalent to the RTL.
 
 On main, before its layout is signed off: the bench passes 16 of 16 items, coverage
 and mutants (26 of 30, 18 of 20 in control logic) pass on 72ecba6, and a CI dry run

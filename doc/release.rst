@@ -190,5 +190,10 @@ differs from release 1.0 in three ways, and the limits stay those of release 1.0
 
 Detailed route runs at 12 threads from 07a96a2 (8 before), so the layout of
 release 1.1 is not expected to repeat release 1.0's wiring. Run ``signoff_tenth``
-was still running when this note was written (record *Tenth whole sign-off run*),
-and release 1.0 stays the release until it passes.
+had reached its sign-off stage when this note was written (record *Tenth whole
+sign-off run*). The ECO's own timing of its layout meets every corner in both modes
+(+4.00 ps of setup at SS, +3.10 ps of hold at FF) with no hold buffer, but the
+project's four-state reset check fails on its netlist, because synthesis folded a
+synchronous reset of the alignment buffer into logic that a four-state simulation
+cannot resolve (signoff/pending). Release 1.1 is not made from that run as it
+stands, and release 1.0 stays the release.

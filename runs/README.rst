@@ -456,7 +456,7 @@ sit beside this file.
      - +3.1
      - 0
      - 0 (router)
-     - 21,127 (design area after global route)
+     - 21,127 (design area, final)
      - signoff_tenth.rst
 
 The clock tree and routing runs used the placement of 03:36 (flow of commit

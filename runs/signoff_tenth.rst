@@ -135,6 +135,9 @@ When the work landed, signoff had printed::
     PASS  design       14 of 14 items passed, 104 s
     PASS  grid         7 of 7 items passed, 130 s
     PASS  equiv        6 of 6 items passed, 573 s
+    PASS  bench        16 of 16 items passed, 1236 s
+    PASS  lvs          7 of 7 items passed, 1324 s
+    PASS  coverage     3 of 3 items passed, 1355 s
 
 The project's own gate-level checks beside it gave:
 
@@ -143,6 +146,16 @@ The project's own gate-level checks beside it gave:
 * Four-state reset simulation: **fail**, ``FAIL: 3 control outputs unknown after reset
   in build/pnr/11_final.v``. ``out_valid``, ``out_symbol`` and ``out_entry`` are
   unknown in 393 to 394 of about 400 samples after reset, from 57,794 ps on.
+* Workload power at TT (``build/power/power_summary.txt``)::
+
+      PASS idle ratio 0.134 (at most 0.15)
+      FAIL narrow ratio 0.691 (at most 0.55)
+      PASS annotated share 1.0000, clock pins 1.0000 (at least 0.95)
+      PASS gated flop share 0.940 of 15457 flops (at least 0.85)
+      FAIL full 33.43 mW, idle 0.134, narrow 0.691, annotated 1.0000, gated 0.940
+
+  The narrow ratio is the listed miss of release 1.0 (0.688 there, full load
+  33.98 mW).
 
 The four-state failure was traced in a copy of the check's Icarus bench with probes
 on the alignment buffer. Every new register of the count epoch is known after reset.

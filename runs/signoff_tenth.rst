@@ -138,6 +138,18 @@ When the work landed, signoff had printed::
     PASS  bench        16 of 16 items passed, 1236 s
     PASS  lvs          7 of 7 items passed, 1324 s
     PASS  coverage     3 of 3 items passed, 1355 s
+    FAIL  crossings    6 of 7 items passed, 1905 s
+            fail unlisted/shift: 4 crossings with no [[crossing]] entry: u_clk_link.xen_reg (clk) to u_pclk_link.u_sync_far_xen.stage1_reg_reg (pclk), u_clk_reset_tree.g_copy[3].rst_reg_reg (clk) to u_pclk_link.u_sync_far_rst.stage1_reg_reg (pclk), u_pclk_link.xen_reg (pclk) to u_clk_link.u_sync_far_xen.stage1_reg_reg (clk) and 1 more. Mend the design, or list them (drafts in /var/cache/cahow_dfe/r13build/signoff/cahow_dfe/crossings/unlisted.toml)
+
+The crossings check fails in the shift mode alone. Its entry for the resets and
+crossing enables of ``cdc_reset_link`` was limited to the ``func`` mode, because
+release 1.0's shift mode held ``scan_en`` at 1 and so had no such path. The shift
+mode now times the functional paths as well, so the same crossings appear there.
+signoff's own draft (``crossings/unlisted.toml`` in the run's sign-off folder) gives
+the enables as a synchroniser and the pair of local resets as a reset crossing,
+while the ``func`` mode accepts all four under the listed synchroniser entry. The
+configuration on main now lists that entry for both modes. signoff has not yet
+judged that change.
 
 The project's own gate-level checks beside it gave:
 

@@ -54,8 +54,7 @@ reason = "words held by the sender until acknowledged and captured on the synchr
 [[crossing]]
 scheme = "synchroniser"
 from = ["*reset_tree*rst_reg*", "*xen_reg*"]
-modes = ["func"]
-reason = "each domain's local reset and crossing enable, synchronized into the other domain by cdc_reset_link"
+reason = "each domain's local reset and crossing enable, synchronized into the other domain by cdc_reset_link; the shift mode has these paths too, since it no longer holds scan_en"
 
 # structure
 [[allow]]

@@ -42,7 +42,10 @@ had not finished it when this commit was made, so the figures below are release
 1.0's. The ECO's own timing of that layout reads +4.00 ps of setup at SS and +3.10
 ps of hold at FF in both modes, and the shift mode times `scan_en` at every corner
 (worst +26.7 ps of hold at FF). The project's four-state reset check fails on its
-netlist (listed in `signoff/pending`).
+netlist (listed in `signoff/pending`), and signoff's crossings check failed in the
+shift mode on four reset and enable crossings that its configuration listed for the
+functional mode only; the configuration now lists them for both modes, which
+signoff has not yet judged.
 
 ## Targets and results
 

@@ -140,6 +140,15 @@ When the work landed, signoff had printed::
     PASS  coverage     3 of 3 items passed, 1355 s
     FAIL  crossings    6 of 7 items passed, 1905 s
             fail unlisted/shift: 4 crossings with no [[crossing]] entry: u_clk_link.xen_reg (clk) to u_pclk_link.u_sync_far_xen.stage1_reg_reg (pclk), u_clk_reset_tree.g_copy[3].rst_reg_reg (clk) to u_pclk_link.u_sync_far_rst.stage1_reg_reg (pclk), u_pclk_link.xen_reg (pclk) to u_clk_link.u_sync_far_xen.stage1_reg_reg (clk) and 1 more. Mend the design, or list them (drafts in /var/cache/cahow_dfe/r13build/signoff/cahow_dfe/crossings/unlisted.toml)
+    PASS  parasitics   3 of 3 items passed, 2165 s
+    PASS  electrical   13 of 13 items passed, 2166 s
+    PASS  slack        36 of 36 items passed, 2171 s
+    PASS  corners      11 of 11 items passed, 2171 s
+    PASS  macros       11 of 11 items passed, 2346 s
+
+signoff's slack check passes all 36 items, setup and hold in both modes at every
+corner on the extracted parasitics, so the shift mode's timing of ``scan_en`` holds
+in signoff as in the ECO's report.
 
 The crossings check fails in the shift mode alone. Its entry for the resets and
 crossing enables of ``cdc_reset_link`` was limited to the ``func`` mode, because

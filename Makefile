@@ -52,7 +52,7 @@ ifeq ($(KEEP_NETLIST),1)
 $(STAMPS)/synth: ;
 else
 $(STAMPS)/synth: FORCE
-	$(call stamp,$(RTL) flow/config.mk flow/synth.tcl flow/flop_map.v flow/design_files.py $(SDC_FUNC),LANES=$(LANES) $(DONT_USE))
+	$(call stamp,$(RTL) flow/config.mk flow/synth.tcl flow/flop_map.v flow/reset_map.v flow/design_files.py $(SDC_FUNC),LANES=$(LANES) $(DONT_USE))
 endif
 
 # The two ORFS steps run one after the other, because under make -j the

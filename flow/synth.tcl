@@ -80,6 +80,17 @@ opt_clean
 splitnets
 yosys rename -wire -suffix _reg t:*DFF*
 
+# synchronous resets
+# The enables left after the clock gates become a hold mux behind the reset,
+# and every synchronous reset becomes its own library gate at the flop input
+# (flow/reset_map.v), so that logic mapping cannot fold it into the next
+# value's logic. In run signoff_tenth the reset of the alignment buffer's
+# due_count[26] was folded into reconvergent logic of its neighbours, and a
+# four-state simulation of that netlist kept the flop unknown through reset.
+dffunmap -ce-only
+techmap -map [file join [file dirname [info script]] reset_map.v] t:\$_SDFF_*
+select -assert-none t:\$_SDFF* t:\$_SDFFE* t:\$_SDFFCE* t:\$_DFFE*
+
 # flops and latches
 techmap -map $::env(LATCH_MAP_FILE)
 dfflibmap -liberty $::env(DFF_LIB_FILE) {*}$lib_dont_use_args

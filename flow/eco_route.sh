@@ -4,7 +4,8 @@
 # before it routes (reports/eco_route_strip.txt): the pins that the router
 # named with DRT-1231 (a pin without an access point, seen in run
 # signoff_third), and every net of a marker that touched the ECO's nets or
-# cells (reports/eco_route_markers.txt). An attempt that names nothing new, or
+# cells (reports/eco_route_markers.txt), the other nets of a short too, which
+# the marker names in braces. An attempt that names nothing new, or
 # a third failure, ends the stage with an error, so buffers are never left
 # unrouted.
 set -uo pipefail
@@ -24,7 +25,7 @@ for attempt in 1 2 3; do
   before=$(sort -u "$strip" | wc -l)
   grep -o 'DRT-1231\] Pin [^ ]* does not have access point' "$log" | awk '{print $3}' >> "$strip"
   if [ -f "$markers" ]; then
-    sed -n 's/^.*: //p' "$markers" | tr ' ' '\n' | grep '^net:' >> "$strip"
+    sed -n 's/^.*: //p' "$markers" | tr ' {}' '\n\n\n' | grep '^net:' >> "$strip"
   fi
   after=$(sort -u "$strip" | wc -l)
   echo "eco_route.sh: attempt $attempt failed, nets and pins to strip: $((after - before)) new, $after in all"

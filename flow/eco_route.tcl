@@ -26,6 +26,9 @@ read_db $in_db
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 proc plain {name} { string map {\\ {}} $name }
+# a marker prints a net's name plain, the database keeps a bracket of a
+# flattened module name escaped
+proc escaped {name} { string map {\[ \\[ \] \\]} [plain $name] }
 
 # nets of the pins that stopped an earlier attempt (DRT-1231, or a marker on
 # an ECO net) lose their wiring and are routed with the ECO's nets
@@ -42,6 +45,7 @@ if {[info exists ::env(ECO_ROUTE_STRIP)] && [file exists $::env(ECO_ROUTE_STRIP)
       set name [string range $line 4 end]
       set net [$block findNet $name]
       if {$net eq "NULL"} { set net [$block findNet [plain $name]] }
+      if {$net eq "NULL"} { set net [$block findNet [escaped $name]] }
       if {$net eq "NULL"} { error "eco_route: no net $name" }
     } else {
       set slash [string last / $line]

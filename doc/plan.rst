@@ -695,7 +695,12 @@ Resets
 Both resets are synchronous and active low. Inside, each is registered and fanned out
 by a pipelined tree, two registers deep from ``rst_n`` to the units and one register
 deep from ``presetn``. Every clock gate is enabled while its reset is asserted, so
-that gated flops see the reset.
+that gated flops see the reset. In the netlist each synchronous reset is one library
+gate at its flop's input (NOR2, AND2, OR2 or NAND2 by polarity and reset value), placed
+by synthesis before logic mapping, so that mapping cannot fold the reset into the logic
+of the next value. A four-state simulation of the netlist then resolves every reset
+flop during reset, whatever its next value is; where the reset was folded (run
+``signoff_tenth``), one flop of the alignment buffer stayed unknown through reset.
 
 ======================  ===========================================================
 Reset                   Effect

@@ -170,8 +170,8 @@ the GDS metal to the cells' pins, because the kit has no LVS deck.
 Release 1.1: not yet made
 =========================
 
-Release 1.1 will be the layout of run ``signoff_tenth`` once signoff passes it. It
-differs from release 1.0 in three ways, and the limits stay those of release 1.0:
+Release 1.1 will be the first layout of main that signoff passes. It differs from
+release 1.0 in four ways, and the limits stay those of release 1.0:
 
 * The ECO stage inserts and routes hold buffers (``ECO_ROUTE`` 1), taking FF hold to
   the ECO's own 3 ps margin on every endpoint. In run ``signoff_eighth`` the stage
@@ -187,13 +187,18 @@ differs from release 1.0 in three ways, and the limits stay those of release 1.0
   SE and test-enable pin. In release 1.0 ``scan_en`` was held by case analysis in
   both modes, so no mode timed it, and the hand-off ``shift`` constraints carry no
   figure for it.
+* Synthesis maps every synchronous reset to its own library gate at the flop
+  input (6712d4e, ``flow/reset_map.v``), so that a four-state simulation of the
+  netlist resolves every reset flop during reset (specification, section
+  *Resets*).
 
 Detailed route runs at 12 threads from 07a96a2 (8 before), so the layout of
 release 1.1 is not expected to repeat release 1.0's wiring. Run ``signoff_tenth``
-had reached its sign-off stage when this note was written (record *Tenth whole
-sign-off run*). The ECO's own timing of its layout meets every corner in both modes
-(+4.00 ps of setup at SS, +3.10 ps of hold at FF) with no hold buffer, but the
-project's four-state reset check fails on its netlist, because synthesis folded a
-synchronous reset of the alignment buffer into logic that a four-state simulation
-cannot resolve (signoff/pending). Release 1.1 is not made from that run as it
-stands, and release 1.0 stays the release.
+(record *Tenth whole sign-off run*) met timing in signoff's slack check, but the
+project's four-state reset check failed on its netlist, because synthesis had
+folded a synchronous reset of the alignment buffer into logic that a four-state
+simulation cannot resolve. Run ``signoff_eleventh`` (record *Eleventh whole sign-off
+run*) has the reset gates; its netlist after the ECO passes the four-state and scan
+shift checks and the ECO's own timing meets every corner, but the ECO route of its
+one hold buffer did not converge, so it has no final layout yet. Release 1.0 stays
+the release.

@@ -448,9 +448,9 @@ sit beside this file.
      -
      - 20,268 (placed)
      - signoff_ninth.rst
-   * - Tenth whole sign-off run, clean clone of 44f09a1 (sign-off running when the work landed)
+   * - Tenth whole sign-off run, clean clone of 44f09a1 (sign-off stopped with the session, no verdict)
      - 44f09a1
-     - sign-off begun; the own four-state check fails on the final netlist
+     - sign-off partly run; the own four-state check fails on the final netlist
      - +4.0 (ECO, extracted)
      - 0
      - +3.1
@@ -458,6 +458,16 @@ sit beside this file.
      - 0 (router)
      - 21,127 (design area, final)
      - signoff_tenth.rst
+   * - Eleventh whole sign-off run, clone of main at 6712d4e (reset gates at the flop inputs)
+     - 6712d4e
+     - ECO route, stopped: its retry missed the other net of a short
+     - +5.05 (ECO, extracted)
+     - 0
+     - +4.13
+     - 0
+     - 0 (router, before the ECO)
+     - 16,242.7 (synthesis)
+     - signoff_eleventh.rst
 
 The clock tree and routing runs used the placement of 03:36 (flow of commit
 4775495 before the supply fix of 8d79dc1). The first full layout run routed the

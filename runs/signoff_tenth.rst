@@ -157,8 +157,17 @@ mode now times the functional paths as well, so the same crossings appear there.
 signoff's own draft (``crossings/unlisted.toml`` in the run's sign-off folder) gives
 the enables as a synchroniser and the pair of local resets as a reset crossing,
 while the ``func`` mode accepts all four under the listed synchroniser entry. The
-configuration on main now lists that entry for both modes. signoff has not yet
-judged that change.
+configuration now lists that entry for both modes (b4e4f93). On this run's final
+netlist, ``signoff run signoff/cahow_dfe.toml --only crossings`` with that
+configuration (in the run's clone, its own ``--out``) gave::
+
+    PASS  crossings    7 of 7 items passed, 139 s
+
+with ``unlisted/shift`` at 0 crossings with no entry and
+``synchroniser/*reset_tree*rst_reg*`` passing 4 crossings. The session stopped
+before signoff's remaining checks (drc, routing, antenna, power, ir, clocks, sdc,
+constrained, exceptions, rebuilt, levels, goals, faults, gatesim, mutants, rtl and
+record) had run, so this run has no verdict.
 
 The project's own gate-level checks beside it gave:
 

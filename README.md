@@ -35,17 +35,23 @@ doc/release.rst holds the release notes.
 Main is ahead of release 1.0 and is **not signed off**. Its RTL keeps the symbol
 mark of a strobe on one of the first samples counted after a `SAMPLE_COUNT` write,
 which release 1.0 loses, its shift-mode constraints time `scan_en` from the pin to
-every SE and test-enable pin, which release 1.0 leaves untimed, and its ECO stage
-routes the hold buffers it inserts. `make signoff` on main builds that design. Its
-whole run, signoff_tenth (runs/signoff_tenth.rst), reached the sign-off stage but
-had not finished it when this commit was made, so the figures below are release
-1.0's. The ECO's own timing of that layout reads +4.00 ps of setup at SS and +3.10
-ps of hold at FF in both modes, and the shift mode times `scan_en` at every corner
-(worst +26.7 ps of hold at FF). The project's four-state reset check fails on its
-netlist (listed in `signoff/pending`), and signoff's crossings check failed in the
-shift mode on four reset and enable crossings that its configuration listed for the
-functional mode only; the configuration now lists them for both modes, which
-signoff has not yet judged.
+every SE and test-enable pin, which release 1.0 leaves untimed, its synthesis maps
+every synchronous reset to its own gate at the flop input, and its ECO stage routes
+the hold buffers it inserts. `make signoff` on main builds that design. No layout of
+main has been signed off yet, so the figures below are release 1.0's:
+
+- run signoff_tenth (runs/signoff_tenth.rst) passed signoff's slack check (36 of
+  36, `scan_en` in the shift mode at every corner, worst +26.7 ps of hold at FF) and
+  the other checks it reached, but its netlist failed the project's four-state reset
+  check, and the session stopped before signoff's verdict. signoff's crossings
+  check, run alone on its netlist with main's configuration, passes 7 of 7 in both
+  modes.
+- run signoff_eleventh (runs/signoff_eleventh.rst), with the reset gates, met
+  timing in the ECO's own extracted report (+5.05 ps of setup at SS, +4.13 ps of
+  hold at FF) and its netlist passes the four-state and scan shift checks, but the
+  ECO route of its one hold buffer did not converge, because the retry did not
+  strip the other net of a short; flow/eco_route.sh and flow/eco_route.tcl now
+  do, and that run goes on from its routed database.
 
 ## Targets and results
 
@@ -82,16 +88,18 @@ gated-flop, SLVT, views, idle power and annotation checks.
 
 Open, listed in `signoff/pending` with its figure and cause: the narrow power ratio,
 68.8% against 55%. The running decimator alone is 12.3 of the 23.4 mW of narrow.
-On main's layout (run signoff_tenth) the four-state reset check fails as well:
-synthesis folded the synchronous reset of one bit of the alignment buffer's due
-count into logic that a four-state simulation cannot resolve, so three control
-outputs stay unknown after reset although the netlist is equivalent to the RTL.
+The four-state reset check is listed as well until a final netlist of main passes
+it: on run signoff_tenth's it failed, because synthesis folded the synchronous reset
+of one bit of the alignment buffer's due count into logic that a four-state
+simulation cannot resolve; the reset gates of main's synthesis mend that (the check
+passes on run signoff_eleventh's netlist after its ECO), but that run has no final
+netlist yet.
 
 On main, before its layout is signed off: the bench passes 16 of 16 items, coverage
 and mutants (26 of 30, 18 of 20 in control logic) pass on 72ecba6, and a CI dry run
 of 44f09a1 from a clean clone with an empty HOME gave 10 passed, 0 failed, 0 open in
 53 minutes beside a layout run. Every check that needs the final layout waits for
-run signoff_tenth.
+a finished run of main.
 
 Known weaknesses, not closed:
 

@@ -34,7 +34,11 @@ start utilization      0.5371           0.5348
 =====================  ===============  ===============
 
 The reset gates replace logic that mapping had built around the resets, so the
-netlist is smaller, not larger. The synthesized netlist of each run, flattened by
+netlist is smaller, not larger. The start utilization falls below the
+specification's 0.54 within 0.005 on the frozen outline: the floorplan check gives
+``FAIL start_utilization: 0.5348 against 0.54`` on the placed database, and the item
+is listed in signoff/pending (``floorplan/start_utilization``), since neither the
+outline nor the netlist is changed to reach the figure. The synthesized netlist of each run, flattened by
 Yosys (``setattr -mod -unset keep_hierarchy; flatten``) and given to
 ``scripts/xstate_sim.py``, gave::
 

@@ -94,6 +94,9 @@ of one bit of the alignment buffer's due count into logic that a four-state
 simulation cannot resolve; the reset gates of main's synthesis mend that (the check
 passes on run signoff_eleventh's netlist after its ECO), but that run has no final
 netlist yet.
+The start utilization of main's netlist is listed too: 0.5348 on the frozen outline
+(run signoff_eleventh) against 0.54 within 0.005, since the reset gates took 81.6 um2
+of logic out of the netlist; the outline stays as frozen at RTL freeze.
 
 On main, before its layout is signed off: the bench passes 16 of 16 items, coverage
 and mutants (26 of 30, 18 of 20 in control logic) pass on 72ecba6, and a CI dry run

@@ -460,7 +460,7 @@ sit beside this file.
      - signoff_tenth.rst
    * - Eleventh whole sign-off run, clone of main at 6712d4e (reset gates at the flop inputs)
      - 6712d4e
-     - ECO route, stopped: its retry missed the other net of a short
+     - ECO route, stopped: its retry missed the other net of a short (a trial of the mended retry converged)
      - +5.05 (ECO, extracted)
      - 0
      - +4.13

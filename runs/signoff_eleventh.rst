@@ -146,3 +146,22 @@ project's gate-level checks that ``scripts/signoff.sh`` runs on the final netlis
 (longest chain 485, 660 shift cycles). These are the checks of a netlist that is
 not the final one: the ECO route changes wiring, not cells, but the run has no final
 netlist, so signoff and the final checks have not run.
+
+Trial of the mended retry
+-------------------------
+
+``flow/eco_route.tcl`` of 74ffd55 was run by hand on the run's ``10_eco_hold.odb``
+(8 threads, 14:53 to 15:19) with the strip list that the mended ``eco_route.sh``
+writes after the first attempt (``u_front/u_dec1/_01308_`` and
+``...u_tree/net8866``)::
+
+    ECO route: 3 nets (1 stripped after an earlier attempt), 449 nets with their
+    rule taken off and their wiring kept, 1 windows, steps with violations after
+    each: 12/0, 27.4 min; markers touching the ECO: 0 before, 0 after; other
+    markers in the windows: 11 before, 11 after, 0 of them new; 0 nets still
+    without wiring; 0 nets outside the ECO with changed wiring
+
+So the second attempt of the mended stage converges on this database. The trial is
+not the run: ``make`` reruns the whole ECO stage, since its scripts changed, and
+finish, views and sign-off follow from that. The session ended its work before
+those could run.

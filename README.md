@@ -51,7 +51,8 @@ main has been signed off yet, so the figures below are release 1.0's:
   hold at FF) and its netlist passes the four-state and scan shift checks, but the
   ECO route of its one hold buffer did not converge, because the retry did not
   strip the other net of a short; flow/eco_route.sh and flow/eco_route.tcl now
-  do, and that run goes on from its routed database.
+  do (a trial route with both nets stripped converged, 0 markers), and that run
+  goes on from its routed database.
 
 ## Targets and results
 

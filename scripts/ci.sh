@@ -60,7 +60,7 @@ check floorplan result floorplan
 check early result_early
 check gated_flop_share result gated_flop_share
 check slvt_share_placed result slvt_share_placed
-check start_utilization result start_utilization
+check floorplan/start_utilization result start_utilization
 
 wait "$function_job"
 cat build/ci/function.log

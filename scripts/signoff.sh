@@ -51,7 +51,7 @@ quick() {
   run_logged "$log" "$@"
   logged "$log"
 }
-check start_utilization quick start_utilization env ODB=build/flow/2_floorplan.odb openroad -no_init -exit scripts/check_start_utilization.tcl
+check floorplan/start_utilization quick start_utilization env ODB=build/flow/2_floorplan.odb openroad -no_init -exit scripts/check_start_utilization.tcl
 check gated_flop_share quick gated_flop_share env ODB=$PNR/11_final.odb openroad -no_init -exit scripts/check_gated_flops.tcl
 check slvt_share quick slvt_share env ODB=$PNR/11_final.odb openroad -no_init -exit scripts/check_slvt_share.tcl
 check views quick views python3 scripts/check_views.py $PNR/views --jobs 3 --logs "$LOGS/views"

@@ -9,9 +9,10 @@ pair, on the same ``clk``. The function, ports and registers are given in
 *Cahow-DFE specification* and *Cahow-DFE interface*. This note gives what the top
 level needs to place, power, clock and time the two instances.
 
-This note describes release 1.0, the layout of run ``signoff_seventh``, which
-signoff signed off (``SIGNOFF PASS``) with one own target open, the narrow power
-ratio. What is closed and what is open is listed in *Cahow-DFE release 1.0*. The generated tables below name the run that made them, and
+This note describes release 1.1, the layout of run ``signoff_eleventh``, which
+signoff signed off (``SIGNOFF PASS``) with two own targets open, the narrow power
+ratio and the start utilization. What is closed and what is open is listed in
+*Cahow-DFE release notes*, section *Release 1.1*. The generated tables below name the run that made them, and
 they are written again from every release run by ``make integration RUN=name``
 (``scripts/gen_integration.py``).
 
@@ -53,9 +54,9 @@ it stops at the block edge and the M9 straps carry the supply over the block. M9
 no obstruction, so the top can place further M9 power straps between the pins.
 
 The static drop limit of 2% per rail is shared between the levels, because the drop
-in the top's grid and the drop inside the block add. In run ``signoff_seventh`` the block
-dropped 0.82% on VDD and 0.87% on VSS at 0.70 V (TT), at signoff's workload power of
-52.11 mW. That analysis feeds each net with an ideal supply at every M9 pin and
+in the top's grid and the drop inside the block add. In run ``signoff_eleventh`` the block
+dropped 0.85% on VDD and 0.87% on VSS at 0.70 V (TT), at signoff's workload power of
+51.55 mW. That analysis feeds each net with an ideal supply at every M9 pin and
 counts 3.0 mW per ``fakeram_256x64`` and 2.5 mW per ``fakeregfile_128x64``. The
 top's grid therefore has 1.13% (7.9 mV) left from its supply to the block's M9 pins,
 measured at the same power.
@@ -96,9 +97,9 @@ latency that the model does not show, so the top must deliver each clock with an
 edge no slower than the slew at the pin in the table. The signoff limit on clock pin
 slew inside the block is 60 ps at TT.
 
-Inside the block, run ``signoff_seventh`` left +2.60 ps of setup at SS and +2.39 ps
-of hold at FF (+8.36 ps at TT, +10.51 ps at SS), with seven hold endpoints at FF
-under 3 ps, all into the feeder's ``mix_in_sample`` registers. Those figures hold
+Inside the block, run ``signoff_eleventh`` left +4.84 ps of setup at SS and +4.13 ps
+of hold at FF (+14.53 ps at TT, +24.78 ps at SS), and every hold endpoint at FF has
+at least the ECO's 3 ps margin. Those figures hold
 for the clock edge and drive that the block's constraints assume at its pins. A
 chip that times the block flat, with its own tree and parasitics around it, can
 read hold inside the block a few picoseconds worse than the block alone, which this
@@ -147,7 +148,7 @@ Port              Dir   Use
 ``scan_out[i]``   out   Output of chain ``i``
 ================  ====  =====================================================
 
-The chain lengths of release 1.0 (run ``signoff_seventh``, 15,437 flops) are:
+The chain lengths of release 1.1 (run ``signoff_eleventh``, 15,457 flops) are:
 
 ==========  ========  ==========
 Chains      Clock     Flops each
@@ -236,7 +237,7 @@ corner or mode.
      - The full layout with the standard cells merged. ``fakeram_256x64`` and
        ``fakeregfile_128x64`` have no layout in the PDK, so their cells are empty and
        the top's DRC and LVS must take them as black boxes. The kit has no LVS deck,
-       and the block's DRC deck of 258 rules ran clean in run ``signoff_seventh``.
+       and the block's DRC deck of 258 rules ran clean in run ``signoff_eleventh``.
    * - LEF
      - Abstract with the pins on their layers and edges, M1 to M7 blocked whole, M8
        blocked on the block's own straps and the supply pins on M9. It carries no

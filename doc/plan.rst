@@ -955,21 +955,19 @@ the target until the ECO's Vt recovery. With LVT and RVT only, the placement of 
 ``signoff_fifth`` has 0.003 and its global route 0.034.
 
 Flops and clock cells are LVT, except nine clock cells that the ECO's capture-clock
-step moved to SLVT in release 1.0 to mend hold at FF (run ``signoff_seventh``):
+step moved to SLVT in release 1.1 to mend hold at FF (run ``signoff_eleventh``), all
+but one on the clock of the transmit R2 register:
 
-=============================  ====================================================
-Cell                           Place in the clock tree
-=============================  ====================================================
-``clkbuf_3_3__f``              leaf buffer of the feeder's gated branch
-``clkbuf_0``                   root buffer of the feeder's gated branch
-``_2613_``                     clock gate of the feeder's gated branch
-``delaybuf_107_clk``           delay buffer ahead of that gate
-``clkbuf_leaf_28_clk_regs``    register leaf
-``clkbuf_leaf_15_clk_regs``    register leaf
-``clkbuf_leaf_25_clk_regs``    register leaf
-``clkbuf_2_2__f``              buffer of lane 2's gated branch ``_1616_``
-``clkbuf_3_6__f``              buffer of lane 2's gated branch ``_1615_``
-=============================  ====================================================
+==================================  ===============================================
+Cell                                Place in the clock tree
+==================================  ===============================================
+``clkbuf_0_u_tx/r2_clk``            root buffer of the R2 clock
+``clkbuf_1_0__f_u_tx/r2_clk``       buffer below that root
+``clkbuf_leaf_2_u_tx/r2_clk``       leaf buffer of the R2 clock
+``u_tx/u_r2_gate/delaybuf_21_clk``  delay buffers ahead of the R2 clock gate,
+to ``delaybuf_25_clk``              five cells
+``clkbuf_leaf_40_clk_regs``         register leaf
+==================================  ===============================================
 
 On the first placement, without a clock tree, setup at SS came to a WNS of -17.1 ps
 and a TNS of -19.4 ps, inside the -41 ps allowed for the placed trial netlist. With a
@@ -977,9 +975,11 @@ clock tree and global route the picture is worse. On the second tree the global 
 (run ``grt_first``) has no overflow, but setup WNS at SS is -228 ps and hold WNS at FF
 -103 ps. The worst setup paths are clock gate enables in the alignment path and the
 address pins of ``u_align`` and ``u_bank_a``, whose clocks arrive late (runs
-``cts_first`` and ``grt_first``). The block was not closed then. It was signed off on
+``cts_first`` and ``grt_first``). The block was not closed then. Release 1.0 was signed off on
 run ``signoff_seventh``, with setup +2.60 ps at SS and hold +2.39 ps at FF after the
-post-route ECO (record *Seventh whole sign-off run*). Paths
+post-route ECO (record *Seventh whole sign-off run*), and release 1.1 on run
+``signoff_eleventh``, with setup +4.84 ps at SS and hold +4.13 ps at FF (record
+*Eleventh whole sign-off run*). Paths
 through the macros rest on their typical-only timing views, so every timing figure
 here is an estimate.
 
@@ -1236,8 +1236,9 @@ until change F-6 freed 610 um2 in the decimators. F-5 is now in the RTL, with a
 start utilization of 0.5391, and against the placement of main it takes narrow from
 0.695 to 0.677 at placement (record *Folded halfband pairs on change F-6*).
 On the final netlist of run ``signoff_sixth`` it takes narrow from 0.708 (run
-``signoff_fifth``) to 0.688, run ``signoff_seventh`` reads 0.688 again, and the
-narrow ratio stays listed with that figure. At placement ``core_clk`` is one net from an ICGx1
+``signoff_fifth``) to 0.688, run ``signoff_seventh`` (release 1.0) reads 0.688
+again and run ``signoff_eleventh`` (release 1.1) 0.690, and the narrow ratio stays
+listed with the release's figure. At placement ``core_clk`` is one net from an ICGx1
 to 1,292 flops with a slew of 5.7 ns, and the power tool holds its activity to about
 0.21 transitions per cycle, so a change to that gate can be judged only on a final
 netlist.

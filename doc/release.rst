@@ -1,6 +1,128 @@
-======================
-Cahow-DFE release 1.0
-======================
+=========================
+Cahow-DFE release notes
+=========================
+
+Each release hands over ``cahow_dfe``, the receive front end of one antenna pair,
+hardened flat on ASAP7 at 1228.8 MHz with five SRAM macros, as the layout of one
+whole ``make signoff`` run with the hand-off views written from that run's final
+database. How the top places and connects the block is described in *Cahow-DFE
+chip integration*. Only a ``SIGNOFF PASS`` verdict from ``signoff run
+signoff/cahow_dfe.toml`` signs the block off, and every target that signoff does not
+measure must pass the project's own check as well. A commit cannot hold its own
+hash, so each release is named by its hash in the commit that follows it.
+
+Release 1.1 is the current release. Release 1.0 follows it.
+
+Release 1.1
+===========
+
+**Release 1.1 is declared on run** ``signoff_eleventh`` (record *Eleventh whole
+sign-off run*). signoff's verdict on it is ``SIGNOFF PASS cahow_dfe: 28 passed``
+(with ``RECORD=1``, so the record check wrote runs/signoff.csv and was not
+applicable; lock, frozen, antenna, rebuilt and levels are not applicable either).
+Of the project's own checks two targets miss and are open, each listed in
+signoff/pending with its figure and cause: the narrow power ratio (0.690 against
+0.55) and the start utilization (0.5348 against 0.54 within 0.005). The block is
+therefore signed off with two listed open items. ``signoff run --release`` applies
+the release bars, under which an open item fails, so it was not run.
+
+==================  ===========================================================
+Item                Value
+==================  ===========================================================
+RTL                 Frozen at 61d96e5, with changes F-1, F-2, F-3, F-5 and F-6
+                    and the symbol-mark repair of e1696f6 after the freeze
+Layout commit       676b9bd
+Views commit        676b9bd (the views of the release run itself)
+Run                 ``signoff_eleventh``, ``make -j3 signoff RECORD=1 THREADS=8``
+                    in a clone of main: synthesis to detailed route at 6712d4e
+                    (synthesis and placement at 8 threads, detailed route at its
+                    pinned 12, every other stage at the pinned 8); the ECO stage
+                    stopped in its ECO route, and the same command went on at
+                    676b9bd from the ECO, the content stamps accepting every
+                    earlier stage
+Verdict             ``SIGNOFF PASS cahow_dfe: 28 passed``; own checks 8 passed,
+                    0 failed, 2 open (start utilization, narrow power ratio)
+==================  ===========================================================
+
+No input of synthesis, floorplan, placement, tree, global route or detailed route
+differs between 6712d4e and 676b9bd, so ``make signoff`` on a clean checkout of
+676b9bd is expected to build the same layout at the same thread counts; the run
+was not repeated from a clean clone. From 676b9bd to the release commit only the
+documents, the run records, runs/signoff.csv, the generated integration tables, the
+layout picture and signoff/pending change. signoff/pending no longer lists the
+four-state check, which passes on the release run's final netlist. At the run's own
+commit the own-check driver read 7 passed, 1 failed, 2 open, the failure being
+that passing four-state check still listed; on the release commit's signoff/pending
+its verdict on the run's four-state log is ``PASS four_state``.
+
+Release 1.1 differs from release 1.0 in four ways, and the limits stay those of
+release 1.0:
+
+* The RTL keeps the symbol mark of a strobe on a sample counted after a
+  ``SAMPLE_COUNT`` write (e1696f6). In release 1.0 a strobe on one of the first
+  twelve samples after an accepted write lost its mark (record *Symbol marks across
+  SAMPLE_COUNT writes*).
+* The ``shift`` mode times ``scan_en`` with its 3.0 ns budget from the pin to every
+  SE and test-enable pin. In release 1.0 ``scan_en`` was held by case analysis in
+  both modes, so no mode timed it, and the hand-off ``shift`` constraints carry no
+  figure for it.
+* Synthesis maps every synchronous reset to its own library gate at the flop
+  input (6712d4e, ``flow/reset_map.v``), so that a four-state simulation of the
+  netlist resolves every reset flop during reset (specification, section
+  *Resets*). The netlist is smaller (127,106 cells and 16,242.7 um2 after
+  synthesis, against 129,227 in release 1.0), which takes the start utilization
+  on the frozen outline to 0.5348.
+* The ECO stage inserts and routes hold buffers (``ECO_ROUTE`` 1). In the release
+  run it added one hold buffer and routed its nets on the second attempt, with no
+  other net's wiring changed, and every hold endpoint at FF has at least the ECO's
+  3 ps margin.
+
+Detailed route runs at 12 threads from 07a96a2 (8 in release 1.0), so release 1.1
+does not repeat release 1.0's wiring. The hand-off views are those of release 1.0's
+section *Hand-off views*, written by the same stage at the layout commit, and the
+views check passed on them.
+
+Figures of release 1.1, from the release run's signoff report, except the
+standard-cell power, which comes from its workload power run:
+
+============================================  ======================  ==================
+Figure                                        Release run             Target
+============================================  ======================  ==================
+Setup WNS, ``func`` at SS                     +4.84 ps (TNS 0)        0 or more
+Hold WNS, ``func`` at FF                      +4.13 ps                0 or more
+Hold WNS, ``shift`` at SS                     +24.78 ps               0 or more
+Port registers against the mean arrival       21.1 ps (SS), 20.3 ps   within 30 ps
+                                              (TT), 21.4 ps (FF)
+Worst clock pin slew at TT                    55.0 ps                 60 ps
+Static IR drop, VDD and VSS                   0.85% and 0.87%         2% per rail
+Standard-cell power at TT, full load          33.42 mW (51.55 mW in
+                                              signoff's power check,
+                                              with the SRAM
+                                              estimates)
+Checks passed, failed and open                signoff 28, 0, 0; own
+                                              8, 0, 2
+============================================  ======================  ==================
+
+What is open in release 1.1, each item listed in signoff/pending:
+
+* The narrow power ratio: 0.690 of full load (23.06 of 33.42 mW of standard cells at
+  TT) against at most 0.55, after three attempts of the narrow power plan (changes
+  F-3 and F-5 in the RTL, F-4 judged and not taken). The running decimator alone is
+  12.2 mW of narrow.
+* The start utilization: 0.5348 against 0.54 within 0.005. The outline is frozen at
+  RTL freeze and the reset gates made the netlist smaller, so neither the outline
+  nor the netlist is changed to reach the figure.
+
+Known weaknesses that do not fail a check: hold at FF has 4.13 ps of room, so a top
+that times the block flat must expect hold inside it to read a few picoseconds
+worse; the ECO route needed its retry, which strips the other net of a short, to
+converge. The SRAM macros have typical timing views only, so every timing and power
+figure that rests on them stays an estimate. The DRC deck ran on 80 of the die's 400
+windows, equiv and rtl compared with ``scan_en`` at 0, and LVS traced the GDS metal
+to the cells' pins, because the kit has no LVS deck.
+
+Release 1.0
+===========
 
 Release 1.0 hands over ``cahow_dfe``, the receive front end of one antenna pair,
 hardened flat on ASAP7 at 1228.8 MHz with five SRAM macros. It is the layout of one
@@ -41,7 +163,7 @@ record check, which compares the run's figures with runs/signoff.csv, so its ver
 reads 29 passed when the layout repeats.
 
 Source
-======
+------
 
 ==================  ===========================================================
 Item                Value
@@ -63,7 +185,7 @@ views runs again. In the release run the views came from the run itself, at the
 layout commit, and the views check passed.
 
 Hand-off views
-==============
+--------------
 
 Every view comes from ``make views``, which runs ``flow/views.tcl`` in one OpenROAD
 session per corner and then one per mode. Each Liberty file is written in a session
@@ -111,7 +233,7 @@ The pin, power and clock tables of *Cahow-DFE chip integration* are written by
 database, and the release commit holds them as generated from the release run.
 
 Figures
-=======
+-------
 
 Each figure comes from the release run's signoff report, except the standard-cell
 power, which comes from its workload power run (``build/power/power_summary.txt``),
@@ -131,7 +253,7 @@ Checks passed, failed and open                |checks|
 ============================================  ======================  ==================
 
 What is open
-============
+------------
 
 Every item that the release run fails and that stands in signoff/pending is open, and
 the release run's list is |pending_rows| row long:
@@ -166,39 +288,3 @@ the GDS metal to the cells' pins, because the kit has no LVS deck.
 .. |power| replace:: 33.98 mW (52.11 mW in signoff's power check, with the SRAM estimates)
 .. |checks| replace:: signoff 28, 0, 0; own 9, 0, 1
 .. |pending_rows| replace:: one
-
-Release 1.1: not yet made
-=========================
-
-Release 1.1 will be the first layout of main that signoff passes. It differs from
-release 1.0 in four ways, and the limits stay those of release 1.0:
-
-* The ECO stage inserts and routes hold buffers (``ECO_ROUTE`` 1), taking FF hold to
-  the ECO's own 3 ps margin on every endpoint. In run ``signoff_eighth`` the stage
-  routed the 7 hold buffers' 14 nets to 0 violations with no other net's wiring
-  changed, and the ECO's extracted timing read FF hold +3.03 ps (record *ECO
-  route*). That run's build folder was lost before its sign-off, so signoff never
-  judged it.
-* The RTL of e1696f6 keeps the symbol mark of a strobe on a sample counted after a
-  ``SAMPLE_COUNT`` write. In release 1.0 a strobe on one of the first twelve samples
-  after an accepted write lost its mark (record *Symbol marks across SAMPLE_COUNT
-  writes*).
-* The ``shift`` mode times ``scan_en`` with its 3.0 ns budget from the pin to every
-  SE and test-enable pin. In release 1.0 ``scan_en`` was held by case analysis in
-  both modes, so no mode timed it, and the hand-off ``shift`` constraints carry no
-  figure for it.
-* Synthesis maps every synchronous reset to its own library gate at the flop
-  input (6712d4e, ``flow/reset_map.v``), so that a four-state simulation of the
-  netlist resolves every reset flop during reset (specification, section
-  *Resets*).
-
-Detailed route runs at 12 threads from 07a96a2 (8 before), so the layout of
-release 1.1 is not expected to repeat release 1.0's wiring. Run ``signoff_tenth``
-(record *Tenth whole sign-off run*) met timing in signoff's slack check, but the
-project's four-state reset check failed on its netlist, because synthesis had
-folded a synchronous reset of the alignment buffer into logic that a four-state
-simulation cannot resolve. Run ``signoff_eleventh`` (record *Eleventh whole sign-off
-run*) has the reset gates; its netlist after the ECO passes the four-state and scan
-shift checks and the ECO's own timing meets every corner, but the ECO route of its
-one hold buffer did not converge, so it has no final layout yet. Release 1.0 stays
-the release.

@@ -458,15 +458,15 @@ sit beside this file.
      - 0 (router)
      - 21,127 (design area, final)
      - signoff_tenth.rst
-   * - Eleventh whole sign-off run, clone of main at 6712d4e (reset gates at the flop inputs)
-     - 6712d4e
-     - ECO route, stopped: its retry missed the other net of a short (a trial of the mended retry converged)
-     - +5.05 (ECO, extracted)
+   * - Eleventh whole sign-off run, clone of main at 6712d4e (reset gates at the flop inputs), release run of release 1.1 (SIGNOFF PASS)
+     - 6712d4e to detailed route, 676b9bd from the ECO
+     - make signoff, to GDS, views and signoff (its first ECO route stopped at 6712d4e; the mended retry of 74ffd55 converged at 676b9bd)
+     - +4.84
      - 0
-     - +4.13
+     - +4.13 (FF, signoff, after the ECO)
      - 0
-     - 0 (router, before the ECO)
-     - 16,242.7 (synthesis)
+     - 0 (router and signoff's deck)
+     - 18,405.7
      - signoff_eleventh.rst
 
 The clock tree and routing runs used the placement of 03:36 (flow of commit

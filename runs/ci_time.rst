@@ -144,3 +144,34 @@ The function checks took 28 minutes (21 on the clone of a3aadf9). Bench run ``ap
 now holds 528,438 cycles instead of 44,058, and every coverage and mutant run repeats
 it. How much of the difference that explains, and how much the load, was not
 measured.
+
+Clean clone of 676b9bd
+======================
+
+``.ci/run`` itself (its package install, then ``make ci THREADS=8``) on a clean
+clone of 676b9bd with an empty HOME, under ``nice -n 10`` beside the sign-off of
+run ``signoff_eleventh`` (signoff at 8 jobs and the workload power run at 4
+threads): 54 minutes (``ci: 9 passed, 0 failed, 1 open, 3218 s``). The open item is
+the start utilization, listed in signoff/pending as ``floorplan/start_utilization``;
+the CI of 04479ef had failed on it, since its step reported under a key of its own
+that signoff/pending did not list. signoff's lock check was not applicable in the
+clone, which has no locked limits beside it.
+
+=====================================================  ============
+Step                                                   Time
+=====================================================  ============
+Generated files                                        11 s
+Model self-test                                        5 s
+Documents                                              5 s
+Synthesis to placement                                 3,031 s
+  synthesis                                            6 min
+  floorplan to scan                                    1 min
+  placement                                            43 min
+Floorplan check                                        9 s
+``signoff run --early``                                165 s
+Gated-flop share                                       13 s
+Placed SLVT share                                      45 s
+Start utilization (open)                               41 s
+Function checks (beside the flow)                      1,249 s
+Total                                                  3,218 s against an aim of 1,200 s
+=====================================================  ============

@@ -44,6 +44,8 @@ Verdict             ``SIGNOFF PASS cahow_dfe: 28 passed``; own checks 8 passed,
                     0 failed, 2 open (start utilization, narrow power ratio)
 ==================  ===========================================================
 
+Release 1.1's commit is **cad45ac** on main.
+
 No input of synthesis, floorplan, placement, tree, global route or detailed route
 differs between 6712d4e and 676b9bd, so ``make signoff`` on a clean checkout of
 676b9bd is expected to build the same layout at the same thread counts; the run

@@ -23,9 +23,9 @@ middle of the north and south edges.*
 
 ## Status
 
-Release 1.1 is **signed off**. Its layout commit is 676b9bd and its run
-signoff_eleventh (runs/signoff_eleventh.rst), whose verdict is `SIGNOFF PASS
-cahow_dfe: 28 passed` (a run with `RECORD=1` writes runs/signoff.csv and has no
+Release 1.1 is **signed off**. Its release commit is cad45ac, its layout commit
+676b9bd and its run signoff_eleventh (runs/signoff_eleventh.rst), whose verdict is
+`SIGNOFF PASS cahow_dfe: 28 passed` (a run with `RECORD=1` writes runs/signoff.csv and has no
 record check to run; a clean run without it also runs the record check, 29 checks).
 The run synthesized, placed and routed a clone of main at 6712d4e, and its ECO,
 finish, views and sign-off ran at 676b9bd, whose earlier stages have the same

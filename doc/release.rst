@@ -48,8 +48,11 @@ Release 1.1's commit is **cad45ac** on main.
 
 No input of synthesis, floorplan, placement, tree, global route or detailed route
 differs between 6712d4e and 676b9bd, so ``make signoff`` on a clean checkout of
-676b9bd is expected to build the same layout at the same thread counts; the run
-was not repeated from a clean clone. From 676b9bd to the release commit only the
+676b9bd is expected to build the same layout at the same thread counts. The CI dry
+run of a clean clone of 676b9bd (synthesis and placement at 8 threads) gave the
+release run's synthesized netlist, apart from the source paths in its attributes,
+and its placed DEF, apart from the header; the stages after placement were not
+repeated from a clean clone. From 676b9bd to the release commit only the
 documents, the run records, runs/signoff.csv, the generated integration tables, the
 layout picture and signoff/pending change. signoff/pending no longer lists the
 four-state check, which passes on the release run's final netlist. At the run's own

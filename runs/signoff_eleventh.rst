@@ -179,7 +179,12 @@ and detailed route accepted their inputs, so none of those stages ran again; the
 ECO stage's stamp did not, since its scripts changed, and the ECO ran from the
 routed database. Every input of the stages before the ECO is the same at 6712d4e
 and at 676b9bd, so a clean clone of 676b9bd is expected to build this layout stage
-for stage at the same thread counts; that was not repeated from a clean clone.
+for stage at the same thread counts. The CI dry run of a clean clone of 676b9bd
+(record *CI time against its aim*; synthesis and placement at 8 threads) wrote a
+synthesized netlist equal to this run's once the clone's folder name is taken out of
+the source attributes, and a placed DEF equal to this run's apart from its header
+(``diff`` of ``build/flow/synth.v`` and ``build/flow/7_place.def``); the stages
+after placement were not repeated from a clean clone.
 
 The ECO (16:13 to 16:22) gave the same figures to the last digit as at 13:37 to
 13:47: 50 Vt steps, the same 9 clock cells to SLVT (2 put back), 1 hold buffer, SS

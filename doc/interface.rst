@@ -356,8 +356,8 @@ on the ``clk`` side and reset by ``rst_n``.
      - [31:0]
      - K
      - RW, crossing, clk
-     - Read: ``K`` of the next sample to be counted, in the read's arrival cycle. Write:
-       set ``K``. 0 after ``rst_n``
+     - Read: ``K``, as given in section *Commands*. Write: set ``K``. 0 after
+       ``rst_n``
    * - 0x01C
      - ``CLK_STATUS``
      - [0]
@@ -491,7 +491,8 @@ edge 1, everything moves one cycle later. For example, with ``adc_valid`` in eve
 second cycle, the new value goes to the sample presented in cycle 6 or 7, or in
 cycle 7 or 8 when edge 1 is missed. A crossing read is numbered the same way from its
 own request and returns the ``clk``-side value of cycle 3, or of cycle 4 when edge 1
-is missed.
+is missed. For ``SAMPLE_COUNT`` that value is ``K`` of the first sample presented in
+cycle 1 or later (cycle 2 or later when edge 1 is missed).
 
 A schedule is complete when the roles flip, which raises ``IRQ_STATUS.SWITCH``. A
 schedule of the entry that is already active is accepted like any other and runs the
@@ -574,10 +575,12 @@ Overflow
    free).
 
 ``SAMPLE_COUNT`` write while beats wait for release
-   The write is accepted only with no part active or pending, but the last beats of a
-   part that has just been switched to idle can still wait in the buffer. Beats
-   already read into the framer, the presented one and up to three behind it, still
-   leave in order. The others are discarded without a count.
+   A write of ``V`` is accepted only with no part active or pending, but the last
+   beats of a part that has just been switched to idle can still wait in the buffer.
+   They keep leaving as usual until the first tick of the new numbering,
+   ``tick(V / 5)``, which comes 20 cycles after sample ``V + 4`` is presented. From
+   that tick only the presented beat and up to three behind it, already read into the
+   framer, still leave, in order. The others are discarded without a count.
 
 Two strobes closer than 1,280 input samples
    Outside the rule, so the order is free. The framer holds up to two waiting marks,
